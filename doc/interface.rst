@@ -272,10 +272,19 @@ produces at most one retry message when its end is reached:
      - nothing
      - not stored
 
+Only frame N can be stored while waiting, because the block handles each
+frame's end before the next frame's first cell, so the first row's waiting
+column stores a good end for N alone.
+
 An abort is an end that the PCS did not give: a start, idle, ordered set, block
 error or loss of lock inside a frame, a word that found the rx-to-core FIFO
 full, an rx reset, or a port stop that had to cut the frame. Illegal length
-means L < 64 or L > 9,216, with every other check good.
+means L < 64 or L > 9,216, with every other check good. The number of bytes and beats
+stored for an aborted frame is not defined: only its order, its priority and
+its errored end are. A failed sequence check while ``synced`` is clear drops
+the frame with no message and leaves the port unsynced. ``E`` in the table is
+its value when the frame's end is handled, after any rewind that has already
+taken effect.
 
 While waiting for N, every cell of a frame other than N is refused. This covers
 a frame that passed the sequence check as in order before the NACK set the
@@ -303,8 +312,14 @@ takes one allocation and one free of each port in the same cycle, so two
 ports' admissions and two readers' frees in one cycle are all counted. An
 allocation and a free of the same count in one cycle leave it unchanged.
 
+Admission compares the used count at the start of the cycle. When both ports
+of a group ask in one cycle and only one cell is left below the limit, the
+lower-numbered port gets it and the other is refused. Frees of a cycle count
+for admission from the next cycle on.
+
 ``tx<p>_xoff[i]`` rises when the cell count of port p and priority i reaches
-``XOFF_THRESHOLD`` and falls when it drops to ``XON_THRESHOLD`` or below. It
+``XOFF_THRESHOLD`` and falls when it drops to ``XON_THRESHOLD`` or below. If
+both hold (``XON_THRESHOLD`` at or above ``XOFF_THRESHOLD``), XOFF wins. It
 rises within 6 core cycles of the allocation that reaches the threshold.
 
 Pause
