@@ -465,7 +465,7 @@ writes to them are ignored. Writes to read-only registers are ignored.
      - word w (0 to 2) of counter k of port p, priority i
 
 The counters of each port and priority are: k = 0, frames stored with a good
-end (40 bits); k = 1, bytes of those frames (48 bits); k = 2, data frames stored
+end (40 bits); k = 1, bytes of those frames, counted as L with the FCS (48 bits); k = 2, data frames stored
 with an errored end (32 bits); k = 3, data frames dropped whole (32 bits:
 duplicates, gaps, failed sequence checks, frames refused at their first cell
 and frames refused while waiting). Every data frame is counted once, at its

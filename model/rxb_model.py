@@ -841,7 +841,7 @@ class RxbModel:
         counters = state.counters[flight.prio]
         counters[kind] = (counters[kind] + 1) % (1 << COUNTER_BITS[kind])
         if kind == GOOD:
-            counters[BYTES] = (counters[BYTES] + len(stored.payload)) % (1 << COUNTER_BITS[BYTES])
+            counters[BYTES] = (counters[BYTES] + len(stored.payload) + 4) % (1 << COUNTER_BITS[BYTES])
 
         outcome.message = message
         outcome.stored = {GOOD: "good", ERRORED: "errored", DROPPED: None}[kind]

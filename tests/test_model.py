@@ -798,7 +798,7 @@ def test_counters_per_port_and_priority():
     model.receive(2, frame(3, pcp=4, good_fcs=False))
     model.receive(2, frame(9, pcp=4))
     model.receive(2, frame(3, pcp=1))
-    assert [model.counter(2, 4, k) for k in range(4)] == [3, 288, 1, 1]
+    assert [model.counter(2, 4, k) for k in range(4)] == [3, 300, 1, 1]
     assert [model.counter(2, 1, k) for k in range(4)] == [1, 60, 0, 0]
     assert all(model.counter(3, 4, k) == 0 for k in range(4))
 
@@ -822,7 +822,7 @@ def test_counters_wrap():
     model.receive(0, frame(1))
     model.receive(0, frame(2, good_fcs=False))
     model.receive(0, frame(1))
-    assert model.ports[0].counters[0] == [0, 50, 0, 0]
+    assert model.ports[0].counters[0] == [0, 54, 0, 0]
 
 
 def test_register_reset_values():
