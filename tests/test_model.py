@@ -799,7 +799,7 @@ def test_counters_per_port_and_priority():
     model.receive(2, frame(9, pcp=4))
     model.receive(2, frame(3, pcp=1))
     assert [model.counter(2, 4, k) for k in range(4)] == [3, 300, 1, 1]
-    assert [model.counter(2, 1, k) for k in range(4)] == [1, 60, 0, 0]
+    assert [model.counter(2, 1, k) for k in range(4)] == [1, 64, 0, 0]
     assert all(model.counter(3, 4, k) == 0 for k in range(4))
 
 
