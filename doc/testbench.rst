@@ -1,0 +1,249 @@
+Jesi-RXB testbench
+==================
+
+The testbench ``jesi_rxb_tb`` (tb/jesi_rxb_tb.sv) instances ``jesi_rxb`` once
+as ``dut`` and works only at its pins. It plays a link partner on each of the
+four PCS lanes, the packet fabric on the four read ports and the master of the
+configuration ring, whose ``ring_out`` comes back to it. Every check is made
+against reference models in tb/rxb_tb_pkg.sv that follow doc/interface.rst, so
+the bench does not depend on how the RTL is built.
+
+Each run is chosen by a plusarg, prints its progress as it goes and ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and the reason at the first mismatch.
+
+Models
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Role
+   * - ``rxb_frame``
+     - frame bytes from the destination address through the FCS (CRC-32 of
+       IEEE 802.3), VLAN tag or default priority, and the faults of each send
+   * - ``rxb_partner``
+     - one a port: numbers data frames in the preamble (number and
+       complement), keeps a replay buffer, retires frames on ACK, replays from
+       N on NACK N and from the oldest frame after a timeout, and encodes
+       64b/66b blocks two a cycle with deficit idles (84 bytes a 64-byte frame
+       on average)
+   * - ``rxb_retry_model``
+     - one a port: the expected number E, ``synced``, ``waiting`` and N of the
+       retry table, applied to every frame end in the order of the wire
+   * - ``rxb_scoreboard``
+     - one a read port: the pending frames of each priority in sequence order,
+       the beats, errored ends and cell counts
+
+The retry model predicts the message of each frame from the retry table. Where
+the table leaves a choice that the pins cannot settle, it accepts each allowed
+outcome and follows the one the block took: a cell that may be refused in a
+full group, a frame that a reset, stop or FIFO overflow may lose whole. A frame
+may also stay unanswered only where the table says "nothing".
+
+Running
+-------
+
+The sign-off tool builds and runs the bench from the project root with
+Verilator 5.046 (``--binary --timing``). To build it by hand:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module jesi_rxb_tb \
+       <files of design.json> <SRAM and clock-gate models> \
+       tb/rxb_tb_pkg.sv tb/jesi_rxb_tb.sv -o tb
+   obj_dir/tb +test=workload +period_ns=0.888889
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the run (``corrupt`` selects the ``cases`` run)
+   * - ``+period_ns=X``
+     - ``core_clk`` period, 0.888889 ns
+   * - ``+core_period_ns=X``
+     - ``core_clk`` period that wins over ``+period_ns`` (the ``overflow`` run
+       uses 2.0 ns without it)
+   * - ``+seed=N``
+     - seed of the random traffic
+   * - ``+trace``
+     - prints every frame end and retry message
+
+Every reset is asserted at time zero for 60 ns, more than eight cycles of
+``ring_clk``, and released at its own moment. ``rx_clk0`` to ``rx_clk3`` run at
+1.28 ns with phases of 0.17, 0.53, 0.91 and 1.13 ns, ``ring_clk`` at 4.0 ns.
+A watchdog ends each run at 150 us of simulated time. The twelve runs take
+about 8 s together.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule of doc/interface.rst
+   * - Each ACK or NACK is the one the retry table gives for the frame, in
+       order, within 24 core cycles from the cycle of the frame's last PCS
+       block (time difference over the core period, rounded up). A frame
+       that needs no answer gets none.
+     - Retry
+   * - Every partner frame reaches the fabric once as a good frame, in order
+       within its priority, with its bytes and length (L - 4 bytes). MAC
+       control frames never do.
+     - Frame classes, Fabric read ports
+   * - Each errored frame (``eop`` with ``err``) needs an errored end that the
+       retry model granted (FCS error, refused cell, abort, illegal length).
+       Its bytes are a prefix of a pending frame unless an abort ended it,
+       because the bytes stored for an aborted frame are not defined. No frame
+       other than N stores anything while the port waits for N.
+     - Retry, Fabric read ports
+   * - A beat holds until it moves, ``sop`` and ``eop`` bound each frame,
+       ``bytes`` is 16 except on the last beat, ``prio`` is constant.
+     - Fabric read ports
+   * - ``tx<p>_*`` and ``fab<q>_valid`` are idle while the core domain is in
+       reset (from the second edge after assertion) and ``tx<p>_*`` while a
+       port is down.
+     - Resets, Port stop and start
+   * - Counters of the ports and priorities in use match the model: good
+       frames and their bytes (L, with the FCS), errored frames, and every data
+       frame counted once.
+     - Registers
+   * - Ring answers carry bit 14, the same address and, for a write, the same
+       data. Every packet has three flits.
+     - Configuration ring
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - 1,100 back-to-back 64-byte frames on every port, fabric always ready.
+       No NACK, no errored frame, no loss. Prints ``FIGURE line_rate_pct``,
+       the lowest fabric rate over frames 200 to 900 of each port against
+       148.81 Mframes/s, and fails below 99.5%.
+     - line rate, ACK latency
+   * - ``lengths``
+     - Back-to-back 64, 65, 68 and 69-byte frames (150 to 200 a port) and
+       9,216-byte frames on all ports, then a random mix, fabric ready. No
+       NACK, no errored frame.
+     - Rate by frame length, DR-1, DR-2
+   * - ``priority``
+     - PCP-tagged and untagged frames with ``PORT_CONFIG`` defaults 3, 5, 0
+       and 7, random ``fab<q>_ready`` (75%) and random ``fab<q>_pri_en``. No
+       frame may start while an older stored frame of a higher enabled
+       priority waits, nor at a priority that was disabled. Readers are then
+       frozen and ``GROUP_CELLS`` and ``QUEUE_CELLS`` compared with the model.
+     - Fabric read ports, Frame classes, DR-3
+   * - ``errors``
+     - Under traffic: FCS errors (once, and twice in a row), a gap, flipped
+       sequence bits (once, and twice), runts of 60 and 40 bytes and a
+       9,300-byte frame with a good FCS (ACKed, delivered errored), an
+       ordered set, idle, bad sync header and second start inside a frame,
+       loss of lock, a lost ACK followed by a timeout replay (the duplicate is
+       dropped and ACKed again), and a duplicate with a bad FCS (no answer).
+       ``RETRY_STATE`` and ``RETRY_EXPECTED`` against the model.
+     - Retry, PCS input, DR-7, DR-13, DR-16
+   * - ``refusal``
+     - Group 0 filled to 233 cells with both readers stopped, then a
+       two-cell frame with a frame behind it: its last cell is refused (NACK,
+       235 cells with the closing end), the frame behind gets no answer, and a
+       new frame of port 1 is refused at its first cell. After draining, 228
+       cells and a 16-cell frame on each port at once: both close, 236 cells,
+       and ``QUEUE_CELLS`` of both ports sum to it. Everything is delivered
+       once after the readers restart.
+     - Admission and flow control, DR-5, DR-11
+   * - ``pause``
+     - XOFF and XON at 48 and 32 cells, at programmed 10 and 4, and at 6 and
+       10 where XOFF wins: the rise within 30 core cycles of the block carrying
+       the first byte of the cell that reaches the threshold and not before
+       it, the fall at XON (below XOFF in the last case) with the reader
+       paced. PAUSE and PFC frames in traffic (timers of 90, 20 to 90
+       quanta, 5.76 core cycles each), a time of zero, and a PAUSE with a bad
+       FCS, a 60-byte PFC and opcode 0x0002 that must not act. PFC and PAUSE
+       inside a replay window act within 24 cycles and add no NACK.
+     - Pause, Admission and flow control, DR-4
+   * - ``resets``
+     - ``rx_rst_n1`` in mid-frame with the other ports running, and a start
+       block in the first cycle after its flush (16 ``rx_clk`` and 16
+       ``core_clk`` cycles). ``core_rst_n`` in mid-traffic with a ring command
+       inside it (answered with bits 14 and 13), a ring command in the first
+       ring cycle after it, the fabric ready throughout, registers back at
+       their reset values. ``ring_rst_n`` while the node holds a write (no
+       answer, write free), a header in the first cycle the ring domain takes
+       (edge e3), registers kept.
+     - Resets, Clocks and resets, DR-6, DR-12
+   * - ``stop``
+     - Port 1 stopped in mid-frame through ``PORT_ENABLE``: ``PORT_STATUS``
+       shows it down, its counter reads zero, its buffered frames are read,
+       and after the restart ``RETRY_STATE`` is clear and the first frame
+       resyncs. Port 2 stopped with ``rx_clk2`` halted: down within 256 core
+       cycles plus the ring's read time, then restarted.
+     - Port stop and start, DR-6, DR-15
+   * - ``ring``
+     - Reset values of every register, unmapped addresses (read zero, writes
+       ignored), writes to read-only registers ignored, ``ERROR_STATUS``
+       written with ones, commands with a hop count above zero forwarded two
+       ``ring_clk`` cycles later with the count less one, responses forwarded
+       unchanged, reads and writes during traffic, cell counts with the upper
+       priorities held, 48-bit counters.
+     - Registers, Configuration ring, DR-3
+   * - ``overflow``
+     - ``core_clk`` at 2.0 ns and back-to-back frames on every port: the
+       FIFOs overflow, frames are aborted and NACKed, and after replays every
+       frame is delivered once. Every port must see a NACK.
+     - Retry (abort), DR-6, DR-16
+   * - ``resync``
+     - ``core_rst_n`` in traffic with the partners near sequence 1,000, then
+       again near 40,000 after renumbering in a reset: the first data frame
+       resyncs and traffic resumes without loss.
+     - Retry, Resets, DR-14
+   * - ``cases``
+     - A failed sequence check while port 0 is unsynced (no answer, still
+       unsynced). Then every row of the retry table in
+       tests/cases/retry_table.json as a directed sequence on port 0, each
+       after a setup frame in order, with the group filled by port 1 where a
+       cell must be refused, plus a gap at d = 32,767, a duplicate at
+       d = 32,768 and port 2 wrapping its numbers past 65,535. Each message is
+       checked against the row and the retry registers against its final
+       state. A frame behind a NACKed one must store nothing, as the
+       specification now requires, where the table's rows with
+       ``early_cells`` still show an errored end.
+     - Retry, DR-5, DR-13
+
+Decisions the specification leaves open
+---------------------------------------
+
+* Outputs are judged idle from the second ``core_clk`` edge after
+  ``core_rst_n`` falls, because the specification gives the exit from reset
+  but not the entry.
+* After a core reset the bench allows the same flush time as after an rx
+  reset (16 ``rx_clk`` and 16 ``core_clk`` cycles after edge e3) before its
+  first start block.
+* The 24-cycle limit is not applied in the ``overflow`` run, whose core clock
+  is outside the specified frequency. A frame there may also be lost whole in
+  the full FIFO.
+* Register bits outside the listed fields are not checked.
+* A frame refused at its first cell counts as dropped and one closed after
+  stored cells as errored, so the bench checks the errored counter exactly and
+  the dropped counter through the total of every frame counted once.
+
+Not covered
+-----------
+
+* ``ERROR_STATUS`` bit 0 cannot be set from the pins (it needs a link entry
+  with bad parity), so only its reset value and a write of ones are checked.
+* Scan shift and ``test_mode`` are left to the scan simulation.
+* The fabric beat "in the first cycle after a reset" can only be checked as
+  ``ready`` held high through the reset, because the buffer is empty after a
+  core reset and the other resets do not touch the fabric domain.
+* Counter wrap and the upper counter words beyond the traffic of a run.
+* A change of ``PORT_ENABLE`` while a stop or start is in progress.

@@ -1,0 +1,1941 @@
+// Jesi-RXB top-level testbench
+
+`timescale 1ns/1ps
+
+module jesi_rxb_tb;
+  import rxb_tb_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic rx_clk [PORTS] = '{default: 1'b0};
+  logic core_rst_n = 0;
+  logic ring_rst_n = 0;
+  logic rx_rst_n [PORTS] = '{default: 1'b0};
+
+  // PCS lanes and retry outputs
+  logic [131:0] pcs_data [PORTS] = '{default: '0};
+  logic pcs_lock [PORTS] = '{default: 1'b0};
+  logic tx_ack_valid [PORTS];
+  logic tx_ack_nack [PORTS];
+  logic [15:0] tx_ack_seq [PORTS];
+  logic [7:0] tx_xoff [PORTS];
+  logic [7:0] tx_pause [PORTS];
+
+  // fabric read ports
+  logic fab_valid [PORTS];
+  logic fab_ready [PORTS] = '{default: 1'b1};
+  logic [127:0] fab_data [PORTS];
+  logic fab_sop [PORTS];
+  logic fab_eop [PORTS];
+  logic fab_err [PORTS];
+  logic [4:0] fab_bytes [PORTS];
+  logic [2:0] fab_prio [PORTS];
+  logic [7:0] fab_pri_en [PORTS] = '{default: 8'hFF};
+
+  // ring and test
+  logic ring_in_valid = 0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
+
+  jesi_rxb dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk0(rx_clk[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .pcs0_data(pcs_data[0]),
+    .pcs0_lock(pcs_lock[0]),
+    .pcs1_data(pcs_data[1]),
+    .pcs1_lock(pcs_lock[1]),
+    .pcs2_data(pcs_data[2]),
+    .pcs2_lock(pcs_lock[2]),
+    .pcs3_data(pcs_data[3]),
+    .pcs3_lock(pcs_lock[3]),
+    .tx0_ack_valid(tx_ack_valid[0]),
+    .tx0_ack_nack(tx_ack_nack[0]),
+    .tx0_ack_seq(tx_ack_seq[0]),
+    .tx0_xoff(tx_xoff[0]),
+    .tx0_pause(tx_pause[0]),
+    .tx1_ack_valid(tx_ack_valid[1]),
+    .tx1_ack_nack(tx_ack_nack[1]),
+    .tx1_ack_seq(tx_ack_seq[1]),
+    .tx1_xoff(tx_xoff[1]),
+    .tx1_pause(tx_pause[1]),
+    .tx2_ack_valid(tx_ack_valid[2]),
+    .tx2_ack_nack(tx_ack_nack[2]),
+    .tx2_ack_seq(tx_ack_seq[2]),
+    .tx2_xoff(tx_xoff[2]),
+    .tx2_pause(tx_pause[2]),
+    .tx3_ack_valid(tx_ack_valid[3]),
+    .tx3_ack_nack(tx_ack_nack[3]),
+    .tx3_ack_seq(tx_ack_seq[3]),
+    .tx3_xoff(tx_xoff[3]),
+    .tx3_pause(tx_pause[3]),
+    .fab0_valid(fab_valid[0]),
+    .fab0_ready(fab_ready[0]),
+    .fab0_data(fab_data[0]),
+    .fab0_sop(fab_sop[0]),
+    .fab0_eop(fab_eop[0]),
+    .fab0_err(fab_err[0]),
+    .fab0_bytes(fab_bytes[0]),
+    .fab0_prio(fab_prio[0]),
+    .fab0_pri_en(fab_pri_en[0]),
+    .fab1_valid(fab_valid[1]),
+    .fab1_ready(fab_ready[1]),
+    .fab1_data(fab_data[1]),
+    .fab1_sop(fab_sop[1]),
+    .fab1_eop(fab_eop[1]),
+    .fab1_err(fab_err[1]),
+    .fab1_bytes(fab_bytes[1]),
+    .fab1_prio(fab_prio[1]),
+    .fab1_pri_en(fab_pri_en[1]),
+    .fab2_valid(fab_valid[2]),
+    .fab2_ready(fab_ready[2]),
+    .fab2_data(fab_data[2]),
+    .fab2_sop(fab_sop[2]),
+    .fab2_eop(fab_eop[2]),
+    .fab2_err(fab_err[2]),
+    .fab2_bytes(fab_bytes[2]),
+    .fab2_prio(fab_prio[2]),
+    .fab2_pri_en(fab_pri_en[2]),
+    .fab3_valid(fab_valid[3]),
+    .fab3_ready(fab_ready[3]),
+    .fab3_data(fab_data[3]),
+    .fab3_sop(fab_sop[3]),
+    .fab3_eop(fab_eop[3]),
+    .fab3_err(fab_err[3]),
+    .fab3_bytes(fab_bytes[3]),
+    .fab3_prio(fab_prio[3]),
+    .fab3_pri_en(fab_pri_en[3]),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  realtime rx_period = 1.28;
+  realtime ring_period = 4.0;
+  realtime rx_phase [PORTS] = '{0.17, 0.53, 0.91, 1.13};
+  bit clocks_ready = 0;
+  bit rx_stop [PORTS] = '{default: 1'b0};
+  longint core_cycles = 0;
+
+  // models
+  rxb_partner partner [PORTS];
+  rxb_retry_model model [PORTS];
+  rxb_scoreboard board [PORTS];
+  int default_prio [PORTS] = '{default: 0};
+  bit [15:0] enable_value = 16'h000F;
+
+  // monitor state
+  bit monitors_on = 0;
+  bit core_in_reset = 1;
+  bit ring_in_reset = 1;
+  bit port_down [PORTS] = '{default: 1'b0};
+  int ready_percent [PORTS] = '{default: 100};
+  int ready_every [PORTS] = '{default: 0};
+  int ready_phase [PORTS] = '{default: 0};
+  bit [7:0] pri_en_value [PORTS] = '{default: 8'hFF};
+  bit pri_en_random [PORTS] = '{default: 1'b0};
+  int pri_en_timer [PORTS] = '{default: 0};
+  bit [7:0] xoff_seen [PORTS] = '{default: 8'h00};
+  bit [7:0] pause_seen [PORTS] = '{default: 8'h00};
+  realtime xoff_rise [PORTS][PRIOS];
+  realtime pause_rise [PORTS][PRIOS];
+  realtime pause_fall [PORTS][PRIOS];
+
+  // ring master
+  typedef struct {
+    bit [15:0] header;
+    bit [15:0] address;
+    bit [15:0] data;
+    realtime first;
+  } ring_packet_t;
+  ring_packet_t ring_received[$];
+  bit [15:0] ring_flits[$];
+  realtime ring_flit_time;
+  bit ring_monitor_on = 0;
+
+  task automatic say(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endtask
+
+  // Clocks
+
+  initial begin : core_clock
+    realtime origin;
+    longint edges;
+    wait (clocks_ready);
+    origin = $realtime + 0.3;
+    edges = 0;
+    forever begin
+      realtime next_edge;
+      next_edge = origin + edges * core_period / 2.0;
+      if (next_edge > $realtime) #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      edges++;
+    end
+  end
+
+  initial begin : ring_clock
+    wait (clocks_ready);
+    #1.7;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : lane
+    initial begin : rx_clock
+      wait (clocks_ready);
+      #(rx_phase[p]);
+      forever begin
+        #(rx_period / 2.0);
+        if (!(rx_stop[p] && !rx_clk[p])) rx_clk[p] = ~rx_clk[p];
+      end
+    end
+
+    // drive two blocks a cycle
+    always @(posedge rx_clk[p]) begin
+      bit [131:0] data;
+      bit lock;
+      if (partner[p] != null) begin
+        partner[p].cycle($realtime, data, lock);
+        pcs_data[p] <= data;
+        pcs_lock[p] <= lock;
+      end
+    end
+  end
+
+  // Core-side monitors and fabric control
+
+  always @(posedge core_clk) begin
+    realtime now;
+    realtime launch;
+    now = $realtime;
+    launch = now - core_period;
+    core_cycles++;
+
+    if (monitors_on) begin
+      for (int q = 0; q < PORTS; q++)
+        board[q].beat(fab_valid[q], fab_ready[q], fab_data[q], fab_sop[q], fab_eop[q], fab_err[q], fab_bytes[q],
+                      fab_prio[q], fab_pri_en[q], now);
+      for (int p = 0; p < PORTS; p++) begin
+        if (tx_ack_valid[p]) begin
+          model[p].on_message(tx_ack_nack[p], 32'(tx_ack_seq[p]), launch);
+          partner[p].on_message(tx_ack_nack[p], 32'(tx_ack_seq[p]), now);
+        end
+        model[p].tick(now);
+      end
+
+      // outputs idle while their domain is in reset or the port is down
+      for (int p = 0; p < PORTS; p++) begin
+        if ((core_in_reset || port_down[p]) && (tx_ack_valid[p] || tx_xoff[p] != 0 || tx_pause[p] != 0))
+          bench_fail($sformatf("tx%0d outputs not idle (%s)", p, core_in_reset ? "core reset" : "port down"));
+        if (core_in_reset && fab_valid[p]) bench_fail($sformatf("fab%0d_valid high in core reset", p));
+      end
+
+      // edges of xoff and pause
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < PRIOS; i++) begin
+          if (tx_xoff[p][i] && !xoff_seen[p][i]) xoff_rise[p][i] = launch;
+          if (tx_pause[p][i] && !pause_seen[p][i]) pause_rise[p][i] = launch;
+          if (!tx_pause[p][i] && pause_seen[p][i]) pause_fall[p][i] = launch;
+        end
+        xoff_seen[p] = tx_xoff[p];
+        pause_seen[p] = tx_pause[p];
+      end
+    end
+
+    // next fabric inputs
+    for (int q = 0; q < PORTS; q++) begin
+      bit ready;
+      if (ready_every[q] > 0) begin
+        ready_phase[q] = (ready_phase[q] + 1) % ready_every[q];
+        ready = (ready_phase[q] == 0);
+      end else begin
+        ready = ($urandom_range(99, 0) < ready_percent[q]);
+      end
+      if (pri_en_random[q]) begin
+        pri_en_timer[q]--;
+        if (pri_en_timer[q] <= 0) begin
+          bit [7:0] mask;
+          for (int i = 0; i < PRIOS; i++) mask[i] = ($urandom_range(99, 0) < 80);
+          pri_en_value[q] = mask;
+          pri_en_timer[q] = $urandom_range(160, 40);
+        end
+      end
+      fab_ready[q] <= ready;
+      fab_pri_en[q] <= pri_en_value[q];
+    end
+  end
+
+  // Ring monitor
+
+  always @(posedge ring_clk) begin
+    if (ring_in_reset && ring_monitor_on && ring_out_valid) bench_fail("ring_out_valid high in ring reset");
+    if (trace && (ring_out_valid || ring_in_valid))
+      $display("[%0.1f ns] trace ring in %0d %04h out %0d %04h rst %0d", $realtime, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data, ring_rst_n);
+    if (ring_monitor_on && !ring_in_reset) begin
+      if (ring_out_valid) begin
+        if (ring_flits.size() == 0) ring_flit_time = $realtime - ring_period;
+        ring_flits.push_back(ring_out_data);
+        if (ring_flits.size() == 3) begin
+          ring_packet_t packet;
+          packet.header = ring_flits[0];
+          packet.address = ring_flits[1];
+          packet.data = ring_flits[2];
+          packet.first = ring_flit_time;
+          ring_received.push_back(packet);
+          ring_flits.delete();
+        end
+      end else if (ring_flits.size() != 0) begin
+        bench_fail($sformatf("ring packet of %0d flits (first 0x%04h)", ring_flits.size(), ring_flits[0]));
+      end
+    end
+  end
+
+  // Ring master
+
+  // Drive ring flits a little after the edge, because Verilator lets a
+  // nonblocking write right after the edge reach the design at that edge.
+  task automatic ring_send(bit [15:0] header, bit [15:0] address, bit [15:0] data, output realtime sent);
+    @(posedge ring_clk);
+    #0.1;
+    sent = $realtime;
+    ring_in_valid = 1;
+    ring_in_data = header;
+    @(posedge ring_clk);
+    #0.1;
+    ring_in_data = address;
+    @(posedge ring_clk);
+    #0.1;
+    ring_in_data = data;
+    @(posedge ring_clk);
+    #0.1;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_receive(output ring_packet_t packet, input string what);
+    int waited;
+    waited = 0;
+    while (ring_received.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 400) bench_fail($sformatf("ring: no answer to %s", what));
+    end
+    packet = ring_received.pop_front();
+  endtask
+
+  // Check one answer to a command of this node
+  task automatic ring_check(bit write, bit [15:0] address, bit [15:0] data, bit error_expected, ring_packet_t packet);
+    string what;
+    what = $sformatf("%s 0x%04h", write ? "write" : "read", address);
+    if (packet.header != {write, 1'b1, error_expected, 13'h0000} || packet.address != address)
+      bench_fail($sformatf("ring: %s answered with header 0x%04h address 0x%04h", what, packet.header, packet.address));
+    if (write && packet.data != data)
+      bench_fail($sformatf("ring: %s answered with data 0x%04h", what, packet.data));
+  endtask
+
+  // One process serves every register access, which keeps the inlined
+  // callers small for the C++ compiler.
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [15:0] data;
+    bit error_expected;
+  } ring_request_t;
+  ring_request_t ring_requests[$];
+  int ring_tickets = 0;
+  int ring_served = 0;
+  bit [15:0] ring_result;
+
+  initial begin : ring_server
+    ring_request_t request;
+    ring_packet_t packet;
+    realtime sent;
+    forever begin
+      @(posedge ring_clk);
+      if (ring_requests.size() > 0) begin
+        request = ring_requests.pop_front();
+        ring_send({request.write, 15'h0000}, request.address, request.data, sent);
+        ring_receive(packet, "a command");
+        ring_check(request.write, request.address, request.data, request.error_expected, packet);
+        ring_result = packet.data;
+        ring_served++;
+      end
+    end
+  end
+
+  task automatic ring_access(bit write, bit [15:0] address, bit [15:0] data, output bit [15:0] result,
+                             input bit error_expected = 0);
+    ring_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.error_expected = error_expected;
+    ring_requests.push_back(request);
+    ring_tickets++;
+    ticket = ring_tickets;
+    while (ring_served < ticket) @(posedge ring_clk);
+    result = ring_result;
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [15:0] value);
+    ring_access(0, address, 16'h0000, value);
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [15:0] value);
+    bit [15:0] unused;
+    ring_access(1, address, value, unused);
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [15:0] value, bit [15:0] mask, string name);
+    bit [15:0] seen;
+    reg_read(address, seen);
+    if ((seen & mask) != (value & mask))
+      bench_fail($sformatf("register %s (0x%04h) reads 0x%04h, expected 0x%04h", name, address, seen & mask,
+                           value & mask));
+  endtask
+
+  function automatic bit [15:0] counter_address(int p, int i, int k, int w);
+    return REG_COUNTER + 16'(256 * p + 16 * i + 4 * k + w);
+  endfunction
+
+  task automatic read_counter(int p, int i, int k, int words, output longint value);
+    bit [15:0] word;
+    value = 0;
+    for (int w = 0; w < words; w++) begin
+      reg_read(counter_address(p, i, k, w), word);
+      value |= longint'(word) << (16 * w);
+    end
+  endtask
+
+  // Compare the counters of one port and priority with the model
+  task automatic check_counters(int p, int i, int words);
+    longint frames;
+    longint bytes;
+    longint errored;
+    longint dropped;
+    longint total;
+    longint mask;
+    mask = (words >= 3) ? 64'hFFFF_FFFF_FFFF : (words == 2 ? 64'hFFFF_FFFF : 64'hFFFF);
+    read_counter(p, i, 0, words, frames);
+    read_counter(p, i, 1, words, bytes);
+    read_counter(p, i, 2, words > 2 ? 2 : words, errored);
+    read_counter(p, i, 3, words > 2 ? 2 : words, dropped);
+    if (frames != (board[p].good[i] & mask) || bytes != (board[p].good_bytes[i] & mask))
+      bench_fail($sformatf("counters of port %0d priority %0d: %0d good frames of %0d bytes, model %0d of %0d", p, i,
+                           frames, bytes, board[p].good[i], board[p].good_bytes[i]));
+    if (errored != (board[p].errored[i] & mask))
+      bench_fail($sformatf("counters of port %0d priority %0d: %0d errored frames, %0d delivered errored", p, i, errored,
+                           board[p].errored[i]));
+    total = frames + errored + dropped;
+    if (total < model[p].ends[i] || total > model[p].ends[i] + model[p].ends_uncertain[i])
+      bench_fail($sformatf("counters of port %0d priority %0d: %0d frames counted, model %0d to %0d", p, i, total,
+                           model[p].ends[i], model[p].ends[i] + model[p].ends_uncertain[i]));
+    if (model[p].ends_uncertain[i] == 0 && dropped < model[p].drops[i])
+      bench_fail($sformatf("counters of port %0d priority %0d: %0d dropped, model at least %0d", p, i, dropped,
+                           model[p].drops[i]));
+    say($sformatf("counters p%0d i%0d: good %0d bytes %0d errored %0d dropped %0d", p, i, frames, bytes, errored,
+                  dropped));
+  endtask
+
+  task automatic check_retry_registers(int p);
+    bit [15:0] state;
+    bit [15:0] expected;
+    reg_read(REG_RETRY_STATE + 16'(2 * p), state);
+    reg_read(REG_RETRY_EXPECTED + 16'(2 * p), expected);
+    if (state[1:0] != {model[p].waiting, model[p].synced} || (model[p].synced && expected != 16'(model[p].expected)))
+      bench_fail($sformatf("RETRY_STATE/EXPECTED of port %0d read %0h/%0d, model %0d%0d/%0d", p, state, expected,
+                           model[p].waiting, model[p].synced, model[p].expected));
+  endtask
+
+  // Compare GROUP_CELLS and QUEUE_CELLS with the cells the model holds
+  task automatic check_cell_counts(string when, int only_group = -1);
+    for (int g = 0; g < 2; g++) begin
+      int group_model;
+      bit [15:0] value;
+      if (only_group >= 0 && g != only_group) continue;
+      group_model = 0;
+      for (int p = 2 * g; p < 2 * g + 2; p++) begin
+        for (int i = 0; i < PRIOS; i++) begin
+          group_model += board[p].cells[i];
+          reg_expect(REG_QUEUE_CELLS + 16'(8 * p + i), 16'(board[p].cells[i]), 16'h01FF,
+                     $sformatf("QUEUE_CELLS p%0d i%0d %s", p, i, when));
+        end
+      end
+      reg_read(REG_GROUP_CELLS + 16'(g), value);
+      if (value[8:0] != 9'(group_model))
+        bench_fail($sformatf("GROUP_CELLS%0d reads %0d, model %0d (%s)", g, value[8:0], group_model, when));
+      say($sformatf("GROUP_CELLS%0d = %0d %s", g, group_model, when));
+    end
+  endtask
+
+  // Traffic
+
+  task automatic add_frames(int p, int count, int min_length, int max_length, int tagged_percent);
+    for (int n = 0; n < count; n++) begin
+      int length;
+      int pcp;
+      length = $urandom_range(max_length, min_length);
+      pcp = ($urandom_range(99, 0) < tagged_percent) ? int'($urandom_range(7, 0)) : -1;
+      partner[p].fresh.push_back(new_data_frame(p, length, pcp, default_prio[p]));
+    end
+  endtask
+
+  function automatic rxb_frame add_frame(int p, int length, int pcp);
+    rxb_frame frame;
+    frame = new_data_frame(p, length, pcp, default_prio[p]);
+    partner[p].fresh.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic bit port_settled(int p);
+    return partner[p].idle() && model[p].pending.size() == 0;
+  endfunction
+
+  task automatic wait_settled(int p, realtime limit, string what);
+    realtime start;
+    start = $realtime;
+    while (!port_settled(p)) begin
+      #20;
+      if ($realtime - start > limit)
+        bench_fail($sformatf("port %0d did not settle (%s): fresh %0d replay %0d pending %0d", p, what,
+                             partner[p].fresh.size(), partner[p].replay.size(), model[p].pending.size()));
+    end
+  endtask
+
+  task automatic drain(string what, realtime limit);
+    realtime start;
+    bit done;
+    start = $realtime;
+    forever begin
+      done = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (!port_settled(p) || board[p].pending_total() != 0 || board[p].in_frame) done = 0;
+      if (done) break;
+      if ($realtime - start > limit) begin
+        for (int p = 0; p < PORTS; p++)
+          say($sformatf("port %0d: fresh %0d replay %0d pending %0d undelivered %0d", p, partner[p].fresh.size(),
+                        partner[p].replay.size(), model[p].pending.size(), board[p].pending_total()));
+        bench_fail($sformatf("traffic did not drain (%s)", what));
+      end
+      #20;
+    end
+    #50;
+    say($sformatf("drained (%s)", what));
+  endtask
+
+  // Errored deliveries need a reason the model granted
+  task automatic check_errored();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < PRIOS; i++) begin
+        if (board[p].errored_unclaimed[i] + board[p].errored_unmatched[i] > model[p].credits[i])
+          bench_fail($sformatf("fab%0d: %0d errored frames at priority %0d, the retry model allows %0d", p,
+                               board[p].errored_unclaimed[i] + board[p].errored_unmatched[i], i, model[p].credits[i]));
+        if (board[p].errored_unmatched[i] > model[p].abort_credits[i])
+          bench_fail($sformatf("fab%0d: %0d errored frames at priority %0d match no pending frame, %0d aborts allow it",
+                               p, board[p].errored_unmatched[i], i, model[p].abort_credits[i]));
+      end
+    end
+  endtask
+
+  // Resets
+
+  task automatic wait_edges_rx(int p, int count);
+    repeat (count) @(posedge rx_clk[p]);
+  endtask
+
+  // Frames delivered before a core reset are not replayed, frames acknowledged
+  // and not yet read are lost with the buffer.
+  task automatic core_reset_pulse(realtime length, bit ring_probe);
+    realtime now;
+
+    // assert between edges, so that no edge of the same time step sees it
+    @(negedge core_clk);
+    now = $realtime;
+    for (int p = 0; p < PORTS; p++) partner[p].disrupt(now);
+    core_rst_n = 0;
+
+    // outputs are judged idle from the second edge in reset on
+    repeat (2) @(posedge core_clk);
+    core_in_reset = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].core_reset();
+      board[p].core_reset();
+      for (int i = 0; i < PRIOS; i++) begin
+        rxb_frame kept[$];
+        foreach (board[p].expected[i][n]) if (!board[p].expected[i][n].acked) kept.push_back(board[p].expected[i][n]);
+        board[p].expected[i] = kept;
+      end
+      begin
+        rxb_frame kept[$];
+        foreach (partner[p].replay[n]) if (!partner[p].replay[n].delivered && !partner[p].replay[n].acked)
+          kept.push_back(partner[p].replay[n]);
+        partner[p].replay = kept;
+        partner[p].pointer = 0;
+      end
+      default_prio[p] = 0;
+    end
+    enable_value = 16'h000F;
+    say("core reset asserted");
+
+    // a command that meets the reset is answered with the error bit
+    if (ring_probe) begin
+      bit [15:0] value;
+      ring_access(0, REG_ID, 16'h0000, value, 1);
+      say("ring command during core reset answered with error");
+    end
+    while ($realtime - now < length) #1;
+    #0.21;
+    core_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    core_in_reset = 0;
+  endtask
+
+  task automatic resume_after_core_reset(bit ring_probe);
+    fork
+      // a ring command in the first cycle after the reset
+      if (ring_probe) begin
+        ring_packet_t packet;
+        realtime sent;
+        ring_send(16'h0000, REG_ID, 16'h0000, sent);
+        ring_receive(packet, "read of ID after core reset");
+        ring_check(0, REG_ID, 16'h0000, 0, packet);
+        if (packet.data != 16'h5258) bench_fail($sformatf("ID reads 0x%04h after core reset", packet.data));
+      end
+      begin
+        repeat (16) @(posedge rx_clk[0]);
+        repeat (16) @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) partner[p].resume($realtime);
+        say("partners resume after core reset");
+      end
+    join
+  endtask
+
+  task automatic rx_reset_pulse(int p, realtime length);
+    realtime now;
+    now = $realtime;
+    partner[p].disrupt(now);
+    model[p].disrupt(now, 80.0);
+    rx_rst_n[p] = 0;
+    say($sformatf("rx_rst_n%0d asserted", p));
+    #(length);
+    rx_rst_n[p] = 1;
+    wait_edges_rx(p, 3);
+    wait_edges_rx(p, 16);
+    repeat (16) @(posedge core_clk);
+    partner[p].resume($realtime);
+    say($sformatf("rx_rst_n%0d done, partner resumes", p));
+  endtask
+
+  // Port stop and start
+
+  task automatic wait_status(int p, bit up, realtime limit, output realtime seen);
+    bit [15:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(REG_PORT_STATUS, status);
+      if (status[p] == up && status[4 + p] == !up) break;
+      if ($realtime - start > limit)
+        bench_fail($sformatf("PORT_STATUS 0x%04h: port %0d not %s after %0.0f ns", status, p, up ? "up" : "down", limit));
+    end
+    seen = $realtime;
+  endtask
+
+  task automatic port_restart(int p);
+    realtime seen;
+    enable_value[p] = 1;
+    reg_write(REG_PORT_ENABLE, enable_value);
+    wait_status(p, 1, 2000.0, seen);
+    port_down[p] = 0;
+    model[p].port_start();
+    reg_expect(REG_RETRY_STATE + 16'(2 * p), 16'h0000, 16'h0003, $sformatf("RETRY_STATE%0d after start", p));
+    partner[p].uncertain_sends = 0;
+    partner[p].resume($realtime);
+    say($sformatf("port %0d restarted", p));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int count;
+    int first;
+    int last;
+    real lowest;
+    count = 1100;
+    first = 200;
+    last = 900;
+    nack_forbidden = 1;
+    for (int q = 0; q < PORTS; q++) board[q].errored_forbidden = 1;
+    say("back-to-back 64-byte frames on all ports");
+    for (int p = 0; p < PORTS; p++) add_frames(p, count, 64, 64, 0);
+    drain("workload", 20000.0);
+    lowest = 1000.0;
+    for (int q = 0; q < PORTS; q++) begin
+      real rate;
+      realtime span;
+      if (board[q].eop_times.size() < count) bench_fail($sformatf("fab%0d delivered %0d frames", q, board[q].eop_times.size()));
+      span = board[q].eop_times[last] - board[q].eop_times[first];
+      rate = 100.0 * (last - first) * 6.72 / span;
+      say($sformatf("fab%0d: %0d frames in %0.1f ns, %0.2f%% of line rate", q, last - first, span, rate));
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE line_rate_pct %0.2f", lowest);
+    if (lowest < 99.5) bench_fail($sformatf("fabric rate %0.2f%% of line rate", lowest));
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 3);
+  endtask
+
+  task automatic run_lengths();
+    int lengths[5] = '{64, 65, 68, 69, 9216};
+    int counts[5] = '{150, 150, 150, 200, 3};
+    nack_forbidden = 1;
+    for (int q = 0; q < PORTS; q++) board[q].errored_forbidden = 1;
+    foreach (lengths[n]) begin
+      say($sformatf("back-to-back %0d-byte frames on all ports", lengths[n]));
+      for (int p = 0; p < PORTS; p++) add_frames(p, counts[n], lengths[n], lengths[n], 25);
+      drain($sformatf("length %0d", lengths[n]), 12000.0);
+    end
+
+    say("random mix of lengths");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 100; n++) begin
+        int pick;
+        int length;
+        pick = $urandom_range(99, 0);
+        if (pick < 30) length = 64 + $urandom_range(5, 0);
+        else if (pick < 95) length = $urandom_range(1518, 70);
+        else length = $urandom_range(MAX_LENGTH, 1519);
+        void'(add_frame(p, length, ($urandom_range(1, 0) == 1) ? int'($urandom_range(7, 0)) : -1));
+      end
+    end
+    drain("random lengths", 30000.0);
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < PRIOS; i += 3) check_counters(p, i, 2);
+  endtask
+
+  task automatic run_priority();
+    nack_forbidden = 1;
+    for (int q = 0; q < PORTS; q++) begin
+      board[q].errored_forbidden = 1;
+      board[q].strict_check = 1;
+    end
+
+    // untagged frames take the default priority
+    default_prio = '{3, 5, 0, 7};
+    for (int p = 0; p < PORTS; p++) reg_write(REG_PORT_CONFIG + 16'(p), 16'(default_prio[p]));
+    for (int p = 0; p < PORTS; p++) reg_expect(REG_PORT_CONFIG + 16'(p), 16'(default_prio[p]), 16'h0007, "PORT_CONFIG");
+
+    say("mixed priorities with random ready and pri_en");
+    for (int q = 0; q < PORTS; q++) begin
+      ready_percent[q] = 75;
+      pri_en_random[q] = 1;
+      partner[q].extra_idle = 4;
+    end
+    for (int p = 0; p < PORTS; p++) add_frames(p, 300, 64, 300, 70);
+    for (int n = 0; n < 40; n++) begin
+      #250;
+      for (int p = 0; p < PORTS; p++) if (partner[p].fresh.size() == 0) break;
+    end
+
+    // freeze the readers and compare the cell counts
+    say("freeze readers, compare cell counts");
+    for (int q = 0; q < PORTS; q++) begin
+      pri_en_random[q] = 0;
+      pri_en_value[q] = 8'h00;
+      ready_percent[q] = 100;
+    end
+    for (int p = 0; p < PORTS; p++) wait_settled(p, 20000.0, "freeze");
+    #200;
+    check_cell_counts("frozen readers");
+
+    for (int q = 0; q < PORTS; q++) pri_en_value[q] = 8'hFF;
+    drain("priority", 30000.0);
+    check_cell_counts("drained");
+    for (int i = 0; i < PRIOS; i++) check_counters(i % PORTS, i, 1);
+  endtask
+
+  function automatic void set_abort(rxb_frame frame, abort_kind_t kind, int block);
+    frame.abort_kind = kind;
+    frame.abort_block = block;
+    frame.abort_sends = 1;
+  endfunction
+
+  task automatic run_errors();
+    rxb_frame frame;
+    say("errors on every port under traffic");
+    for (int p = 0; p < PORTS; p++) partner[p].extra_idle = 2;
+
+    // port 0: FCS errors, runts with a good FCS, an ordered set inside a frame
+    for (int n = 0; n < 50; n++) begin
+      if (n == 16) frame = new_data_frame(0, 60, -1, 0);
+      else if (n == 32) frame = new_data_frame(0, 40, 2, 0);
+      else frame = new_data_frame(0, $urandom_range(200, 64), -1, 0);
+      if (n == 8) frame.fcs_bad_sends = 1;
+      if (n == 24) set_abort(frame, ABORT_ORDERED, 3);
+      if (n == 40) frame.fcs_bad_sends = 3;
+      partner[0].fresh.push_back(frame);
+    end
+
+    // port 1: a gap, an over-length frame, a bad sync header
+    for (int n = 0; n < 40; n++) begin
+      frame = new_data_frame(1, (n == 14) ? 9300 : $urandom_range(300, 64), 1, 0);
+      if (n == 6) frame.skip_first = 1;
+      if (n == 24) set_abort(frame, ABORT_HEADER, 5);
+      partner[1].fresh.push_back(frame);
+    end
+
+    // port 2: flipped sequence bits, idle inside a frame, lock loss
+    for (int n = 0; n < 40; n++) begin
+      frame = add_frame(2, $urandom_range(300, 64), -1);
+      if (n == 6) frame.seq_bad_sends = 1;
+      if (n == 14) set_abort(frame, ABORT_IDLE, 4);
+      if (n == 24) set_abort(frame, ABORT_LOCK, 6);
+      if (n == 32) frame.seq_bad_sends = 3;
+    end
+
+    // port 3: a second start inside a frame, then a lost ACK
+    for (int n = 0; n < 30; n++) begin
+      frame = add_frame(3, $urandom_range(300, 64), 4);
+      if (n == 10) set_abort(frame, ABORT_START, 3);
+      if (n == 29) frame.drop_acks = 1;
+    end
+    drain("errors", 30000.0);
+    if (partner[3].acks_dropped != 1 || partner[3].timeouts < 1) bench_fail("lost ACK was not replayed");
+    say("duplicate after a lost ACK was acknowledged again");
+
+    // a duplicate with a bad FCS gets no answer, the next timeout replays it
+    frame = add_frame(3, 100, 4);
+    frame.drop_acks = 1;
+    frame.fcs_bad_sends = 2;
+    drain("duplicate with FCS error", 10000.0);
+    if (partner[3].acks_dropped != 2 || partner[3].timeouts < 3) bench_fail("duplicate with FCS error was not replayed");
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (model[p].nacks == 0 && p != 3) bench_fail($sformatf("port %0d saw no NACK", p));
+      check_retry_registers(p);
+    end
+    check_errored();
+    check_counters(0, 0, 1);
+    check_counters(0, 2, 1);
+    check_counters(1, 1, 2);
+    check_counters(2, 0, 1);
+    check_counters(3, 4, 1);
+  endtask
+
+  // Fill group 0 with the readers stopped
+  task automatic run_refusal();
+    rxb_frame frame;
+    rxb_frame behind;
+    bit [15:0] value;
+    say("fill group 0 with the fabric stopped");
+    pri_en_value[0] = 8'h00;
+    pri_en_value[1] = 8'h00;
+    partner[0].holdoff = 150.0;
+    partner[1].holdoff = 150.0;
+    for (int p = 2; p < PORTS; p++) add_frames(p, 60, 64, 600, 50);
+    add_frames(0, 233, 64, 64, 0);
+    wait_settled(0, 8000.0, "fill");
+    check_cell_counts("233 cells in group 0", 0);
+    if (!tx_xoff[0][0]) bench_fail("tx0_xoff[0] low with 233 cells queued");
+
+    // the last cell is refused while a frame follows back to back
+    say("refuse a last cell with a frame behind it");
+    partner[0].may_nack = 1;
+    partner[1].may_nack = 1;
+    nack_forbidden = 0;
+    frame = add_frame(0, 132, -1);
+    frame.refuse_sends = 1;
+    behind = add_frame(0, 64, -1);
+    repeat (200) @(posedge core_clk);
+    if (model[0].nacks == 0) bench_fail("no NACK for the refused last cell");
+    reg_expect(REG_GROUP_CELLS, 16'd235, 16'h01FF, "GROUP_CELLS0 after a closing end");
+    reg_expect(REG_QUEUE_CELLS, 16'd235, 16'h01FF, "QUEUE_CELLS p0 i0 after a closing end");
+
+    // a new frame on the other port is refused at its first cell
+    frame = add_frame(1, 64, -1);
+    frame.refuse_sends = 1;
+    repeat (200) @(posedge core_clk);
+    if (model[1].nacks == 0) bench_fail("port 1 was not refused in a full group");
+    reg_expect(REG_GROUP_CELLS, 16'd235, 16'h01FF, "GROUP_CELLS0 after a first-cell refusal");
+
+    say("read out group 0");
+    pri_en_value[0] = 8'hFF;
+    pri_en_value[1] = 8'hFF;
+    drain("refusal", 30000.0);
+    reg_expect(REG_GROUP_CELLS, 16'd0, 16'h01FF, "GROUP_CELLS0 drained");
+
+    // both ports of the group lose their open frames at the limit
+    say("closing ends on both ports of a full group");
+    pri_en_value[0] = 8'h00;
+    pri_en_value[1] = 8'h00;
+    add_frames(0, 114, 64, 64, 0);
+    add_frames(1, 114, 64, 64, 0);
+    wait_settled(0, 8000.0, "fill port 0");
+    wait_settled(1, 8000.0, "fill port 1");
+    check_cell_counts("228 cells in group 0", 0);
+    partner[0].hold = 1;
+    partner[1].hold = 1;
+    frame = add_frame(0, 1004, -1);
+    frame.refuse_sends = 1;
+    frame = add_frame(1, 1004, -1);
+    frame.refuse_sends = 1;
+    #20;
+    partner[0].hold = 0;
+    partner[1].hold = 0;
+    repeat (400) @(posedge core_clk);
+    reg_read(REG_GROUP_CELLS, value);
+    if (value[8:0] != 9'd236) bench_fail($sformatf("GROUP_CELLS0 reads %0d with two closing ends, expected 236", value[8:0]));
+    begin
+      bit [15:0] cells0;
+      bit [15:0] cells1;
+      reg_read(REG_QUEUE_CELLS, cells0);
+      reg_read(REG_QUEUE_CELLS + 16'd8, cells1);
+      if (cells0[8:0] + cells1[8:0] != 10'd236)
+        bench_fail($sformatf("QUEUE_CELLS p0 %0d + p1 %0d do not sum to 236", cells0[8:0], cells1[8:0]));
+    end
+    say("group 0 holds 236 cells");
+    pri_en_value[0] = 8'hFF;
+    pri_en_value[1] = 8'hFF;
+    drain("closing ends", 30000.0);
+    reg_expect(REG_GROUP_CELLS, 16'd0, 16'h01FF, "GROUP_CELLS0 drained");
+    reg_expect(REG_GROUP_CELLS + 16'd1, 16'd0, 16'h01FF, "GROUP_CELLS1 drained");
+    check_errored();
+    check_counters(0, 0, 2);
+    check_counters(1, 0, 2);
+  endtask
+
+  // Wait for a rise on xoff or pause and return its launch time
+  task automatic wait_rise(bit pause, int p, int i, int limit, output realtime when);
+    for (int n = 0; n < limit; n++) begin
+      @(posedge core_clk);
+      if (pause ? pause_seen[p][i] : xoff_seen[p][i]) begin
+        when = pause ? pause_rise[p][i] : xoff_rise[p][i];
+        return;
+      end
+    end
+    bench_fail($sformatf("tx%0d_%s[%0d] did not rise", p, pause ? "pause" : "xoff", i));
+  endtask
+
+  task automatic xoff_case(int p, int i, int threshold, int xon, int total);
+    rxb_frame frames[$];
+    realtime reached;
+    realtime rise;
+    int base;
+    say($sformatf("XOFF on port %0d priority %0d at %0d cells", p, i, threshold));
+    pri_en_value[p] = ~(8'h01 << i);
+    for (int n = 0; n < total; n++) frames.push_back(add_frame(p, 64, i));
+    wait_settled(p, 8000.0, "xoff fill");
+    if (xoff_seen[p][i] == 0) bench_fail($sformatf("tx%0d_xoff[%0d] low with %0d cells", p, i, total));
+    rise = xoff_rise[p][i];
+    reached = frames[threshold - 1].first_time;
+    if (rise < reached) bench_fail($sformatf("tx%0d_xoff[%0d] rose before the count reached %0d", p, i, threshold));
+    if (cycles_between(reached, rise) > XOFF_LIMIT)
+      bench_fail($sformatf("tx%0d_xoff[%0d] rose %0d core cycles after the block of the cell", p, i,
+                           cycles_between(reached, rise)));
+    say($sformatf("tx%0d_xoff[%0d] rose %0d core cycles after the block of the cell", p, i, cycles_between(reached, rise)));
+    for (int j = 0; j < PRIOS; j++) if (j != i && xoff_seen[p][j]) bench_fail($sformatf("tx%0d_xoff[%0d] high", p, j));
+
+    // read slowly and watch the fall at XON
+    base = board[p].eop_times.size();
+    ready_every[p] = 6;
+    pri_en_value[p] = 8'hFF;
+    while (board[p].eop_times.size() < base + total - xon) begin
+      @(posedge core_clk);
+      if (board[p].eop_times.size() <= base + total - xon - 4 && !xoff_seen[p][i])
+        bench_fail($sformatf("tx%0d_xoff[%0d] fell with %0d cells left", p, i, total - (board[p].eop_times.size() - base)));
+    end
+    repeat (XOFF_LIMIT) @(posedge core_clk);
+    if (xoff_seen[p][i]) bench_fail($sformatf("tx%0d_xoff[%0d] still high at %0d cells", p, i, xon));
+    ready_every[p] = 0;
+    wait_settled(p, 8000.0, "xoff drain");
+    say($sformatf("tx%0d_xoff[%0d] fell at XON", p, i));
+  endtask
+
+  task automatic pause_check(int p, rxb_send send, bit [7:0] bits, int quanta[8], bit [7:0] released);
+    realtime rise;
+    for (int i = 0; i < PRIOS; i++) begin
+      if (bits[i] && quanta[i] > 0) begin
+        wait_rise(1, p, i, 200, rise);
+        if (rise < send.t_end || cycles_between(send.t_end, rise) > PAUSE_LIMIT)
+          bench_fail($sformatf("tx%0d_pause[%0d] rose %0d core cycles after the frame", p, i,
+                               cycles_between(send.t_end, rise)));
+      end
+    end
+    repeat (PAUSE_LIMIT + 2) @(posedge core_clk);
+    for (int i = 0; i < PRIOS; i++) begin
+      if (released[i] && pause_seen[p][i]) bench_fail($sformatf("tx%0d_pause[%0d] not released", p, i));
+      if (!bits[i] && !released[i] && pause_seen[p][i] && pause_rise[p][i] > send.t_end)
+        bench_fail($sformatf("tx%0d_pause[%0d] rose without its enable bit", p, i));
+    end
+  endtask
+
+  // Each timer counts 5.76 core cycles a quantum
+  task automatic pause_duration(int p, int i, int quanta);
+    realtime rise;
+    real length;
+    real low;
+    real high;
+    rise = pause_rise[p][i];
+    while (pause_seen[p][i]) @(posedge core_clk);
+    length = (pause_fall[p][i] - rise) / core_period;
+    low = (quanta - 1) * 5.76 - 2.0;
+    high = quanta * 5.76 + 2.0;
+    if (length < low || length > high)
+      bench_fail($sformatf("tx%0d_pause[%0d] high for %0.1f core cycles, %0d quanta allow %0.1f to %0.1f", p, i, length,
+                           quanta, low, high));
+    say($sformatf("tx%0d_pause[%0d] held %0.1f core cycles for %0d quanta", p, i, length, quanta));
+  endtask
+
+  task automatic send_control(int p, rxb_frame frame, output rxb_send send);
+    realtime start;
+    partner[p].last_control = null;
+    partner[p].control.push_back(frame);
+    start = $realtime;
+    while (partner[p].last_control == null || !partner[p].last_control.ended) begin
+      #5;
+      if ($realtime - start > 4000.0) bench_fail("control frame was not sent");
+    end
+    send = partner[p].last_control;
+  endtask
+
+  task automatic run_pause();
+    rxb_send send;
+    int quanta[8];
+    bit [7:0] none;
+    none = 8'h00;
+
+    // XOFF and XON at the reset thresholds, then programmed ones
+    nack_forbidden = 0;
+    xoff_case(0, 2, 48, 32, 56);
+    reg_write(REG_XOFF, 16'd10);
+    reg_write(REG_XON, 16'd4);
+    reg_expect(REG_XOFF, 16'd10, 16'h01FF, "XOFF_THRESHOLD");
+    reg_expect(REG_XON, 16'd4, 16'h01FF, "XON_THRESHOLD");
+    xoff_case(3, 7, 10, 4, 14);
+    reg_write(REG_XOFF, 16'd6);
+    reg_write(REG_XON, 16'd10);
+    xoff_case(1, 3, 6, 5, 9);
+
+    // PAUSE in traffic loads every timer
+    say("PAUSE frame in traffic");
+    add_frames(1, 20, 64, 400, 50);
+    #200;
+    foreach (quanta[i]) quanta[i] = 90;
+    send_control(1, new_pause_frame(1, 90), send);
+    pause_check(1, send, 8'hFF, quanta, none);
+    for (int i = 0; i < PRIOS; i++) pause_duration(1, i, 90);
+
+    // PFC loads the enabled timers only, time zero releases
+    say("PFC frames");
+    add_frames(2, 20, 64, 400, 50);
+    foreach (quanta[i]) quanta[i] = 20 + 10 * i;
+    send_control(2, new_pfc_frame(2, 8'hA5, quanta), send);
+    pause_check(2, send, 8'hA5, quanta, none);
+    foreach (quanta[i]) quanta[i] = 0;
+    send_control(2, new_pfc_frame(2, 8'h80, quanta), send);
+    pause_check(2, send, 8'h00, quanta, 8'h80);
+    foreach (quanta[i]) quanta[i] = 20 + 10 * i;
+    pause_duration(2, 0, 20);
+    pause_duration(2, 2, 40);
+    pause_duration(2, 5, 70);
+
+    // control frames that must not act
+    say("PAUSE with a bad FCS, a short PFC and an unknown opcode");
+    begin
+      rxb_frame frame;
+      byte unsigned params[$];
+      frame = new_pause_frame(2, 200);
+      frame.bytes[frame.length - 1] ^= 8'hFF;
+      send_control(2, frame, send);
+      foreach (quanta[i]) quanta[i] = 300;
+      frame = new_pfc_frame(2, 8'hFF, quanta);
+      frame.length = 60;
+      frame.bytes = new[60](frame.bytes);
+      frame.seal();
+      send_control(2, frame, send);
+      params.push_back(8'h01);
+      params.push_back(8'h00);
+      frame = new_control_frame(2, 16'h0002, params, 64);
+      send_control(2, frame, send);
+      repeat (PAUSE_LIMIT + 4) @(posedge core_clk);
+      if (tx_pause[2] != 8'h00) bench_fail($sformatf("tx2_pause 0x%02h after frames that must not act", tx_pause[2]));
+    end
+
+    // inside a replay window, PFC and PAUSE still act and draw no NACK
+    say("PFC and PAUSE inside a replay window");
+    for (int round = 0; round < 2; round++) begin
+      rxb_frame frame;
+      int nacks;
+      nacks = model[3].nacks;
+      while (tx_pause[3] != 8'h00) @(posedge core_clk);
+      for (int n = 0; n < 12; n++) begin
+        frame = add_frame(3, 400, 5);
+        if (n == 2) frame.fcs_bad_sends = 1;
+      end
+      while (!model[3].waiting) @(posedge core_clk);
+      foreach (quanta[i]) quanta[i] = 0;
+      quanta[3] = 50;
+      if (round == 0) send_control(3, new_pfc_frame(3, 8'h08, quanta), send);
+      else send_control(3, new_pause_frame(3, 50), send);
+      if (!model[3].waiting) say("note: replay ended before the control frame");
+      for (int i = 0; i < PRIOS; i++) if (round == 1) quanta[i] = 50;
+      pause_check(3, send, round == 0 ? 8'h08 : 8'hFF, quanta, none);
+      wait_settled(3, 10000.0, "replay window");
+      if (model[3].nacks != nacks + 1) bench_fail($sformatf("port 3 sent %0d NACKs in a window with one error",
+                                                          model[3].nacks - nacks));
+    end
+    drain("pause", 20000.0);
+    check_errored();
+    check_counters(0, 2, 1);
+    check_counters(1, 0, 1);
+    check_counters(3, 5, 1);
+  endtask
+
+  task automatic run_resets();
+    bit [15:0] value;
+
+    // rx reset of one port while the others run
+    say("rx_rst_n1 in mid-frame, other ports running");
+    for (int p = 0; p < PORTS; p++) add_frames(p, 80, 64, 1518, 50);
+    while (partner[1].current == null || $realtime - partner[1].current.t_start < 20.0) #1;
+    rx_reset_pulse(1, 40.0);
+    drain("rx reset", 30000.0);
+    check_retry_registers(1);
+
+    // core reset in mid-traffic, a ring command inside it
+    say("core_rst_n in mid-traffic");
+    reg_write(REG_XOFF, 16'd60);
+    reg_write(REG_PORT_CONFIG + 16'd3, 16'd6);
+    for (int p = 0; p < PORTS; p++) add_frames(p, 60, 64, 1518, (p == 3) ? 100 : 50);
+    #1500;
+    core_reset_pulse(200.0, 1);
+    resume_after_core_reset(1);
+    reg_expect(REG_XOFF, 16'h0030, 16'hFFFF, "XOFF_THRESHOLD after core reset");
+    reg_expect(REG_PORT_CONFIG + 16'd3, 16'h0000, 16'hFFFF, "PORT_CONFIG3 after core reset");
+    drain("core reset", 40000.0);
+    for (int p = 0; p < PORTS; p++) check_retry_registers(p);
+
+    // ring reset while the node holds a write
+    say("ring_rst_n during a ring command");
+    reg_write(REG_XON, 16'd25);
+    begin
+      realtime sent;
+      ring_send({1'b1, 15'h0000}, REG_PORT_CONFIG + 16'd3, 16'd6, sent);
+      ring_rst_n = 0;
+      ring_in_reset = 1;
+      #40;
+      ring_flits.delete();
+      #0.9;
+      ring_rst_n = 1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_in_reset = 0;
+      if (ring_received.size() != 0) bench_fail("ring answered a command dropped by ring reset");
+    end
+    // a header in the first cycle after the reset
+    begin
+      ring_packet_t packet;
+      #0.1;
+      ring_in_valid = 1;
+      ring_in_data = 16'h0000;
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_data = REG_PORT_CONFIG + 16'd3;
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_data = 16'h0000;
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_valid = 0;
+      ring_receive(packet, "read after ring reset");
+      if (packet.header != 16'h4000 || packet.address != REG_PORT_CONFIG + 16'd3)
+        bench_fail($sformatf("ring: first command after ring reset answered 0x%04h", packet.header));
+      if (packet.data != 16'd0 && packet.data != 16'd6)
+        bench_fail($sformatf("PORT_CONFIG3 reads 0x%04h after a write cut by ring reset", packet.data));
+    end
+    reg_expect(REG_XON, 16'd25, 16'h01FF, "XON_THRESHOLD kept through ring reset");
+    reg_read(REG_ID, value);
+    if (value != 16'h5258) bench_fail("ID after ring reset");
+    check_errored();
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 1);
+  endtask
+
+  task automatic run_stop();
+    realtime seen;
+    realtime answered;
+    longint count;
+    bit [15:0] value;
+
+    // stop port 1 in mid-frame, read its buffer while it is down
+    say("stop port 1 in mid-frame");
+    pri_en_value[1] = 8'h00;
+    for (int p = 0; p < PORTS; p++) add_frames(p, 40, 1000, 1518, 0);
+    while (partner[1].sent_frames < 4) #10;
+    while (partner[1].current == null || $realtime - partner[1].current.t_start < 30.0) #1;
+    partner[1].uncertain_sends = 1;
+    partner[1].cut_current($realtime);
+    model[1].disrupt($realtime, 100.0);
+    partner[1].hold = 1;
+    enable_value[1] = 0;
+    reg_write(REG_PORT_ENABLE, enable_value);
+    wait_status(1, 0, 3000.0, seen);
+    port_down[1] = 1;
+    say("port 1 down");
+    read_counter(1, 0, 0, 1, count);
+    if (count != 0) bench_fail($sformatf("counter of down port 1 reads %0d", count));
+    reg_read(REG_PORT_STATUS, value);
+    if (value[5] != 1 || value[1] != 0) bench_fail($sformatf("PORT_STATUS 0x%04h with port 1 down", value));
+    pri_en_value[1] = 8'hFF;
+    repeat (600) @(posedge core_clk);
+    if (board[1].delivered_frames == 0) bench_fail("frames of the down port were not read");
+    port_restart(1);
+    drain("stop port 1", 40000.0);
+
+    // stop port 2 while its rx_clk is stopped
+    say("stop port 2 with rx_clk2 stopped");
+    add_frames(2, 20, 1000, 1518, 0);
+    add_frames(0, 20, 64, 1518, 0);
+    while (partner[2].current == null || $realtime - partner[2].current.t_start < 30.0) #1;
+    rx_stop[2] = 1;
+    @(negedge rx_clk[2]);
+    partner[2].disrupt($realtime);
+    model[2].disrupt($realtime, 100.0);
+    enable_value[2] = 0;
+    reg_write(REG_PORT_ENABLE, enable_value);
+    answered = $realtime;
+    wait_status(2, 0, 3000.0, seen);
+    if (cycles_between(answered, seen) > 256 + 160)
+      bench_fail($sformatf("port 2 went down %0d core cycles after the stop", cycles_between(answered, seen)));
+    port_down[2] = 1;
+    say($sformatf("port 2 down %0d core cycles after the write", cycles_between(answered, seen)));
+    read_counter(2, 0, 0, 1, count);
+    if (count != 0) bench_fail($sformatf("counter of down port 2 reads %0d", count));
+    rx_stop[2] = 0;
+    #300;
+    port_restart(2);
+    drain("stop port 2", 40000.0);
+    for (int p = 0; p < 3; p++) check_retry_registers(p);
+    check_errored();
+    check_counters(0, 0, 1);
+    check_counters(1, 0, 1);
+    check_counters(2, 0, 1);
+  endtask
+
+  task automatic run_ring();
+    bit [15:0] value;
+    bit [15:0] unmapped[] = '{16'h0006, 16'h0007, 16'h000C, 16'h000F, 16'h0038, 16'h0042, 16'h0100, 16'h0FFF,
+                              16'h1003, 16'h10FF, 16'h1400, 16'h2000, 16'h8000, 16'hFFFF};
+
+    say("reset values");
+    reg_expect(REG_ID, 16'h5258, 16'hFFFF, "ID");
+    reg_expect(REG_PORT_ENABLE, 16'h000F, 16'h000F, "PORT_ENABLE");
+    reg_expect(REG_PORT_STATUS, 16'h000F, 16'h00FF, "PORT_STATUS");
+    reg_expect(REG_ERROR_STATUS, 16'h0000, 16'h0001, "ERROR_STATUS");
+    reg_expect(REG_XOFF, 16'h0030, 16'h01FF, "XOFF_THRESHOLD");
+    reg_expect(REG_XON, 16'h0020, 16'h01FF, "XON_THRESHOLD");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(REG_PORT_CONFIG + 16'(p), 16'h0000, 16'h0007, "PORT_CONFIG");
+      reg_expect(REG_RETRY_STATE + 16'(2 * p), 16'h0000, 16'h0003, "RETRY_STATE");
+      reg_expect(REG_RETRY_EXPECTED + 16'(2 * p), 16'h0000, 16'hFFFF, "RETRY_EXPECTED");
+      reg_expect(counter_address(p, p, 0, 0), 16'h0000, 16'hFFFF, "COUNTER");
+    end
+    check_cell_counts("after reset");
+
+    say("unmapped addresses and read-only registers");
+    foreach (unmapped[n]) begin
+      reg_write(unmapped[n], 16'hFFFF);
+      reg_expect(unmapped[n], 16'h0000, 16'hFFFF, $sformatf("unmapped 0x%04h", unmapped[n]));
+    end
+    reg_write(REG_ID, 16'h0000);
+    reg_write(REG_PORT_STATUS, 16'h0000);
+    reg_write(REG_QUEUE_CELLS + 16'd5, 16'h0055);
+    reg_write(REG_GROUP_CELLS, 16'h0077);
+    reg_write(REG_RETRY_EXPECTED, 16'h1234);
+    reg_write(counter_address(1, 0, 0, 0), 16'h0042);
+    reg_expect(REG_ID, 16'h5258, 16'hFFFF, "ID after a write");
+    reg_expect(REG_PORT_STATUS, 16'h000F, 16'h00FF, "PORT_STATUS after a write");
+    reg_expect(REG_QUEUE_CELLS + 16'd5, 16'h0000, 16'h01FF, "QUEUE_CELLS after a write");
+    reg_expect(REG_GROUP_CELLS, 16'h0000, 16'h01FF, "GROUP_CELLS after a write");
+    reg_expect(REG_RETRY_EXPECTED, 16'h0000, 16'hFFFF, "RETRY_EXPECTED after a write");
+    reg_expect(counter_address(1, 0, 0, 0), 16'h0000, 16'hFFFF, "COUNTER after a write");
+    reg_expect(REG_XOFF, 16'h0030, 16'h01FF, "XOFF_THRESHOLD after unmapped writes");
+
+    say("read-write registers and W1C");
+    reg_write(REG_XOFF, 16'h0155);
+    reg_write(REG_XON, 16'h00AA);
+    reg_expect(REG_XOFF, 16'h0155, 16'h01FF, "XOFF_THRESHOLD");
+    reg_expect(REG_XON, 16'h00AA, 16'h01FF, "XON_THRESHOLD");
+    reg_write(REG_ERROR_STATUS, 16'hFFFF);
+    reg_expect(REG_ERROR_STATUS, 16'h0000, 16'h0001, "ERROR_STATUS after W1C");
+    reg_write(REG_XOFF, 16'h0030);
+    reg_write(REG_XON, 16'h0020);
+
+    // commands for other nodes and responses pass through
+    say("hop count and responses are forwarded");
+    begin
+      ring_packet_t packet;
+      realtime sent;
+      ring_send({1'b1, 7'h00, 8'd1}, REG_XOFF, 16'h0011, sent);
+      ring_receive(packet, "forwarded write");
+      if (packet.header != {1'b1, 7'h00, 8'd0} || packet.address != REG_XOFF || packet.data != 16'h0011)
+        bench_fail($sformatf("forwarded packet 0x%04h 0x%04h 0x%04h", packet.header, packet.address, packet.data));
+      if (int'((packet.first - sent) / ring_period + 0.5) != 2)
+        bench_fail($sformatf("ring forwarding took %0.1f cycles", (packet.first - sent) / ring_period));
+      ring_send({1'b0, 7'h00, 8'd200}, REG_ID, 16'h3333, sent);
+      ring_receive(packet, "forwarded read");
+      if (packet.header != {1'b0, 7'h00, 8'd199} || packet.data != 16'h3333) bench_fail("forwarded read changed");
+      ring_send({1'b1, 1'b1, 6'h00, 8'd0}, REG_XON, 16'h0001, sent);
+      ring_receive(packet, "response");
+      if (packet.header != {1'b1, 1'b1, 6'h00, 8'd0} || packet.data != 16'h0001) bench_fail("response changed");
+      ring_send({1'b0, 1'b1, 1'b1, 5'h00, 8'd5}, REG_ID, 16'h0002, sent);
+      ring_receive(packet, "error response");
+      if (packet.header != {1'b0, 1'b1, 1'b1, 5'h00, 8'd5} || packet.data != 16'h0002) bench_fail("error response changed");
+      reg_expect(REG_XOFF, 16'h0030, 16'h01FF, "XOFF_THRESHOLD after a forwarded write");
+      reg_expect(REG_XON, 16'h0020, 16'h01FF, "XON_THRESHOLD after a forwarded response");
+    end
+
+    // accesses during traffic, counts frozen with both ports and both readers busy
+    say("register accesses during traffic");
+    nack_forbidden = 1;
+    for (int q = 0; q < PORTS; q++) begin
+      ready_percent[q] = 80;
+      board[q].errored_forbidden = 1;
+      partner[q].extra_idle = 3;
+    end
+    for (int p = 0; p < PORTS; p++) add_frames(p, 150, 64, 400, 100);
+    for (int n = 0; n < 5; n++) begin
+      reg_expect(REG_ID, 16'h5258, 16'hFFFF, "ID during traffic");
+      reg_write(REG_XOFF, 16'(100 + n));
+      reg_write(REG_PORT_CONFIG + 16'(n % PORTS), 16'(n));
+      reg_expect(REG_XOFF, 16'(100 + n), 16'h01FF, "XOFF_THRESHOLD during traffic");
+      reg_expect(REG_PORT_STATUS, 16'h000F, 16'h00FF, "PORT_STATUS during traffic");
+      reg_read(REG_GROUP_CELLS, value);
+      if (value[8:0] > 236) bench_fail($sformatf("GROUP_CELLS0 reads %0d", value[8:0]));
+    end
+    for (int p = 0; p < PORTS; p++) while (partner[p].fresh.size() > 16) #20;
+    for (int q = 0; q < PORTS; q++) pri_en_value[q] = 8'h0F;
+    for (int p = 0; p < PORTS; p++) wait_settled(p, 20000.0, "traffic");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++)
+        while (board[p].expected[i].size() != 0 || board[p].in_frame) @(posedge core_clk);
+    #100;
+    check_cell_counts("upper priorities held");
+    for (int q = 0; q < PORTS; q++) pri_en_value[q] = 8'hFF;
+    drain("ring traffic", 30000.0);
+    check_cell_counts("drained");
+    for (int p = 0; p < PORTS; p++) check_retry_registers(p);
+    for (int p = 0; p < PORTS; p++) check_counters(p, p + 3, 3);
+  endtask
+
+  task automatic run_overflow();
+    say("slow core clock, back-to-back frames overflow the FIFOs");
+    latency_enforced = 0;
+    deadline_cycles = 160;
+    // a frame can vanish whole in a full FIFO, so every send may be lost
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].uncertain_sends = 1;
+      partner[p].holdoff = 80.0;
+      add_frames(p, 80, 64, 64, 0);
+    end
+    drain("overflow", 60000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      say($sformatf("port %0d: %0d NACKs, %0d replays", p, model[p].nacks, partner[p].replays));
+      if (model[p].nacks == 0) bench_fail($sformatf("port %0d never overflowed", p));
+    end
+    check_errored();
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 1);
+  endtask
+
+  task automatic run_resync();
+    // numbering reaches 1000 at the reset
+    say("core reset with the partners near sequence 1000");
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].next_seq = 985 + p;
+      add_frames(p, 50, 64, 600, 50);
+    end
+    while (partner[0].next_seq < 1000) #5;
+    core_reset_pulse(120.0, 0);
+    resume_after_core_reset(0);
+    drain("resync at 1000", 30000.0);
+    for (int p = 0; p < PORTS; p++) check_retry_registers(p);
+
+    // renumber while idle, then a reset in traffic near 40,000
+    say("core reset with the partners near sequence 40000");
+    core_reset_pulse(60.0, 0);
+    for (int p = 0; p < PORTS; p++) partner[p].next_seq = 39990 + 7 * p;
+    resume_after_core_reset(0);
+    for (int p = 0; p < PORTS; p++) add_frames(p, 50, 64, 600, 50);
+    while (partner[0].next_seq < 40000) #5;
+    core_reset_pulse(120.0, 0);
+    resume_after_core_reset(0);
+    drain("resync at 40000", 30000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_retry_registers(p);
+      check_counters(p, 0, 1);
+    end
+    check_errored();
+  endtask
+
+  // Directed retry cases
+
+  typedef struct {
+    string name;
+    int seq[3];
+    int length[3];
+    bit fcs_bad[3];
+    bit seq_fail[3];
+    bit abort_frame[3];
+    int refuse[3];
+    bit overlap[3];
+    expect_kind_t kind[3];
+    int answer[3];
+    int stored[3];
+    int frames;
+    int fill;
+    bit waiting;
+    int expected;
+  } retry_case_t;
+
+  localparam int STORED_GOOD = 0;
+  localparam int STORED_ERRORED = 1;
+  localparam int STORED_NONE = 2;
+  localparam int STORED_EITHER = 3;
+
+  function automatic retry_case_t retry_case(string name, int frames, int fill, bit waiting, int expected);
+    retry_case_t entry;
+    entry.name = name;
+    entry.frames = frames;
+    entry.fill = fill;
+    entry.waiting = waiting;
+    entry.expected = expected;
+    for (int n = 0; n < 3; n++) begin
+      entry.seq[n] = 100;
+      entry.length[n] = 64;
+      entry.fcs_bad[n] = 0;
+      entry.seq_fail[n] = 0;
+      entry.abort_frame[n] = 0;
+      entry.refuse[n] = -2;
+      entry.overlap[n] = 0;
+      entry.kind[n] = EXPECT_ACK;
+      entry.answer[n] = 100;
+      entry.stored[n] = STORED_GOOD;
+    end
+    return entry;
+  endfunction
+
+  function automatic void case_frame(ref retry_case_t entry, input int n, int seq, int length, expect_kind_t kind,
+                                     int answer, int stored);
+    entry.seq[n] = seq;
+    entry.length[n] = length;
+    entry.kind[n] = kind;
+    entry.answer[n] = answer;
+    entry.stored[n] = stored;
+  endfunction
+
+  // The retry table, one case per row, each after a setup frame 100
+  function automatic void build_cases(ref retry_case_t cases[$]);
+    retry_case_t entry;
+
+    entry = retry_case("in order, good, legal length", 2, -1, 0, 102);
+    case_frame(entry, 1, 101, 64, EXPECT_ACK, 101, STORED_GOOD);
+    cases.push_back(entry);
+
+    entry = retry_case("in order, good, length 60", 2, -1, 0, 102);
+    case_frame(entry, 1, 101, 60, EXPECT_ACK, 101, STORED_ERRORED);
+    cases.push_back(entry);
+
+    entry = retry_case("in order, good, length 9217", 2, -1, 0, 102);
+    case_frame(entry, 1, 101, 9217, EXPECT_ACK, 101, STORED_ERRORED);
+    cases.push_back(entry);
+
+    entry = retry_case("in order, FCS error", 2, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("in order, abort", 2, -1, 1, 101);
+    case_frame(entry, 1, 101, 100, EXPECT_NACK, 101, STORED_EITHER);
+    entry.abort_frame[1] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("duplicate, good FCS", 2, -1, 0, 101);
+    case_frame(entry, 1, 100, 64, EXPECT_ACK, 100, STORED_NONE);
+    cases.push_back(entry);
+
+    entry = retry_case("duplicate, FCS error", 2, -1, 0, 101);
+    case_frame(entry, 1, 100, 64, EXPECT_NONE, 0, STORED_NONE);
+    entry.fcs_bad[1] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("gap", 2, -1, 1, 101);
+    case_frame(entry, 1, 105, 64, EXPECT_NACK, 101, STORED_NONE);
+    cases.push_back(entry);
+
+    entry = retry_case("failed sequence check at d = 0", 2, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_NONE);
+    entry.seq_fail[1] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, N, good", 3, -1, 0, 102);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 101, 64, EXPECT_ACK, 101, STORED_GOOD);
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, other in order, good", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 102, 64, EXPECT_NONE, 0, STORED_NONE);
+    entry.overlap[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, N, good, length 60", 3, -1, 0, 102);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 101, 60, EXPECT_ACK, 101, STORED_ERRORED);
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, other in order, good, length 60", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 102, 60, EXPECT_NONE, 0, STORED_NONE);
+    entry.overlap[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, N, FCS error", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, N, abort", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 101, 90, EXPECT_NACK, 101, STORED_EITHER);
+    entry.abort_frame[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, other in order, refused after a stored cell", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 102, 200, EXPECT_NONE, 0, STORED_NONE);
+    entry.overlap[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, duplicate, good FCS", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 99, 64, EXPECT_ACK, 100, STORED_NONE);
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, duplicate, FCS error", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 100, 64, EXPECT_NONE, 0, STORED_NONE);
+    entry.fcs_bad[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, gap", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 103, 64, EXPECT_NONE, 0, STORED_NONE);
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, failed sequence check", 3, -1, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 101, 64, EXPECT_NONE, 0, STORED_NONE);
+    entry.seq_fail[2] = 1;
+    cases.push_back(entry);
+
+    // gap and duplicate at the edges of the half range
+    entry = retry_case("gap at d = 32767", 2, -1, 1, 101);
+    case_frame(entry, 1, 101 + 32767, 64, EXPECT_NACK, 101, STORED_NONE);
+    cases.push_back(entry);
+
+    entry = retry_case("duplicate at d = 32768", 2, -1, 0, 101);
+    case_frame(entry, 1, 101 + 32768, 64, EXPECT_ACK, 100, STORED_NONE);
+    cases.push_back(entry);
+
+    // refusals need group 0 filled by port 1
+    entry = retry_case("in order, middle cell refused", 2, 232, 1, 101);
+    case_frame(entry, 1, 101, 200, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.refuse[1] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("in order, first cell refused", 2, 234, 1, 101);
+    case_frame(entry, 1, 101, 200, EXPECT_NACK, 101, STORED_NONE);
+    entry.refuse[1] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("waiting, N, first cell refused", 3, 234, 1, 101);
+    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.fcs_bad[1] = 1;
+    case_frame(entry, 2, 101, 64, EXPECT_NACK, 101, STORED_NONE);
+    entry.refuse[2] = 1;
+    cases.push_back(entry);
+
+    entry = retry_case("refused last cell with a frame behind it", 3, 231, 1, 101);
+    case_frame(entry, 1, 101, 200, EXPECT_NACK, 101, STORED_ERRORED);
+    entry.refuse[1] = 1;
+    case_frame(entry, 2, 102, 64, EXPECT_NONE, 0, STORED_NONE);
+    entry.overlap[2] = 1;
+    cases.push_back(entry);
+  endfunction
+
+  // Bring group 0 to a cell count with port 1 while fab1 is stopped
+  task automatic top_up(int target);
+    bit [15:0] value;
+    int need;
+    reg_read(REG_GROUP_CELLS, value);
+    need = target - int'(value[8:0]);
+    if (need < 0) bench_fail($sformatf("group 0 holds %0d cells, more than %0d", value[8:0], target));
+    while (need >= 144) begin
+      void'(add_frame(1, 64 * 144 + 4, 7));
+      need -= 144;
+    end
+    if (need > 0) void'(add_frame(1, 64 * need + 4, 7));
+    wait_settled(1, 8000.0, "top up");
+    repeat (20) @(posedge core_clk);
+    reg_expect(REG_GROUP_CELLS, 16'(target), 16'h01FF, "GROUP_CELLS0 after top up");
+  endtask
+
+  task automatic wait_port0_quiet();
+    wait_settled(0, 8000.0, "case frame");
+    while (board[0].in_frame || fab_valid[0]) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  task automatic run_case(retry_case_t entry);
+    int base;
+    rxb_frame frames[3];
+    rxb_send sends[3];
+    say($sformatf("case: %s", entry.name));
+    base = model[0].expected;
+
+    for (int n = 0; n < entry.frames; n++) begin
+      rxb_send send;
+      int seq;
+      seq = (entry.seq[n] - 100 + base) & 16'hFFFF;
+
+      // a resend of an earlier number carries the same bytes
+      frames[n] = null;
+      for (int m = 0; m < n; m++)
+        if (entry.seq[m] == entry.seq[n] && entry.length[m] == entry.length[n]) frames[n] = frames[m];
+      if (frames[n] == null) frames[n] = new_data_frame(0, entry.length[n], -1, 0);
+      frames[n].seq = seq;
+      send = new();
+      send.frame = frames[n];
+      send.seq = seq;
+      send.fcs_bad = entry.fcs_bad[n];
+      send.seq_bad = entry.seq_fail[n];
+      send.abort_kind = entry.abort_frame[n] ? ABORT_IDLE : ABORT_NONE;
+      if (entry.abort_frame[n]) frames[n].abort_block = 5;
+      send.expect_refuse = (entry.refuse[n] >= 0);
+      send.expect_kind = entry.kind[n];
+      send.expect_seq = (entry.answer[n] - 100 + base) & 16'hFFFF;
+      sends[n] = send;
+      if (entry.stored[n] == STORED_GOOD || (entry.stored[n] == STORED_ERRORED && frames[n].illegal))
+        board[0].expect_frame(frames[n]);
+      else if (entry.stored[n] != STORED_NONE)
+        board[0].errored_allowed.push_back(frames[n]);
+
+      // fill the group just before the frame that must be refused
+      if (entry.refuse[n] >= 0 && entry.fill >= 0) begin
+        wait_port0_quiet();
+        top_up(entry.fill);
+      end
+      if (n + 1 < entry.frames && entry.overlap[n + 1]) begin
+        partner[0].scripted.push_back(send);
+        continue;
+      end
+      partner[0].scripted.push_back(send);
+      wait_port0_quiet();
+    end
+
+    // state after the case, then back to a synced state
+    if (model[0].waiting != entry.waiting || model[0].expected != ((entry.expected - 100 + base) & 16'hFFFF))
+      bench_fail($sformatf("case %s: model state %0d/%0d", entry.name, model[0].waiting, model[0].expected));
+    check_retry_registers(0);
+    if (entry.fill >= 0) begin
+      pri_en_value[1] = 8'hFF;
+      wait_settled(1, 8000.0, "release fill");
+      while (board[1].pending_total() != 0) @(posedge core_clk);
+      pri_en_value[1] = 8'h7F;
+    end
+    if (model[0].waiting) begin
+      rxb_send send;
+      rxb_frame frame;
+      frame = new_data_frame(0, 64, -1, 0);
+      frame.seq = model[0].nacked;
+      send = new();
+      send.frame = frame;
+      send.seq = frame.seq;
+      send.expect_kind = EXPECT_ACK;
+      send.expect_seq = frame.seq;
+      board[0].expect_frame(frame);
+      partner[0].scripted.push_back(send);
+      wait_port0_quiet();
+    end
+  endtask
+
+  task automatic run_cases();
+    retry_case_t cases[$];
+    rxb_send send;
+    rxb_frame frame;
+    nack_forbidden = 0;
+    build_cases(cases);
+
+    // port 2 wraps its numbering in the background
+    partner[2].next_seq = 65530;
+    add_frames(2, 16, 64, 200, 0);
+
+    // a failed check while unsynced gets no answer and leaves the port unsynced
+    frame = new_data_frame(0, 64, -1, 0);
+    send = new();
+    send.frame = frame;
+    send.seq = 16'd300;
+    send.seq_bad = 1;
+    send.expect_kind = EXPECT_NONE;
+    partner[0].scripted.push_back(send);
+    wait_port0_quiet();
+    reg_expect(REG_RETRY_STATE, 16'h0000, 16'h0003, "RETRY_STATE0 after a failed check while unsynced");
+
+    // first frame syncs port 0
+    pri_en_value[1] = 8'h7F;
+    frame = new_data_frame(0, 64, -1, 0);
+    frame.seq = 16'd7;
+    send = new();
+    send.frame = frame;
+    send.seq = frame.seq;
+    send.expect_kind = EXPECT_ACK;
+    send.expect_seq = frame.seq;
+    board[0].expect_frame(frame);
+    partner[0].scripted.push_back(send);
+    wait_port0_quiet();
+
+    foreach (cases[n]) run_case(cases[n]);
+    pri_en_value[1] = 8'hFF;
+    drain("cases", 30000.0);
+    check_errored();
+    check_counters(0, 0, 1);
+    check_counters(1, 7, 1);
+    check_counters(2, 0, 1);
+    check_retry_registers(2);
+  endtask
+
+  // Watchdog
+
+  initial begin : watchdog
+    realtime limit;
+    limit = 150000.0;
+    wait (clocks_ready);
+    #(limit);
+    bench_fail($sformatf("watchdog after %0.0f ns", limit));
+  end
+
+  // Each run is its own process, which keeps every coroutine of moderate size
+  bit run_go = 0;
+  bit run_done = 0;
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "lengths") begin
+      run_lengths();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "priority") begin
+      run_priority();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "errors") begin
+      run_errors();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "refusal") begin
+      run_refusal();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "pause") begin
+      run_pause();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "stop") begin
+      run_stop();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ring") begin
+      run_ring();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "overflow") begin
+      run_overflow();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "resync") begin
+      run_resync();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "cases" || test_name == "corrupt") begin
+      run_cases();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    string names[] = '{"workload", "lengths", "priority", "errors", "refusal", "pause", "resets", "stop", "ring",
+                       "overflow", "resync", "cases", "corrupt"};
+    bit known;
+    wait (run_go);
+    known = 0;
+    foreach (names[n]) if (names[n] == test_name) known = 1;
+    if (!known) bench_fail($sformatf("unknown test %s", test_name));
+  end
+
+  // Main sequence
+
+  initial begin : main
+    real period;
+    int seed;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if (test_name == "overflow") core_period = 2.0;
+    if ($value$plusargs("core_period_ns=%f", period)) core_period = period;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($test$plusargs("trace")) trace = 1;
+    crc_setup();
+    begin
+      // check the CRC against its reference value
+      rxb_frame probe;
+      bit [31:0] crc;
+      string text;
+      text = "123456789";
+      crc = 32'hFFFFFFFF;
+      for (int i = 0; i < text.len(); i++) crc = crc_step(crc, text[i]);
+      if (~crc != 32'hCBF43926) bench_fail("CRC-32 reference value");
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p] = new(p);
+      model[p] = new(p);
+      board[p] = new(p);
+      partner[p].model = model[p];
+      partner[p].board = board[p];
+      model[p].board = board[p];
+      partner[p].hold = 1;
+    end
+    say($sformatf("core_clk period %0.6f ns", core_period));
+    clocks_ready = 1;
+
+    // every reset asserted from the start, released apart
+    #60;
+    monitors_on = 1;
+    ring_monitor_on = 1;
+    #0.37;
+    rx_rst_n[0] = 1;
+    #1.1;
+    rx_rst_n[1] = 1;
+    #0.6;
+    rx_rst_n[2] = 1;
+    #0.9;
+    rx_rst_n[3] = 1;
+    #1.3;
+    ring_rst_n = 1;
+    #0.7;
+    core_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    core_in_reset = 0;
+    repeat (3) @(posedge ring_clk);
+    ring_in_reset = 0;
+    repeat (16) @(posedge rx_clk[0]);
+    repeat (16) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) partner[p].resume($realtime);
+    say("out of reset");
+
+    run_go = 1;
+    wait (run_done);
+
+    check_errored();
+    $display("FIGURE ack_latency_max_cycles %0d", ack_latency_max);
+    $display("FIGURE cycles %0d", core_cycles);
+    say($sformatf("%0d retry messages, %0d NACKs", message_total, nack_total));
+    if (!bench_failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
