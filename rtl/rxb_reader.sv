@@ -382,14 +382,24 @@ module rxb_reader #(
     end
   end
 
-  // Clear the tags in reset, so that the control outputs are known. The
-  // register loads whenever it is free, to keep the enable off the late
-  // ready path.
+  // Clear the tags in reset and whenever no beat loads, so that the control
+  // outputs stay known while the FIFO holds nothing written. The register
+  // loads whenever it is free, to keep the enable off the late ready path.
+  logic [138:0] next_beat;
+
+  assign next_beat = skid_valid ? skid_beat : fifo_head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_beat[138:128] <= '0;
     end else if (out_free) begin
-      out_beat <= skid_valid ? skid_beat : fifo_head;
+      out_beat[138:128] <= (skid_valid | pop) ? next_beat[138:128] : 11'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_beat[127:0] <= next_beat[127:0];
     end
   end
 

@@ -7,6 +7,49 @@ synth = "build/rxb_port/results/asap7/rxb_port/base/1_2_yosys.v"
 odb = "build/rxb_port/results/asap7/rxb_port/base/6_final.odb"
 gds = "build/rxb_port/results/asap7/rxb_port/base/6_final.gds"
 
+# Pin budgets of the partition, from the top's
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["cell_slot", "adm_answer", "adm_grant", "llr_ack_*", "xoff_state*", "cfg_*", "cnt_req", "cnt_sel*", "ctl_stop"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["cell_*", "adm_*", "llr_end_*", "cnt_valid", "cnt_data*", "ctl_stopped"]
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["scan*"]
+modes = ["func"]
+optional = true
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["core_clk", "rx_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # The bench runs the partition inside the top, whose memories need these
 [[macro]]
 name = "fakeram_256x64"

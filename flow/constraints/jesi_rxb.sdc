@@ -50,8 +50,10 @@ set_input_delay {*}$outside -min 0 [get_ports {fab*_ready fab*_pri_en*}]
 set_output_delay {*}$outside -max 445 [get_ports {fab*_valid fab*_data* fab*_sop fab*_eop fab*_err fab*_bytes* fab*_prio*}]
 set_output_delay {*}$outside -min 0 [get_ports {fab*_valid fab*_data* fab*_sop fab*_eop fab*_err fab*_bytes* fab*_prio*}]
 
-# Scan outputs carry no function in this mode
-set_output_delay {*}$outside -max 355 [get_ports scan_out*]
+# Scan ports carry no function in this mode, so they get 40% of the period
+set_input_delay {*}$outside -max 356 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 356 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Configuration ring, west and east edges

@@ -42,8 +42,10 @@ set top_outputs [get_ports {cell_valid cell_data* cell_start cell_prio* cell_las
 set_output_delay {*}$outside -max 355 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
-# Scan outputs carry no function in this mode
-set_output_delay {*}$outside -max 355 [get_ports scan_out*]
+# Scan ports carry no function in this mode, so they get 40% of the period
+set_input_delay {*}$outside -max 356 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 356 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Resets are asynchronous and meet two synchroniser flops, so only a bound of one core cycle applies.
