@@ -27,7 +27,8 @@ Models
        complement), keeps a replay buffer, retires frames on ACK, replays from
        N on NACK N and from the oldest frame after a timeout, and encodes
        64b/66b blocks two a cycle with deficit idles (84 bytes a 64-byte frame
-       on average)
+       on average). It can also send a run of empty frames, a start and a
+       terminate block in one cycle each, all with one number.
    * - ``rxb_retry_model``
      - one a port: the expected number E, ``synced``, ``waiting`` and N of the
        retry table, applied to every frame end in the order of the wire
@@ -75,7 +76,8 @@ Every reset is asserted at time zero for 60 ns, more than eight cycles of
 ``ring_clk``, and released at its own moment. ``rx_clk0`` to ``rx_clk3`` run at
 1.28 ns with phases of 0.17, 0.53, 0.91 and 1.13 ns, ``ring_clk`` at 4.0 ns.
 A watchdog ends each run at 150 us of simulated time. The twelve runs take
-about 8 s together.
+about 14 s together, of which the ``errors`` run takes about 5 s (95 us
+simulated) because of its flood of empty frames.
 
 Checks in every run
 -------------------
@@ -150,8 +152,15 @@ Runs
        ordered set, idle, bad sync header and second start inside a frame,
        loss of lock, a lost ACK followed by a timeout replay (the duplicate is
        dropped and ACKed again), and a duplicate with a bad FCS (no answer).
-       ``RETRY_STATE`` and ``RETRY_EXPECTED`` against the model.
-     - Retry, PCS input, DR-7, DR-13, DR-16
+       Every port also sends frames of 20, 33, 47, 49, 60, 63, 64, 65, 80, 97,
+       128 and 129 bytes (the runts ACKed and delivered errored) and three
+       MAC control frames of opcode 0x0002 between its data frames.
+       ``RETRY_STATE`` and ``RETRY_EXPECTED`` against the model. Then each
+       port takes its own default priority (7, 5, 3 and 1), sends a gap and
+       65,540 empty gap frames while it waits (no answer), and frame N. The
+       dropped counter must read above 65,535 with two words and match the
+       model, and every word reads zero after a core reset.
+     - Retry, PCS input, Registers, DR-7, DR-13, DR-16
    * - ``refusal``
      - Group 0 filled to 233 cells with both readers stopped, then a
        two-cell frame with a frame behind it: its last cell is refused (NACK,
@@ -159,7 +168,12 @@ Runs
        new frame of port 1 is refused at its first cell. After draining, 228
        cells and a 16-cell frame on each port at once: both close, 236 cells,
        and ``QUEUE_CELLS`` of both ports sum to it. Everything is delivered
-       once after the readers restart.
+       once after the readers restart. Then in each group one port holds 180
+       one-cell frames with its reader stopped while the other port's reader
+       frees cells, stalls and lets its writer take 32 more. Cell counts are
+       compared, and the held frames must come out intact, so that no free
+       can release a cell the other port still holds. This is done both ways
+       round.
      - Admission and flow control, DR-5, DR-11
    * - ``pause``
      - XOFF and XON at 48 and 32 cells, at programmed 10 and 4, and at 6 and
@@ -172,21 +186,31 @@ Runs
        inside a replay window act within 24 cycles and add no NACK.
      - Pause, Admission and flow control, DR-4
    * - ``resets``
-     - ``rx_rst_n1`` in mid-frame with the other ports running, and a start
-       block in the first cycle after its flush (16 ``rx_clk`` and 16
-       ``core_clk`` cycles). ``core_rst_n`` in mid-traffic with a ring command
-       inside it (answered with bits 14 and 13), a ring command in the first
-       ring cycle after it, the fabric ready throughout, registers back at
-       their reset values. ``ring_rst_n`` while the node holds a write (no
-       answer, write free), a header in the first cycle the ring domain takes
-       (edge e3), registers kept.
+     - ``rx_rst_n<p>`` on every port inside a 1,500-byte MAC control frame,
+       which must leave no message and no count. Then ``rx_rst_n<p>`` on
+       every port in mid-frame (20 to 95 ns into it) with the other ports
+       running, each with a start block in the first cycle after its flush
+       (16 ``rx_clk`` and 16 ``core_clk`` cycles). ``core_rst_n`` in
+       mid-traffic with a ring command inside it (answered with bits 14 and
+       13), a ring command in the first ring cycle after it, the fabric ready
+       throughout, registers back at their reset values. ``ring_rst_n`` while
+       the node holds a write (no answer, write free), a header in the first
+       cycle the ring domain takes (edge e3), registers kept.
      - Resets, Clocks and resets, DR-6, DR-12
    * - ``stop``
      - Port 1 stopped in mid-frame through ``PORT_ENABLE``: ``PORT_STATUS``
        shows it down, its counter reads zero, its buffered frames are read,
        and after the restart ``RETRY_STATE`` is clear and the first frame
        resyncs. Port 2 stopped with ``rx_clk2`` halted: down within 256 core
-       cycles plus the ring's read time, then restarted.
+       cycles plus the ring's read time, then restarted. Every port is then
+       stopped twice in mid-frame (6 to 72 ns into it) while the others run.
+       While it is down, ``PORT_STATUS`` must show exactly that port down,
+       its counters read zero, and its partner sends for 250 ns, which must
+       draw no message and store nothing. Last come four rounds in which every
+       ``rx_clk`` halts in the third cell of a frame, 0 to 3 cycles later on
+       each port in turn, and all ports are stopped at once. In every round
+       some port, and over the four rounds every port, must close a frame
+       whose stored cells have all left for the buffer.
      - Port stop and start, DR-6, DR-15
    * - ``ring``
      - Reset values of every register, unmapped addresses (read zero, writes
@@ -232,6 +256,12 @@ Decisions the specification leaves open
   is outside the specified frequency. A frame there may also be lost whole in
   the full FIFO.
 * Register bits outside the listed fields are not checked.
+* With every ``rx_clk`` halted, a ``PORT_STATUS`` read that begins more than
+  356 core cycles after the write to ``PORT_ENABLE`` must show the ports
+  down. This is the 256-cycle timeout plus 100 cycles for the drain of the
+  last message and the status path, which the specification does not give.
+* An empty frame has no bytes 12 to 15, so the bench takes its priority to be
+  the port's default.
 * A frame refused at its first cell counts as dropped and one closed after
   stored cells as errored, so the bench checks the errored counter exactly and
   the dropped counter through the total of every frame counted once.
@@ -245,5 +275,15 @@ Not covered
 * The fabric beat "in the first cycle after a reset" can only be checked as
   ``ready`` held high through the reset, because the buffer is empty after a
   core reset and the other resets do not touch the fabric domain.
-* Counter wrap and the upper counter words beyond the traffic of a run.
+* Counter wrap, and the upper counter words beyond the traffic of a run,
+  except the dropped counter of the flooded priority of each port.
 * A change of ``PORT_ENABLE`` while a stop or start is in progress.
+* The restart handshake at the partition pins (``ctl_stop`` held for two
+  cycles after the gate opens) cannot be seen from the top. A restart that
+  drops ``ctl_stop`` one cycle early behaves the same at the pins.
+* The edge at which an rx domain leaves reset is hidden behind the FIFO flush
+  that follows it, so only the first start block after the flush is checked.
+* The handover of a cell to the buffer, and the end of a flush inside the
+  partition, can move by a cycle or a slot without any change at the pins
+  beyond latency, which the specification bounds only for messages, XOFF and
+  pause.

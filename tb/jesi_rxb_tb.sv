@@ -665,17 +665,44 @@ module jesi_rxb_tb;
     seen = $realtime;
   endtask
 
-  task automatic port_restart(int p);
+  task automatic ports_restart(bit [3:0] ports);
     realtime seen;
-    enable_value[p] = 1;
+    enable_value[3:0] |= ports;
     reg_write(REG_PORT_ENABLE, enable_value);
-    wait_status(p, 1, 2000.0, seen);
-    port_down[p] = 0;
-    model[p].port_start();
-    reg_expect(REG_RETRY_STATE + 16'(2 * p), 16'h0000, 16'h0003, $sformatf("RETRY_STATE%0d after start", p));
-    partner[p].uncertain_sends = 0;
-    partner[p].resume($realtime);
-    say($sformatf("port %0d restarted", p));
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      wait_status(p, 1, 2000.0, seen);
+      port_down[p] = 0;
+      model[p].port_start();
+      reg_expect(REG_RETRY_STATE + 16'(2 * p), 16'h0000, 16'h0003, $sformatf("RETRY_STATE%0d after start", p));
+      partner[p].uncertain_sends = 0;
+      partner[p].resume($realtime);
+      say($sformatf("port %0d restarted", p));
+    end
+  endtask
+
+  task automatic port_restart(int p);
+    ports_restart(4'(1 << p));
+  endtask
+
+  // PORT_STATUS shows exactly the ports that are down
+  task automatic check_status(string when);
+    bit [15:0] status;
+    bit [7:0] expected;
+    expected = 8'h00;
+    for (int p = 0; p < PORTS; p++) expected |= port_down[p] ? 8'(8'h10 << p) : 8'(8'h01 << p);
+    reg_read(REG_PORT_STATUS, status);
+    if (status[7:0] != expected)
+      bench_fail($sformatf("PORT_STATUS 0x%02h %s, expected 0x%02h", status[7:0], when, expected));
+  endtask
+
+  // Every counter of a port that is down reads zero
+  task automatic check_down_counters(int p);
+    longint count;
+    for (int k = 0; k < 4; k++) begin
+      read_counter(p, default_prio[p], k, 1, count);
+      if (count != 0) bench_fail($sformatf("counter %0d of down port %0d reads %0d", k, p, count));
+    end
   endtask
 
   // Runs
@@ -784,8 +811,14 @@ module jesi_rxb_tb;
 
   task automatic run_errors();
     rxb_frame frame;
+    int boundary[12] = '{20, 33, 47, 49, 60, 63, 64, 65, 80, 97, 128, 129};
+    int pcp[PORTS] = '{-1, 1, -1, 4};
     say("errors on every port under traffic");
     for (int p = 0; p < PORTS; p++) partner[p].extra_idle = 2;
+
+    // send lengths around the runt limit and the word and cell ends
+    foreach (boundary[k])
+      for (int p = 0; p < PORTS; p++) void'(add_frame(p, boundary[(k + 3 * p) % $size(boundary)], pcp[p]));
 
     // port 0: FCS errors, runts with a good FCS, an ordered set inside a frame
     for (int n = 0; n < 50; n++) begin
@@ -821,6 +854,17 @@ module jesi_rxb_tb;
       if (n == 10) set_abort(frame, ABORT_START, 3);
       if (n == 29) frame.drop_acks = 1;
     end
+
+    // slip MAC control frames between data frames
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        byte unsigned params[$];
+        params.push_back(8'(k));
+        params.push_back(8'(p));
+        while (partner[p].sent_frames < 8 + 9 * k) #5;
+        partner[p].control.push_back(new_control_frame(p, 16'h0002, params, 64 + 450 * k + 40 * p));
+      end
+    end
     drain("errors", 30000.0);
     if (partner[3].acks_dropped != 1 || partner[3].timeouts < 1) bench_fail("lost ACK was not replayed");
     say("duplicate after a lost ACK was acknowledged again");
@@ -842,6 +886,67 @@ module jesi_rxb_tb;
     check_counters(1, 1, 2);
     check_counters(2, 0, 1);
     check_counters(3, 4, 1);
+    for (int p = 0; p < PORTS; p++) check_counters(p, pcp[p] < 0 ? 0 : pcp[p], 1);
+
+    gap_flood();
+  endtask
+
+  // Carry the dropped counters past 16 bits with empty gap frames while each
+  // port waits, then clear them with a core reset.
+  task automatic gap_flood();
+    int count;
+    int prio[PORTS];
+    count = 65540;
+    say($sformatf("%0d empty gap frames on every port while it waits", count));
+
+    // give each port its own default priority
+    for (int p = 0; p < PORTS; p++) begin
+      prio[p] = 7 - 2 * p;
+      default_prio[p] = prio[p];
+      reg_write(REG_PORT_CONFIG + 16'(p), 16'(prio[p]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      rxb_frame frame;
+      rxb_send send;
+      frame = new_data_frame(p, 64, -1, default_prio[p]);
+      send = new();
+      send.frame = frame;
+      send.seq = (model[p].expected + 5) & 16'hFFFF;
+      send.expect_kind = EXPECT_NACK;
+      send.expect_seq = model[p].expected;
+      partner[p].scripted.push_back(send);
+      partner[p].empty_frame = frame;
+      partner[p].empty_seq = send.seq;
+      partner[p].empty_count = count;
+    end
+    for (int p = 0; p < PORTS; p++) wait_settled(p, 120000.0, "gap flood");
+
+    // end the wait with frame N
+    for (int p = 0; p < PORTS; p++) begin
+      rxb_frame frame;
+      rxb_send send;
+      frame = new_data_frame(p, 64, -1, default_prio[p]);
+      frame.seq = model[p].nacked;
+      send = new();
+      send.frame = frame;
+      send.seq = frame.seq;
+      send.expect_kind = EXPECT_ACK;
+      send.expect_seq = frame.seq;
+      board[p].expect_frame(frame);
+      partner[p].scripted.push_back(send);
+    end
+    drain("gap flood", 10000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      longint dropped;
+      check_counters(p, prio[p], 2);
+      read_counter(p, prio[p], 3, 2, dropped);
+      if (dropped <= 65535) bench_fail($sformatf("dropped counter of port %0d reads %0d after the flood", p, dropped));
+    end
+
+    // clear every word with a core reset
+    core_reset_pulse(100.0, 0);
+    resume_after_core_reset(0);
+    for (int p = 0; p < PORTS; p++) check_counters(p, prio[p], 3);
   endtask
 
   // Fill group 0 with the readers stopped
@@ -924,6 +1029,39 @@ module jesi_rxb_tb;
     check_errored();
     check_counters(0, 0, 2);
     check_counters(1, 0, 2);
+
+    // hold most cells of each group on one port
+    shared_group('{1, 2}, '{0, 3});
+    shared_group('{0, 3}, '{1, 2});
+    check_errored();
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 2);
+  endtask
+
+  // A cell freed by one reader must not release a cell that the other port
+  // of the group still holds.
+  task automatic shared_group(int held[2], int busy[2]);
+    say($sformatf("ports %0d and %0d hold 180 cells, ports %0d and %0d churn", held[0], held[1], busy[0], busy[1]));
+    for (int g = 0; g < 2; g++) begin
+      pri_en_value[held[g]] = 8'h00;
+      add_frames(held[g], 180, 64, 64, 0);
+    end
+    for (int g = 0; g < 2; g++) wait_settled(held[g], 8000.0, "hold cells");
+
+    // free cells on the busy ports, then stall their readers
+    for (int g = 0; g < 2; g++) add_frames(busy[g], 40, 64, 200, 0);
+    for (int g = 0; g < 2; g++) wait_settled(busy[g], 8000.0, "churn");
+    for (int g = 0; g < 2; g++) while (board[busy[g]].pending_total() != 0 || board[busy[g]].in_frame) #20;
+    for (int g = 0; g < 2; g++) begin
+      pri_en_value[busy[g]] = 8'h00;
+      add_frames(busy[g], 8, 256, 256, 0);
+    end
+    for (int g = 0; g < 2; g++) wait_settled(busy[g], 8000.0, "stalled churn");
+    #100;
+    check_cell_counts($sformatf("ports %0d and %0d holding", held[0], held[1]));
+
+    for (int q = 0; q < PORTS; q++) pri_en_value[q] = 8'hFF;
+    drain("shared group", 30000.0);
+    check_cell_counts("shared group drained");
   endtask
 
   // Wait for a rise on xoff or pause and return its launch time
@@ -1116,13 +1254,34 @@ module jesi_rxb_tb;
   task automatic run_resets();
     bit [15:0] value;
 
-    // rx reset of one port while the others run
-    say("rx_rst_n1 in mid-frame, other ports running");
+    // cut a MAC control frame with an rx reset
+    say("rx reset inside a MAC control frame on every port");
+    for (int p = 0; p < PORTS; p++) add_frames(p, 4, 64, 200, 0);
+    for (int p = 0; p < PORTS; p++) wait_settled(p, 8000.0, "before the control frames");
+    for (int p = 0; p < PORTS; p++) begin
+      byte unsigned params[$];
+      params.push_back(8'h00);
+      params.push_back(8'(p));
+      partner[p].control.push_back(new_control_frame(p, 16'h0002, params, 1500));
+      while (partner[p].current == null || $realtime - partner[p].current.t_start < 30.0 + 15.0 * p) #1;
+      rx_reset_pulse(p, 40.0);
+    end
+    for (int p = 0; p < PORTS; p++) add_frames(p, 4, 64, 200, 0);
+    drain("control frames cut", 10000.0);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 1);
+
+    // reset each rx side in mid-frame
+    say("rx reset in mid-frame on every port, other ports running");
     for (int p = 0; p < PORTS; p++) add_frames(p, 80, 64, 1518, 50);
-    while (partner[1].current == null || $realtime - partner[1].current.t_start < 20.0) #1;
-    rx_reset_pulse(1, 40.0);
+    for (int n = 0; n < PORTS; n++) begin
+      int p;
+      p = (n + 1) % PORTS;
+      while (partner[p].current == null || partner[p].current.frame.control ||
+             $realtime - partner[p].current.t_start < 20.0 + 25.0 * n) #1;
+      rx_reset_pulse(p, 40.0);
+    end
     drain("rx reset", 30000.0);
-    check_retry_registers(1);
+    for (int p = 0; p < PORTS; p++) check_retry_registers(p);
 
     // core reset in mid-traffic, a ring command inside it
     say("core_rst_n in mid-traffic");
@@ -1241,6 +1400,97 @@ module jesi_rxb_tb;
     check_counters(0, 0, 1);
     check_counters(1, 0, 1);
     check_counters(2, 0, 1);
+
+    // stop every port twice in mid-frame
+    say("stop and restart every port in mid-frame");
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < PORTS; p++) stop_in_frame(p, 6.0 + 22.0 * ((p + 2 * round) % 4));
+    drain("stops on every port", 40000.0);
+
+    // Halt the rx clocks at each word of a cell in turn, so that in one round
+    // the core side must close a frame whose stored cells have all left.
+    for (int round = 0; round < 4; round++) halted_round(round);
+    drain("halted rx clocks", 40000.0);
+    for (int p = 0; p < PORTS; p++) check_retry_registers(p);
+    check_errored();
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 2);
+  endtask
+
+  // Stop port p some time into a frame, feed it while down, then restart it
+  task automatic stop_in_frame(int p, realtime into);
+    realtime seen;
+    for (int q = 0; q < PORTS; q++) add_frames(q, 5, 600, 1400, 0);
+    while (partner[p].current == null || partner[p].current.frame.control ||
+           $realtime - partner[p].current.t_start < into) #1;
+    partner[p].uncertain_sends = 1;
+    partner[p].cut_current($realtime);
+    model[p].disrupt($realtime, 100.0);
+    partner[p].hold = 1;
+    enable_value[p] = 0;
+    reg_write(REG_PORT_ENABLE, enable_value);
+    wait_status(p, 0, 3000.0, seen);
+    port_down[p] = 1;
+    say($sformatf("port %0d down, stopped %0.0f ns into a frame", p, into));
+    check_status($sformatf("with port %0d down", p));
+    check_down_counters(p);
+
+    // feed the down port, which must ignore it
+    partner[p].hold = 0;
+    #250;
+    partner[p].hold = 1;
+    while (partner[p].current != null) #5;
+    port_restart(p);
+    check_status($sformatf("after port %0d restarted", p));
+  endtask
+
+  // Halt one rx clock a few cycles after the third cell of a frame began
+  task automatic halt_lane(int p, int extra);
+    forever begin
+      @(posedge rx_clk[p]);
+      if (partner[p].current != null && !partner[p].current.frame.control && partner[p].current.cell_times.size() == 3)
+        break;
+    end
+    repeat (extra) @(posedge rx_clk[p]);
+    #0.1;
+    rx_stop[p] = 1;
+    @(negedge rx_clk[p]);
+    partner[p].disrupt($realtime);
+    model[p].disrupt($realtime, 100.0);
+  endtask
+
+  task automatic halted_round(int round);
+    realtime answered;
+    say($sformatf("halt every rx clock in mid-frame, round %0d", round));
+    for (int p = 0; p < PORTS; p++) add_frames(p, 6, 1000, 1400, 0);
+    fork
+      halt_lane(0, round % 4);
+      halt_lane(1, (round + 1) % 4);
+      halt_lane(2, (round + 2) % 4);
+      halt_lane(3, (round + 3) % 4);
+    join
+    enable_value[3:0] = 4'h0;
+    reg_write(REG_PORT_ENABLE, enable_value);
+    answered = $realtime;
+
+    // A read that begins after the timeout and the drain must see every port down.
+    forever begin
+      bit [15:0] status;
+      realtime begun;
+      begun = $realtime;
+      reg_read(REG_PORT_STATUS, status);
+      if (status[7:0] == 8'hF0) break;
+      if (cycles_between(answered, begun) > 256 + 100)
+        bench_fail($sformatf("PORT_STATUS 0x%02h %0d core cycles after stopping halted ports", status[7:0],
+                             cycles_between(answered, begun)));
+    end
+    say($sformatf("every port down %0d core cycles after the write", cycles_between(answered, $realtime)));
+    for (int p = 0; p < PORTS; p++) port_down[p] = 1;
+    check_status("with every rx clock halted");
+    for (int p = 0; p < PORTS; p++) check_down_counters(p);
+    for (int p = 0; p < PORTS; p++) rx_stop[p] = 0;
+    #300;
+    ports_restart(4'hF);
+    check_status("after the halted round");
   endtask
 
   task automatic run_ring();

@@ -325,6 +325,9 @@ package rxb_tb_pkg;
     bit hold;
     bit may_nack;
     bit uncertain_sends;
+    rxb_frame empty_frame;
+    int empty_count;
+    int empty_seq;
     int deficit;
     int extra_idle;
     int sent_frames;
@@ -349,9 +352,13 @@ package rxb_tb_pkg;
       next_seq = 0;
     endfunction
 
+    // Keep the null test in its own expression, because Verilator 5.046
+    // dropped it when it was joined with the count test.
     function bit idle();
-      return fresh.size() == 0 && replay.size() == 0 && scripted.size() == 0 && control.size() == 0
-             && current == null;
+      bit quiet;
+      quiet = fresh.size() == 0 && replay.size() == 0 && scripted.size() == 0 && control.size() == 0
+              && current == null;
+      return quiet && empty_count == 0;
     endfunction
 
     function void push(bit [65:0] block, byte mark, rxb_send owner, rxb_send ender);
@@ -441,6 +448,22 @@ package rxb_tb_pkg;
       for (int i = 0; i < extra_idle; i++) push_idle();
     endfunction
 
+    // Start and terminate with no byte between, one frame a cycle
+    function void encode_empty(rxb_send send);
+      byte unsigned preamble[7];
+      byte unsigned zero[7];
+      foreach (zero[i]) zero[i] = 8'h00;
+      preamble[0] = send.seq[15:8];
+      preamble[1] = send.seq[7:0];
+      preamble[2] = ~send.seq[15:8];
+      preamble[3] = ~send.seq[7:0];
+      preamble[4] = 8'h55;
+      preamble[5] = 8'h55;
+      preamble[6] = 8'hD5;
+      push(control_block(BLOCK_START, preamble), MARK_START, send, null);
+      push(control_block(8'h87, zero), MARK_FIRST, send, send);
+    endfunction
+
     function void push_abort(rxb_send send);
       byte unsigned filler[7];
       foreach (filler[i]) filler[i] = 8'h00;
@@ -498,6 +521,16 @@ package rxb_tb_pkg;
         send = scripted.pop_front();
         sent_frames++;
         encode(send);
+        return;
+      end
+      if (empty_count > 0) begin
+        send = new();
+        send.frame = empty_frame;
+        send.seq = empty_seq;
+        send.abort_kind = ABORT_NONE;
+        empty_count--;
+        sent_frames++;
+        encode_empty(send);
         return;
       end
       if (pointer < replay.size()) begin
