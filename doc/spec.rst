@@ -270,3 +270,129 @@ Budgets
    * - allocation that reaches a threshold to XOFF on ``tx<p>_xoff``
      - count 1, compare 1, top pipeline 1, partition input 1, output 1, so 5
      - 6
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the north edge and runs as a balanced
+two-level trunk along the strip to four taps, one at the north edge of each
+partition column. Each tap drives its column's regional gates: the partition
+gate, the gates of the two bank pairs above the column, and one ungated top
+region. The taps arrive within 40 ps of each other.
+
+Every ``core_clk`` sink (top flip-flops, SRAM clock pins and partition
+flip-flops) is placed between 250 and 350 ps at the slow corner, so the whole
+domain stays within the 100 ps skew limit. The tap spread takes 40 ps of that
+and each column the other 60 ps. Ahead of a partition's pin sit the root, two
+trunk levels of up to 183 um, the gate and the drop to the pin, about 150 to
+200 ps, so the partition's own tree is held to about 150 ps.
+
+The gates sit at the taps, but their enables launch from flip-flops at full
+insertion delay, so an enable path loses most of the trunk latency from its
+cycle. Every gate enable is therefore a register placed next to its gate and
+computed a cycle ahead. A partition gate closes only after the stop handshake,
+and a core reset forces every gate open. A bank pair's gate opens one cycle
+ahead of each access and stays shut otherwise.
+
+``rx_clk<p>`` goes straight from its south pin to partition p, whose tree
+gives 350 ps or less. The ring clock tree stays within the top. There is no
+clock mux in the block. In scan shift the test clock drives every clock port,
+and ``test_mode`` opens every gate.
+
+Synthesis gates every register that has an enable (Yosys ``clockgate`` with
+``ICGx1``), so that idle power stays within 20% of full load. Only the rx input
+registers, the FIFO pointers and the timers run free.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the PCS column and the fabric.
+
+.. code-block:: text
+
+    north: fab0 | fab1 | core_clk | fab2 | fab3 (each above its reader's column)
+    +------+---------------------+-----------------+---------------------+------+
+    | west | group 0: pairs 0..3 | centre logic    | group 1: pairs 4..7 | east |
+    | col  | + link RAM 0        | engine, alloc,  | + link RAM 1        | col  |
+    | rdr0 |                     | queues, regs    |                     | rdr3 |
+    +------+---------------------+-----------------+---------------------+------+
+    | boundary strip: taps and gates, boundary registers                        |
+    +----------------+--+----------------+--+----------------+--+----------------+
+    |    u_port0     |ch|    u_port1     |ch|    u_port2     |ch|    u_port3     |
+    +----------------+--+----------------+--+----------------+--+----------------+
+    south: pcs0/tx0/rx_clk0 ... pcs3/tx3/rx_clk3, west to east
+    west edge: ring_in, ring_clk, ring_rst_n, scan; east edge: ring_out, scan
+
+Each bank pair stands as two upright 256x64 macros (16.72 x 42 um) facing
+each other (MY and R0) across a channel of about 8 um that holds the pair's
+address and data registers. Over an SRAM, M1 to M4 are blocked and M8 and M9
+carry power, so M6 is the only horizontal signal layer there, with 656 tracks.
+A group needs about 620 horizontal wires, so its write crossbar (two 128-bit
+buses) runs on M6 and M7 over the boundary strip and the northern part of its
+two partitions and rises into the pair channels. Only the read crossbar, the
+row addresses and the link-RAM buses cross the SRAMs, about 370 tracks. No data
+bus crosses the middle of the strip.
+
+Partitions route M1 to M5 and keep M6 free under the write crossbar, and their
+supply pins are at most on M6. The top routes signals on M1 to M7 and carries
+power on an M8 and M9 mesh. Channels between partitions are 12 um at most.
+The outline and partition sizes come from the first synthesis, as derived in
+doc/flow.rst.
+
+Static IR drop is split 2% to the top and 1% to each partition, with 4 mW for
+each 256x64 and 2 mW for each 256x32 macro.
+
+Unit rules
+----------
+
+These rules were settled while the units were written. The interface page
+holds everything that is visible at the pins.
+
+Receive side:
+
+* A frame cut before its first data byte writes nothing to the FIFO, so the
+  retry logic sees the next frame as a gap.
+* An abort ends the frame with its held word marked last, or with an end
+  marker when no word is held. Aborted ends carry ``crc_ok`` and ``len_ok``
+  low.
+* A frame over 9,216 bytes stores its first 576 words and then an end marker
+  that carries the CRC result with ``len_ok`` low.
+* A frame whose first word finds the FIFO full is dropped whole, because the
+  core side never saw it.
+* A stop cuts the open frame. The core side leads the flush with a level
+  request, the rx side answers, and the core side leaves the flush only after
+  it has seen the answer rise and fall, so the FIFO stays flushed while
+  ``rx_clk`` is stopped.
+
+Partition core side:
+
+* A NACK in the same cycle as a first word sets E back first, so the frame is
+  compared with N.
+* A closing end is requested only when the frame's last cell has already
+  started its handover. Otherwise the held cell carries the errored end.
+* The partition discards every cell of a frame after its first refusal, and
+  the top refuses every later request of that frame until the next first
+  cell.
+* Each frame is counted once, when its deciding entry leaves the cell stage.
+* After the partition is idle it waits eight cycles before raising
+  ``ctl_stopped``, so the last message leaves ``tx_ack`` first.
+
+Top:
+
+* ``cell_slot`` of port 2g is high when t = 3 (mod 4) and of port 2g + 1 when
+  t = 2. Word w reaches pair 4g + w five cycles after the slot pulse, plus w,
+  through the pin register, a group register and the pair-channel register.
+* Each agent owns the link RAM in the cycle in which it owns pair 0.
+* A reader reads the entry one slot ahead of the data, and starts a data read
+  only when every beat in flight has a place in its 8-beat FIFO. Only the
+  output and skid registers see ``fab<q>_ready``.
+* A closing end gives one beat with ``eop`` and ``err``, 16 bytes and zero
+  data.
+* A cell is freed the cycle after its last word returns to the reader, and
+  reaches the bitmap one cycle later. The allocator searches once every other
+  cycle a group and refills the writer that holds fewer cells.
+* Each group and reader keeps its own copy of the rotation counter, all reset
+  in the same cycle, so that no counter is wired across the strip.
+* The engine treats a frame as good for retry when ``crc_ok`` is set and
+  ``abort`` is clear. While a port is unsynced, gap, duplicate and failed-check
+  ends send nothing.
