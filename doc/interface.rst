@@ -286,7 +286,10 @@ the frame with no message and leaves the port unsynced. ``E`` in the table is
 its value when the frame's end is handled, after any rewind that has already
 taken effect.
 
-While waiting for N, every cell of a frame other than N is refused. This covers
+The engine takes an in-order frame only at its own expected number, so a
+frame that the partition passed as in order with another number (one that
+crossed a rewind) is refused at its first cell and gets no message. While
+waiting for N, every cell of a frame other than N is refused. This covers
 a frame that passed the sequence check as in order before the NACK set the
 expected number back (E := N). A frame that has already stored cells when it
 is refused is closed at once by an errored end, and the cells already stored
@@ -649,8 +652,11 @@ Frame ends
 ~~~~~~~~~~
 
 ``llr_end_valid`` is high for one cycle at the end of each data frame, in the
-cycle of the frame's last admission request or later. The top processes
-requests and ends of one cycle in that order. The top's message for the frame
+cycle of the frame's last admission request or later, and always before the
+next frame's first request. The top processes requests and ends of one cycle
+in that order, so an end in the same cycle as a first request belongs to that
+request's frame. A NACK on ``llr_ack_*`` sets the partition's expected number
+in the next cycle. The top's message for the frame
 reaches ``llr_ack_*`` and, one cycle later, ``tx_ack_*``.
 
 Counter reads

@@ -68,7 +68,7 @@ module rxb_occupancy (
       cell_request[p] = request[p] & ~adm_close[p];
       first_request[p] = cell_request[p] & adm_first[p];
       if (adm_first[p]) begin
-        blocked[p] = waiting[p] & (adm_seq[p*16 +: 16] != expected[p]);
+        blocked[p] = synced[p] & (adm_seq[p*16 +: 16] != expected[p] + 16'(expected_step[p]));
       end else begin
         blocked[p] = frame_refused[p] | (waiting[p] & ~frame_current[p]);
       end
@@ -139,7 +139,11 @@ module rxb_occupancy (
       frame_class = end_class[p*2 +: 2];
       fcs_good = end_crc_ok[p] & ~end_abort[p];
       frame_good = fcs_good & ~frame_refused_next[p];
-      answered = ~synced[p] | ~waiting[p] | (seq == expected[p]);
+
+      // Take an in-order frame only at the engine's own expected number.
+      // The partition's copy can stand behind it after a rewind that crossed
+      // a frame already passed, and the replay would then be stored twice.
+      answered = ~synced[p] | (seq == expected_now);
 
       message_valid[p] = 1'b0;
       message_nack[p] = 1'b0;

@@ -1,0 +1,48 @@
+# Project checks
+
+PYTHON ?= python3
+
+.PHONY: ci test-model model bench unit
+
+# Landing checks, as CI runs them
+ci:
+	bash tests/ci.sh
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Protocol models (rumur), outside CI
+model:
+	$(MAKE) -C formal
+
+# Bench on the RTL at both levels
+bench:
+	signoff run signoff/jesi_rxb.toml --only lock,design,bench --out build/signoff-bench-top -j $(NUM_CORES)
+	signoff run signoff/rxb_port.toml --only lock,design,bench --out build/signoff-bench-port -j $(NUM_CORES)
+
+unit:
+	bash tests/unit/rx/run.sh
+	BUILD=build/unit/port sh tests/unit/port/run.sh
+	bash tests/unit/ctrl/run.sh
+	bash tests/unit/top/run.sh
+
+# Project simulations of scan shift and of reset in four states
+.PHONY: scan-sim reset-sim
+
+scan-sim:
+	$(PYTHON) tests/scan/run_scan.py
+	bash tests/scan/fault_broken_chain.sh
+
+reset-sim:
+	bash tests/reset/run_reset.sh
+	bash tests/reset/fault_lost_reset.sh
+
+# Layout pictures of the placed levels, for runs/images
+.PHONY: images
+
+images:
+	mkdir -p build/images runs/images
+	IMAGE_ODB=build/rxb_port/results/asap7/rxb_port/base/3_place.odb IMAGE_DEF=build/images/rxb_port.def openroad -no_init -exit flow/scripts/write_def.tcl
+	IMAGE_DEF=build/images/rxb_port.def IMAGE_PNG=runs/images/rxb_port_placed.png klayout -zz -r flow/scripts/layout_image.py
+	IMAGE_ODB=build/jesi_rxb/results/asap7/jesi_rxb/base/3_place.odb IMAGE_DEF=build/images/jesi_rxb.def openroad -no_init -exit flow/scripts/write_def.tcl
+	IMAGE_DEF=build/images/jesi_rxb.def IMAGE_LEFS=build/rxb_port/views/rxb_port.lef IMAGE_PNG=runs/images/jesi_rxb_placed.png klayout -zz -r flow/scripts/layout_image.py
