@@ -177,20 +177,23 @@ module rxb_crc32 (
     end
   end
 
+  // Load stage 1 only with a word, so that idle links stop its clock
   always_ff @(posedge clk) begin
-    s1_data <= masked_data;
-    s1_term <= data_term;
-    s1_residue <= residue(5'd16 - word_bytes);
-    s1_bytes <= word_bytes;
-    s1_first <= word_first;
-    s1_final <= word_final;
-    s1_abort <= word_abort;
-    s1_beyond <= word_beyond;
-    s1_over <= word_over;
-    s1_len_ok <= word_len_ok;
-    s1_tiny <= word_tiny;
-    s1_seq <= word_seq;
-    s1_seq_ok <= word_seq_ok;
+    if (word_valid) begin
+      s1_data <= masked_data;
+      s1_term <= data_term;
+      s1_residue <= residue(5'd16 - word_bytes);
+      s1_bytes <= word_bytes;
+      s1_first <= word_first;
+      s1_final <= word_final;
+      s1_abort <= word_abort;
+      s1_beyond <= word_beyond;
+      s1_over <= word_over;
+      s1_len_ok <= word_len_ok;
+      s1_tiny <= word_tiny;
+      s1_seq <= word_seq;
+      s1_seq_ok <= word_seq_ok;
+    end
   end
 
   // Stage 2: fold the register and compare with the residue
@@ -325,12 +328,12 @@ module rxb_crc32 (
       head <= next;
     end else if (push_held) begin
       head <= held_out;
-    end else begin
+    end else if (push_new) begin
       head <= new_out;
     end
     if (next_valid && push_held) begin
       next <= held_out;
-    end else begin
+    end else if (push_held || push_new) begin
       next <= new_out;
     end
   end

@@ -169,19 +169,22 @@ module rxb_deframe (
     end
   end
 
+  // Load the word only when one is emitted, so that idle links stop its clock
   always_ff @(posedge clk) begin
-    word_data[63:0] <= (active && !offset) ? data0 : held_lane;
-    word_data[127:64] <= (active && !offset) ? data1 : data0;
-    word_bytes <= bytes;
-    word_first <= word_count == 10'd0;
-    word_final <= final_word;
-    word_abort <= abort;
-    word_beyond <= word_count >= 10'(MAX_WORDS);
-    word_over <= word_count > 10'(MAX_WORDS) || (word_count == 10'(MAX_WORDS) && bytes != 5'd0);
-    word_len_ok <= (word_count > 10'd3 || (word_count == 10'd3 && bytes == 5'd16)) && (word_count < 10'(MAX_WORDS) || (word_count == 10'(MAX_WORDS) && bytes == 5'd0));
-    word_tiny <= word_count == 10'd0 && bytes <= 5'd4;
-    word_seq <= seq;
-    word_seq_ok <= seq_ok;
+    if (emit_valid) begin
+      word_data[63:0] <= (active && !offset) ? data0 : held_lane;
+      word_data[127:64] <= (active && !offset) ? data1 : data0;
+      word_bytes <= bytes;
+      word_first <= word_count == 10'd0;
+      word_final <= final_word;
+      word_abort <= abort;
+      word_beyond <= word_count >= 10'(MAX_WORDS);
+      word_over <= word_count > 10'(MAX_WORDS) || (word_count == 10'(MAX_WORDS) && bytes != 5'd0);
+      word_len_ok <= (word_count > 10'd3 || (word_count == 10'd3 && bytes == 5'd16)) && (word_count < 10'(MAX_WORDS) || (word_count == 10'(MAX_WORDS) && bytes == 5'd0));
+      word_tiny <= word_count == 10'd0 && bytes <= 5'd4;
+      word_seq <= seq;
+      word_seq_ok <= seq_ok;
+    end
   end
 
 endmodule
