@@ -28,7 +28,12 @@ Models
        N on NACK N and from the oldest frame after a timeout, and encodes
        64b/66b blocks two a cycle with deficit idles (84 bytes a 64-byte frame
        on average). It can also send a run of empty frames, a start and a
-       terminate block in one cycle each, all with one number.
+       terminate block in one cycle each, all with one number. Idle blocks,
+       and the bytes of a terminate block after its data, carry the control
+       character 0x07 rather than zero. A send can ask for its start block
+       in block 0 or block 1 of a cycle. A failed sequence check is sent as
+       a flipped bit in byte 4 of the start block, so the number itself
+       stays the one the port expects.
    * - ``rxb_retry_model``
      - one a port: the expected number E, ``synced``, ``waiting`` and N of the
        retry table, applied to every frame end in the order of the wire
@@ -76,7 +81,7 @@ Every reset is asserted at time zero for 60 ns, more than eight cycles of
 ``ring_clk``, and released at its own moment. ``rx_clk0`` to ``rx_clk3`` run at
 1.28 ns with phases of 0.17, 0.53, 0.91 and 1.13 ns, ``ring_clk`` at 4.0 ns.
 A watchdog ends each run at 150 us of simulated time. The twelve runs take
-about 14 s together, of which the ``errors`` run takes about 5 s (95 us
+about 17 s together, of which the ``errors`` run takes about 5 s (95 us
 simulated) because of its flood of empty frames.
 
 Checks in every run
@@ -102,6 +107,9 @@ Checks in every run
        because the bytes stored for an aborted frame are not defined. No frame
        other than N stores anything while the port waits for N.
      - Retry, Fabric read ports
+   * - A frame shorter than 64 bytes that is delivered errored in its turn
+       comes in ceil((L - 4) / 16) beats, and in one beat when L <= 20.
+     - PCS input, Fabric read ports
    * - A beat holds until it moves, ``sop`` and ``eop`` bound each frame,
        ``bytes`` is 16 except on the last beat, ``prio`` is constant.
      - Fabric read ports
@@ -134,10 +142,14 @@ Runs
        148.81 Mframes/s, and fails below 99.5%.
      - line rate, ACK latency
    * - ``lengths``
-     - Back-to-back 64, 65, 68 and 69-byte frames (150 to 200 a port) and
-       9,216-byte frames on all ports, then a random mix, fabric ready. No
-       NACK, no errored frame.
-     - Rate by frame length, DR-1, DR-2
+     - Back-to-back 64, 65, 68 and 69-byte frames (150 to 200 a port), then
+       16 frames of 9,216 bytes on each port p, eight at priority p and
+       eight at p + 4, then a random mix, fabric ready. No NACK, no errored
+       frame. Every counter of every port and priority is then read with all
+       three words (the byte counters of priorities 0, p and p + 4 above
+       65,535). Those of priorities 0, p and p + 4 are read again after a
+       core reset, when every word must read zero.
+     - Rate by frame length, Registers, DR-1, DR-2
    * - ``priority``
      - PCP-tagged and untagged frames with ``PORT_CONFIG`` defaults 3, 5, 0
        and 7, random ``fab<q>_ready`` (75%) and random ``fab<q>_pri_en``. No
@@ -146,8 +158,8 @@ Runs
        frozen and ``GROUP_CELLS`` and ``QUEUE_CELLS`` compared with the model.
      - Fabric read ports, Frame classes, DR-3
    * - ``errors``
-     - Under traffic: FCS errors (once, and twice in a row), a gap, flipped
-       sequence bits (once, and twice), runts of 60 and 40 bytes and a
+     - Under traffic: FCS errors (once, and twice in a row), a gap, failed
+       sequence checks (once, and twice), runts of 60 and 40 bytes and a
        9,300-byte frame with a good FCS (ACKed, delivered errored), an
        ordered set, idle, bad sync header and second start inside a frame,
        loss of lock, a lost ACK followed by a timeout replay (the duplicate is
@@ -232,16 +244,32 @@ Runs
      - Retry, Resets, DR-14
    * - ``cases``
      - A failed sequence check while port 0 is unsynced (no answer, still
-       unsynced). Then every row of the retry table in
-       tests/cases/retry_table.json as a directed sequence on port 0, each
-       after a setup frame in order, with the group filled by port 1 where a
-       cell must be refused, plus a gap at d = 32,767, a duplicate at
-       d = 32,768 and port 2 wrapping its numbers past 65,535. Each message is
-       checked against the row and the retry registers against its final
-       state. A frame behind a NACKed one must store nothing, as the
-       specification now requires, where the table's rows with
+       unsynced), once with the start block in each block of the cycle. Then
+       every row of the retry table in tests/cases/retry_table.json as a
+       directed sequence on port 0, each after a setup frame in order, with
+       the group filled by port 1 where a cell must be refused, plus a gap at
+       d = 32,767, a duplicate at d = 32,768 and port 2 wrapping its numbers
+       past 65,535. The failed sequence checks at d = 0 and while waiting are
+       sent with the start block in block 0 and again in block 1. Each
+       message is checked against the row and the retry registers against
+       its final state. A frame behind a NACKed one must store nothing, as
+       the specification now requires, where the table's rows with
        ``early_cells`` still show an errored end.
-     - Retry, DR-5, DR-13
+
+       Four rounds then fill group 0 to 91 cells and send a 9,400-byte frame
+       on port 0, whose 144th and last stored cell is refused: NACK,
+       ``GROUP_CELLS`` 235 and ``QUEUE_CELLS`` 144, so that the end of the
+       frame after that cell draws no second closing end. Each round adds
+       one cell on the port, so that over the four rounds the refused cell
+       takes every position modulo four.
+
+       Last, every port sends frames of 0 to 7 bytes, each answered before
+       the next, with the start block in block 0 and then in block 1. Frames
+       of 4 bytes or fewer must be NACKed as CRC errors, and frames of 5 to 7
+       bytes (good FCS) ACKed. Each must reach the fabric as one errored
+       beat, 16 on every port, matched by the errored counter.
+     - Retry, PCS input, Admission and flow control, Registers, DR-5,
+       DR-13
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -260,8 +288,11 @@ Decisions the specification leaves open
   356 core cycles after the write to ``PORT_ENABLE`` must show the ports
   down. This is the 256-cycle timeout plus 100 cycles for the drain of the
   last message and the status path, which the specification does not give.
-* An empty frame has no bytes 12 to 15, so the bench takes its priority to be
-  the port's default.
+* A frame of fewer than 14 bytes, empty frames included, has no bytes 12
+  and 13, so the bench takes its priority to be the port's default.
+* The specification leaves the bytes after a terminate's data undefined
+  beyond their being no frame data. The bench sends the control character
+  0x07 there and in idle blocks.
 * A frame refused at its first cell counts as dropped and one closed after
   stored cells as errored, so the bench checks the errored counter exactly and
   the dropped counter through the total of every frame counted once.
@@ -276,13 +307,21 @@ Not covered
   ``ready`` held high through the reset, because the buffer is empty after a
   core reset and the other resets do not touch the fabric domain.
 * Counter wrap, and the upper counter words beyond the traffic of a run,
-  except the dropped counter of the flooded priority of each port.
+  except the dropped counter of the flooded priority of each port and the
+  byte counters of the ``lengths`` run.
 * A change of ``PORT_ENABLE`` while a stop or start is in progress.
 * The restart handshake at the partition pins (``ctl_stop`` held for two
   cycles after the gate opens) cannot be seen from the top. A restart that
   drops ``ctl_stop`` one cycle early behaves the same at the pins.
 * The edge at which an rx domain leaves reset is hidden behind the FIFO flush
   that follows it, so only the first start block after the flush is checked.
+* The edge at which a partition's core domain leaves reset cannot be seen.
+  Every core-side input of the partition comes from the top's own core
+  domain, which leaves reset at the same edge e3 and holds those inputs idle
+  until then.
+* Cell requests that a partition makes for a frame after one of its cells
+  was refused cannot be seen, because the top refuses them as well. Only a
+  second closing end would show, which the ``cases`` run checks.
 * The handover of a cell to the buffer, and the end of a flush inside the
   partition, can move by a cycle or a slot without any change at the pins
   beyond latency, which the specification bounds only for messages, XOFF and

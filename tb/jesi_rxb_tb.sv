@@ -736,8 +736,8 @@ module jesi_rxb_tb;
   endtask
 
   task automatic run_lengths();
-    int lengths[5] = '{64, 65, 68, 69, 9216};
-    int counts[5] = '{150, 150, 150, 200, 3};
+    int lengths[4] = '{64, 65, 68, 69};
+    int counts[4] = '{150, 150, 150, 200};
     nack_forbidden = 1;
     for (int q = 0; q < PORTS; q++) board[q].errored_forbidden = 1;
     foreach (lengths[n]) begin
@@ -745,6 +745,12 @@ module jesi_rxb_tb;
       for (int p = 0; p < PORTS; p++) add_frames(p, counts[n], lengths[n], lengths[n], 25);
       drain($sformatf("length %0d", lengths[n]), 12000.0);
     end
+
+    // carry the byte counters of two priorities a port past 16 bits
+    say($sformatf("back-to-back %0d-byte frames, eight at each of two priorities a port", MAX_LENGTH));
+    for (int p = 0; p < PORTS; p++)
+      for (int n = 0; n < 16; n++) void'(add_frame(p, MAX_LENGTH, p + 4 * (n % 2)));
+    drain($sformatf("length %0d", MAX_LENGTH), 20000.0);
 
     say("random mix of lengths");
     for (int p = 0; p < PORTS; p++) begin
@@ -759,7 +765,16 @@ module jesi_rxb_tb;
       end
     end
     drain("random lengths", 30000.0);
-    for (int p = 0; p < PORTS; p++) for (int i = 0; i < PRIOS; i += 3) check_counters(p, i, 2);
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < PRIOS; i++) check_counters(p, i, 3);
+
+    // clear the counters with a core reset
+    core_reset_pulse(100.0, 0);
+    resume_after_core_reset(0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 0) check_counters(p, 0, 3);
+      check_counters(p, p, 3);
+      check_counters(p, p + 4, 3);
+    end
   endtask
 
   task automatic run_priority();
@@ -1659,6 +1674,7 @@ module jesi_rxb_tb;
     bit abort_frame[3];
     int refuse[3];
     bit overlap[3];
+    int lane[3];
     expect_kind_t kind[3];
     int answer[3];
     int stored[3];
@@ -1688,6 +1704,7 @@ module jesi_rxb_tb;
       entry.abort_frame[n] = 0;
       entry.refuse[n] = -2;
       entry.overlap[n] = 0;
+      entry.lane[n] = -1;
       entry.kind[n] = EXPECT_ACK;
       entry.answer[n] = 100;
       entry.stored[n] = STORED_GOOD;
@@ -1743,10 +1760,13 @@ module jesi_rxb_tb;
     case_frame(entry, 1, 105, 64, EXPECT_NACK, 101, STORED_NONE);
     cases.push_back(entry);
 
-    entry = retry_case("failed sequence check at d = 0", 2, -1, 1, 101);
-    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_NONE);
-    entry.seq_fail[1] = 1;
-    cases.push_back(entry);
+    for (int lane = 0; lane < 2; lane++) begin
+      entry = retry_case($sformatf("failed sequence check at d = 0, start in block %0d", lane), 2, -1, 1, 101);
+      case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_NONE);
+      entry.seq_fail[1] = 1;
+      entry.lane[1] = lane;
+      cases.push_back(entry);
+    end
 
     entry = retry_case("waiting, N, good", 3, -1, 0, 102);
     case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
@@ -1814,12 +1834,15 @@ module jesi_rxb_tb;
     case_frame(entry, 2, 103, 64, EXPECT_NONE, 0, STORED_NONE);
     cases.push_back(entry);
 
-    entry = retry_case("waiting, failed sequence check", 3, -1, 1, 101);
-    case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
-    entry.fcs_bad[1] = 1;
-    case_frame(entry, 2, 101, 64, EXPECT_NONE, 0, STORED_NONE);
-    entry.seq_fail[2] = 1;
-    cases.push_back(entry);
+    for (int lane = 0; lane < 2; lane++) begin
+      entry = retry_case($sformatf("waiting, failed sequence check, start in block %0d", lane), 3, -1, 1, 101);
+      case_frame(entry, 1, 101, 64, EXPECT_NACK, 101, STORED_ERRORED);
+      entry.fcs_bad[1] = 1;
+      case_frame(entry, 2, 101, 64, EXPECT_NONE, 0, STORED_NONE);
+      entry.seq_fail[2] = 1;
+      entry.lane[2] = lane;
+      cases.push_back(entry);
+    end
 
     // gap and duplicate at the edges of the half range
     entry = retry_case("gap at d = 32767", 2, -1, 1, 101);
@@ -1902,6 +1925,7 @@ module jesi_rxb_tb;
       send.seq = seq;
       send.fcs_bad = entry.fcs_bad[n];
       send.seq_bad = entry.seq_fail[n];
+      send.start_lane = entry.lane[n];
       send.abort_kind = entry.abort_frame[n] ? ABORT_IDLE : ABORT_NONE;
       if (entry.abort_frame[n]) frames[n].abort_block = 5;
       send.expect_refuse = (entry.refuse[n] >= 0);
@@ -1964,15 +1988,18 @@ module jesi_rxb_tb;
     add_frames(2, 16, 64, 200, 0);
 
     // a failed check while unsynced gets no answer and leaves the port unsynced
-    frame = new_data_frame(0, 64, -1, 0);
-    send = new();
-    send.frame = frame;
-    send.seq = 16'd300;
-    send.seq_bad = 1;
-    send.expect_kind = EXPECT_NONE;
-    partner[0].scripted.push_back(send);
-    wait_port0_quiet();
-    reg_expect(REG_RETRY_STATE, 16'h0000, 16'h0003, "RETRY_STATE0 after a failed check while unsynced");
+    for (int lane = 0; lane < 2; lane++) begin
+      frame = new_data_frame(0, 64, -1, 0);
+      send = new();
+      send.frame = frame;
+      send.seq = 16'd300;
+      send.seq_bad = 1;
+      send.start_lane = lane;
+      send.expect_kind = EXPECT_NONE;
+      partner[0].scripted.push_back(send);
+      wait_port0_quiet();
+      reg_expect(REG_RETRY_STATE, 16'h0000, 16'h0003, "RETRY_STATE0 after a failed check while unsynced");
+    end
 
     // first frame syncs port 0
     pri_en_value[1] = 8'h7F;
@@ -1988,13 +2015,109 @@ module jesi_rxb_tb;
     wait_port0_quiet();
 
     foreach (cases[n]) run_case(cases[n]);
+    refuse_overlong();
     pri_en_value[1] = 8'hFF;
     drain("cases", 30000.0);
+
+    say("frames of 0 to 7 bytes on every port");
+    begin
+      int errored_before[PORTS];
+      for (int p = 0; p < PORTS; p++) errored_before[p] = board[p].errored[default_prio[p]];
+      fork
+        short_frames(0);
+        short_frames(1);
+        short_frames(2);
+        short_frames(3);
+      join
+      drain("short frames", 10000.0);
+      for (int p = 0; p < PORTS; p++)
+        if (board[p].errored[default_prio[p]] - errored_before[p] != 16)
+          bench_fail($sformatf("fab%0d: %0d errored frames for 16 short frames", p,
+                               board[p].errored[default_prio[p]] - errored_before[p]));
+    end
     check_errored();
     check_counters(0, 0, 1);
     check_counters(1, 7, 1);
+    check_counters(1, 0, 1);
     check_counters(2, 0, 1);
-    check_retry_registers(2);
+    check_counters(3, 0, 1);
+    for (int p = 0; p < PORTS; p++) check_retry_registers(p);
+  endtask
+
+  // Send one scripted frame with its expected answer and wait for it
+  task automatic send_one(int p, int length, int seq, expect_kind_t kind, int lane);
+    rxb_frame frame;
+    rxb_send send;
+    frame = new_data_frame(p, length, -1, default_prio[p]);
+    frame.seq = seq;
+    send = new();
+    send.frame = frame;
+    send.seq = seq;
+    send.start_lane = lane;
+    send.expect_kind = kind;
+    send.expect_seq = seq;
+    board[p].expect_frame(frame);
+    partner[p].scripted.push_back(send);
+    wait_settled(p, 4000.0, $sformatf("frame of %0d bytes", length));
+  endtask
+
+  // A frame of four bytes or fewer is a CRC error, one of 5 to 7 bytes a runt
+  // with a good FCS. Each stores one errored beat.
+  task automatic short_frames(int p);
+    int seq;
+    seq = model[p].synced ? model[p].expected : 500;
+    if (!model[p].synced) begin
+      send_one(p, 64, seq, EXPECT_ACK, -1);
+      seq = (seq + 1) & 16'hFFFF;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int length = 0; length < 8; length++) begin
+        send_one(p, length, seq, (length <= 4) ? EXPECT_NACK : EXPECT_ACK, lane);
+        if (length > 4) seq = (seq + 1) & 16'hFFFF;
+      end
+    end
+    send_one(p, 64, seq, EXPECT_ACK, -1);
+    partner[p].next_seq = model[p].expected;
+    say($sformatf("port %0d: short frames answered", p));
+  endtask
+
+  // Refuse the 144th and last stored cell of an over-length frame. The frame's
+  // end then comes after that cell with no data, and must not draw a second
+  // closing end. Each round adds one cell on the port, so that over four
+  // rounds the refused cell takes every position modulo four.
+  task automatic refuse_overlong();
+    for (int round = 0; round < 4; round++) begin
+      rxb_frame frame;
+      rxb_send send;
+      say($sformatf("refuse the last stored cell of a 9,400-byte frame, round %0d", round));
+      wait_port0_quiet();
+      pri_en_value[0] = 8'h00;
+      top_up(91);
+
+      // 143 cells reach 234, the 144th becomes the closing end
+      frame = new_data_frame(0, 9400, -1, 0);
+      frame.seq = model[0].expected;
+      send = new();
+      send.frame = frame;
+      send.seq = frame.seq;
+      send.expect_refuse = 1;
+      send.expect_kind = EXPECT_NACK;
+      send.expect_seq = frame.seq;
+      board[0].errored_allowed.push_back(frame);
+      partner[0].scripted.push_back(send);
+      wait_settled(0, 8000.0, "over-length frame");
+      repeat (60) @(posedge core_clk);
+      reg_expect(REG_GROUP_CELLS, 16'd235, 16'h01FF, "GROUP_CELLS0 after the refused last cell");
+      reg_expect(REG_QUEUE_CELLS, 16'd144, 16'h01FF, "QUEUE_CELLS p0 i0 after the refused last cell");
+
+      // read both ports out, then end the wait with frame N
+      pri_en_value[0] = 8'hFF;
+      pri_en_value[1] = 8'hFF;
+      while (board[1].pending_total() != 0 || board[1].in_frame) @(posedge core_clk);
+      pri_en_value[1] = 8'h7F;
+      send_one(0, 64, model[0].nacked, EXPECT_ACK, -1);
+      wait_port0_quiet();
+    end
   endtask
 
   // Watchdog

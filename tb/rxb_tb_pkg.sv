@@ -258,7 +258,7 @@ package rxb_tb_pkg;
       crc = 32'hFFFFFFFF;
       for (int i = 0; i < body; i++) crc = crc_step(crc, bytes[i]);
       crc = ~crc;
-      for (int k = 0; k < 4; k++) bytes[body + k] = crc[8 * k +: 8];
+      for (int k = 0; k < 4; k++) if (body + k >= 0) bytes[body + k] = crc[8 * k +: 8];
       cells = (body <= 0) ? 1 : (((body > MAX_LENGTH ? MAX_LENGTH : body) + 63) / 64);
       illegal = (length < 64) || (length > MAX_LENGTH);
     endfunction
@@ -297,6 +297,7 @@ package rxb_tb_pkg;
     bit expect_refuse;
     bit uncertain;
     bit ended;
+    int start_lane = -1;
     expect_kind_t expect_kind;
     int expect_seq;
     realtime t_start;
@@ -330,6 +331,7 @@ package rxb_tb_pkg;
     int empty_seq;
     int deficit;
     int extra_idle;
+    byte unsigned filler = 8'h07;
     int sent_frames;
     int replays;
     int timeouts;
@@ -376,10 +378,17 @@ package rxb_tb_pkg;
       return {payload[6], payload[5], payload[4], payload[3], payload[2], payload[1], payload[0], kind, 2'b10};
     endfunction
 
+    // Fill idle blocks with the control character 0x07 rather than zero, so
+    // that a byte past the end of a frame shows if it reaches the FCS check.
     function void push_idle(byte mark = 0);
-      byte unsigned zero[7];
-      foreach (zero[i]) zero[i] = 8'h00;
-      push(control_block(BLOCK_IDLE, zero), mark, null, null);
+      byte unsigned payload[7];
+      foreach (payload[i]) payload[i] = filler;
+      push(control_block(BLOCK_IDLE, payload), mark, null, null);
+    endfunction
+
+    // Put the start block of a send in the block of the cycle it asks for
+    function void align(rxb_send send);
+      if (send.start_lane >= 0 && blocks.size() % 2 != send.start_lane) push_idle();
     endfunction
 
     function byte unsigned wire_byte(rxb_send send, int index);
@@ -416,10 +425,11 @@ package rxb_tb_pkg;
         preamble[2] = ~send.seq[15:8];
         preamble[3] = ~send.seq[7:0];
       end
-      if (send.seq_bad) preamble[0] = preamble[0] ^ 8'h04;
+      if (send.seq_bad) preamble[3] = preamble[3] ^ 8'h10;
       preamble[4] = 8'h55;
       preamble[5] = 8'h55;
       preamble[6] = 8'hD5;
+      align(send);
       push(control_block(BLOCK_START, preamble), MARK_START, send, null);
 
       for (int b = 0; b < full; b++) begin
@@ -436,7 +446,7 @@ package rxb_tb_pkg;
         push(block, mark, send, null);
       end
 
-      for (int k = 0; k < 7; k++) tail[k] = (k < rest) ? wire_byte(send, 8 * full + k) : 8'h00;
+      for (int k = 0; k < 7; k++) tail[k] = (k < rest) ? wire_byte(send, 8 * full + k) : filler;
       push(control_block(terminate_types[rest], tail), (full == 0) ? MARK_FIRST : 8'h00, send, send);
 
       // keep 20 bytes of preamble and gap on average
@@ -451,8 +461,8 @@ package rxb_tb_pkg;
     // Start and terminate with no byte between, one frame a cycle
     function void encode_empty(rxb_send send);
       byte unsigned preamble[7];
-      byte unsigned zero[7];
-      foreach (zero[i]) zero[i] = 8'h00;
+      byte unsigned tail[7];
+      foreach (tail[i]) tail[i] = filler;
       preamble[0] = send.seq[15:8];
       preamble[1] = send.seq[7:0];
       preamble[2] = ~send.seq[15:8];
@@ -461,7 +471,7 @@ package rxb_tb_pkg;
       preamble[5] = 8'h55;
       preamble[6] = 8'hD5;
       push(control_block(BLOCK_START, preamble), MARK_START, send, null);
-      push(control_block(8'h87, zero), MARK_FIRST, send, send);
+      push(control_block(8'h87, tail), MARK_FIRST, send, send);
     endfunction
 
     function void push_abort(rxb_send send);
@@ -696,6 +706,7 @@ package rxb_tb_pkg;
 
     bit in_frame;
     int frame_prio;
+    int beats;
     byte unsigned received[$];
     realtime offer_time;
     bit offered;
@@ -776,6 +787,15 @@ package rxb_tb_pkg;
       delivered_frames++;
     endfunction
 
+    // check the beats of an errored runt
+    function void check_short(rxb_frame frame);
+      int due;
+      if (frame.length >= 64) return;
+      due = (frame.length <= 20) ? 1 : (frame.length - 4 + 15) / 16;
+      if (beats != due)
+        bench_fail($sformatf("fab%0d: errored %s came in %0d beats, expected %0d", port, frame.describe(), beats, due));
+    endfunction
+
     function void errored_frame();
       int limit;
       if (errored_forbidden)
@@ -790,6 +810,7 @@ package rxb_tb_pkg;
           if (i == 0 && frame.illegal) begin
             void'(expected[frame_prio].pop_front());
             frame.delivered = 1;
+            check_short(frame);
           end else begin
             errored_unclaimed[frame_prio]++;
           end
@@ -851,12 +872,14 @@ package rxb_tb_pkg;
         if (!sop) bench_fail($sformatf("fab%0d: first beat of a frame without sop", port));
         in_frame = 1;
         frame_prio = prio;
+        beats = 0;
         received.delete();
         if (strict_check) check_priority(offer_time, enable);
       end else begin
         if (sop) bench_fail($sformatf("fab%0d: sop inside a frame", port));
         if (prio != frame_prio) bench_fail($sformatf("fab%0d: priority changed inside a frame", port));
       end
+      beats++;
       if (eop && err) begin
         errored_frame();
         in_frame = 0;
@@ -913,7 +936,9 @@ package rxb_tb_pkg;
       return CLASS_DUPLICATE;
     endfunction
 
+    // A frame of four bytes or fewer counts as a CRC error
     function bit good(rxb_send send);
+      if (send.frame.length <= 4) return 0;
       return !send.fcs_bad && send.abort_kind == ABORT_NONE;
     endfunction
 
