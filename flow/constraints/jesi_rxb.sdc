@@ -51,10 +51,33 @@ set_output_delay {*}$outside -max 445 [get_ports {fab*_valid fab*_data* fab*_sop
 set_output_delay {*}$outside -min 0 [get_ports {fab*_valid fab*_data* fab*_sop fab*_eop fab*_err fab*_bytes* fab*_prio*}]
 
 # Scan ports carry no function in this mode, so they get 40% of the period
-set_input_delay {*}$outside -max 356 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 356 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# of the chain's own clock. Chain 4 is the ring's, and chains 16 + 8p to
+# 19 + 8p are the rx_clk chains of partition p, as the stitching orders them.
+set ring_chains {4}
+set scan_clocks {}
+for {set chain 0} {$chain < 48} {incr chain} {
+    set clock core_clk
+    if {$chain in $ring_chains} {
+        set clock ring_clk
+    } elseif {$chain >= 16 && ($chain - 16) % 8 < 4} {
+        set clock rx_clk[expr {($chain - 16) / 8}]
+    }
+    dict lappend scan_clocks $clock $chain
+}
+dict for {clock chains} $scan_clocks {
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period] + 0.5}]
+    set scan_outside [at_mean_arrival $clock]
+    set ins {}
+    set outs {}
+    foreach chain $chains {
+        lappend ins [get_ports "scan_in\[$chain\]"]
+        lappend outs [get_ports "scan_out\[$chain\]"]
+    }
+    set_input_delay {*}$scan_outside -max $budget $ins
+    set_input_delay {*}$scan_outside -min 0 $ins
+    set_output_delay {*}$scan_outside -max $budget $outs
+    set_output_delay {*}$scan_outside -min 0 $outs
+}
 
 # Configuration ring, west and east edges
 set ring_outside [at_mean_arrival ring_clk]

@@ -43,10 +43,20 @@ set_output_delay {*}$outside -max 355 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
 # Scan ports carry no function in this mode, so they get 40% of the period
-set_input_delay {*}$outside -max 356 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 356 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# of the chain's own clock. Chains 0 to 3 are the rx_clk chains, as the
+# stitching orders them.
+set rx_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set rx_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set core_scan_in [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$rx_outside -max 512.5 $rx_scan_in
+set_input_delay {*}$rx_outside -min 0 $rx_scan_in
+set_output_delay {*}$rx_outside -max 512.5 $rx_scan_out
+set_output_delay {*}$rx_outside -min 0 $rx_scan_out
+set_input_delay {*}$outside -max 356 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 356 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
 
 # Resets are asynchronous and meet two synchroniser flops, so only a bound of one core cycle applies.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
