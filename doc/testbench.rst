@@ -44,7 +44,8 @@ Models
 The retry model predicts the message of each frame from the retry table. Where
 the table leaves a choice that the pins cannot settle, it accepts each allowed
 outcome and follows the one the block took: a cell that may be refused in a
-full group, a frame that a reset, stop or FIFO overflow may lose whole. A frame
+full group, a frame that a reset, stop or FIFO overflow may lose whole, or a
+replay that may have met the sequence check before or after a rewind. A frame
 may also stay unanswered only where the table says "nothing".
 
 Running
@@ -80,6 +81,8 @@ Verilator 5.046 (``--binary --timing``). To build it by hand:
 Every reset is asserted at time zero for 60 ns, more than eight cycles of
 ``ring_clk``, and released at its own moment. ``rx_clk0`` to ``rx_clk3`` run at
 1.28 ns with phases of 0.17, 0.53, 0.91 and 1.13 ns, ``ring_clk`` at 4.0 ns.
+In the ``cases`` run ``rx_clk1`` takes the phase of ``rx_clk0`` (see `Model
+counterexamples`_).
 A watchdog ends each run at 150 us of simulated time. The twelve runs take
 about 17 s together, of which the ``errors`` run takes about 5 s (95 us
 simulated) because of its flood of empty frames.
@@ -263,6 +266,9 @@ Runs
        one cell on the port, so that over the four rounds the refused cell
        takes every position modulo four.
 
+       Then come three counterexamples of the protocol models, described
+       under `Model counterexamples`_.
+
        Last, every port sends frames of 0 to 7 bytes, each answered before
        the next, with the start block in block 0 and then in block 1. Frames
        of 4 bytes or fewer must be NACKed as CRC errors, and frames of 5 to 7
@@ -270,6 +276,83 @@ Runs
        beat, 16 on every port, matched by the errored counter.
      - Retry, PCS input, Admission and flow control, Registers, DR-5,
        DR-13
+
+Model counterexamples
+---------------------
+
+The protocol models of doc/models.rst found four counterexamples, each kept
+as a directed case in tests/cases/. Three of them run in the ``cases`` run,
+after the retry table and the over-length frames. Sequence numbers count from the number E that port 0
+expects when the case starts, not from the fixed numbers of the case files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Case
+     - Stimulus and checks
+     - Timing at the pins
+   * - ``model_rewind_after_in_order``
+     - Frame E, then a copy of it with a failed sequence check and frame
+       E + 1 right behind the copy, with no idle block between. The replay
+       of E + 1 starts as soon as NACK E + 1 leaves. The messages must be
+       ACK E, NACK E + 1 and ACK E + 1 in that order, and frame E + 1 must
+       reach the fabric once, with no errored frame. The replay must store
+       nothing. It gets no message if it passed the partition's check as in
+       order, and ACK E + 1 if the rewind came first and made it a
+       duplicate. The case runs twice, with the copy's start block in block
+       0 and then in block 1.
+     - The pins do not show when frame E + 1 meets the sequence check, so
+       the replay's answer tells which way it went. The bench fails if
+       E + 1 passed after the rewind in both rounds, because the case then
+       did not run. With the present RTL, NACK E + 1 leaves 16 to 17 core
+       cycles after the first data block of E + 1, and both rounds cross.
+   * - ``model_rewind_latency``
+     - Frame E with an FCS error, then E + 1 to E + 3 of 64 bytes with no
+       idle block between, and all four again as soon as NACK E leaves. The
+       messages must be one NACK E and then ACK E to E + 3, with nothing for
+       the first copies of E + 1 to E + 3. Exactly one frame reaches the
+       fabric errored (the first copy of E), and each replayed frame arrives
+       once, good. The case is then repeated with frame E alone, so that
+       its replay starts on the first ``rx_clk`` edge after the NACK.
+     - The rewind is not at the pins. A rewind that reached the check after
+       the replay of E would show as ACK E - 1 for it. NACK E leaves 19 core
+       cycles after the last block of E, and the bench acts on it within
+       that cycle. With the present RTL the replay of E reaches the
+       check 19 core cycles after the NACK behind the first copies, and 16
+       cycles after it when E is alone, so a rewind up to 16 cycles late
+       would pass unseen.
+   * - ``model_same_cycle_admission``
+     - Group 0 is filled to 233 cells with 64-byte frames at priority 7
+       from ports 0 and 1, with both readers held (``ready`` low,
+       ``pri_en`` clear). A 129-byte frame (two cells) then starts on each
+       port, port 1 from 3 ``rx_clk`` cycles before port 0 to 3 after it,
+       and three times on the same edge. The earlier port, or port 0 on the
+       same edge, must get the cell. Both frames are NACKed,
+       ``GROUP_CELLS`` reads 235 and ``QUEUE_CELLS`` at priority 0 reads 2
+       for the winner and 0 for the other port. The winner's frame is then
+       read at priority 0 as 64 bytes and an errored end (five beats), and
+       the group must read 233 again. Later rounds repeat frame N of each
+       port, which is NACKed again.
+     - The admission request is not at the pins. Because ``rx_clk1`` runs in
+       phase with ``rx_clk0`` in this run, both frames can start on the same
+       edge, and two copies of the same partition that get the same blocks
+       on the same edge ask in the same core cycle. One ``rx_clk`` cycle
+       (1.28 ns) is longer than a core cycle, so frames one cycle apart ask
+       in different cycles.
+
+The case file of ``model_rewind_latency`` lets the first copies of E + 1 to
+E + 3 end errored. The specification refuses every cell of a frame other
+than N while the port waits, and the engine handles the end of E before the
+first cell of E + 1, so the bench requires that they store nothing.
+
+``model_core_reset_stale_frame`` is not a bench case yet. It needs a hold-off
+after a core reset, longer than the link's round trip, during which every
+data frame is dropped without a message (rule R5 of doc/models.rst). Neither
+the specification nor the RTL has that rule yet. The specification still
+restarts reception at the first start block after the flush and syncs on
+the first data frame whose sequence check passes, which the ``resync`` run
+checks, so the case would fail on every run until both change.
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -293,6 +376,9 @@ Decisions the specification leaves open
 * The specification leaves the bytes after a terminate's data undefined
   beyond their being no frame data. The bench sends the control character
   0x07 there and in idle blocks.
+* Two instances of the partition that get the same blocks on the same
+  ``rx_clk`` edge, both idle before, are taken to ask admission in the same
+  core cycle. The ``model_same_cycle_admission`` case depends on this.
 * A frame refused at its first cell counts as dropped and one closed after
   stored cells as errored, so the bench checks the errored counter exactly and
   the dropped counter through the total of every frame counted once.
@@ -319,6 +405,10 @@ Not covered
   Every core-side input of the partition comes from the top's own core
   domain, which leaves reset at the same edge e3 and holds those inputs idle
   until then.
+* The internal rules behind the model cases are seen only through their
+  effect at the pins: the held cells of each writer, the relation between
+  the group count and the allocated cells, and the order of a rewind and
+  the engine's next frame result.
 * Cell requests that a partition makes for a frame after one of its cells
   was refused cannot be seen, because the top refuses them as well. Only a
   second closing end would show, which the ``cases`` run checks.

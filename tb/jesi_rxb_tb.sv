@@ -2016,6 +2016,7 @@ module jesi_rxb_tb;
 
     foreach (cases[n]) run_case(cases[n]);
     refuse_overlong();
+    model_cases();
     pri_en_value[1] = 8'hFF;
     drain("cases", 30000.0);
 
@@ -2037,6 +2038,7 @@ module jesi_rxb_tb;
     end
     check_errored();
     check_counters(0, 0, 1);
+    check_counters(0, 7, 1);
     check_counters(1, 7, 1);
     check_counters(1, 0, 1);
     check_counters(2, 0, 1);
@@ -2118,6 +2120,279 @@ module jesi_rxb_tb;
       send_one(0, 64, model[0].nacked, EXPECT_ACK, -1);
       wait_port0_quiet();
     end
+  endtask
+
+  // Model counterexamples
+
+  function automatic rxb_send scripted_send(rxb_frame frame, int seq, expect_kind_t kind, int answer);
+    rxb_send send;
+    frame.seq = seq & 16'hFFFF;
+    send = new();
+    send.frame = frame;
+    send.seq = seq & 16'hFFFF;
+    send.abort_kind = ABORT_NONE;
+    send.expect_kind = kind;
+    send.expect_seq = answer & 16'hFFFF;
+    return send;
+  endfunction
+
+  // Look at the tx pins between edges, to act on a NACK within the cycle
+  task automatic wait_nack(int p, int seq);
+    do @(negedge core_clk);
+    while (tx_ack_valid[p] !== 1'b1 || tx_ack_nack[p] !== 1'b1 || tx_ack_seq[p] !== 16'(seq));
+  endtask
+
+  // A copy of frame E with a failed check draws NACK E + 1, and frame E + 1
+  // follows the copy with no idle block between. When E + 1 passes the
+  // partition's check before that NACK sets the check back, the replay of
+  // E + 1 passes as in order too, at a number the engine has already taken,
+  // and must get no message. When the rewind comes first, the replay is a
+  // duplicate and draws ACK E + 1. Both are allowed, and the caller requires
+  // the first at least once.
+  task automatic rewind_after_in_order(int lane, output bit crossed);
+    int base;
+    int errored_before;
+    rxb_frame older;
+    rxb_frame frame;
+    rxb_send copy;
+    rxb_send first;
+    rxb_send replay;
+
+    wait_port0_quiet();
+    base = model[0].expected;
+    errored_before = board[0].errored[0];
+    say($sformatf("case model_rewind_after_in_order, copy starts in block %0d", lane));
+
+    // send frame E, then its copy and frame E + 1 back to back
+    older = new_data_frame(0, 64, -1, 0);
+    board[0].expect_frame(older);
+    partner[0].scripted.push_back(scripted_send(older, base, EXPECT_ACK, base));
+    wait_port0_quiet();
+    frame = new_data_frame(0, 64, -1, 0);
+    board[0].expect_frame(frame);
+    copy = scripted_send(older, base, EXPECT_NACK, base + 1);
+    copy.seq_bad = 1;
+    copy.start_lane = lane;
+    first = scripted_send(frame, base + 1, EXPECT_ACK, base + 1);
+    partner[0].deficit = -64;
+    partner[0].scripted.push_back(copy);
+    partner[0].scripted.push_back(first);
+
+    // replay frame E + 1 as soon as the NACK is out
+    wait_nack(0, base + 1);
+    replay = scripted_send(frame, base + 1, EXPECT_ANY, 0);
+    replay.rewind_race = 1;
+    partner[0].scripted.push_back(replay);
+    wait_port0_quiet();
+    partner[0].deficit = 0;
+
+    // check frame E + 1 once and nothing stored for the replay
+    crossed = !replay.answered;
+    say($sformatf("copy ended, frame %0d started %0.2f ns later, NACK %0d out %0d core cycles after its first data block",
+                  first.seq, first.t_start - copy.t_end, copy.expect_seq, cycles_between(first.t_first, copy.t_answer)));
+    say($sformatf("replay of %0d: %s", replay.seq, crossed ? "passed as in order, refused without a message"
+                                                           : "dropped as a duplicate with ACK"));
+    if (board[0].pending_total() != 0) bench_fail($sformatf("fab0: frame %0d not delivered", first.seq));
+    if (board[0].errored[0] != errored_before)
+      bench_fail($sformatf("fab0: %0d errored frames in the rewind case", board[0].errored[0] - errored_before));
+    if (model[0].waiting || model[0].expected != ((base + 2) & 16'hFFFF))
+      bench_fail($sformatf("rewind case: model state %0d/%0d", model[0].waiting, model[0].expected));
+    check_retry_registers(0);
+  endtask
+
+  // Frame E with an FCS error, then E + 1 to E + followers with no idle
+  // between, and all of them again as soon as NACK E is out. The first copies
+  // after E get no message and store nothing, whether they passed the
+  // partition's check before the rewind or after it. The replay of E is taken
+  // in order only if the rewind reached the check before it, and with no
+  // followers it comes as early as the pins allow.
+  task automatic rewind_latency(int followers);
+    int base;
+    int nacks_before;
+    int errored_before;
+    int count;
+    string spacing;
+    rxb_frame frames[4];
+    rxb_send sends[4];
+
+    wait_port0_quiet();
+    base = model[0].expected;
+    nacks_before = model[0].nacks;
+    errored_before = board[0].errored[0];
+    count = followers + 1;
+    say($sformatf("case model_rewind_latency, %0d frames behind E", followers));
+
+    // send the frames back to back, the first with a bad FCS
+    partner[0].deficit = -64;
+    for (int n = 0; n < count; n++) begin
+      frames[n] = new_data_frame(0, 64, -1, 0);
+      sends[n] = scripted_send(frames[n], base + n, (n == 0) ? EXPECT_NACK : EXPECT_NONE, base);
+      if (n == 0) sends[n].fcs_bad = 1;
+      partner[0].scripted.push_back(sends[n]);
+    end
+    board[0].errored_allowed.push_back(frames[0]);
+
+    // replay from E as soon as NACK E is out
+    wait_nack(0, base);
+    for (int n = 0; n < count; n++) begin
+      board[0].expect_frame(frames[n]);
+      partner[0].scripted.push_back(scripted_send(frames[n], base + n, EXPECT_ACK, base + n));
+    end
+    wait_port0_quiet();
+    partner[0].deficit = 0;
+
+    // check one NACK, one errored frame and the next expected number
+    spacing = "";
+    for (int n = 1; n < count; n++)
+      spacing = {spacing, $sformatf(", %0d after the first data block of %0d", cycles_between(sends[n].t_first,
+                                    sends[0].t_answer), sends[n].seq)};
+    say($sformatf("NACK %0d out %0d core cycles after its last block%s", sends[0].seq,
+                  cycles_between(sends[0].t_end, sends[0].t_answer), spacing));
+    if (model[0].nacks - nacks_before != 1)
+      bench_fail($sformatf("tx0: %0d NACKs in the rewind latency case, expected 1", model[0].nacks - nacks_before));
+    if (board[0].errored[0] - errored_before != 1)
+      bench_fail($sformatf("fab0: %0d errored frames in the rewind latency case, expected 1",
+                           board[0].errored[0] - errored_before));
+    if (board[0].pending_total() != 0) bench_fail("fab0: replayed frames not delivered");
+    if (model[0].waiting || model[0].expected != ((base + count) & 16'hFFFF))
+      bench_fail($sformatf("rewind latency case: model state %0d/%0d", model[0].waiting, model[0].expected));
+    check_retry_registers(0);
+  endtask
+
+  // Push a send so that its start block goes out on the rx edge at the time given
+  task automatic launch_at(int p, rxb_send send, realtime when);
+    while ($realtime + rx_period < when - 0.1) @(posedge rx_clk[p]);
+    #0.05;
+    partner[p].scripted.push_back(send);
+  endtask
+
+  // Start a two-cell frame on ports 0 and 1, port 1 some rx cycles after
+  // port 0, with group 0 one cell below its limit and both readers held.
+  // rx_clk1 runs in phase with rx_clk0 in this run. Frames that start on
+  // the same edge reach the two identical partitions alike, so their first
+  // cells ask admission in the same core cycle and port 0 must win. One rx
+  // cycle apart is more than a core cycle, so the earlier port wins.
+  task automatic admission_round(int offset);
+    rxb_frame frames[2];
+    rxb_send sends[2];
+    bit [15:0] cells[2];
+    int errored_before[2];
+    int winner;
+    int due;
+    int waited;
+    realtime when;
+
+    for (int p = 0; p < 2; p++) begin
+      frames[p] = new_data_frame(p, 129, -1, 0);
+      sends[p] = scripted_send(frames[p], model[p].expected, EXPECT_NACK, model[p].expected);
+      sends[p].expect_refuse = 1;
+      sends[p].start_lane = 0;
+      board[p].errored_allowed.push_back(frames[p]);
+      errored_before[p] = board[p].errored[0];
+    end
+
+    // start both frames
+    @(posedge rx_clk[0]);
+    when = $realtime + 5 * rx_period;
+    fork
+      launch_at(0, sends[0], when);
+      launch_at(1, sends[1], when + offset * rx_period);
+    join
+    wait_settled(0, 4000.0, "admission round");
+    wait_settled(1, 4000.0, "admission round");
+    repeat (20) @(posedge core_clk);
+
+    // check that one port holds a cell and its closing end, the other nothing
+    reg_read(REG_QUEUE_CELLS, cells[0]);
+    reg_read(REG_QUEUE_CELLS + 16'd8, cells[1]);
+    reg_expect(REG_GROUP_CELLS, 16'd235, 16'h01FF, $sformatf("GROUP_CELLS0 with port 1 at %0d rx cycles", offset));
+    winner = (cells[1][8:0] == 9'd2) ? 1 : 0;
+    if (cells[winner][8:0] != 9'd2 || cells[1 - winner][8:0] != 9'd0)
+      bench_fail($sformatf("QUEUE_CELLS p0/p1 at priority 0 read %0d/%0d, expected 2 and 0", cells[0][8:0],
+                           cells[1][8:0]));
+    due = (offset < 0) ? 1 : 0;
+    if (winner != due)
+      bench_fail($sformatf("admission: port 1 started %0d rx cycles after port 0 and port %0d got the cell, expected port %0d",
+                           offset, winner, due));
+    say($sformatf("port 1 at %0d rx cycles: port %0d admitted, GROUP_CELLS0 = 235", offset, winner));
+
+    // read out one cell and the errored end, then hold the readers again
+    for (int q = 0; q < 2; q++) begin
+      pri_en_value[q] = 8'h01;
+      ready_percent[q] = 100;
+    end
+    waited = 0;
+    while (board[winner].errored[0] == errored_before[winner]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) bench_fail($sformatf("fab%0d: closed frame not delivered", winner));
+    end
+    if (board[winner].beats != 5 || board[winner].received.size() != 64)
+      bench_fail($sformatf("fab%0d: closed frame came in %0d beats with %0d bytes, expected 5 and 64", winner,
+                           board[winner].beats, board[winner].received.size()));
+    repeat (40) @(posedge core_clk);
+    for (int q = 0; q < 2; q++) begin
+      pri_en_value[q] = 8'h00;
+      ready_percent[q] = 0;
+    end
+    if (board[1 - winner].errored[0] != errored_before[1 - winner])
+      bench_fail($sformatf("fab%0d: errored frame for a frame refused at its first cell", 1 - winner));
+    reg_expect(REG_GROUP_CELLS, 16'd233, 16'h01FF, "GROUP_CELLS0 after an admission round");
+  endtask
+
+  task automatic wait_delivered(int q, realtime limit);
+    realtime start;
+    start = $realtime;
+    while (board[q].pending_total() != 0 || board[q].in_frame) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) bench_fail($sformatf("fab%0d: %0d frames not delivered", q, board[q].pending_total()));
+    end
+  endtask
+
+  task automatic same_cycle_admission();
+    int offsets[9] = '{-3, -2, -1, 0, 1, 2, 3, 0, 0};
+    bit [15:0] value;
+
+    // fill group 0 to 233 cells at priority 7 with both readers held
+    wait_port0_quiet();
+    wait_settled(1, 8000.0, "before the admission case");
+    say("case model_same_cycle_admission");
+    for (int q = 0; q < 2; q++) begin
+      pri_en_value[q] = 8'h00;
+      ready_percent[q] = 0;
+    end
+    reg_read(REG_GROUP_CELLS, value);
+    partner[0].next_seq = model[0].expected;
+    for (int n = int'(value[8:0]); n < 233; n++) void'(add_frame(n % 2, 64, 7));
+    wait_settled(0, 8000.0, "admission fill");
+    wait_settled(1, 8000.0, "admission fill");
+    repeat (20) @(posedge core_clk);
+    reg_expect(REG_GROUP_CELLS, 16'd233, 16'h01FF, "GROUP_CELLS0 before the admission case");
+
+    foreach (offsets[r]) admission_round(offsets[r]);
+
+    // read everything out and end both waits with frame N
+    for (int q = 0; q < 2; q++) begin
+      pri_en_value[q] = 8'hFF;
+      ready_percent[q] = 100;
+    end
+    wait_delivered(0, 8000.0);
+    wait_delivered(1, 8000.0);
+    fork
+      send_one(0, 64, model[0].nacked, EXPECT_ACK, -1);
+      send_one(1, 64, model[1].nacked, EXPECT_ACK, -1);
+    join
+    for (int p = 0; p < 2; p++) partner[p].next_seq = model[p].expected;
+  endtask
+
+  task automatic model_cases();
+    bit crossed[2];
+    for (int lane = 0; lane < 2; lane++) rewind_after_in_order(lane, crossed[lane]);
+    if (!crossed[0] && !crossed[1])
+      bench_fail("model_rewind_after_in_order: the rewind never crossed frame E, so the case did not run");
+    rewind_latency(3);
+    rewind_latency(0);
+    same_cycle_admission();
   endtask
 
   // Watchdog
@@ -2272,6 +2547,8 @@ module jesi_rxb_tb;
       model[p].board = board[p];
       partner[p].hold = 1;
     end
+    // run rx_clk1 in phase with rx_clk0, so that ports 0 and 1 can start frames on one edge
+    if (test_name == "cases" || test_name == "corrupt") rx_phase[1] = rx_phase[0];
     say($sformatf("core_clk period %0.6f ns", core_period));
     clocks_ready = 1;
 

@@ -295,14 +295,17 @@ package rxb_tb_pkg;
     abort_kind_t abort_kind;
     bit may_nack;
     bit expect_refuse;
+    bit rewind_race;
     bit uncertain;
     bit ended;
+    bit answered;
     int start_lane = -1;
     expect_kind_t expect_kind;
     int expect_seq;
     realtime t_start;
     realtime t_first;
     realtime t_end;
+    realtime t_answer;
     realtime cell_times[$];
   endclass
 
@@ -1017,7 +1020,13 @@ package rxb_tb_pkg;
       if (send.frame.control || send.uncertain) return 1;
       kind = classify(send);
       if (kind == CLASS_IN_ORDER) return 0;
-      if (kind == CLASS_DUPLICATE) return !good(send);
+
+      // A frame that passed the partition before a rewind set it back is
+      // in order there, and the engine refuses it without a message.
+      if (kind == CLASS_DUPLICATE) begin
+        if (send.rewind_race) return 1;
+        return !good(send);
+      end
       if (kind == CLASS_BAD_CHECK && !synced) return 1;
       return waiting;
     endfunction
@@ -1047,6 +1056,8 @@ package rxb_tb_pkg;
         send = pending[0];
         if (launch >= send.t_end && try_message(send, nack, seq, launch)) begin
           void'(pending.pop_front());
+          send.answered = 1;
+          send.t_answer = launch;
           latency = cycles_between(send.t_end, launch);
           if (!send.uncertain) begin
             if (latency > latency_max) latency_max = latency;
