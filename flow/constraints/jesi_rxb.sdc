@@ -51,9 +51,9 @@ set_output_delay {*}$outside -max 445 [get_ports {fab*_valid fab*_data* fab*_sop
 set_output_delay {*}$outside -min 0 [get_ports {fab*_valid fab*_data* fab*_sop fab*_eop fab*_err fab*_bytes* fab*_prio*}]
 
 # Scan ports carry no function in this mode, so they get 40% of the period
-# of the chain's own clock. Chain 4 is the ring's, and chains 16 + 8p to
+# of the chain's own clock. Chain 15 is the ring's, and chains 16 + 8p to
 # 19 + 8p are the rx_clk chains of partition p, as the stitching orders them.
-set ring_chains {4}
+set ring_chains {15}
 set scan_clocks {}
 for {set chain 0} {$chain < 48} {incr chain} {
     set clock core_clk
