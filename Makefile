@@ -1,0 +1,76 @@
+# Jesi-RXB build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS with '=', so it is given on the command
+# line. DFFHQx4 is added because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+PORT_FLOW = $(ORFS) DESIGN_CONFIG=flow/rxb_port/config.mk WORK_HOME=build/rxb_port
+TOP_FLOW  = $(ORFS) DESIGN_CONFIG=flow/jesi_rxb/config.mk WORK_HOME=build/jesi_rxb
+
+PORT_RESULTS  = build/rxb_port/results/asap7/rxb_port/base
+PORT_VIEWS    = build/rxb_port/views
+PORT_BLACKBOX = build/jesi_rxb/rxb_port_blackbox.v
+
+.PHONY: synth-port place-port abstract-port flow-ci synth-top place-top clean-port clean-top
+
+# Partition
+synth-port:
+	$(PORT_FLOW) synth
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
+
+place-port:
+	$(PORT_FLOW) place
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# Partition through global placement, then the placement checks
+flow-ci:
+	$(PORT_FLOW) 3_3_place_gp
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+# Views of the placed partition for the top, one session a corner, because
+# with several corners loaded every view gets the slow clock-to-output
+abstract-port: $(PORT_VIEWS)/rxb_port.lef
+
+$(PORT_RESULTS)/3_place.odb:
+	$(MAKE) place-port
+
+$(PORT_VIEWS)/rxb_port.lef: $(PORT_RESULTS)/3_place.odb
+	for corner in slow fast typical; do \
+	  $(PORT_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(PORT_VIEWS)
+	# Name each library after its corner, or the timer keeps only the first
+	for corner in slow fast typical; do \
+	  sed '1s/^library (rxb_port)/library (rxb_port_'$$corner')/' \
+	    $(PORT_RESULTS)/rxb_port_$$corner.lib > $(PORT_VIEWS)/rxb_port_$$corner.lib; \
+	done
+	cp $(PORT_RESULTS)/rxb_port.lef $(PORT_VIEWS)/
+
+# Port-only module of the partition for the top's synthesis
+$(PORT_BLACKBOX): $(PORT_VIEWS)/rxb_port.lef
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -lib $(PORT_VIEWS)/rxb_port_slow.lib; write_verilog -noattr -blackboxes $@"
+
+# Top
+synth-top: $(PORT_BLACKBOX)
+	$(TOP_FLOW) synth
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
+
+place-top: synth-top
+	$(TOP_FLOW) place
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_STAGE=3_place
+
+clean-port:
+	rm -rf build/rxb_port
+
+clean-top:
+	rm -rf build/jesi_rxb
+include checks.mk

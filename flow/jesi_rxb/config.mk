@@ -1,0 +1,67 @@
+# jesi_rxb top level
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = jesi_rxb
+export DESIGN_NICKNAME = jesi_rxb
+
+# Sources. rxb_port is a hard macro here: its RTL gives way to a port-only
+# module written from its Liberty view, because the slang front end passes
+# the RTL's local parameters to the black box and fails.
+export PORT_BLACKBOX      = build/jesi_rxb/rxb_port_blackbox.v
+export VERILOG_FILES     ?= $(filter-out rtl/rxb_port.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")) $(PORT_BLACKBOX)
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE           ?= flow/constraints/jesi_rxb.sdc
+
+# Partition views, from its placed database until it is routed
+export PORT_VIEWS ?= build/rxb_port/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PORT_VIEWS)/rxb_port.lef
+SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/rxb_port_slow.lib
+
+# Synthesis
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_SCRIPT            = flow/scripts/synth.tcl
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 888
+export SYNTH_HIERARCHICAL     ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Corners for repair
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_VIEWS)/rxb_port_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_VIEWS)/rxb_port_fast.lib
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# Floorplan: a 557.28 x 139.32 um strip with a 1.08 um margin (doc/flow.rst)
+export DIE_AREA      = 0 0 557.28 139.32
+export CORE_AREA     = 1.08 1.08 556.2 138.24
+export FOOTPRINT_TCL = flow/scripts/floorplan_top.tcl
+export PDN_TCL       = flow/scripts/pdn_top.tcl
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL         = flow/scripts/fastroute_top.tcl
+export PRE_FINAL_REPORT_TCL  = flow/scripts/layer_rc.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL    = flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_DOMAINS          = core_clk ring_clk
+
+# Placement
+export PRE_RESIZE_TCL  = flow/scripts/resize_pre.tcl
+export POST_RESIZE_TCL = flow/scripts/supply_connect.tcl
+export PLACE_DENSITY = 0.62
+# Routability-driven placement inflated the cells in the narrow strips
+# until global placement no longer converged (overflow stuck near 0.8).
+export GPL_ROUTABILITY_DRIVEN = 0
+export OR_SEED       = 11

@@ -1,0 +1,49 @@
+# rxb_port partition
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rxb_port
+export DESIGN_NICKNAME = rxb_port
+
+# Sources
+export VERILOG_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rxb_port.json'))['files']))")
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE           ?= flow/constraints/rxb_port.sdc
+
+# Synthesis
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_SCRIPT            = flow/scripts/synth.tcl
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 888
+export SYNTH_HIERARCHICAL     ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Corners for repair
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# Floorplan: 129.6 x 77.76 um core inside a 1.08 um margin (doc/flow.rst)
+export DIE_AREA      = 0 0 131.76 79.92
+export CORE_AREA     = 1.08 1.08 130.68 78.84
+export FOOTPRINT_TCL = flow/scripts/floorplan_port.tcl
+export PDN_TCL       = flow/scripts/pdn_port.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+export POST_FLOORPLAN_TCL    = flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_DOMAINS          = rx_clk core_clk
+
+# Placement
+export PRE_RESIZE_TCL  = flow/scripts/resize_pre.tcl
+export POST_RESIZE_TCL = flow/scripts/supply_connect.tcl
+export PLACE_DENSITY = 0.62
+export OR_SEED       = 11

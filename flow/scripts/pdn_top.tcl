@@ -1,0 +1,32 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 down to the rails, and the M8/M9 mesh
+# that feeds everything from the top
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 12.96 -offset 3.24
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# Spread the M8 to M9 cuts, or the stream-out check fails
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: M5 straps across their M4 rails, joined to the M8 mesh
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_256x32} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8}
+
+# Partitions: their M5 pins join the M8 mesh
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rxb_port}
+add_pdn_connect -grid partition -layers {M5 M8}

@@ -1,0 +1,4 @@
+# DEF of a database for the layout picture
+read_db $::env(IMAGE_ODB)
+write_def $::env(IMAGE_DEF)
+exit
