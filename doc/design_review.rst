@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work. Each row
 gives a failing case that was shown on the plan, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-11 to
-DR-16 came from a second reading of the plan. The bench runs are named as in
+DR-16 came from a second reading of the plan, and DR-17 from the protocol
+models. The bench runs are named as in
 doc/testbench.rst.
 
 .. list-table::
@@ -140,3 +141,14 @@ doc/testbench.rst.
      - Such a frame is ACKed and stored with an errored end. Every other
        errored end, aborts included, draws a NACK.
      - bench ``errors``, ``overflow``, retry model
+   * - DR-17
+     - After a core reset alone, a frame still in flight from before the
+       reset can load the expected number. The block then NACKs a number
+       that the partner has already released, or stores a frame twice. The
+       retry model found this case.
+     - medium
+     - None yet. A hold-off after a core reset, longer than the link's
+       round trip, in which data frames are dropped and no message is sent,
+       is the fix that the model accepts. It is open in signoff/pending.
+     - retry model (rule R5), case model_core_reset_stale_frame, not yet a
+       bench case

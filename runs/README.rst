@@ -1,0 +1,135 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run that decided something, and the
+sections below record why. Slack is in ps, setup at the slow corner and hold
+at the fast corner. Every placement figure is taken with ideal clocks, before
+the clock tree, and the SRAM views are typical only, so the top's figures are
+estimates. Routing, DRC and the full sign-off have not been run yet, so the
+overflow and DRC columns are empty.
+
+P1: first synthesis and placement of the partition
+--------------------------------------------------
+
+The first full-size synthesis of ``rxb_port`` gave 29,720 cells and
+4,258 um2, against a plan of about 24,000 cells (the limit of the size check
+is 1.5 times 48,000). The excess over the plan is mostly registers (7,366):
+the 16-entry FIFO of 154-bit words, two complete cells in the cell stage and
+1,216 counter bits. The outline was derived from this figure
+(doc/flow.rst). Placed on it, the partition met setup with margin:
+
+.. code-block:: text
+
+    clock       setup_wns  setup_tns  failing   hold_wns  failing
+    core_clk        133.1        0.0        0       11.6        0
+    rx_clk          451.4        0.0        0       -0.4       21
+    cells 28898, cell area 4816 um2, core 9943 um2, utilisation 48.4%
+
+Hierarchical synthesis was kept after a flat run gave +117 ps on
+``core_clk``, against +133 ps.
+
+T1: first placement of the top
+------------------------------
+
+The top synthesised to 39,800 cells (5,990 um2, 11,105 registers and 22
+macros) against a plan of 19,000. The four readers' 8-beat FIFOs
+(4,448 registers) are the largest item. They are the smallest depth that
+keeps one cell per slot with a read latency of three cycles. Global
+placement with the groups centred over their writers stalled at an overflow
+of 0.25 in a 95 um centre. The groups were moved next to the west and east
+reader columns, which gave the centre logic its room.
+
+T2: placement of the top, scan ports against the wrong clock
+------------------------------------------------------------
+
+The next placement failed only on scan ports:
+
+.. code-block:: text
+
+    core_clk       -258.6     -610.2        7     -243.2     2151
+    rx_clk0        -822.7    -3218.2        4      868.2        0
+    Startpoint: scan_in[19] (input port clocked by core_clk)
+    Endpoint: u_port0 (rising edge-triggered flip-flop clocked by rx_clk0)
+
+Every scan port was budgeted against ``core_clk``, so the partitions'
+``rx_clk`` chains made core-to-rx paths through the partition views. Each
+scan port is now timed against its own chain's clock, at 40% of that
+clock's period. The stitching orders the domains, so the chain of each
+clock is known (the partition's rx chains are 0 to 3, the top's ring chain
+is 15). The remaining ``core_clk`` misses (-240 ps on ``scan_in[44]``) come
+from partition scan pins on the far edge of the strip. They carry no
+function in this mode, but they are constrained, so the pins of each
+partition's chains belong beside that partition.
+
+B1: first bench runs
+--------------------
+
+The first sign-off run of the bench passed 11 of 12 runs. ``resets`` failed
+at 11,139.7 ns: a ring header put on the wires after the second edge of the
+ring reset's release was lost. The cause was the bench: Verilator lets a
+nonblocking write made right after an edge reach the design at that same
+edge, so the header was sampled one edge early, inside reset. Ring flits and
+core reset are now driven between edges, and all 12 runs pass:
+``line_rate_pct`` 100.00, largest ACK latency 20 cycles in the workload and
+23 over all runs, against 24.
+
+M1: mutants
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top, all
+     - Top, control
+     - Partition, all
+     - Partition, control
+   * - first bench
+     - 25 of 30
+     - 13 of 20
+     - not run
+     - not run
+   * - stop and restart on every port, lengths near the limits, counter carries
+     - 29 of 30
+     - 16 of 20
+     - 25 of 30
+     - 19 of 20
+   * - tiny frames, failed checks in both blocks, refused last cell
+     - 29 of 30
+     - 16 of 20
+     - 28 of 30
+     - 20 of 20
+
+The bars are 85% of 30 and 70% of 20. The survivors left change nothing
+that the interface page promises at the pins. doc/testbench.rst says why for
+each.
+
+X1: four-state reset simulation
+-------------------------------
+
+The first run of ``tests/reset/run_reset.sh`` failed 12 of 29 checks:
+``fab<q>_sop``, ``eop`` and ``err`` became unknown one cycle after reset
+and stayed so. The reader's output register loaded its tags from FIFO
+entries that had never been written. It now clears the tags when no beat
+loads. After the fix: 29 passed, 0 failed.
+
+R1: protocol models
+-------------------
+
+The retry model found that a rewind from a failed sequence check could
+cross a frame already passed as in order, so that the partner's replay of
+that frame was stored and acknowledged twice. The engine now takes an
+in-order frame only at its own expected number. The bench's ``cases`` run
+checks it, and a copy of the design with the old rule fails there. The
+model's stale-frame case after a core reset alone is not fixed: it needs a
+hold-off after reset that neither the interface page nor the design has.
+
+W1: idle power estimate
+-----------------------
+
+``tests/power/run_power.sh`` on the placed partition (P1 outline, typical
+corner, ideal clocks, 100% of pins annotated) gave 1.464 mW idle against
+7.090 mW at full load, 20.7%, over the 20% limit. 1.24 mW of the idle figure
+came from registers that loaded every cycle: the CRC stage-1 and word-queue
+registers and the deframer's word registers. They now load only with a word,
+so synthesis gates them. The estimate has not been repeated on that RTL yet.
