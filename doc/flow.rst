@@ -148,8 +148,10 @@ stitched and the others pass through to the partitions. Then it:
      - 0 to 14 on ``core_clk``, 15 on ``ring_clk``; 16 + 8p to 23 + 8p pass
        through to partition p
 
-A synchroniser's first stage (named ``*_sync/stage1*``, or found as a
-register that takes ``D`` straight from another clock domain) is always
+A synchroniser's first stage (a register named like
+``SCAN_SYNC_FIRST_STAGE``, by default ``*_sync[./]stage1*`` after the
+``rxb_sync`` wrapper, or one that takes ``D`` straight from a register of
+another clock domain) is always
 followed in its chain by its own second stage, so it drives no other
 register and never ends a chain. The chain order is written to
 ``scan_chains.tcl`` in the results folder and summarised in
@@ -157,12 +159,12 @@ register and never ends a chain. The chain order is written to
 
 .. note::
 
-   ``SDFHx1`` has only a ``QN`` output, and ``SI`` feeds the inverting
-   master latch like ``D``, so every scan register inverts what it shifts.
-   A chain of ``n`` registers delivers the bit shifted in ``n`` cycles
-   earlier, inverted when ``n`` is odd. Each register holds the inverse of
-   the value that reached it, alternately along the chain. Scan patterns
-   and the shift simulation must apply that inversion per position.
+   ``SDFHx1`` has only a ``QN`` output, so every scan register inverts what
+   it shifts. The register at position ``j`` of a chain (counted from 1 at
+   ``scan_in``) holds the bit shifted in ``j`` cycles earlier, inverted when
+   ``j`` is odd, and a chain of ``n`` registers delivers its bits at
+   ``scan_out`` inverted when ``n`` is odd. Scan patterns and the shift
+   simulation must apply that inversion per position.
 
 Placement
 ---------
@@ -311,8 +313,11 @@ buses cross the SRAMs. The flow supports this plan in three ways:
   banks' inputs) are fenced into the pair channel by a region
   (``floorplan_top.tcl``), so the buses end in the channel.
 * ``fastroute_top.tcl`` takes 35% of M5 over the memory row for the SRAM
-  supply straps, so that the global router moves crossing wires to M6 and
-  M7 there.
+  supply straps and their vias, so that the global router moves crossing
+  wires to M6 and M7 there. It runs at the floorplan and again ahead of
+  global routing (``PRE_GLOBAL_ROUTE_TCL``), because global routing runs in
+  a session of its own. Global routing has not been run
+  yet, so this part of the plan is untested.
 * The partitions' abstracts obstruct M1 to M5 only, so M6 and M7 above them
   stay free for the top.
 
@@ -344,7 +349,13 @@ gives M8 and M9 no resistance, so ``layer_rc.tcl`` sets it before the final
 report.
 
 Taps and end caps come from the platform's ``tapcell`` with a 1.08 um row
-halo around the macros.
+halo around the macros. On ASAP7 the end cap is the tap cell itself, so
+every row, however short, has a tap at each end, and the 6 um rows in the
+pair channels and between the partitions need no extra taps.
+``signoff run --early`` judges the tap rule on both levels and passes.
+
+The M5 to M8 via stacks of the top's grid pass V6 and V7 with the default
+cut arrays. Only a DRC run will show whether they need a cut pitch as well.
 
 Checks
 ------
@@ -358,6 +369,7 @@ by ``CHECK_STAGE``) and fails on:
   registers, combinational loops or bad generated clocks;
 * a macro that is not fixed, lies outside the core, is off the
   manufacturing grid, overlaps another or is not upright (``R0`` or ``MY``);
+* a fenced cell outside its region (the pair channels);
 * a supply pin of any instance that is not on ``VDD`` or ``VSS``, or a
   supply net without a block pin;
 * a utilisation over 60% (``CHECK_MAX_UTILISATION``);
@@ -402,11 +414,11 @@ placement: no clock tree, routing or sign-off timing.
      - 171
      - 29.7% / 47.4% / 22.9%
    * - ``jesi_rxb``
-     - 39,800 and 22 macros
-     - 5,990 um2
+     - 39,238 and 22 macros
+     - 5,907 um2
      - 11,105
      - 239
-     - 32.2% / 44.4% / 23.5%
+     - 32.3% / 48.3% / 19.4%
 
 .. list-table:: ``rxb_port`` after detailed placement
    :header-rows: 1
@@ -432,3 +444,48 @@ detailed placement 3.8. ``make flow-ci`` from a clean build takes about 12
 minutes and passes, and so do the placement checks on ``3_place.odb`` and
 ``signoff run --early`` on the globally placed database (lock, taps,
 exceptions, constrained, sdc).
+
+.. list-table:: ``jesi_rxb`` after detailed placement (estimate)
+   :header-rows: 1
+
+   * - Clock
+     - Paths
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS (ideal clocks)
+   * - ``core_clk``
+     - within the top
+     - +34.1 ps
+     - 0
+     - -13.1 ps (1,021 endpoints)
+   * - ``ring_clk``
+     - within the top
+     - +606.8 ps
+     - 0
+     - +15.8 ps
+   * - ``core_clk``
+     - to and from the partitions
+     - -252.1 ps
+     - -577 ps (6 endpoints)
+     - -161.4 ps (1,096 endpoints)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - into the partitions
+     - +112.8 to +453.7 ps
+     - 0
+     - -55.5 to +125.7 ps
+
+The top holds 40,853 cells (7,013 um2, 31.8% of the core outside the
+macros) after placement, with the west and east columns 27.6 and 28.1 um
+wide and a 147 um centre. Its 11,097 scan registers form 15 chains of 733
+to 735 on ``core_clk`` and one of 93 on ``ring_clk``. The six failing setup
+paths to the partitions are partition scan inputs (``scan_in[28]`` to
+``scan_in[46]``), which run from the west edge to partitions up to 450 um
+away within 40% of the clock period. The partition views from placement
+carry an unbuffered clock net (about 850 ps of clock latency inside the
+view), so paths to and from the partitions say little until the views come
+from a database with a clock tree. On 4 threads the top takes about 3
+minutes to synthesize, 3 for the floorplan, 6 for global placement and 7
+for resizing and detailed placement. ``signoff run --early`` passes on its
+globally placed database, and so do the placement checks on
+``3_place.odb``.
+
