@@ -62,37 +62,61 @@ placed SDC.
 Results
 -------
 
-These figures come from ``run_power.sh`` on the placed partition of 30,216
-instances. Every pin (109,829) was annotated from the VCD in both cases. The
-load case delivered 397 frames on each fabric port in the window (100.0% of
-line rate), and the replay gave the RTL's 397 retry messages.
+Two runs were made. The first (W1 in runs/) found idle at 20.7% of full
+load. 1.24 mW of its 1.46 mW idle came from registers that loaded every
+cycle although the plan lets only the rx input registers, the FIFO pointers
+and the timers run free: the CRC unit's stage-1 and word-queue registers
+and the deframer's word registers. They now load only with a word, so
+synthesis gates them. The second run (W2) is on the partition placed from
+that RTL, 29,985 instances. Every pin (108,743) was annotated from the VCD
+in both cases. The load case delivered 397 frames on each fabric port in
+the window (100.0% of line rate), and the replay gave the RTL's 397 retry
+messages.
 
-.. list-table:: ``rxb_port`` standard cells, mW (estimate from placement, ideal clocks)
+.. list-table:: ``rxb_port`` standard cells, mW (estimate from placement, ideal clocks, typical corner)
    :header-rows: 1
 
-   * - Case
+   * - Run
+     - Case
      - Internal
      - Switching
      - Leakage
      - Total
      - of which the clock group
-   * - idle
+   * - W1
+     - idle
      - 1.348
      - 0.023
      - 0.094
      - 1.464
      - 0.077
-   * - load
+   * - W1
+     - load
      - 5.217
      - 1.795
      - 0.078
      - 7.090
      - 0.252
+   * - W2
+     - idle
+     - 0.680
+     - 0.023
+     - 0.085
+     - 0.787
+     - 0.078
+   * - W2
+     - load
+     - 5.014
+     - 1.847
+     - 0.079
+     - 6.940
+     - 0.358
 
-Idle is 20.7% of full load, so the partition is above the 20% limit.
+Idle is 11.3% of full load in W2, within the 20% limit, against 20.7% in W1.
 The clock group holds only the clock gates, because there is no clock tree
-yet. The clock pin power of the registers is reported under their own
-internal power.
+yet, and the tree that feeds the free-running registers will add to idle.
+The clock pin power of the registers is reported under their own internal
+power. The tables below are from W1.
 
 .. list-table:: Idle power by kind of cell, mW
    :header-rows: 1

@@ -124,6 +124,26 @@ checks it, and a copy of the design with the old rule fails there. The
 model's stale-frame case after a core reset alone is not fixed: it needs a
 hold-off after reset that neither the interface page nor the design has.
 
+T3 and C1: placement of both levels from one commit
+---------------------------------------------------
+
+At commit 59b8478 the top's own paths meet setup at placement:
+
+.. code-block:: text
+
+    clock       setup_wns  setup_tns  failing   hold_wns  failing
+    core_clk         34.1        0.0        0      -13.1     1021
+    ring_clk        606.8        0.0        0       15.8        0
+    Paths to and from the partitions:
+    core_clk       -252.1     -577.0        6     -161.4     1096
+    rx_clk3         112.8        0.0        0      -55.5        4
+
+The six failing endpoints are scan inputs of partitions 2 and 3, which ran
+up to 450 um from the west edge. Hold is left for repair after the clock
+tree. C1 ran ``make ci`` on a clean clone of the same commit: 10 passed, 0
+failed, in 29 minutes, and it placed the partition with exactly the figures
+of P2.
+
 W1: idle power estimate
 -----------------------
 
@@ -132,4 +152,9 @@ corner, ideal clocks, 100% of pins annotated) gave 1.464 mW idle against
 7.090 mW at full load, 20.7%, over the 20% limit. 1.24 mW of the idle figure
 came from registers that loaded every cycle: the CRC stage-1 and word-queue
 registers and the deframer's word registers. They now load only with a word,
-so synthesis gates them. The estimate has not been repeated on that RTL yet.
+so synthesis gates them.
+
+W2, on the partition placed from that RTL (P2): idle 0.787 mW against
+6.940 mW at full load, 11.3%. The free-running registers now take 0.566 mW
+of idle, most of it the rx input registers (0.275 mW), which the plan lets
+run free. The clock tree is still missing from both figures.
