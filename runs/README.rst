@@ -144,6 +144,39 @@ tree. C1 ran ``make ci`` on a clean clone of the same commit: 10 passed, 0
 failed, in 29 minutes, and it placed the partition with exactly the figures
 of P2.
 
+T4: partition scan pins beside their partitions
+-----------------------------------------------
+
+Each partition's chains now enter in the south channel west of it and
+leave in the channel east of it (partition 0 enters from the west edge,
+partition 3 leaves at the east edge). Every clock then meets setup at
+placement, with ideal clocks:
+
+.. code-block:: text
+
+    clock       setup_wns  setup_tns  failing   hold_wns  failing
+    core_clk         25.4        0.0        0      -13.0     1027
+    ring_clk        652.8        0.0        0       15.8        0
+    Paths to and from the partitions:
+    core_clk         61.0        0.0        0     -161.3     1104
+    rx_clk0         446.5        0.0        0      -78.4        4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths into the partitions
+     - T3
+     - T4
+   * - ``core_clk`` setup WNS
+     - -252.1 ps (6 endpoints)
+     - +61.0 ps
+   * - ``rx_clk`` setup WNS, worst port
+     - +112.8 ps
+     - +446.5 ps
+
+The placement check was taught the new pin sides. The picture is
+``images/jesi_rxb_placed.png``.
+
 W1: idle power estimate
 -----------------------
 

@@ -123,6 +123,29 @@ foreach first $macros {
   }
 }
 
+# Fences: every member of a region's group lies inside it
+foreach region [$block getRegions] {
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach fence [$region getBoundaries] {
+        if { [$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] \
+          && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax] } {
+          set inside 1
+        }
+      }
+      if { !$inside } {
+        incr outside
+      }
+    }
+  }
+  if { $outside > 0 } {
+    fail "$outside cells lie outside their region [$region getName]"
+  }
+}
+
 # Supplies: every cell's supply pins on VDD and VSS, and both nets pinned
 puts "Checking supplies"
 set open_supplies 0
@@ -216,6 +239,17 @@ foreach bterm [$block getBTerms] {
       if { [string match $pattern $name] } {
         set expected $edge
       }
+    }
+  }
+
+  # Partition chains enter west of their partition and leave east of it
+  if { $::env(DESIGN_NAME) != "rxb_port" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index] \
+    && $index >= 16 } {
+    set partition [expr { ($index - 16) / 8 }]
+    if { $direction == "in" } {
+      set expected [expr { $partition == 0 ? "west" : "south" }]
+    } else {
+      set expected [expr { $partition == 3 ? "east" : "south" }]
     }
   }
   if { $expected != "" && $expected != $side } {

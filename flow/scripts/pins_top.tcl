@@ -40,9 +40,35 @@ spread_pins [list core_rst_n core_clk] north [expr { $middle - $gap }] [expr { $
 spread_pins [ports_matching {fab2_*}] north [expr { $middle + $gap }] [expr { [lindex $group_x 1] - $gap }]
 spread_pins [ports_matching {fab3_*}] north [expr { [lindex $group_ends 1] + $gap }] [expr { $width - $edge }]
 
-# West and east: scan beside the partitions, the ring beside the memories
+# South channels: the chains of partitions 1 to 3
+# A partition's chains enter in the channel west of it and leave in the
+# channel east of it, so that their functional-mode budget (40% of the
+# period) holds, which it cannot across the strip from the west edge.
+set west_scan [concat [ports_matching {scan_en test_mode}] [lrange [lsort -dictionary [ports_matching {scan_in*}]] 0 23]]
+set east_scan [lrange [lsort -dictionary [ports_matching {scan_out*}]] 0 15]
+for {set port 0} {$port < 4} {incr port} {
+  set box [[$block findInst u_port$port] getBBox]
+  set port_west [expr { [$box xMin] / double($dbu) }]
+  set port_east [expr { [$box xMax] / double($dbu) }]
+  set chain_ins {}
+  set chain_outs {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend chain_ins "scan_in\[[expr { 16 + 8 * $port + $chain }]\]"
+    lappend chain_outs "scan_out\[[expr { 16 + 8 * $port + $chain }]\]"
+  }
+  if { $port > 0 } {
+    spread_pins $chain_ins south [expr { $port_west - $channel + 0.5 }] [expr { $port_west - 0.5 }]
+  }
+  if { $port < 3 } {
+    spread_pins $chain_outs south [expr { $port_east + 0.5 }] [expr { $port_east + $channel - 0.5 }]
+  } else {
+    set east_scan [concat $east_scan $chain_outs]
+  }
+}
+
+# West and east: the rest of scan beside the partitions, the ring beside the memories
 set port_top [expr { $south_strip + $port_height }]
-spread_pins [ports_matching {scan_in* scan_en test_mode}] west $south_strip $port_top
-spread_pins [ports_matching {scan_out*}] east $south_strip $port_top
+spread_pins $west_scan west $south_strip $port_top
+spread_pins $east_scan east $south_strip $port_top
 spread_pins [ports_matching {ring_in_* ring_clk ring_rst_n}] west $memory_y [expr { $height - $edge }]
 spread_pins [ports_matching {ring_out_*}] east $memory_y [expr { $height - $edge }]
