@@ -11,7 +11,7 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Placed partition rxb_port (run P2)](runs/images/rxb_port_placed.png)
+![Placed top jesi_rxb (run T4): memory row above, four partitions below](runs/images/jesi_rxb_placed.png)
 
 **Status: not signed off.** Both levels are synthesised and placed at full
 size. Clock trees, routing, GDS and the full `signoff run` have not been run
@@ -31,8 +31,9 @@ P2 exactly.
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | C1 (bench) |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | 5 by construction (engine 2, relay 1, partition 2); not measured at the allocation. The bench checks the pin bound of 30 cycles from the PCS block | C1 (bench `refusal`) |
 | Setup at SS, partition, `core_clk` / `rx_clk` | 0 | +104.1 / +542.8 ps (placed, ideal clocks) | P2, C1 |
-| Setup at SS, top's own paths, `core_clk` / `ring_clk` | 0 | +34.1 / +606.8 ps (placed, ideal clocks) | T3 |
-| Setup at SS, top paths into the partitions | 0 | -252.1 ps on `core_clk`, all on scan inputs of far partitions; see T3 and T4 | T3 |
+| Setup at SS, top's own paths, `core_clk` / `ring_clk` | 0 | +25.4 / +652.8 ps (placed, ideal clocks) | T4 |
+| Setup at SS, top paths into the partitions, `core_clk` / `rx_clk` | 0 | +61.0 / +446.5 ps (placed, ideal clocks, partition view from placement) | T4 |
+| Hold at FF | 0 | -161 ps before the clock tree, left for repair after it | T4 |
 | Uncertainty, port budgets, drivers, loads, derates | the specification's | `signoff --early` passes sdc, constrained and exceptions at both levels | C1 |
 | Insertion delay, skew, tap spread | 350/590/350 ps, 80/100 ps, 40 ps | not measured: no clock tree yet | |
 | Idle standard-cell power | 20% of full load | 11.3% (0.787 mW against 6.940 mW, one partition, estimate) | W2 |
