@@ -6,3 +6,4 @@ P2,rxb_port,placed,59b8478,104.1,0.0,542.8,-9.6,,,28684,4798,47.6,outline 129.6 
 T3,jesi_rxb,placed,59b8478,34.1,0.0,112.8,-161.4,,,40853,7013,31.8,top own paths; -252.1 ps into partitions on scan inputs only
 C1,both,landing checks,59b8478,,,,,,,,,,make ci on a clean clone: 10 passed 0 failed in 29 min
 T4,jesi_rxb,placed,fd3d20d,25.4,0.0,446.5,-161.3,,,40791,6997,31.7,partition scan pins in the south channels; into partitions core_clk +61.0 ps
+C2,both,landing checks,3e935c0,,,,,,,,,,make ci on a clean clone: 10 passed 0 failed in 30 min

@@ -23,7 +23,8 @@ from placement. The open items stand in `signoff/pending`.
 
 Run names refer to `runs/README.rst` and `runs/runs.csv`. C1 is the landing
 check (`make ci`) on a clean clone of commit 59b8478, which also reproduced
-P2 exactly.
+P2 exactly. C2 repeated it on commit 3e935c0: 10 passed, 0 failed, in 30
+minutes.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
