@@ -177,6 +177,29 @@ placement, with ideal clocks:
 The placement check was taught the new pin sides. The picture is
 ``images/jesi_rxb_placed.png``.
 
+G1: global-route congestion of the placed top
+---------------------------------------------
+
+``make congestion-top`` routes the T4 database globally with the flow's
+layer plan, before the clock tree. A first attempt set a 0.35 adjustment on
+M5 over the memory row, and global route then reported GRT-0114 underflows
+and gave M5 239% of its capacity, so that adjustment was dropped (the
+supply straps there are blockages already). With it gone:
+
+.. code-block:: text
+
+    Layer     Direction    Resources     Resources    Reduction (%)
+    M2         Horizontal     834730        598408          28.31%
+    M5         Vertical       990325        723763          26.92%
+    M6         Horizontal    1441836       1009174          30.01%
+    M7         Vertical      2101182       1418315          32.50%
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+
+The first pass left overflow, and the router had not finished its 30 extra
+iterations after 45 minutes on 8 threads beside other runs, so no overflow
+figure or congestion map was obtained. DR-8 therefore stays open: the next
+run needs the overflow by layer and region, and the map over the memory row.
+
 W1: idle power estimate
 -----------------------
 

@@ -41,6 +41,7 @@ minutes.
 | Partition utilisation | 56% | 47.6% after placement; the outline allows 15% for tree and repair | P2 |
 | Channels between partitions | 12 um | 8.64 um | P2, T3 |
 | SLVT share | 35% | 22.9% partition, 19.4% top (after synthesis) | C1 |
+| Global-route overflow of the top (crossbar plan) | 0 | not obtained: overflow after the first pass, and the extra iterations had not ended after 45 minutes | G1 |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
 | Cells | plan 24,000 and 19,000 | 29,464 and 39,238 after synthesis | C1 |
 | Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20 | C1 |
