@@ -1,6 +1,11 @@
 # Top global routing
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Derate the low layers for pin access. M6 and M7 carry only the long
+# crossbar and trunk wires, and M6 is the one horizontal layer over the
+# SRAMs, so they keep nearly all their tracks.
+foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.05 M7 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -16,7 +16,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 12.96 -offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# Keep the M5 to M8 stacks two cuts tall. Full stacks fill the width of each
+# M8 strap on M6, which is the only horizontal signal layer over the SRAMs,
+# and the top's global route overflowed there by 985 on M6 (run G2). Space
+# the cuts for the V6 rule.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
+
 # Spread the M8 to M9 cuts, or the stream-out check fails
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -25,8 +31,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_256x32} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
 
 # Partitions: their M5 pins join the M8 mesh
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rxb_port}
-add_pdn_connect -grid partition -layers {M5 M8}
+add_pdn_connect -grid partition -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
