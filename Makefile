@@ -17,7 +17,7 @@ PORT_RESULTS  = build/rxb_port/results/asap7/rxb_port/base
 PORT_VIEWS    = build/rxb_port/views
 PORT_BLACKBOX = build/jesi_rxb/rxb_port_blackbox.v
 
-.PHONY: synth-port place-port abstract-port flow-ci synth-top place-top clean-port clean-top
+.PHONY: synth-port place-port route-port final-port abstract-port flow-ci synth-top place-top clean-port clean-top
 
 # Partition
 synth-port:
@@ -28,29 +28,34 @@ place-port:
 	$(PORT_FLOW) place
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
+route-port: place-port
+	$(PORT_FLOW) route
+
+final-port: route-port
+	$(PORT_FLOW) finish
+
 # Partition through global placement, then the placement checks
 flow-ci:
 	$(PORT_FLOW) 3_3_place_gp
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
-# Views of the placed partition for the top, one session a corner, because
-# with several corners loaded every view gets the slow clock-to-output
+# Views of the partition for the top, one session a corner, because with
+# several corners loaded every view gets the slow clock-to-output.
+# VIEW_SOURCE is the routed database, or 4_cts to start the top early.
+VIEW_SOURCE ?= 6_final
+PORT_VIEW_INPUTS = $(PORT_RESULTS)/$(VIEW_SOURCE).odb flow/scripts/write_views.tcl flow/constraints/rxb_port.sdc
+
 abstract-port: $(PORT_VIEWS)/rxb_port.lef
 
-$(PORT_RESULTS)/3_place.odb:
-	$(MAKE) place-port
+$(PORT_RESULTS)/6_final.odb:
+	$(MAKE) final-port
 
-$(PORT_VIEWS)/rxb_port.lef: $(PORT_RESULTS)/3_place.odb
+$(PORT_VIEWS)/rxb_port.lef: $(PORT_VIEW_INPUTS)
 	for corner in slow fast typical; do \
-	  $(PORT_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  $(PORT_FLOW) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(PORT_VIEWS)) RXB_NO_DRIVERS=1 || exit 1; \
 	done
-	mkdir -p $(PORT_VIEWS)
-	# Name each library after its corner, or the timer keeps only the first
-	for corner in slow fast typical; do \
-	  sed '1s/^library (rxb_port)/library (rxb_port_'$$corner')/' \
-	    $(PORT_RESULTS)/rxb_port_$$corner.lib > $(PORT_VIEWS)/rxb_port_$$corner.lib; \
-	done
-	cp $(PORT_RESULTS)/rxb_port.lef $(PORT_VIEWS)/
+	if [ -f $(PORT_RESULTS)/$(VIEW_SOURCE).gds ]; then cp $(PORT_RESULTS)/$(VIEW_SOURCE).gds $(PORT_VIEWS)/rxb_port.gds; fi
 
 # Port-only module of the partition for the top's synthesis
 $(PORT_BLACKBOX): $(PORT_VIEWS)/rxb_port.lef

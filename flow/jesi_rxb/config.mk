@@ -65,3 +65,13 @@ export PLACE_DENSITY = 0.62
 # until global placement no longer converged (overflow stuck near 0.8).
 export GPL_ROUTABILITY_DRIVEN = 0
 export OR_SEED       = 11
+
+# Clock tree: the core_clk trunk is built by hand, then a tree below each
+# tap and gate. Repair comes after the port budgets are read again.
+export PRE_CTS_TCL            = flow/scripts/cts_top_pre.tcl
+export POST_CTS_TCL           = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RXB_FLOW_SDC           = flow/constraints/jesi_rxb.sdc
+
+# Reports
+export SKIP_REPORT_METRICS = 1

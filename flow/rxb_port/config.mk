@@ -47,3 +47,12 @@ export PRE_RESIZE_TCL  = flow/scripts/resize_pre.tcl
 export POST_RESIZE_TCL = flow/scripts/supply_connect.tcl
 export PLACE_DENSITY = 0.62
 export OR_SEED       = 11
+
+# Clock tree: repair comes after the port budgets are read again
+export PRE_CTS_TCL            = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RXB_FLOW_SDC           = flow/constraints/rxb_port.sdc
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,23 @@
+# Timing repair after the tree
+
+# Read the constraints again now that the tree is built, so that the port
+# budgets count from the mean arrival at the registers. The flow has unset
+# SDC_FILE by this stage, so the path comes under the project's own name.
+set ::clock_tree_built 1
+source $::env(RXB_FLOW_SDC)
+
+# Order the scan chains by clock leaf
+source flow/scripts/scan_restitch.tcl
+
+# Release scan enable and test mode, so that shift paths get hold repair too
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Repair setup and hold at both corners
+estimate_parasitics -placement
+repair_timing_helper
+
+# Legalise the repair buffers
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,141 @@
+# Scan chain order by clock leaf
+
+# Placement ordered each chain by location, so neighbours in a chain often
+# hang on different leaves of the tree, and nearly every shift path then
+# needs hold buffers (P3 ran out at 6,354). Each chain keeps its registers,
+# its ends' ports and its synchroniser pairs, and is ordered again so that
+# registers on one leaf follow each other.
+source flow/scripts/scan_util.tcl
+
+set block [ord::get_db_block]
+source $::env(RESULTS_DIR)/scan_chains.tcl
+
+# Find the synchroniser pairs that must stay together
+set registers {}
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    lappend registers $inst
+    dict set domains [$inst getName] [scan_clock_domain $inst]
+  }
+}
+set stages [scan_synchroniser_stages $registers $domains]
+set first_stage [dict create]
+dict for {first second} $stages {
+  dict set first_stage [$first getName] $second
+}
+
+# Group each chain's units by the net on their clock pin
+set leaf_count 0
+set chain_list [open $::env(RESULTS_DIR)/scan_chains.tcl w]
+foreach index [lsort -integer [array names scan_chain]] {
+  set names $scan_chain($index)
+  set units {}
+  for { set position 0 } { $position < [llength $names] } { incr position } {
+    set name [lindex $names $position]
+    set unit [list $name]
+    set next [lindex $names [expr { $position + 1 }]]
+    if { [dict exists $first_stage $name] && [dict get $first_stage $name] != "NULL" \
+      && [[dict get $first_stage $name] getName] == $next } {
+      lappend unit $next
+      incr position
+    }
+    lappend units $unit
+  }
+
+  set groups [dict create]
+  foreach unit $units {
+    set leaf [[[[$block findInst [lindex $unit 0]] findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $unit
+  }
+  incr leaf_count [dict size $groups]
+  set order {}
+  dict for {leaf members} $groups {
+    lappend order {*}$members
+  }
+
+  # Never end on a lone synchroniser first stage
+  set last [lindex $order end 0]
+  if { [llength [lindex $order end]] == 1 && [dict exists $first_stage $last] } {
+    for { set swap [expr { [llength $order] - 2 }] } { $swap >= 0 } { incr swap -1 } {
+      set unit [lindex $order $swap]
+      if { [llength $unit] == 2 || ![dict exists $first_stage [lindex $unit 0]] } {
+        set order [concat [lreplace $order $swap $swap] [list $unit]]
+        break
+      }
+    }
+  }
+  set members [concat {*}$order]
+
+  # Find the pin that carries the old last register toward scan_out, through
+  # the port's buffers
+  set old_net [[[$block findInst [lindex $names end]] findITerm QN] getNet]
+  set out_bterm [$block findBTerm "scan_out\[$index\]"]
+  set out_sink NULL
+  if { [$out_bterm getNet] != $old_net } {
+    foreach iterm [$old_net getITerms] {
+      if { [$iterm isInputSignal] && [scan_is_buffer [$iterm getInst]] } {
+        set net [[scan_data_output_any [$iterm getInst]] getNet]
+        while { [$net getBTermCount] == 0 && [$net getITermCount] == 2 } {
+          set load [lindex [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]] 0]
+          if { ![scan_is_buffer [$load getInst]] } {
+            break
+          }
+          set net [[scan_data_output_any [$load getInst]] getNet]
+        }
+        if { [$out_bterm getNet] == $net } {
+          set out_sink $iterm
+        }
+      }
+    }
+    if { $out_sink == "NULL" } {
+      utl::error FLW 950 "No path from [lindex $names end] to scan_out\[$index\]."
+    }
+  }
+
+  # Connect SI along the new order and hand scan_out to the new last register
+  set previous [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
+  foreach name $members {
+    set si [[$block findInst $name] findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[[$block findInst $name] findITerm QN] getNet]
+  }
+  if { $out_sink != "NULL" } {
+    $out_sink disconnect
+    $out_sink connect $previous
+  } else {
+    $out_bterm disconnect
+    $out_bterm connect $previous
+  }
+
+  puts $chain_list "set scan_chain($index) {$members}"
+}
+close $chain_list
+utl::info FLW 951 "Ordered [array size scan_chain] chains by clock leaf, $leaf_count leaf groups in all."
+
+# Remove the buffers that only carried the old shift paths
+set removed 1
+set removed_total 0
+while { $removed } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![scan_is_buffer $inst] || [string match "clk*" [$inst getName]] } {
+      continue
+    }
+    set output [scan_data_output_any $inst]
+    if { $output == "NULL" } {
+      continue
+    }
+    set net [$output getNet]
+    if { $net == "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0) } {
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  incr removed_total $removed
+}
+utl::info FLW 952 "Removed $removed_total buffers left without loads."
