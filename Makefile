@@ -17,7 +17,7 @@ PORT_RESULTS  = build/rxb_port/results/asap7/rxb_port/base
 PORT_VIEWS    = build/rxb_port/views
 PORT_BLACKBOX = build/jesi_rxb/rxb_port_blackbox.v
 
-.PHONY: synth-port place-port route-port final-port abstract-port flow-ci synth-top place-top clean-port clean-top
+.PHONY: synth-port place-port route-port final-port abstract-port flow-ci synth-top place-top cts-top final-top clean-port clean-top
 
 # Partition
 synth-port:
@@ -58,12 +58,12 @@ $(PORT_VIEWS)/rxb_port.lef: $(PORT_VIEW_INPUTS)
 	if [ -f $(PORT_RESULTS)/$(VIEW_SOURCE).gds ]; then cp $(PORT_RESULTS)/$(VIEW_SOURCE).gds $(PORT_VIEWS)/rxb_port.gds; fi
 
 # Port-only module of the partition for the top's synthesis
-$(PORT_BLACKBOX): $(PORT_VIEWS)/rxb_port.lef
+$(PORT_BLACKBOX): | $(PORT_VIEWS)/rxb_port.lef
 	mkdir -p $(dir $@)
 	yosys -q -p "read_liberty -lib $(PORT_VIEWS)/rxb_port_slow.lib; write_verilog -noattr -blackboxes $@"
 
 # Top
-synth-top: $(PORT_BLACKBOX)
+synth-top: | $(PORT_BLACKBOX)
 	$(TOP_FLOW) synth
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
 
@@ -72,6 +72,20 @@ place-top: synth-top
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 	  CHECK_STAGE=3_place
+
+cts-top:
+	$(TOP_FLOW) cts
+
+final-top:
+	$(TOP_FLOW) finish
+
+# Both levels to GDS, the partition first
+.PHONY: gds
+gds:
+	$(MAKE) final-port
+	$(MAKE) abstract-port
+	$(MAKE) place-top
+	$(MAKE) final-top
 
 clean-port:
 	rm -rf build/rxb_port

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # Estimate clock wires on M5, where the regional trees run. The platform's
 # default of 51 ohm/um is the M1 to M3 figure.
@@ -46,28 +46,44 @@ if { [llength $partitions] != 4 } {
 set tap_x [lmap entry $partitions { lindex $entry 0 }]
 set strip_y [expr { [[[lindex $partitions 0 1] getBBox] yMax] / double($dbu) + 1.08 }]
 
-# Place the trunk: the root under the core_clk pin, one level-1 buffer
-# between each pair of columns, and a tap above each column
+# Place the trunk: the root under the core_clk pin, a drop to the boundary
+# strip, one level-1 buffer between each pair of columns and a tap above
+# each column. ASAP7's wires are slow enough that a 140 um span cost 100 ps
+# in a trial (T6), so the spans from the drop to level 1 are cut in half by
+# a repeater, and no span is longer than about 70 um.
 set core_clk [$block findNet core_clk]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr { [$pin_box xMin] / double($dbu) }]
 set root_y [expr { [$pin_box yMin] / double($dbu) - 3.0 }]
 
-set trunk_net [clock_net core_clk_trunk]
 set sinks [$core_clk getITerms]
-set root [trunk_buffer ctrunk_root $trunk_master $root_x $root_y $core_clk $trunk_net]
+set root_net [clock_net core_clk_trunk]
+trunk_buffer ctrunk_root $trunk_master $root_x $root_y $core_clk $root_net
+set drop_net [clock_net core_clk_drop]
+trunk_buffer ctrunk_drop $trunk_master $root_x $strip_y $root_net $drop_net
+set trunk_nets [list $root_net $drop_net]
 
 set tap_nets {}
 for { set half 0 } { $half < 2 } { incr half } {
   set west [lindex $tap_x [expr { 2 * $half }]]
   set east [lindex $tap_x [expr { 2 * $half + 1 }]]
+  set level_x [expr { ($west + $east) / 2.0 }]
+  set span_net [clock_net core_clk_span_$half]
+  trunk_buffer ctrunk_span_$half $trunk_master [expr { ($root_x + $level_x) / 2.0 }] $strip_y $drop_net $span_net
   set level_net [clock_net core_clk_l1_$half]
-  trunk_buffer ctrunk_l1_$half $trunk_master [expr { ($west + $east) / 2.0 }] $strip_y $trunk_net $level_net
+  trunk_buffer ctrunk_l1_$half $trunk_master $level_x $strip_y $span_net $level_net
+  lappend trunk_nets $span_net $level_net
   foreach column [list [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
     set tap_net [clock_net core_clk_tap$column]
     trunk_buffer ctrunk_tap$column $trunk_master [lindex $tap_x $column] $strip_y $level_net $tap_net
     lappend tap_nets $tap_net
   }
+}
+
+# Route the trunk at twice the width and spacing
+create_ndr -name trunk_ndr -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [concat $trunk_nets $tap_nets] {
+  assign_ndr -ndr trunk_ndr -net [$net getName]
 }
 
 # Move every sink of core_clk to the tap of its column
@@ -90,19 +106,30 @@ foreach iterm $sinks {
 }
 utl::info FLW 941 "Moved $moved core_clk sinks to the four taps."
 
-# Stand each regional gate at its tap, with its enable register beside it.
+# Stand each regional gate at its tap, with its enable register (and the
+# inverter after its QN) beside it.
 # The enable launches at full insertion delay, so only a short wire is left
 # between register and gate.
-proc enable_register { gate } {
-  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
-  if { $driver == "NULL" } {
-    return ""
+proc enable_cells { gate } {
+  set cells {}
+  set net [[$gate findITerm ENA] getNet]
+  for { set depth 0 } { $depth < 3 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend cells $inst
+    if { [string match "SDF*" $master] } {
+      return $cells
+    }
+    if { ![regexp {^(INV|BUF)} $master] } {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  set inst [$driver getInst]
-  if { [string match "SDF*" [[$inst getMaster] getName]] } {
-    return $inst
-  }
-  return ""
+  return {}
 }
 
 set gates {}
@@ -123,57 +150,125 @@ foreach entry $gates {
   set offset [expr { $kind == "port" ? 3.0 : ($index % 2 ? 9.0 : -9.0) }]
   set x [expr { [lindex $tap_x $column] + $offset }]
   $gate setLocation [um $x] [um $strip_y]
-  set register [enable_register $gate]
-  if { $register != "" } {
-    $register setLocation [um [expr { $x + 1.5 }]] [um $strip_y]
-  } else {
+  set cells [enable_cells $gate]
+  if { ![llength $cells] } {
     utl::warn FLW 943 "[$gate getName] has no enable register on its ENA pin."
+  }
+  set cell_x $x
+  foreach cell $cells {
+    set cell_x [expr { $cell_x + 1.5 }]
+    $cell setLocation [um $cell_x] [um $strip_y]
   }
 }
 
-# Hang each column's top sinks behind a short delay line, and leave the
-# partition gate alone on the tap. A partition's own tree takes about 215 ps
-# after its pin, so the top's sinks are held back to arrive with the
-# partition's registers, inside the domain's skew limit.
-set delay_stages [expr { [info exists ::env(TRUNK_COLUMN_DELAY_STAGES)] ? $::env(TRUNK_COLUMN_DELAY_STAGES) : 0 }]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Leave each tap with two loads: its partition's gate, strengthened to
+# drive the partition's clock pin directly, and a column buffer for every
+# other sink of the column. The gate then sits one stage after the tap, and
+# the column's tree is built below its own buffer.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set column_nets {}
 for { set column 0 } { $column < 4 } { incr column } {
   set tap_net [lindex $tap_nets $column]
-  if { $delay_stages == 0 } {
-    lappend column_nets $tap_net
-    continue
-  }
+  set column_net [clock_net core_clk_col$column]
   set loads {}
   foreach iterm [$tap_net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm getIoType] == "INPUT" && ![regexp {^g_port\\?\[\d+\\?\]\.u_gate/} [$inst getName]] } {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    if { [regexp {^g_port\\?\[\d+\\?\]\.u_gate/} [$inst getName]] } {
+      $inst swapMaster $gate_master
+    } else {
       lappend loads $iterm
     }
   }
-  set input $tap_net
-  for { set stage 0 } { $stage < $delay_stages } { incr stage } {
-    set output [clock_net core_clk_col${column}_delay$stage]
-    if { $stage == $delay_stages - 1 } {
-      set output [clock_net core_clk_col$column]
-    }
-    trunk_buffer ctrunk_delay${column}_$stage $delay_master \
-      [expr { [lindex $tap_x $column] - 3.0 - $stage }] $strip_y $input $output
-    set input $output
-  }
+  trunk_buffer ctrunk_col$column $trunk_master [expr { [lindex $tap_x $column] - 3.0 }] $strip_y $tap_net $column_net
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $input
+    $iterm connect $column_net
   }
-  lappend column_nets $input
+  lappend column_nets $column_net
 }
+
+# Clone the synthesis clock gates that drive many registers, one clone for
+# each group of at most 32 nearby registers. Behind one gate, a reader's
+# FIFO took a four-level tree of its own and arrived 300 ps after the
+# column's ungated registers (T6). With clones, the column tree reaches every
+# clone and each clone drives one short branch.
+set clone_limit 32
+proc split_sinks { sinks limit } {
+  if { [llength $sinks] <= $limit } {
+    return [list $sinks]
+  }
+  set xs [lmap entry $sinks { lindex $entry 1 }]
+  set ys [lmap entry $sinks { lindex $entry 2 }]
+  set index [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2 }]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if { ![string match "ICG*" [[$gate getMaster] getName]] || [regexp {^g_(port|pair)\\?\[} [$gate getName]] } {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  set groups [split_sinks $sinks $clone_limit]
+  if { [llength $groups] < 2 } {
+    continue
+  }
+  for { set group 1 } { $group < [llength $groups] } { incr group } {
+    set members [lindex $groups $group]
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$group"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [clock_net "[$output getName]_clone$group"]
+    [$clone findITerm GCLK] connect $clone_net
+    set x_sum 0
+    set y_sum 0
+    foreach entry $members {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $clone_net
+      incr x_sum [lindex $entry 1]
+      incr y_sum [lindex $entry 2]
+    }
+    $clone setLocation [expr { $x_sum / [llength $members] }] [expr { $y_sum / [llength $members] }]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+
+  # Move the original gate to the middle of the registers it keeps
+  set x_sum 0
+  set y_sum 0
+  foreach entry [lindex $groups 0] {
+    incr x_sum [lindex $entry 1]
+    incr y_sum [lindex $entry 2]
+  }
+  $gate setLocation [expr { $x_sum / [llength [lindex $groups 0]] }] [expr { $y_sum / [llength [lindex $groups 0]] }]
+}
+utl::info FLW 945 "Added $clones clones of synthesis clock gates."
 
 # Legalise the trunk, the gates and their registers
 global_connect
 detailed_placement
 
-# Build a tree below each tap and each gate, and for the ring clock. Every
-# net below a gate must be named, or it is left without a tree.
+# Build a tree below each column buffer and each gate in it, and for the
+# ring clock. Every net below a gate must be named, or it is left without a
+# tree. The taps and the partition gates' outputs are wired by hand.
 proc gated_nets { roots } {
   set found {}
   set pending $roots
@@ -197,8 +292,8 @@ proc gated_nets { roots } {
   return $found
 }
 
-set roots [lsort -unique [concat $tap_nets $column_nets [list [$block findNet ring_clk]]]]
+set roots [concat $column_nets [list [$block findNet ring_clk]]]
 set clock_nets [gated_nets $roots]
 utl::info FLW 944 "Clock trees below [llength $clock_nets] nets."
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -clk_nets [join [lmap net $clock_nets { $net getName }] " "]]
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [lmap net $clock_nets { $net getName }] " "]]

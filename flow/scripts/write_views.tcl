@@ -18,6 +18,7 @@ if { [file exists $::env(RESULTS_DIR)/$source.spef] } {
   read_spef $::env(RESULTS_DIR)/$source.spef
 } else {
   utl::warn FLW 961 "No parasitics for $source, so the view uses placement estimates."
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
