@@ -147,8 +147,14 @@ doc/testbench.rst.
        that the partner has already released, or stores a frame twice. The
        retry model found this case.
      - medium
-     - None yet. A hold-off after a core reset, longer than the link's
-       round trip, in which data frames are dropped and no message is sent,
-       is the fix that the model accepts. It is open in signoff/pending.
-     - retry model (rule R5), case model_core_reset_stale_frame, not yet a
-       bench case
+     - A core reset or a port start begins a hold-off of 1,024 core cycles
+       (a 10-bit counter and a flag in ``rxb_seq_check``, pins unchanged),
+       longer than the link's round trip. A data frame whose first word
+       reaches the check in it is dropped whole, even if it ends after it:
+       nothing stored, no cell asked, no ACK or NACK, counted as dropped.
+       The first data frame with a valid check after it loads E. The bench
+       still starts its partners inside the hold-off after every reset and
+       start, so the row stays open in signoff/pending until it waits.
+     - unit tests ``tb_seq_check`` and ``tb_port`` (tests/unit/port), model
+       tests (test_core_reset_stale_frame and the hold-off tests), retry
+       model (rule R5); bench cases run (case core_reset_stale_frame)

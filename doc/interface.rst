@@ -224,9 +224,21 @@ Retry
 
 The block keeps, for each port, the expected sequence number E, a ``synced``
 flag and a ``waiting`` flag with the NACKed number N. A core reset or a port
-start clears ``synced`` and ``waiting``. While ``synced`` is clear, the first
-data frame whose sequence check passes loads E from its number and counts as
-in order.
+start clears ``synced`` and ``waiting`` and starts the port's hold-off of
+1,024 core cycles (see `Resets`_ and `Port stop and start`_). Every data frame
+whose first word reaches the sequence check in the hold-off is dropped whole,
+even if it ends after the hold-off: nothing of it is stored, it asks for no
+cell, it draws neither ACK nor NACK, it leaves ``synced`` clear and it counts
+as dropped. MAC control frames act as usual in the hold-off. Once the hold-off
+has passed and while ``synced`` is clear, the first data frame whose sequence
+check passes loads E from its number and counts as in order.
+
+The hold-off is longer than the link's round trip, so every frame that the
+partner sent before it had seen the last message of the old retry state
+reaches the check in the hold-off and is dropped. Such a frame may be a copy
+of a frame that the partner has already released, and it must not load E.
+Frames that the partner sends in the hold-off are lost unless it sends them
+again after it.
 
 A data frame with number s is compared with E at its first word, with
 d = (s - E) mod 65,536:
@@ -470,8 +482,8 @@ writes to them are ignored. Writes to read-only registers are ignored.
 The counters of each port and priority are: k = 0, frames stored with a good
 end (40 bits); k = 1, bytes of those frames, counted as L with the FCS (48 bits); k = 2, data frames stored
 with an errored end (32 bits); k = 3, data frames dropped whole (32 bits:
-duplicates, gaps, failed sequence checks, frames refused at their first cell
-and frames refused while waiting). Every data frame is counted once, at its
+duplicates, gaps, failed sequence checks, frames refused at their first cell,
+frames refused while waiting and frames dropped in the hold-off). Every data frame is counted once, at its
 end. Counters wrap and are cleared only by a core reset. A read of word 0
 fetches the whole counter from the partition into a snapshot, and words 1 and
 2 return bits 31:16 and 47:32 of the last snapshot. A counter read of a port
@@ -492,8 +504,11 @@ open frame as errored and answers alone, and the FIFO stays flushed until the
 rx side has seen the stop. While a port is down, its PCS input is ignored and
 its frames already in the buffer can still be read. Setting the bit again
 opens the gate and restarts the port at the next start block, with ``synced``
-clear. A change of the bit during a stop or start takes effect when that
-completes.
+clear. The start begins the port's hold-off of 1,024 core cycles (see
+`Retry`_) a few cycles before ``PORT_STATUS`` shows the port up, so a data
+frame whose start block reaches ``pcs<p>_data`` 1,024 core cycles or more
+after the port shows up is past it. A change of the bit during a stop or start
+takes effect when that completes.
 
 Resets
 ------
@@ -514,7 +529,8 @@ Resets
        to reset, and every clock gate opens. The fabric ports drop ``valid``,
        so a frame being read ends without ``eop``. Each FIFO is flushed and
        the frame in flight on each rx side is lost. Reception starts at the
-       next start block after the flush.
+       next start block after the flush, and every data frame is dropped for
+       the hold-off of each port (below).
    * - ``ring_rst_n``
      - The ring node drops the command it holds. A register write already
        passed to ``core_clk`` either takes effect or not (the outcome is free).
@@ -522,6 +538,28 @@ Resets
 
 While a domain is in reset, every port behind it ignores its inputs and holds
 its outputs idle: ``valid`` and ``ack_valid`` low, ``xoff`` and ``pause`` low.
+
+First cycles after a core reset: the ``core_clk`` domain leaves reset at edge
+e3 (see `Clocks and resets`_). Every port then runs its hold-off of 1,024 core
+cycles, the edges e3 to e1026. A data frame whose first word reaches the
+sequence check at one of these edges is dropped as described under `Retry`_,
+and from e1027 on the first data frame with a valid check loads E. The first
+word reaches the check about 14 core cycles after the frame's start block is
+on ``pcs<p>_data`` when the FIFO is empty, so a data frame whose start block
+comes before e1000 is dropped, and one whose start block comes at e1027 or
+later is checked as usual. An rx reset alone starts no hold-off. A port start
+starts the same hold-off for its port alone (see `Port stop and start`_).
+
+The hold-off covers the link's round trip: the last message of the old state
+leaves ``tx<p>_ack_*`` at the latest when the reset is asserted, and the
+partner's frames sent before it acted on that message must reach the check
+within the hold-off. The block's own share is the 24-cycle message limit and
+about 14 cycles from the start block to the check, which leaves about 980
+core cycles (870 ns) for both link directions and the partner's reply. The
+block assumes that these stay within that time, which covers a 100GBASE-R
+link with FEC at each end and a partner that acts on a message within a few
+hundred nanoseconds. The hold-off is fixed (``HOLD_OFF_CYCLES`` in
+``rxb_seq_check``), not a register.
 
 Partition pins
 --------------

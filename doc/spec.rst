@@ -60,7 +60,8 @@ Partition, ``core_clk`` side:
    * - ``rxb_classify``
      - MAC control frames and the priority, at the first word
    * - ``rxb_seq_check``
-     - the expected number E and the class of each data frame
+     - the expected number E, the class of each data frame and the hold-off
+       after a core reset or a port start
    * - ``rxb_pause_timers``
      - eight pause timers and the quantum accumulator
    * - ``rxb_counters``
@@ -368,6 +369,15 @@ Partition core side:
 
 * A NACK in the same cycle as a first word sets E back first, so the frame is
   compared with N.
+* The hold-off is a flag and a 10-bit counter in ``rxb_seq_check``
+  (``HOLD_OFF_CYCLES`` = 1,024). A core reset or a port start (``restart``)
+  sets the flag and clears the counter, and the flag falls after 1,024
+  cycles. While the flag is set, and in the cycle of ``restart``, a first
+  word is classed as a failed check with no report and does not load E, so
+  the cell stage drops the frame whole, counts it as dropped and reports no
+  end. The class is taken at the first word, so a frame that began in the
+  hold-off is dropped even if it ends after it. Nothing of this reaches the
+  top, whose engine stays unsynced until the first end after the hold-off.
 * A closing end is requested only when the frame's last cell has already
   started its handover. Otherwise the held cell carries the errored end.
 * The partition discards every cell of a frame after its first refusal, and

@@ -33,6 +33,11 @@ QUANTUM_STEP = 800
 QUANTUM_MODULUS = 4608
 
 CORE_MHZ = 1125.0
+
+# After a core reset and after a port start, every data frame whose first word
+# reaches the sequence check in this many core cycles is dropped with no
+# message (DR-17, rule R5 of doc/models.rst).
+HOLD_OFF_CYCLES = 1024
 LINE_GBPS = 100.0
 CLOCK_PPM = 200
 
@@ -512,6 +517,7 @@ class Outcome:
 class PortState:
     def __init__(self):
         self.up = True
+        self.hold_off = HOLD_OFF_CYCLES
         self.synced = False
         self.waiting = False
         self.nacked = 0
@@ -526,8 +532,12 @@ class PortState:
 
 
 class RxbModel:
-    def __init__(self):
+    # settled: the hold-off after the power-on reset has already passed.
+    def __init__(self, settled=True):
         self.core_reset()
+        if settled:
+            for state in self.ports:
+                state.hold_off = 0
 
     # Resets
 
@@ -630,6 +640,7 @@ class RxbModel:
                 state.up = False
             elif enable and not state.up:
                 state.up = True
+                state.hold_off = HOLD_OFF_CYCLES
                 state.synced = False
                 state.waiting = False
         self.port_enable = value
@@ -644,6 +655,9 @@ class RxbModel:
 
     def counter(self, port, prio, kind):
         return self.ports[port].counters[prio][kind]
+
+    def holding(self, port):
+        return self.ports[port].hold_off > 0
 
     def retry_state(self, port):
         state = self.ports[port]
@@ -688,10 +702,14 @@ class RxbModel:
         for state in self.ports:
             if not state.up:
                 continue
+            state.hold_off = max(0, state.hold_off - cycles)
             total = state.accumulator + QUANTUM_STEP * cycles
             quanta = total // QUANTUM_MODULUS
             state.accumulator = total % QUANTUM_MODULUS
             state.timers = [max(0, t - quanta) for t in state.timers]
+
+    def wait_hold_off(self):
+        self.advance(max(state.hold_off for state in self.ports))
 
     # Frame start
 
@@ -702,6 +720,9 @@ class RxbModel:
         control, prio = classify(frame.stored, self.port_config[port])
         if control:
             flight = InFlight(port, frame, "control", 0)
+        elif state.hold_off > 0:
+            # dropped whole, even if it ends after the hold-off
+            flight = InFlight(port, frame, "hold_off", prio, planned=cells_for(frame.length))
         else:
             if not state.synced and frame.seq_ok:
                 state.synced = True

@@ -18,6 +18,13 @@ module rxb_seq_check (
   localparam logic [1:0] CLASS_GAP = 2'd2;
   localparam logic [1:0] CLASS_FAILED = 2'd3;
 
+  // Hold-off after a core reset or a port start. It must outlast the link's
+  // round trip, so that no frame sent before the partner saw the old state's
+  // last message can load E. 1,024 cycles leave about 870 ns for the link.
+  localparam int HOLD_OFF_CYCLES = 1024;
+  localparam int HOLD_BITS = $clog2(HOLD_OFF_CYCLES);
+  localparam logic [HOLD_BITS-1:0] HOLD_LAST = HOLD_BITS'(HOLD_OFF_CYCLES - 1);
+
   logic [15:0] expected;
   logic        synced;
   logic [15:0] reference;
@@ -25,15 +32,19 @@ module rxb_seq_check (
   logic [15:0] distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        in_order;
+  logic        hold;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic        open;
 
   // A NACK in the same cycle sets the number back before the compare.
   assign reference = nack_valid ? nack_seq : expected;
   assign distance = seq - reference;
-  assign in_order = seq_ok && (!synced || seq == reference);
+  assign open = !hold && !restart;
+  assign in_order = open && seq_ok && (!synced || seq == reference);
 
-  // classify against E
+  // classify against E; in the hold-off every data frame is dropped
   always_comb begin
-    if (!seq_ok) begin
+    if (!seq_ok || !open) begin
       frame_class = CLASS_FAILED;
     end else if (in_order) begin
       frame_class = CLASS_IN_ORDER;
@@ -45,7 +56,24 @@ module rxb_seq_check (
   end
 
   // Before sync there is no E to NACK, so a failed check is dropped silently.
-  assign report = synced || seq_ok;
+  // The hold-off reports nothing.
+  assign report = open && (synced || seq_ok);
+
+  // hold-off counter, started by a core reset or a port start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b1;
+      hold_count <= '0;
+    end else if (restart) begin
+      hold <= 1'b1;
+      hold_count <= '0;
+    end else if (hold) begin
+      hold_count <= hold_count + 1'b1;
+      if (hold_count == HOLD_LAST) begin
+        hold <= 1'b0;
+      end
+    end
+  end
 
   // expected number and sync
   always_ff @(posedge clk) begin

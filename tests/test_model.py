@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.rxb_model import (  # noqa: E402
-    ACK, ADMIT_LIMIT, CLOCK_PPM, CLOSING_RESERVE, BLOCK_IDLE, BLOCK_START, BYTES, DROPPED, ERRORED, GOOD, Group, HEADER_CONTROL,
+    ACK, ADMIT_LIMIT, CLOCK_PPM, HOLD_OFF_CYCLES, CLOSING_RESERVE, BLOCK_IDLE, BLOCK_START, BYTES, DROPPED, ERRORED, GOOD, Group, HEADER_CONTROL,
     HEADER_DATA, MAX_LENGTH, NACK, PcsDecoder, QUEUE_TAILS, HELD_CELLS, GROUP_SIZE, REG_COUNTER,
     REG_ERROR_STATUS, REG_GROUP_CELLS, REG_ID, REG_PORT_CONFIG, REG_PORT_ENABLE, REG_PORT_STATUS,
     REG_QUEUE_CELLS, REG_RETRY_STATE, REG_XOFF_THRESHOLD, REG_XON_THRESHOLD, ReceivedFrame,
@@ -182,7 +182,8 @@ def test_core_reset_resync(partner):
     assert model.read_register(REG_RETRY_STATE + 2) == 0
     assert model.read_register(REG_RETRY_STATE + 3) == 0
 
-    # partner replays from its oldest unacknowledged frame
+    # partner replays from its oldest unacknowledged frame after the hold-off
+    model.wait_hold_off()
     assert model.receive(1, frame(partner)).message == ACK(partner)
     assert model.receive(1, frame(partner + 1)).message == ACK(partner + 1)
     assert model.read_register(REG_RETRY_STATE + 2) == 1
@@ -933,9 +934,144 @@ def test_port_stop_and_start():
     assert model.read_register(counter_word(1, 0, GOOD, 0)) == 0
     assert [f.seq for f in model.fabric_frames(1)] == [10, 11]
 
-    # restart clears synced
+    # restart clears synced and starts the hold-off
     model.write_register(REG_PORT_ENABLE, 0xF)
     assert model.read_register(REG_PORT_STATUS) == 0xF
     assert model.read_register(REG_RETRY_STATE + 2) == 0
+    assert model.holding(1) and not model.holding(0)
+    model.wait_hold_off()
     assert model.receive(1, frame(5000)).message == ACK(5000)
     assert model.read_register(counter_word(1, 0, GOOD, 0)) == 3
+
+
+# Hold-off after a core reset or a port start (DR-17)
+
+def messages(model, port=0):
+    return list(model.ports[port].messages)
+
+
+@pytest.mark.parametrize("copy_fcs_good", [False, True], ids=["crc_error", "good"])
+def test_core_reset_stale_frame(copy_fcs_good):
+    # tests/cases/model_core_reset_stale_frame.txt
+    model = RxbModel()
+    assert model.receive(0, frame(0x0010)).message == ACK(0x0010)
+    model.core_reset()
+
+    # the partner's timeout copy of 0x0010 arrives in the first cycles after the reset
+    model.advance(3)
+    outcome = model.receive(0, frame(0x0010, good_fcs=copy_fcs_good))
+    assert outcome.kind == "hold_off"
+    assert outcome.message is None and outcome.stored is None and outcome.counter == DROPPED
+    assert model.retry_state(0)["synced"] is False
+    assert messages(model) == []
+
+    # the partner's next frames after the hold-off
+    model.wait_hold_off()
+    assert model.receive(0, frame(0x0011)).message == ACK(0x0011)
+    assert model.receive(0, frame(0x0012)).message == ACK(0x0012)
+    assert messages(model) == [ACK(0x0011), ACK(0x0012)]
+    assert NACK(0x0010) not in messages(model)
+    frames = model.fabric_frames(0)
+    assert [(f.seq, f.err) for f in frames] == [(0x0011, False), (0x0012, False)]
+    assert model.counter(0, 0, DROPPED) == 1 and model.counter(0, 0, GOOD) == 2
+
+
+def test_stale_frame_without_hold_off_is_the_fault():
+    # The model without the hold-off shows the case's failure: the copy loads E.
+    model = RxbModel()
+    assert model.receive(0, frame(0x0010)).message == ACK(0x0010)
+    model.core_reset()
+    model.ports[0].hold_off = 0
+    assert model.receive(0, frame(0x0010, good_fcs=False)).message == NACK(0x0010)
+
+
+def test_hold_off_length():
+    model = RxbModel(settled=False)
+    assert all(model.holding(p) for p in range(4))
+    model.advance(HOLD_OFF_CYCLES - 1)
+    assert model.receive(0, frame(5)).kind == "hold_off"
+    model.advance(1)
+    assert not model.holding(0)
+    assert model.receive(0, frame(6)).message == ACK(6)
+
+
+def test_hold_off_drops_every_data_frame_kind():
+    model = RxbModel(settled=False)
+    outcomes = [model.receive(2, frame(9, pcp=4)),
+                model.receive(2, frame(9, pcp=4, good_fcs=False)),
+                model.receive(2, frame(9, pcp=4, seq_ok=False)),
+                model.receive(2, frame(9, pcp=4, abort=True)),
+                model.receive(2, frame(9, length=9300, pcp=4))]
+    assert all(o.message is None and o.stored is None and o.counter == DROPPED for o in outcomes)
+    assert model.counter(2, 4, DROPPED) == 5
+    assert model.group_cells(1) == 0 and model.fabric_frames(2) == []
+    assert messages(model, 2) == []
+    assert model.retry_state(2)["synced"] is False
+
+
+def test_frame_started_in_hold_off_is_dropped_whole():
+    model = RxbModel(settled=False)
+    model.advance(HOLD_OFF_CYCLES - 10)
+    flight = model.start(0, frame(7, length=1500))
+    assert not model.cell(flight)
+    model.advance(200)
+    assert not model.holding(0)
+    outcome = model.end(flight)
+    assert outcome.message is None and outcome.stored is None and outcome.counter == DROPPED
+    assert model.group_cells(0) == 0
+
+    # the first frame after the hold-off loads E, whatever its number
+    assert model.receive(0, frame(8)).message == ACK(8)
+    assert model.retry_state(0) == {"synced": True, "waiting": False, "nacked": 0, "expected": 9}
+
+
+def test_failed_check_after_hold_off_still_silent():
+    model = RxbModel(settled=False)
+    model.wait_hold_off()
+    outcome = model.receive(0, frame(3, seq_ok=False))
+    assert outcome.kind == "unsynced" and outcome.message is None
+    assert model.receive(0, frame(4)).message == ACK(4)
+
+
+def test_control_frames_act_in_hold_off():
+    model = RxbModel(settled=False)
+    outcome = model.receive(1, ReceivedFrame(pause_frame(40), 0))
+    assert outcome.kind == "control"
+    assert model.pause(1) == 0xFF
+    assert model.counter(1, 0, DROPPED) == 0
+
+
+def test_port_start_hold_off_only_on_that_port():
+    model = RxbModel()
+    for seq in (20, 21):
+        assert model.receive(3, frame(seq)).message == ACK(seq)
+    model.write_register(REG_PORT_ENABLE, 0x7)
+    model.advance(5000)
+    model.write_register(REG_PORT_ENABLE, 0xF)
+    assert model.holding(3) and not model.holding(2)
+    assert model.receive(2, frame(1)).message == ACK(1)
+
+    # the partner's copy of 21 crossed the stop, the start drops it
+    outcome = model.receive(3, frame(21))
+    assert outcome.kind == "hold_off" and outcome.message is None
+    model.advance(HOLD_OFF_CYCLES // 2)
+    assert model.receive(3, frame(22)).kind == "hold_off"
+    model.advance(HOLD_OFF_CYCLES // 2)
+    assert model.receive(3, frame(22)).message == ACK(22)
+    assert [f.seq for f in model.fabric_frames(3)] == [20, 21, 22]
+
+
+def test_hold_off_waits_while_port_is_down():
+    model = RxbModel(settled=False)
+    model.write_register(REG_PORT_ENABLE, 0xE)
+    model.advance(2 * HOLD_OFF_CYCLES)
+    model.write_register(REG_PORT_ENABLE, 0xF)
+    assert model.holding(0) and not model.holding(1)
+    assert model.ports[0].hold_off == HOLD_OFF_CYCLES
+
+
+def test_rx_reset_keeps_no_hold_off():
+    model = synced(RxbModel())
+    model.rx_reset(0)
+    assert not model.holding(0)
+    assert model.receive(0, frame(101)).message == ACK(101)

@@ -521,6 +521,53 @@ module tb_port;
     end
   endtask
 
+  // Hold-off of rxb_seq_check after a core reset or a port start, in core
+  // cycles. The pins show it only through the frames that it drops.
+  localparam int HOLD_OFF = 1024;
+  int release_cycle = 0;
+
+  // wait until k cycles after the last reset release or start
+  task automatic wait_after_release(input int k);
+    while (cycle - release_cycle < k) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // The hold-off must be running (or over) at this point of a test.
+  task automatic expect_hold(input bit held, input string step);
+    if (dut.u_seq_check.hold !== held) begin
+      fail($sformatf("%s: hold-off %s", step, held ? "already over" : "still running"));
+    end
+  endtask
+
+  // Drop every data frame for the hold-off: a good in-order frame, a failed
+  // check and a frame that starts in the hold-off and ends after it. None
+  // asks for a cell or reports an end, each counts as dropped, and the first
+  // frame after the hold-off syncs on any number.
+  task automatic hold_off_case(input string step, input int seq);
+    int before_ends;
+    int before_requests;
+    before_ends = ends_seen;
+    before_requests = request_count;
+    expect_hold(1'b1, step);
+    send_frame(64, 1, 1'b1, seq, 1'b1, 1'b1, 3, 1'b0);
+    send_frame(200, 2, 1'b1, seq, 1'b0, 1'b1, 3, 1'b0);
+    send_frame(300, 3, 1'b0, seq + 1, 1'b1, 1'b0, 3, 1'b0);
+    send_frame(0, 4, 1'b1, seq + 2, 1'b1, 1'b1, 3, 1'b0, 2);
+    wait_after_release(HOLD_OFF - 40);
+    expect_hold(1'b1, {step, ", long frame"});
+    send_frame(1500, 5, 1'b1, seq + 3, 1'b1, 1'b1, 3, 1'b0);
+    expect_hold(1'b0, {step, ", end of the long frame"});
+    wait_quiet();
+    if (ends_seen != before_ends || request_count != before_requests) begin
+      fail($sformatf("%s: %0d end reports and %0d requests in the hold-off", step, ends_seen - before_ends,
+                     request_count - before_requests));
+    end
+    if (tx_ack_valid !== 1'b0) begin
+      fail($sformatf("%s: retry message in the hold-off", step));
+    end
+  endtask
+
   task automatic check_known(input string step);
     if ((^{tx_ack_valid, tx_xoff, tx_pause, cell_valid, cell_start, adm_req, adm_first, adm_close,
            llr_end_valid, cnt_valid, ctl_stopped, scan_out}) === 1'bx) begin
@@ -548,8 +595,13 @@ module tb_port;
     repeat (6) @(negedge core_clk);
     core_rst_n = 1'b1;
     rx_rst_n = 1'b1;
+    release_cycle = cycle;
     repeat (4) @(negedge core_clk);
     check_known("after reset");
+
+    $display("hold-off after the first reset: every data frame is dropped");
+    hold_off_case("first reset", 16'h0010);
+    check_drained("hold-off after reset");
 
     $display("in-order frames of every length class, all admitted");
     for (int i = 0; i < 12; i++) begin
@@ -698,10 +750,14 @@ module tb_port;
     $display("  stopped after %0d cycles", cycle - stop_cycle);
     repeat (10) @(negedge core_clk);
     ctl_stop = 1'b0;
+    release_cycle = cycle;
     repeat (3) @(negedge core_clk);
     if (ctl_stopped) begin
       fail("ctl_stopped still high after restart");
     end
+
+    $display("restart starts the hold-off: the next in-order frame is dropped with the others");
+    hold_off_case("restart", seq_next);
 
     $display("restart clears sync: a failed check is silent, then any number syncs");
     send_frame(100, 1, 1'b1, 16'h7777, 1'b0, 1'b1, 3, 1'b0);
@@ -730,7 +786,18 @@ module tb_port;
     dut.u_rx_path.mid_frame = 1'b0;
     repeat (10) @(negedge core_clk);
     ctl_stop = 1'b0;
+    release_cycle = cycle;
     repeat (20) @(negedge core_clk);
+
+    $display("a frame in the hold-off after a restart is dropped, the next one after it syncs");
+    expect_hold(1'b1, "second restart");
+    send_frame(200, 6, 1'b1, seq_next, 1'b1, 1'b1, 3, 1'b0);
+    wait_after_release(HOLD_OFF + 8);
+    seq_next = 16'h2400;
+    send_frame(200, 6, 1'b1, seq_next, 1'b1, 1'b1, 0, 1'b1);
+    seq_next++;
+    wait_quiet();
+    check_drained("second restart");
 
     $display("counters after stops");
     check_counters();
@@ -764,8 +831,15 @@ module tb_port;
       fail("outputs not idle in reset");
     end
     core_rst_n = 1'b1;
+    release_cycle = cycle;
     repeat (2) @(negedge core_clk);
+    $display("  a stale frame in the first cycles after the core reset is dropped");
+    send_frame(130, 3, 1'b1, 16'h3000, 1'b1, 1'b1, 3, 1'b0);
+    hold_off_case("core reset", 16'h3000);
+    $display("  the first frame after the hold-off syncs");
     send_frame(130, 3, 1'b1, 16'h3001, 1'b1, 1'b1, 0, 1'b1);
+    send_frame(130, 3, 1'b1, 16'h3002, 1'b1, 1'b1, 0, 1'b1);
+    send_frame(130, 3, 1'b1, 16'h3000, 1'b1, 1'b1, 1, 1'b1);
     wait_quiet();
     check_drained("core reset");
     check_counters();
