@@ -131,6 +131,7 @@ module jesi_rxb_tb;
   );
 
   // run settings
+  localparam realtime DRIVE_DELAY = 0.1;
   string test_name = "workload";
   realtime rx_period = 1.28;
   realtime ring_period = 4.0;
@@ -154,6 +155,8 @@ module jesi_rxb_tb;
   int ready_percent [PORTS] = '{default: 100};
   int ready_every [PORTS] = '{default: 0};
   int ready_phase [PORTS] = '{default: 0};
+  bit ready_next [PORTS] = '{default: 1'b1};
+  bit [7:0] pri_en_next [PORTS] = '{default: 8'hFF};
   bit [7:0] pri_en_value [PORTS] = '{default: 8'hFF};
   bit pri_en_random [PORTS] = '{default: 1'b0};
   int pri_en_timer [PORTS] = '{default: 0};
@@ -212,14 +215,15 @@ module jesi_rxb_tb;
       end
     end
 
-    // drive two blocks a cycle
+    // Drive two blocks a cycle, a little after the edge as the ring flits
     always @(posedge rx_clk[p]) begin
       bit [131:0] data;
       bit lock;
       if (partner[p] != null) begin
         partner[p].cycle($realtime, data, lock);
-        pcs_data[p] <= data;
-        pcs_lock[p] <= lock;
+        #(DRIVE_DELAY);
+        pcs_data[p] = data;
+        pcs_lock[p] = lock;
       end
     end
   end
@@ -264,7 +268,7 @@ module jesi_rxb_tb;
       end
     end
 
-    // next fabric inputs
+    // choose the next fabric inputs
     for (int q = 0; q < PORTS; q++) begin
       bit ready;
       if (ready_every[q] > 0) begin
@@ -282,8 +286,15 @@ module jesi_rxb_tb;
           pri_en_timer[q] = $urandom_range(160, 40);
         end
       end
-      fab_ready[q] <= ready;
-      fab_pri_en[q] <= pri_en_value[q];
+      ready_next[q] = ready;
+      pri_en_next[q] = pri_en_value[q];
+    end
+
+    // drive them a little after the edge
+    #(DRIVE_DELAY);
+    for (int q = 0; q < PORTS; q++) begin
+      fab_ready[q] = ready_next[q];
+      fab_pri_en[q] = pri_en_next[q];
     end
   end
 
