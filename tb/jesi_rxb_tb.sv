@@ -623,6 +623,17 @@ module jesi_rxb_tb;
     core_rst_n = 1;
     repeat (3) @(posedge core_clk);
     core_in_reset = 0;
+    for (int p = 0; p < PORTS; p++) model[p].start_holdoff($realtime);
+  endtask
+
+  // Wait out the hold-off of every port in the mask, and the margin after it
+  task automatic wait_holdoff(bit [3:0] ports);
+    realtime resume_time;
+    resume_time = 0.0;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && model[p].holdoff_end > resume_time) resume_time = model[p].holdoff_end;
+    resume_time += restart_holdoff_margin_cycles * core_period;
+    while ($realtime < resume_time) @(posedge core_clk);
   endtask
 
   task automatic resume_after_core_reset(bit ring_probe);
@@ -637,10 +648,10 @@ module jesi_rxb_tb;
         if (packet.data != 16'h5258) bench_fail($sformatf("ID reads 0x%04h after core reset", packet.data));
       end
       begin
-        repeat (16) @(posedge rx_clk[0]);
-        repeat (16) @(posedge core_clk);
+        wait_holdoff(4'hF);
         for (int p = 0; p < PORTS; p++) partner[p].resume($realtime);
-        say("partners resume after core reset");
+        say($sformatf("partners resume %0d core cycles after the core reset", cycles_between(model[0].holdoff_begin,
+                                                                                           $realtime)));
       end
     join
   endtask
@@ -676,6 +687,8 @@ module jesi_rxb_tb;
     seen = $realtime;
   endtask
 
+  // The hold-off is counted from the status read that shows the port up,
+  // which comes after the start itself.
   task automatic ports_restart(bit [3:0] ports);
     realtime seen;
     enable_value[3:0] |= ports;
@@ -685,10 +698,19 @@ module jesi_rxb_tb;
       wait_status(p, 1, 2000.0, seen);
       port_down[p] = 0;
       model[p].port_start();
+      model[p].start_holdoff(seen);
       reg_expect(REG_RETRY_STATE + 16'(2 * p), 16'h0000, 16'h0003, $sformatf("RETRY_STATE%0d after start", p));
       partner[p].uncertain_sends = 0;
-      partner[p].resume($realtime);
       say($sformatf("port %0d restarted", p));
+    end
+
+    // resume once the hold-off is over
+    wait_holdoff(ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      partner[p].resume($realtime);
+      say($sformatf("partner %0d resumes %0d core cycles after the start", p,
+                    cycles_between(model[p].holdoff_begin, $realtime)));
     end
   endtask
 
@@ -1403,6 +1425,11 @@ module jesi_rxb_tb;
     add_frames(2, 20, 1000, 1518, 0);
     add_frames(0, 20, 64, 1518, 0);
     while (partner[2].current == null || $realtime - partner[2].current.t_start < 30.0) #1;
+
+    // Halt the clock while it is high. Halted low it never gives the falling
+    // edge waited for below, and the run hangs.
+    @(posedge rx_clk[2]);
+    #0.1;
     rx_stop[2] = 1;
     @(negedge rx_clk[2]);
     partner[2].disrupt($realtime);
@@ -2055,6 +2082,9 @@ module jesi_rxb_tb;
     check_counters(2, 0, 1);
     check_counters(3, 0, 1);
     for (int p = 0; p < PORTS; p++) check_retry_registers(p);
+
+    // last, as it needs a core reset
+    for (int round = 0; round < 3; round++) core_reset_stale_frame(round);
   endtask
 
   // Send one scripted frame with its expected answer and wait for it
@@ -2396,6 +2426,83 @@ module jesi_rxb_tb;
     for (int p = 0; p < 2; p++) partner[p].next_seq = model[p].expected;
   endtask
 
+  // Frame E is ACKed, and a copy of E that crossed the ACK reaches port 0
+  // just after a core reset. The copy falls in the hold-off and must be
+  // dropped with no message, and E + 1 after the hold-off syncs the port.
+  // Round 0 sends the copy with an FCS error and round 1 good. In round 2
+  // the partner also sends E + 1 to E + 4 inside the hold-off, gets no
+  // answer and replays them from E + 1 after it, which must load E + 1.
+  task automatic core_reset_stale_frame(int round);
+    int base;
+    int count;
+    realtime start;
+    rxb_frame older;
+    rxb_send copy;
+    string variant;
+
+    drain("before the stale frame case", 10000.0);
+    variant = (round == 0) ? "copy of E with an FCS error" : (round == 1) ? "good copy of E" :
+              "copy of E with an FCS error, E + 1 to E + 4 inside the hold-off";
+    say($sformatf("case model_core_reset_stale_frame, %s", variant));
+    base = model[0].expected;
+    older = new_data_frame(0, 64, -1, 0);
+    board[0].expect_frame(older);
+    partner[0].scripted.push_back(scripted_send(older, base, EXPECT_ACK, base));
+    wait_port0_quiet();
+
+    // the copy waits on the link through the reset
+    core_reset_pulse(100.0, 0);
+    copy = scripted_send(older, base, EXPECT_NONE, 0);
+    copy.fcs_bad = (round != 1);
+    count = (round == 2) ? 4 : 0;
+    partner[0].next_seq = (base + 1) & 16'hFFFF;
+
+    // send it in the first cycles after the flush, with any frames behind it
+    repeat (16) @(posedge rx_clk[0]);
+    repeat (16) @(posedge core_clk);
+    partner[0].scripted.push_back(copy);
+    add_frames(0, count, 64, 64, 0);
+    partner[0].resume($realtime);
+    start = $realtime;
+    while (!copy.ended || partner[0].fresh.size() != 0 || partner[0].current != null) begin
+      @(posedge core_clk);
+      if ($realtime - start > 1000.0) bench_fail("the frames of the hold-off were not sent");
+    end
+    partner[0].hold = 1;
+    say($sformatf("copy of %0d sent %0d core cycles after the core reset, %0d frames behind it end %0d cycles after it",
+                  base, cycles_between(model[0].holdoff_begin, copy.t_start), count,
+                  cycles_between(model[0].holdoff_begin, $realtime)));
+    if (!model[0].in_holdoff(copy) || $realtime >= model[0].holdoff_end)
+      bench_fail("the frames meant for the hold-off ended after it, so the case did not run");
+    repeat (ACK_LIMIT + 8) @(posedge core_clk);
+    reg_expect(REG_RETRY_STATE, 16'h0000, 16'h0003, "RETRY_STATE0 after the frames of the hold-off");
+
+    // the partner's next frames after the hold-off, or its replay
+    wait_holdoff(4'hF);
+    for (int p = 0; p < PORTS; p++) partner[p].resume($realtime);
+    if (round < 2) begin
+      for (int n = 0; n < 2; n++) begin
+        rxb_frame frame;
+        frame = new_data_frame(0, 64, -1, 0);
+        board[0].expect_frame(frame);
+        partner[0].scripted.push_back(scripted_send(frame, base + 1 + n, EXPECT_ACK, base + 1 + n));
+      end
+      count = 2;
+    end
+    wait_port0_quiet();
+    partner[0].next_seq = model[0].expected;
+
+    // E + 1 onwards delivered once, nothing errored, port synced after the last
+    if (board[0].pending_total() != 0) bench_fail("fab0: frames after the hold-off not delivered");
+    if (board[0].errored[0] != 0)
+      bench_fail($sformatf("fab0: %0d errored frames after the core reset", board[0].errored[0]));
+    if (!model[0].synced || model[0].waiting || model[0].expected != ((base + 1 + count) & 16'hFFFF))
+      bench_fail($sformatf("stale frame case: model state %0d%0d/%0d", model[0].waiting, model[0].synced,
+                           model[0].expected));
+    check_retry_registers(0);
+    check_counters(0, 0, 1);
+  endtask
+
   task automatic model_cases();
     bit crossed[2];
     for (int lane = 0; lane < 2; lane++) rewind_after_in_order(lane, crossed[lane]);
@@ -2531,12 +2638,15 @@ module jesi_rxb_tb;
   initial begin : main
     real period;
     int seed;
+    int cycles;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if (test_name == "overflow") core_period = 2.0;
     if ($value$plusargs("core_period_ns=%f", period)) core_period = period;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($test$plusargs("trace")) trace = 1;
+    if ($value$plusargs("restart_holdoff_cycles=%d", cycles)) restart_holdoff_cycles = cycles;
+    if ($value$plusargs("restart_holdoff_margin_cycles=%d", cycles)) restart_holdoff_margin_cycles = cycles;
     crc_setup();
     begin
       // check the CRC against its reference value
@@ -2581,12 +2691,13 @@ module jesi_rxb_tb;
     core_rst_n = 1;
     repeat (3) @(posedge core_clk);
     core_in_reset = 0;
+    for (int p = 0; p < PORTS; p++) model[p].start_holdoff($realtime);
     repeat (3) @(posedge ring_clk);
     ring_in_reset = 0;
-    repeat (16) @(posedge rx_clk[0]);
-    repeat (16) @(posedge core_clk);
+    wait_holdoff(4'hF);
     for (int p = 0; p < PORTS; p++) partner[p].resume($realtime);
-    say("out of reset");
+    say($sformatf("out of reset, partners resume %0d core cycles after the core reset",
+                  cycles_between(model[0].holdoff_begin, $realtime)));
 
     run_go = 1;
     wait (run_done);

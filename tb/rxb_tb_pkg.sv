@@ -72,6 +72,14 @@ package rxb_tb_pkg;
   bit trace = 0;
   int frame_tag = 1;
 
+  // Hold-off after a core reset or a port start, in which every data frame
+  // is dropped with no message. Its length is not specified yet, so the bench
+  // takes 1,024 core cycles and sends no data frame until a margin after it.
+  // Both can be set with +restart_holdoff_cycles=N and
+  // +restart_holdoff_margin_cycles=N.
+  int restart_holdoff_cycles = 1024;
+  int restart_holdoff_margin_cycles = 128;
+
   // CRC-32 of IEEE 802.3, reflected
   bit [31:0] crc_table[256];
 
@@ -916,9 +924,20 @@ package rxb_tb_pkg;
     int credits[PRIOS];
     int abort_credits[PRIOS];
     int latency_max;
+    realtime holdoff_begin = -1.0;
+    realtime holdoff_end = -1.0;
 
     function new(int port_number);
       port = port_number;
+    endfunction
+
+    function void start_holdoff(realtime now);
+      holdoff_begin = now;
+      holdoff_end = now + restart_holdoff_cycles * core_period;
+    endfunction
+
+    function bit in_holdoff(rxb_send send);
+      return !send.frame.control && send.t_start >= holdoff_begin && send.t_start < holdoff_end;
     endfunction
 
     function void frame_end(rxb_send send);
@@ -1017,7 +1036,7 @@ package rxb_tb_pkg;
 
     function bit none_allowed(rxb_send send);
       frame_class_t kind;
-      if (send.frame.control || send.uncertain) return 1;
+      if (send.frame.control || send.uncertain || in_holdoff(send)) return 1;
       kind = classify(send);
       if (kind == CLASS_IN_ORDER) return 0;
 
@@ -1034,6 +1053,14 @@ package rxb_tb_pkg;
     // Only frame N is stored while waiting, so a silent frame stores nothing
     function void apply_none(rxb_send send);
       if (send.frame.control) return;
+
+      // A frame dropped in the hold-off may count as dropped or not at all,
+      // because the counters are not yet specified for it.
+      if (in_holdoff(send) && !send.uncertain) begin
+        ends_uncertain[send.frame.prio]++;
+        check_expectation(send, EXPECT_NONE, 0);
+        return;
+      end
       count_end(send, 1);
       check_expectation(send, EXPECT_NONE, 0);
     endfunction
@@ -1049,6 +1076,13 @@ package rxb_tb_pkg;
         if (nack_forbidden) bench_fail($sformatf("tx%0d: NACK %0d in a run without errors", port, seq));
       end else begin
         acks++;
+      end
+      if (launch >= holdoff_begin && launch < holdoff_end) begin
+        string waiting_frame;
+        waiting_frame = "";
+        if (pending.size() > 0) waiting_frame = $sformatf(", frame seq %0d waiting", pending[0].seq);
+        bench_fail($sformatf("tx%0d: %s %0d %0d core cycles into the hold-off after a core reset or port start%s", port,
+                             nack ? "NACK" : "ACK", seq, cycles_between(holdoff_begin, launch), waiting_frame));
       end
       forever begin
         if (pending.size() == 0)
