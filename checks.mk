@@ -54,3 +54,11 @@ congestion-top:
 	mkdir -p build/congestion
 	CONGESTION_ODB=build/jesi_rxb/results/asap7/jesi_rxb/base/3_place.odb CONGESTION_REPORT=build/congestion/jesi_rxb.rpt \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/congestion_top.tcl 2>&1 | tee build/congestion/jesi_rxb.log
+
+# Line and branch coverage of the bench at both levels
+.PHONY: coverage
+
+COVERAGE_BUILD ?= build/coverage
+
+coverage:
+	$(PYTHON) tests/coverage/run_coverage.py --build $(COVERAGE_BUILD)

@@ -868,22 +868,24 @@ module jesi_rxb_tb;
     foreach (boundary[k])
       for (int p = 0; p < PORTS; p++) void'(add_frame(p, boundary[(k + 3 * p) % $size(boundary)], pcp[p]));
 
-    // port 0: FCS errors, runts with a good FCS, an ordered set inside a frame
+    // port 0: FCS errors, runts with a good FCS, an ordered set and an idle inside a frame
     for (int n = 0; n < 50; n++) begin
       if (n == 16) frame = new_data_frame(0, 60, -1, 0);
       else if (n == 32) frame = new_data_frame(0, 40, 2, 0);
       else frame = new_data_frame(0, $urandom_range(200, 64), -1, 0);
       if (n == 8) frame.fcs_bad_sends = 1;
       if (n == 24) set_abort(frame, ABORT_ORDERED, 3);
+      if (n == 28) set_abort(frame, ABORT_IDLE, 1);
       if (n == 40) frame.fcs_bad_sends = 3;
       partner[0].fresh.push_back(frame);
     end
 
-    // port 1: a gap, an over-length frame, a bad sync header
+    // port 1: a gap, over-length frames, a bad sync header
     for (int n = 0; n < 40; n++) begin
-      frame = new_data_frame(1, (n == 14) ? 9300 : $urandom_range(300, 64), 1, 0);
+      frame = new_data_frame(1, (n == 14 || n == 30) ? 9300 : $urandom_range(300, 64), 1, 0);
       if (n == 6) frame.skip_first = 1;
       if (n == 24) set_abort(frame, ABORT_HEADER, 5);
+      if (n == 30) set_abort(frame, ABORT_ORDERED, 1160);
       partner[1].fresh.push_back(frame);
     end
 
