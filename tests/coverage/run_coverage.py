@@ -108,20 +108,21 @@ def run_one(binary, build_dir, plusarg, period):
     except subprocess.TimeoutExpired:
         status = None
     seconds = time.time() - started
+    verdict, passed = judge(log, status)
+    return name, verdict, passed, status is not None, seconds, data
+
+
+def judge(log, status):
+    if status is None:
+        return f"timed out after {RUN_TIMEOUT} s", False
     with open(log, errors="replace") as handle:
         lines = [line.rstrip("\n") for line in handle]
     failure = next((line for line in lines if line.startswith("BENCH FAIL")), None)
-    passed = any(line == "BENCH PASS" for line in lines) and failure is None
-    if status is None:
-        verdict = f"timed out after {RUN_TIMEOUT} s"
-    elif failure:
-        verdict = failure
-    elif passed:
-        verdict = "BENCH PASS"
-    else:
-        verdict = f"crashed (exit {status}, no BENCH PASS)"
-    has_data = os.path.isfile(data) and os.path.getsize(data) > 0
-    return name, verdict, passed, has_data and status is not None, seconds, data
+    if failure:
+        return failure, False
+    if any(line == "BENCH PASS" for line in lines):
+        return "BENCH PASS", True
+    return f"crashed (exit {status}, no BENCH PASS)", False
 
 
 def holds_points(path):
@@ -299,10 +300,14 @@ def main():
         if options.reuse:
             results = []
             for plusarg in plusargs:
-                data = os.path.join(build_dir, "runs", f"{run_name(plusarg)}.dat")
-                if not os.path.isfile(data):
-                    raise CoverageError(f"--reuse: {data} is missing")
-                results.append((run_name(plusarg), "reused", True, True, 0.0, data))
+                name = run_name(plusarg)
+                data = os.path.join(build_dir, "runs", f"{name}.dat")
+                log = os.path.join(build_dir, "runs", f"{name}.log")
+                if not os.path.isfile(log):
+                    raise CoverageError(f"--reuse: {log} is missing")
+                verdict, passed = judge(log, 0)
+                say(f"run {name}: {verdict[:100]} (kept from the last play)")
+                results.append((name, verdict, passed, True, 0.0, data))
         else:
             binary = build(build_dir, sources, bench_top, options.jobs)
             say(f"playing {len(plusargs)} runs, {options.jobs} at a time")
@@ -311,8 +316,8 @@ def main():
                 results = []
                 for job in jobs:
                     result = job.result()
-                    name, verdict, _, has_data, seconds, _ = result
-                    say(f"run {name}: {verdict[:100]} ({seconds:.1f} s{'' if has_data else ', no coverage data'})")
+                    name, verdict, _, _, seconds, data = result
+                    say(f"run {name}: {verdict[:100]} ({seconds:.1f} s{'' if holds_points(data) else ', no data'})")
                     results.append(result)
 
         missing = [result[0] for result in results if not result[3] or not holds_points(result[5])]
@@ -351,8 +356,11 @@ def main():
                 else:
                     say(f"FAIL {name} {what} {value:.1f}% (below {THRESHOLD:.0f}%)")
                     failed += 1
+
+        # A failed run stopped early, so the figures above are not those of the full bench.
         for name, verdict, _, _, _, _ in failed_runs:
-            say(f"note: run {name} did not pass, its points up to the failure are counted: {verdict[:120]}")
+            say(f"FAIL run {name} did not pass, its points up to the failure are counted: {verdict[:120]}")
+            failed += 1
         say(f"annotated sources in {annotated}, per-level lists in {build_dir}")
     except (CoverageError, subprocess.CalledProcessError, OSError, KeyError, IndexError) as error:
         say(f"FAIL {error}")
