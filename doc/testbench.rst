@@ -8,6 +8,11 @@ configuration ring, whose ``ring_out`` comes back to it. Every check is made
 against reference models in tb/rxb_tb_pkg.sv that follow doc/interface.rst, so
 the bench does not depend on how the RTL is built.
 
+The bench drives the PCS lanes, ``fab<q>_ready`` and ``fab<q>_pri_en`` 0.1 ns
+after the clock edge, as it drives the ring flits. Verilator can let a
+nonblocking write made at an edge reach the design at that same edge, so
+inputs are never written at the edge itself.
+
 Each run is chosen by a plusarg, prints its progress as it goes and ends with
 ``BENCH PASS``, or with ``BENCH FAIL`` and the reason at the first mismatch.
 
@@ -77,6 +82,11 @@ Verilator 5.046 (``--binary --timing``). To build it by hand:
      - seed of the random traffic
    * - ``+trace``
      - prints every frame end and retry message
+   * - ``+restart_holdoff_cycles=N``
+     - length of the hold-off after a core reset or a port start, 1,024 core
+       cycles
+   * - ``+restart_holdoff_margin_cycles=N``
+     - core cycles after the hold-off before the partners send again, 128
 
 Every reset is asserted at time zero for 60 ns, more than eight cycles of
 ``ring_clk``, and released at its own moment. ``rx_clk0`` to ``rx_clk3`` run at
@@ -84,8 +94,27 @@ Every reset is asserted at time zero for 60 ns, more than eight cycles of
 In the ``cases`` run ``rx_clk1`` takes the phase of ``rx_clk0`` (see `Model
 counterexamples`_).
 A watchdog ends each run at 150 us of simulated time. The twelve runs take
-about 17 s together, of which the ``errors`` run takes about 5 s (95 us
-simulated) because of its flood of empty frames.
+about 21 s together (``rtl_simulation_s`` of 21.1 s in the sign-off bench
+run of the top at commit 4528d1c), of which the ``errors`` run takes about
+7 s (98 us simulated) because of its flood of empty frames.
+
+Hold-off after a core reset or a port start
+-------------------------------------------
+
+After a core reset or a port start, the block is to drop every data frame
+for a hold-off longer than the link's round trip and send no ACK or NACK in
+that time (DR-17). The specification does not give its length yet, so the
+bench takes it as 1,024 core cycles. You can change it, and the margin of 128
+cycles after it, with the plusargs above.
+
+The hold-off of a core reset starts at edge e3, when the core domain leaves
+reset. That of a port start is counted from the ``PORT_STATUS`` read that
+shows the port up, which comes after the start itself. The power-up reset is
+a core reset like any other. After each of them the partners send no data
+frame until the hold-off and its margin have passed (1,152 core cycles, about
+1.02 us), so every run pays this wait once at start-up and again at each
+reset or start. Only the ``model_core_reset_stale_frame`` case of the
+``cases`` run sends frames inside the hold-off.
 
 Checks in every run
 -------------------
@@ -120,6 +149,10 @@ Checks in every run
        reset (from the second edge after assertion) and ``tx<p>_*`` while a
        port is down.
      - Resets, Port stop and start
+   * - No ACK or NACK leaves inside the hold-off after a core reset or a port
+       start. A data frame whose start block falls inside it is neither
+       answered nor stored.
+     - rule R5 of doc/models.rst (DR-17), not yet in the specification
    * - Counters of the ports and priorities in use match the model: good
        frames and their bytes (L, with the FCS), errored frames, and every data
        frame counted once.
@@ -165,8 +198,10 @@ Runs
        sequence checks (once, and twice), runts of 60 and 40 bytes and a
        9,300-byte frame with a good FCS (ACKed, delivered errored), an
        ordered set, idle, bad sync header and second start inside a frame,
-       loss of lock, a lost ACK followed by a timeout replay (the duplicate is
-       dropped and ACKed again), and a duplicate with a bad FCS (no answer).
+       loss of lock, an idle inside the first 16-byte word of a frame, an
+       ordered set after byte 9,216 of a 9,300-byte frame, a lost ACK followed
+       by a timeout replay (the duplicate is dropped and ACKed again), and a
+       duplicate with a bad FCS (no answer).
        Every port also sends frames of 20, 33, 47, 49, 60, 63, 64, 65, 80, 97,
        128 and 129 bytes (the runts ACKed and delivered errored) and three
        MAC control frames of opcode 0x0002 between its data frames.
@@ -208,7 +243,8 @@ Runs
        (16 ``rx_clk`` and 16 ``core_clk`` cycles). ``core_rst_n`` in
        mid-traffic with a ring command inside it (answered with bits 14 and
        13), a ring command in the first ring cycle after it, the fabric ready
-       throughout, registers back at their reset values. ``ring_rst_n`` while
+       throughout, registers back at their reset values, and the partners
+       sending again after the hold-off. ``ring_rst_n`` while
        the node holds a write (no answer, write free), a header in the first
        cycle the ring domain takes (edge e3), registers kept.
      - Resets, Clocks and resets, DR-6, DR-12
@@ -225,7 +261,8 @@ Runs
        ``rx_clk`` halts in the third cell of a frame, 0 to 3 cycles later on
        each port in turn, and all ports are stopped at once. In every round
        some port, and over the four rounds every port, must close a frame
-       whose stored cells have all left for the buffer.
+       whose stored cells have all left for the buffer. After every restart
+       the partner waits out the hold-off before it sends.
      - Port stop and start, DR-6, DR-15
    * - ``ring``
      - Reset values of every register, unmapped addresses (read zero, writes
@@ -243,7 +280,7 @@ Runs
    * - ``resync``
      - ``core_rst_n`` in traffic with the partners near sequence 1,000, then
        again near 40,000 after renumbering in a reset: the first data frame
-       resyncs and traffic resumes without loss.
+       after the hold-off resyncs and traffic resumes without loss.
      - Retry, Resets, DR-14
    * - ``cases``
      - A failed sequence check while port 0 is unsynced (no answer, still
@@ -269,20 +306,24 @@ Runs
        Then come three counterexamples of the protocol models, described
        under `Model counterexamples`_.
 
-       Last, every port sends frames of 0 to 7 bytes, each answered before
+       Then every port sends frames of 0 to 7 bytes, each answered before
        the next, with the start block in block 0 and then in block 1. Frames
        of 4 bytes or fewer must be NACKed as CRC errors, and frames of 5 to 7
        bytes (good FCS) ACKed. Each must reach the fabric as one errored
        beat, 16 on every port, matched by the errored counter.
+
+       Last come the three rounds of ``model_core_reset_stale_frame``, each
+       with a core reset, so that every check above is made first.
      - Retry, PCS input, Admission and flow control, Registers, DR-5,
-       DR-13
+       DR-13, DR-17
 
 Model counterexamples
 ---------------------
 
 The protocol models of doc/models.rst found four counterexamples, each kept
-as a directed case in tests/cases/. Three of them run in the ``cases`` run,
-after the retry table and the over-length frames. Sequence numbers count from the number E that port 0
+as a directed case in tests/cases/. All four run in the ``cases`` run, the
+first three after the retry table and the over-length frames, and the stale
+frame case at the end. Sequence numbers count from the number E that port 0
 expects when the case starts, not from the fixed numbers of the case files.
 
 .. list-table::
@@ -340,29 +381,52 @@ expects when the case starts, not from the fixed numbers of the case files.
        on the same edge ask in the same core cycle. One ``rx_clk`` cycle
        (1.28 ns) is longer than a core cycle, so frames one cycle apart ask
        in different cycles.
+   * - ``model_core_reset_stale_frame``
+     - Frame E is sent and ACKed. A core reset follows, and a copy of E, as a
+       timeout replay that crossed the ACK, starts on port 0 in the first
+       cycles after the flush, inside the hold-off. The copy must draw no
+       message, ``RETRY_STATE`` must still read unsynced after it, and after
+       the hold-off frames E + 1 and E + 2 must be ACKed and reach the fabric
+       once, good, with no errored frame and no second delivery of E. Round
+       0 sends the copy with an FCS error and round 1 sends it good. In round
+       2 the copy with an FCS error is followed by E + 1 to E + 4, which get
+       no answer. The partner then holds until the hold-off is over and
+       replays from E + 1, which must load the expected number, so that E + 1
+       to E + 4 are each ACKed and delivered once.
+     - The copy starts 39 to 40 core cycles after edge e3 and, in round 2,
+       the last frame ends about 75 cycles after it, well inside the 1,024
+       cycles. Round 2 also fails if the partition's sequence check syncs on
+       a frame inside the hold-off while the engine drops it. The replay of
+       E + 1 is then a duplicate in the partition and meets an unsynced
+       engine, and no message comes.
 
 The case file of ``model_rewind_latency`` lets the first copies of E + 1 to
 E + 3 end errored. The specification refuses every cell of a frame other
 than N while the port waits, and the engine handles the end of E before the
 first cell of E + 1, so the bench requires that they store nothing.
 
-``model_core_reset_stale_frame`` is not a bench case yet. It needs a hold-off
-after a core reset, longer than the link's round trip, during which every
-data frame is dropped without a message (rule R5 of doc/models.rst). Neither
-the specification nor the RTL has that rule yet. The specification still
-restarts reception at the first start block after the flush and syncs on
-the first data frame whose sequence check passes, which the ``resync`` run
-checks, so the case would fail on every run until both change.
+``model_core_reset_stale_frame`` fails on the present RTL, which has no
+hold-off yet, and is a listed miss under DR-17 until it has one. The RTL
+syncs on the copy of round 0 and NACKs it, and the run ends with ``BENCH
+FAIL tx0: NACK 199 62 core cycles into the hold-off after a core reset or
+port start, frame seq 199 waiting`` (sign-off bench runs of both levels at
+commit 4528d1c). The other eleven runs pass. When the specification gives
+the hold-off, set ``restart_holdoff_cycles`` in tb/rxb_tb_pkg.sv to its
+length.
 
 Decisions the specification leaves open
 ---------------------------------------
+
+* A data frame is inside the hold-off when its start block is. A frame
+  dropped there may count as dropped or not be counted at all.
 
 * Outputs are judged idle from the second ``core_clk`` edge after
   ``core_rst_n`` falls, because the specification gives the exit from reset
   but not the entry.
 * After a core reset the bench allows the same flush time as after an rx
   reset (16 ``rx_clk`` and 16 ``core_clk`` cycles after edge e3) before its
-  first start block.
+  first start block. Only the stale frame case sends that early, as every
+  other run waits out the hold-off.
 * The 24-cycle limit is not applied in the ``overflow`` run, whose core clock
   is outside the specified frequency. A frame there may also be lost whole in
   the full FIFO.
@@ -416,3 +480,178 @@ Not covered
   partition, can move by a cycle or a slot without any change at the pins
   beyond latency, which the specification bounds only for messages, XOFF and
   pause.
+
+Code coverage
+-------------
+
+tests/coverage/run_coverage.py measures the line and branch coverage of the
+bench at both levels. You run it with ``make coverage``, which builds under
+build/coverage unless you set ``COVERAGE_BUILD``. It builds the bench once
+with Verilator's line points (``--coverage-line``, which also gives the
+branch points, with toggles off), using the four-state SRAM models of
+tests/reset and the clock-gate model of tests/unit/ctrl. It then plays every
+run of design.json and designs/rxb_port.json with seed 1, two at a time,
+merges the data with ``verilator_coverage --write`` and annotates the
+sources into ``annotated/``. The per-module tables and the points not
+reached are printed and written to ``jesi_rxb.txt`` and ``rxb_port.txt`` in
+the build folder.
+
+A branch is one arm of an ``if``, a ``?:`` or a ``case`` item. A line is a
+source line inside the span of a line or branch point, and it counts as
+reached only when every point whose span holds it was reached. The
+instances and parameter variants of a module count as one. Each level
+counts the modules of its design file, the 25 files of design.json at the
+top and the 13 of designs/rxb_port.json in the partition. ``rxb_sync`` and
+``rxb_reset_sync`` stand at both levels and count with all their instances.
+``rxb_rx_path``, ``rxb_clock_gate``, ``rxb_bank_pair`` and ``rxb_link_ram``
+hold only wiring and instances, with no line or branch point, so they are
+listed but not measured.
+
+The script fails when either level is below 90% of its lines or of its
+branches. It also fails on a missing tool or source, a build error, a run
+that crashes, times out or leaves no data, a data line it cannot read, an
+exclusion that matches nothing, and a run that ends in ``BENCH FAIL``. The
+points of a failed run up to its failure are still counted and shown. With
+``--runs test=A,test=B`` it plays only those runs, and with ``--reuse`` it
+measures the data of the last play again without building.
+
+It was seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``--reuse --runs test=workload``
+     - top 85.1% of lines and 84.1% of branches, partition 82.5% and 82.3%,
+       ``coverage: 0 passed, 4 failed``, exit 1
+   * - an exclusion whose text is in no line
+     - ``FAIL exclusions that match nothing``, exit 1
+   * - a data file with a line ``C 'garbage' x`` added
+     - ``FAIL .../merged.dat:2502: point without 'f'``, exit 1
+   * - an empty data file
+     - ``FAIL no coverage data from test=ring``, exit 1
+   * - ``verilator`` not on ``PATH``
+     - ``FAIL verilator is not on PATH``, exit 1
+
+Results
+~~~~~~~
+
+The figures below come from ``make coverage`` at commit 4528d1c, with
+Verilator 5.046. That run exits 1, because the ``corrupt`` run fails at the
+stale frame case on the present RTL. Both levels are above 90% all the same.
+The ``corrupt`` run stops at the start of that case, so only the case
+itself is missing from the figures.
+
+.. list-table:: Top level ``jesi_rxb``
+   :header-rows: 1
+
+   * - Module
+     - Lines
+     - Branches
+   * - ``rxb_alloc``
+     - 71 of 74 (95.9%)
+     - 19 of 20 (95.0%)
+   * - ``rxb_counters``
+     - 50 of 55 (90.9%)
+     - 18 of 20 (90.0%)
+   * - ``rxb_crc32``
+     - 193 of 195 (99.0%)
+     - 28 of 28 (100%)
+   * - ``rxb_occupancy``
+     - 190 of 191 (99.5%)
+     - 33 of 34 (97.1%)
+   * - ``rxb_regs``
+     - 84 of 89 (94.4%)
+     - 21 of 22 (95.5%)
+   * - ``rxb_ring_node``
+     - 73 of 76 (96.1%)
+     - 27 of 28 (96.4%)
+   * - the other 15 modules
+     - 1,117 of 1,117 (100%)
+     - 363 of 363 (100%)
+   * - total
+     - 1,778 of 1,797 (98.9%)
+     - 509 of 515 (98.8%)
+
+.. list-table:: Partition ``rxb_port``
+   :header-rows: 1
+
+   * - Module
+     - Lines
+     - Branches
+   * - ``rxb_counters``
+     - 50 of 55 (90.9%)
+     - 18 of 20 (90.0%)
+   * - ``rxb_crc32``
+     - 193 of 195 (99.0%)
+     - 28 of 28 (100%)
+   * - the other 10 modules
+     - 653 of 653 (100%)
+     - 217 of 217 (100%)
+   * - total
+     - 896 of 903 (99.2%)
+     - 263 of 265 (99.2%)
+
+The sign-off coverage check cannot judge the bench while a run fails. At
+commit 9b840df, before the stale frame case, it gave the top 98.9% of lines
+and 98.3% of branches.
+
+Exclusions
+~~~~~~~~~~
+
+tests/coverage/exclusions.txt gives each exclusion with its reason, one a
+line. Each removes one point that no input can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reason
+   * - ``rxb_crc32``, ``default`` of ``state_taps`` and of ``data_taps``
+     - The row is 5 bits wide and all 32 rows are listed.
+   * - ``rxb_crc32``, ``default`` of ``residue``
+     - The row is 16 less the byte count of a word, 0 to 16, so rows 17 to 31
+       never occur.
+   * - ``rxb_reset_sync``, the ``test_mode`` arm of ``rst_n_out``
+     - The reset bypass serves scan, which the scan simulation covers. The
+       bench holds ``test_mode`` low.
+
+Points not reached
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Why it is not reached
+   * - ``rxb_counters.sv`` 65 and 81, carry into the upper word of the
+       good-frame and errored-frame counters
+     - It needs 65,536 frames of one port and priority, about 440 us of
+       traffic, which the 40 s budget of the runs does not allow (see `Not
+       covered`_).
+   * - ``rxb_alloc.sv`` 165, a cell delivered to a writer that gives up its
+       last held cell in the same cycle
+     - No run has a writer that holds one cell take it in the cycle in which
+       its refill arrives.
+   * - ``rxb_crc32.sv`` 334, the output queue taking a held word behind a
+       waiting one
+     - A word is held only after a word that is not final, and the queue has
+       a waiting entry only in the cycle after a final word. It looks
+       unreachable, but it is left counted.
+   * - ``rxb_occupancy.sv`` 166, the end of a duplicate or gap while the
+       engine is unsynced
+     - The partition passes every checked frame as in order while unsynced,
+       and the core reset and port start unsync both sides together. A
+       hold-off that leaves the partition synced would reach it.
+   * - ``rxb_regs.sv`` 160, a counter fetch that times out
+     - It needs the partition's clock gate to close during a fetch. A read of
+       a port that is down returns zero without a fetch.
+   * - ``rxb_ring_node.sv`` 107, a packet cut short after its header
+     - Only a ring reset upstream cuts a packet. The specification does not
+       say what the node does with one.
+   * - ``rxb_ring_node.sv`` 126, a command that arrives while the
+       acknowledge of the last one is still high
+     - The ring master keeps one command on the ring and the answer takes
+       longer than the handshake.
+

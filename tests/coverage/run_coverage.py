@@ -245,7 +245,7 @@ def percent(hit, total):
     return 100.0 * hit / total if total else 100.0
 
 
-def report_level(name, modules, uncovered, out):
+def report_level(name, files, modules, uncovered, out):
     lines_total = sum(len(module["lines"]) for module in modules.values())
     lines_hit = sum(sum(module["lines"].values()) for module in modules.values())
     branches_total = sum(module["branches"][0] for module in modules.values())
@@ -264,6 +264,9 @@ def report_level(name, modules, uncovered, out):
     branch_pct = percent(branches_hit, branches_total)
     rows.append(f"{'total':<18} {lines_hit:>6} of {lines_total:<5} {line_pct:>6.1f} "
                 f"{branches_hit:>6} of {branches_total:<5} {branch_pct:>6.1f}")
+    measured = {module["file"] for module in modules.values()}
+    bare = sorted(files - measured)
+    rows.append(f"files with no line or branch point: {', '.join(bare) if bare else 'none'}")
     rows.append(f"uncovered points of {name}: {len(uncovered)}")
     rows.extend(f"  {source}:{line}  {module}  {kind}  {text}" for source, line, module, kind, text in uncovered)
     for row in rows:
@@ -348,7 +351,7 @@ def main():
         failed = 0
         for name, files in levels:
             modules, uncovered = measure(points, files)
-            line_pct, branch_pct = report_level(name, modules, uncovered, build_dir)
+            line_pct, branch_pct = report_level(name, files, modules, uncovered, build_dir)
             for what, value in [("lines", line_pct), ("branches", branch_pct)]:
                 if value >= THRESHOLD:
                     say(f"PASS {name} {what} {value:.1f}% (at least {THRESHOLD:.0f}%)")
