@@ -75,6 +75,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # at SS (238 to 214 ps in trials on P2), which the domain's skew needs.
 export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RXB_FLOW_SDC           = flow/constraints/jesi_rxb.sdc
+export RXB_CLOCK_BALANCE      = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

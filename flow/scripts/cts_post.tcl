@@ -6,6 +6,12 @@
 set ::clock_tree_built 1
 source $::env(RXB_FLOW_SDC)
 
+# Balance the top's leaf nets, ahead of the scan order that follows them
+if { [info exists ::env(RXB_CLOCK_BALANCE)] } {
+  set_propagated_clock [all_clocks]
+  source flow/scripts/clock_balance.tcl
+}
+
 # Order the scan chains by clock leaf
 source flow/scripts/scan_restitch.tcl
 

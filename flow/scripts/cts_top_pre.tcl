@@ -190,12 +190,13 @@ for { set column 0 } { $column < 4 } { incr column } {
   lappend column_nets $column_net
 }
 
-# Clone the synthesis clock gates that drive many registers, one clone for
-# each group of at most 32 nearby registers. Behind one gate, a reader's
-# FIFO took a four-level tree of its own and arrived 300 ps after the
-# column's ungated registers (T6). With clones, the column tree reaches every
-# clone and each clone drives one short branch.
-set clone_limit 32
+# Clone the synthesis clock gates, one clone for each group of at most 24
+# nearby registers, and let each clone (an ICGx4) drive its group with no
+# tree of its own. Behind one gate and its own four-level tree, a reader's
+# FIFO arrived 300 ps after the column's ungated registers (T6), since the
+# tree builder does not balance a gated net against its parent.
+set clone_limit 24
+set clone_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 proc split_sinks { sinks limit } {
   if { [llength $sinks] <= $limit } {
     return [list $sinks]
@@ -212,7 +213,7 @@ proc split_sinks { sinks limit } {
 
 set clones 0
 foreach gate [$block getInsts] {
-  if { ![string match "ICG*" [[$gate getMaster] getName]] || [regexp {^g_(port|pair)\\?\[} [$gate getName]] } {
+  if { ![string match "ICG*" [[$gate getMaster] getName]] || [regexp {^g_(port|pair)\\?\[\d+\\?\]\.u_gate/} [$gate getName]] } {
     continue
   }
   set output [[$gate findITerm GCLK] getNet]
@@ -227,12 +228,10 @@ foreach gate [$block getInsts] {
     }
   }
   set groups [split_sinks $sinks $clone_limit]
-  if { [llength $groups] < 2 } {
-    continue
-  }
+  $gate swapMaster $clone_master
   for { set group 1 } { $group < [llength $groups] } { incr group } {
     set members [lindex $groups $group]
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$group"]
+    set clone [odb::dbInst_create $block $clone_master "[$gate getName]_clone$group"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -266,9 +265,10 @@ utl::info FLW 945 "Added $clones clones of synthesis clock gates."
 global_connect
 detailed_placement
 
-# Build a tree below each column buffer and each gate in it, and for the
-# ring clock. Every net below a gate must be named, or it is left without a
-# tree. The taps and the partition gates' outputs are wired by hand.
+# Build a tree below each column buffer and each bank-pair gate, and for the
+# ring clock. A net behind a gate gets a tree only if it is named, so the
+# synthesis gates' clones keep their direct wiring, and the taps and the
+# partition gates' outputs are wired by hand.
 proc gated_nets { roots } {
   set found {}
   set pending $roots
@@ -281,7 +281,7 @@ proc gated_nets { roots } {
         continue
       }
       set inst [$iterm getInst]
-      if { [string match "ICG*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      if { [regexp {^g_(port|pair)\\?\[\d+\\?\]\.u_gate/} [$inst getName]] && [[$iterm getMTerm] getName] == "CLK" } {
         set output [[$inst findITerm GCLK] getNet]
         if { $output != "NULL" } {
           lappend pending $output

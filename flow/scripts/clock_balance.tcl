@@ -1,0 +1,74 @@
+# Clock balance in the top's core domain
+
+# The column trees are built net by net, so registers on a short branch,
+# such as the gates' enable registers beside the taps, arrive well ahead of
+# the rest. Each leaf net whose registers arrive early gets one buffer a
+# round, ahead of its loads, until it is within half a stage of the target.
+# The target is the 90th percentile of the top's registers at SS before any
+# balance, which the partitions' registers also reach. It is fixed, because
+# each round's buffers load the branches above and pull it up.
+set balance_cell BUFx4_ASAP7_75t_SL
+set balance_percentile 0.90
+set balance_tolerance 15e-12
+set balance_rounds 8
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc core_latencies { } {
+  estimate_parasitics -placement
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if { [dict exists $corners slow] } {
+      lappend found [list $pin [dict get $corners slow]]
+    }
+  }
+  return $found
+}
+
+set inserted 0
+for { set round 1 } { $round <= $balance_rounds } { incr round } {
+  set latencies [core_latencies]
+  if { $round == 1 } {
+    set sorted [lsort -real [lmap entry $latencies { lindex $entry 1 }]]
+    set target [lindex $sorted [expr { int([llength $sorted] * $balance_percentile) }]]
+  }
+
+  # Group the early registers by the net on their clock pin
+  set groups [dict create]
+  foreach entry $latencies {
+    lassign $entry pin latency
+    set net [get_nets -of_objects $pin]
+    dict lappend groups [get_full_name $net] [list $pin $latency]
+  }
+  set early 0
+  dict for {net members} $groups {
+    set mean 0.0
+    foreach member $members {
+      set mean [expr { $mean + [lindex $member 1] / [llength $members] }]
+    }
+    if { $mean >= $target - $balance_tolerance } {
+      continue
+    }
+    set pins [lmap member $members { lindex $member 0 }]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set location [list [expr { $x / [llength $pins] / double($dbu) }] [expr { $y / [llength $pins] / double($dbu) }]]
+    insert_buffer -buffer_cell $balance_cell -load_pins $pins -location $location \
+      -buffer_name clkbal_$inserted -net_name clkbal_net_$inserted
+    incr inserted
+    incr early
+  }
+  utl::info FLW 970 [format "Clock balance round %d: target %.1f ps, %d early leaf nets." \
+    $round [expr { $target * 1e12 }] $early]
+  if { $early == 0 } {
+    break
+  }
+}
+
+set sorted [lsort -real [lmap entry [core_latencies] { lindex $entry 1 }]]
+utl::info FLW 971 [format "Inserted %d balance buffers; core_clk registers at SS from %.1f to %.1f ps." \
+  $inserted [expr { [lindex $sorted 0] * 1e12 }] [expr { [lindex $sorted end] * 1e12 }]]
