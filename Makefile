@@ -40,22 +40,21 @@ flow-ci:
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
 # Views of the partition for the top, one session a corner, because with
-# several corners loaded every view gets the slow clock-to-output.
-# VIEW_SOURCE is the routed database, or 4_cts to start the top early.
-VIEW_SOURCE ?= 6_final
-PORT_VIEW_INPUTS = $(PORT_RESULTS)/$(VIEW_SOURCE).odb flow/scripts/write_views.tcl flow/constraints/rxb_port.sdc
+# several corners loaded every view gets the slow clock-to-output. They come
+# from the ECO variant's final database, or from VIEW_VARIANT=base
+# VIEW_SOURCE=4_cts to start the top early.
+VIEW_VARIANT ?= eco
+VIEW_SOURCE  ?= 6_final
+VIEW_RESULTS  = build/rxb_port/results/asap7/rxb_port/$(VIEW_VARIANT)
 
 abstract-port: $(PORT_VIEWS)/rxb_port.lef
 
-$(PORT_RESULTS)/6_final.odb:
-	$(MAKE) final-port
-
-$(PORT_VIEWS)/rxb_port.lef: $(PORT_VIEW_INPUTS)
+$(PORT_VIEWS)/rxb_port.lef: $(VIEW_RESULTS)/$(VIEW_SOURCE).odb flow/scripts/write_views.tcl flow/constraints/rxb_port.sdc
 	for corner in slow fast typical; do \
-	  $(PORT_FLOW) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(PORT_FLOW) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner FLOW_VARIANT=$(VIEW_VARIANT) \
 	    CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(PORT_VIEWS)) RXB_NO_DRIVERS=1 || exit 1; \
 	done
-	if [ -f $(PORT_RESULTS)/$(VIEW_SOURCE).gds ]; then cp $(PORT_RESULTS)/$(VIEW_SOURCE).gds $(PORT_VIEWS)/rxb_port.gds; fi
+	if [ -f $(VIEW_RESULTS)/$(VIEW_SOURCE).gds ]; then cp $(VIEW_RESULTS)/$(VIEW_SOURCE).gds $(PORT_VIEWS)/rxb_port.gds; fi
 
 # Port-only module of the partition for the top's synthesis
 $(PORT_BLACKBOX): | $(PORT_VIEWS)/rxb_port.lef
@@ -79,13 +78,27 @@ cts-top:
 final-top:
 	$(TOP_FLOW) finish
 
+# Timing ECO on each routed level, a flow variant of its own that the
+# sign-off reads
+eco-port:
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(abspath $(PORT_RESULTS))
+	$(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+eco-top:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(abspath build/jesi_rxb/results/asap7/jesi_rxb/base)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Both levels to GDS, the partition first
-.PHONY: gds
+.PHONY: gds eco-port eco-top
 gds:
 	$(MAKE) final-port
+	$(MAKE) eco-port
 	$(MAKE) abstract-port
 	$(MAKE) place-top
 	$(MAKE) final-top
+	$(MAKE) eco-top
 
 clean-port:
 	rm -rf build/rxb_port
@@ -93,3 +106,17 @@ clean-port:
 clean-top:
 	rm -rf build/jesi_rxb
 include checks.mk
+
+# Every level to GDS, then the sign-off of each level and the project's own
+# measures of what it does not judge
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	$(MAKE) abstract-port
+	signoff run signoff/rxb_port.toml --out build/signoff/rxb_port -j $(NUM_CORES); \
+	signoff run signoff/jesi_rxb.toml --out build/signoff/jesi_rxb -j $(NUM_CORES); \
+	status=0; \
+	for check in flat-timing trunk-report measure scan-sim reset-sim; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

@@ -321,16 +321,111 @@ buses cross the SRAMs. The flow supports this plan in three ways:
 * The partitions' abstracts obstruct M1 to M5 only, so M6 and M7 above them
   stay free for the top.
 
+Clock trees
+-----------
+
+Both levels build their trees in the ORFS clock-tree stage with two hooks.
+``cts_pre.tcl`` estimates clock wires on M5 (19 ohm/um), where the trees
+run, in place of the platform's default of 51 ohm/um. Repair is held back
+(``SKIP_CTS_REPAIR_TIMING = 1``) until ``cts_post.tcl`` has read the SDC
+again with ``clock_tree_built`` set, so that the port budgets count from the
+registers' mean arrival. The clock buffers are SLVT (``BUFx24``,
+``BUFx16f`` and ``BUFx12f``), which take about 25 ps off the partition's
+insertion delay at SS.
+
+Before repair, ``scan_restitch.tcl`` orders each scan chain again by clock
+leaf. It keeps each chain's registers, its ports and its synchroniser
+pairs, and lets registers on one leaf follow each other. Ordered by
+location only, nearly every shift path of the partition missed hold, and
+hold repair stopped at its buffer limit after 6,354 buffers (run P3). By
+leaf, 872 endpoints needed 1,419 buffers on the same placement.
+
+The partition uses the stock tree builder from its ``core_clk`` and
+``rx_clk`` pins. At the top, ``cts_top_pre.tcl`` builds the planned trunk of
+``core_clk`` by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Place
+     - Drives
+   * - ``ctrunk_root``
+     - 3 um below the ``core_clk`` pin, mid north edge
+     - ``ctrunk_drop``
+   * - ``ctrunk_drop``
+     - boundary strip, below the root
+     - ``ctrunk_span_0``, ``ctrunk_span_1``
+   * - ``ctrunk_span_<h>``
+     - boundary strip, halfway to the level-1 buffer
+     - ``ctrunk_l1_<h>``
+   * - ``ctrunk_l1_<h>``
+     - boundary strip, between columns 2h and 2h + 1
+     - ``ctrunk_tap<2h>``, ``ctrunk_tap<2h+1>``
+   * - ``ctrunk_tap<p>``
+     - boundary strip, above the middle of partition p
+     - partition p's gate and ``ctrunk_col<p>``
+   * - ``ctrunk_col<p>``
+     - beside the tap
+     - every other ``core_clk`` sink of column p
+
+Every trunk buffer is a ``BUFx16f`` in SLVT, and the trunk nets are routed
+at twice the width and spacing. No span is longer than about 70 um,
+because a 140 um span cost 100 ps in a trial (T6). Each sink of ``core_clk``
+goes to the column whose tap is nearest. The partition gates become
+``ICGx4``, which drive the partition's pin directly, and every regional gate
+is placed at its tap with its enable register and the inverter after that
+register's ``QN`` beside it.
+
+The synthesis clock gates are cloned by location, one ``ICGx4`` for each
+group of at most 24 registers, and each clone drives its group with no
+tree. The tree builder then runs with ``-clk_nets`` naming the column nets,
+the bank-pair gates' outputs and ``ring_clk``, so that the trunk is not
+buffered again. Last, ``clock_balance.tcl`` gives each leaf net whose
+registers arrive early one buffer a round, until it is within 15 ps of a
+fixed target, the 90th percentile of the top's registers at SS before any
+balance. The partitions' registers reach that target too.
+
+The trunk report (``make trunk-report``) measures the result on the routed
+design.
+
+Routing, antennas and fill
+--------------------------
+
+The partition routes M2 to M5 and the top M2 to M7, with clock nets on M4
+and above. The top's global route derates M2 by 0.30, M3 and M4 by 0.25, M5
+by 0.20 and M6 and M7 by 0.05 (``fastroute_top.tcl``), because M6 is the
+only horizontal signal layer over the SRAMs. The flow's own antenna repair
+runs after global and detailed routing, and fill follows.
+
+Timing ECO
+----------
+
+``make eco-port`` and ``make eco-top`` run ``eco.tcl`` on each level's routed
+database, as a flow variant of its own (``eco``) whose final database and
+GDS the sign-off reads. The script times the layout with the committed SDC,
+the extracted parasitics and propagated clocks, repairs hold and then
+setup, and legalises only new and resized cells (every other cell is locked
+meanwhile). It then destroys the wires of the nets whose pins changed,
+routes incrementally, checks antennas, fills, and hands the result to the
+flow's final report and stream-out (``do-6_report do-gds``). When nothing
+needs repair, the variant equals the routed database.
+
 Views of the partition
 ----------------------
 
 ``make abstract-port`` writes the partition's LEF and its slow, fast and
-typical Liberty from the placed database (``ABSTRACT_SOURCE = 3_place``),
-one OpenROAD session a corner, and copies them to ``build/rxb_port/views/``.
-Each Liberty library is renamed after its corner (``rxb_port_slow`` and so
-on), because the timer keeps only the first library of a name and would
-otherwise time the fast corner with the slow view. The abstract obstructs
-M1 to M5 and has its supply pins on M5.
+typical Liberty with ``write_views.tcl`` from the ECO variant's final
+database, one OpenROAD session a corner, and copies them with the GDS to
+``build/rxb_port/views/``. With several corners loaded, every view gets the
+slow clock-to-output. Each session reads the committed SDC with
+``RXB_NO_DRIVERS`` set, which leaves out the driving cells, because
+``write_timing_model`` would count the clock port's driver into every arc
+and give the top false hold margin. Each library is named after its corner
+(``rxb_port_slow`` and so on), because the timer keeps only the first
+library of a name. ``VIEW_VARIANT=base VIEW_SOURCE=4_cts`` writes views from
+the partition's clock-tree stage, so that the top can start early. The
+abstract obstructs M1 to M5 and has its supply pins on M5.
 
 The top is synthesized against a port-only module written from the slow
 view (``build/jesi_rxb/rxb_port_blackbox.v``) in place of
@@ -354,8 +449,11 @@ every row, however short, has a tap at each end, and the 6 um rows in the
 pair channels and between the partitions need no extra taps.
 ``signoff run --early`` judges the tap rule on both levels and passes.
 
-The M5 to M8 via stacks of the top's grid pass V6 and V7 with the default
-cut arrays. Only a DRC run will show whether they need a cut pitch as well.
+The M5 to M8 stacks are two cuts tall (``-max_rows 2``) with a 0.08 um cut
+pitch. Full stacks filled M6 under the whole width of each M8 strap, and M6
+is the only horizontal signal layer over the SRAMs: with them, global route
+of the placed top left an overflow of 985 on M6 after five extra
+iterations (run G2), and with short stacks 31 (G3).
 
 Checks
 ------

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/rxb_port/results/asap7/rxb_port/base/1_2_yosys.v"
-odb = "build/rxb_port/results/asap7/rxb_port/base/6_final.odb"
-gds = "build/rxb_port/results/asap7/rxb_port/base/6_final.gds"
+odb = "build/rxb_port/results/asap7/rxb_port/eco/6_final.odb"
+gds = "build/rxb_port/results/asap7/rxb_port/eco/6_final.gds"
 
 # Pin budgets of the partition, from the top's
 [[timing.port]]
@@ -56,6 +56,14 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Scan ports stand in the RTL with outputs tied low, and the chains are
+# stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement and re-ordered by clock leaf after the tree"
 
 [[mode]]
 name = "func"

@@ -20,6 +20,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/rxb_port_slow.lib
+export ADDITIONAL_GDS  = $(PORT_VIEWS)/rxb_port.gds
 
 # Synthesis
 export CORNER                  = WC
