@@ -214,3 +214,96 @@ W2, on the partition placed from that RTL (P2): idle 0.787 mW against
 6.940 mW at full load, 11.3%. The free-running registers now take 0.566 mW
 of idle, most of it the rx input registers (0.275 mW), which the plan lets
 run free. The clock tree is still missing from both figures.
+
+G2 to G4: global route of the top with the power stacks cut down
+----------------------------------------------------------------
+
+Global route of the T4 database with per-layer adjustments (M2 0.30, M3 and
+M4 0.25, M5 0.20, M6 and M7 0.05) and five extra iterations took 3 minutes
+and left overflow on M6, the one horizontal signal layer over the SRAMs
+(G2). The overflow sat over the middle pairs of each group, x 80 to 160 um
+and 420 to 460 um, y 80 to 139 um, and 339 of the overflowing edges had no
+capacity at all. Those are the M6 landings of the M5 to M8 supply stacks,
+which filled the width of each 1.6 um M8 strap. With the stacks cut to two
+cuts (``-max_rows 2``, 0.08 um cut pitch) and the grid rebuilt on the same
+placement, the overflow fell to 31 (G3). The top was placed again with the
+new grid (T5, same placement figures as T4) and gave 26 (G4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2
+     - M4
+     - M6
+     - Total overflow
+   * - G2, full stacks
+     - 71
+     - 97
+     - 985
+     - 1,157
+   * - G3, two-cut stacks
+     - 0
+     - 3
+     - 28
+     - 31
+   * - G4, T5 placement
+     - 5
+     - 6
+     - 15
+     - 26
+
+P3 and P4: the partition's clock tree and scan order
+----------------------------------------------------
+
+P3 built the partition's tree on the P2 placement and repaired after
+reading the SDC again. Setup met (+4.8 ps), but 5,045 endpoints missed hold
+by up to 65.5 ps, nearly all on scan inputs: neighbours in a chain hung on
+different leaves, 35 ps apart at FF, against 8 ps of hold uncertainty and a
+10 ps margin. Hold repair stopped at its buffer limit (RSZ-0060) after 6,354
+buffers, with -9.8 ps left. The chains are now ordered again by clock leaf
+after the tree (1,172 leaf groups in 8 chains), and on the same placement
+872 endpoints needed 1,419 buffers, with hold met (+10.0 ps) and setup at
++1.7 ps. P4 carried that through global route (no overflow, 13 minutes, 97
+more hold buffers). Its detailed route was stopped after its first
+iteration (6,127 violations at 90%), once P5 had the hold-off RTL.
+
+.. code-block:: text
+
+    LAT core_clk slow n=3615 min=217.9 med=238.2 max=266.1   (LVT clock buffers)
+    LAT core_clk slow n=3615 min=194.0 med=214.0 max=232.9   (SLVT clock buffers)
+    LAT rx_clk   slow n=3751 min=197.8 med=214.5 max=222.9   (SLVT clock buffers)
+
+T6: trials of the top's trunk
+-----------------------------
+
+Each trial built the trunk on the T5 placement, with partition views from
+P4's clock-tree stage, and stopped before repair to report the registers'
+insertion delay at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - ``core_clk`` registers at SS
+   * - T6s
+     - stock tree from the pin, no trunk
+     - 742 to 889 ps (median 789)
+   * - T6
+     - trunk with 140 um spans, a tree for every gated net
+     - 247 to 485 ps; a 140 um span cost 100 ps
+   * - T6b
+     - repeaters, column buffers, ``ICGx4`` partition gates
+     - 194 to 559 ps (median 435)
+   * - T6c
+     - synthesis gates cloned to 24 registers and driven without trees
+     - 194 to 487 ps (median 405)
+   * - T6d
+     - and leaf nets balanced to a fixed target
+     - 392 to 487 ps (417 to 437 between the 5th and 95th percentiles)
+
+The trunk reaches the taps in about 185 ps at SS with placement estimates,
+most of it wire, so the top's registers cannot reach the 350 ps that the
+specification caps them at. The balance holds them near the partitions'
+registers instead, which sit about 215 ps behind the partitions' pins.

@@ -67,9 +67,40 @@ foreach index [lsort -integer [array names scan_chain]] {
   }
   set members [concat {*}$order]
 
+  # Find the chain's present ends from its wiring, not from the list, which
+  # an earlier run of this script may have written: the entry is the one SI
+  # net that no member drives, and the last register is the one whose QN
+  # feeds no member's SI
+  set member_set [dict create]
+  foreach name $names {
+    dict set member_set $name 1
+  }
+  set entry_net NULL
+  set old_last ""
+  foreach name $names {
+    set inst [$block findInst $name]
+    set si_net [[$inst findITerm SI] getNet]
+    set driver [$si_net getFirstOutput]
+    if { $driver == "NULL" || ![dict exists $member_set [[$driver getInst] getName]] } {
+      set entry_net $si_net
+    }
+    set feeds 0
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if { [[$iterm getMTerm] getName] == "SI" && [dict exists $member_set [[$iterm getInst] getName]] } {
+        set feeds 1
+      }
+    }
+    if { !$feeds } {
+      set old_last $name
+    }
+  }
+  if { $entry_net == "NULL" || $old_last == "" } {
+    utl::error FLW 953 "Chain $index has no clear entry or end."
+  }
+
   # Find the pin that carries the old last register toward scan_out, through
   # the port's buffers
-  set old_net [[[$block findInst [lindex $names end]] findITerm QN] getNet]
+  set old_net [[[$block findInst $old_last] findITerm QN] getNet]
   set out_bterm [$block findBTerm "scan_out\[$index\]"]
   set out_sink NULL
   if { [$out_bterm getNet] != $old_net } {
@@ -89,12 +120,12 @@ foreach index [lsort -integer [array names scan_chain]] {
       }
     }
     if { $out_sink == "NULL" } {
-      utl::error FLW 950 "No path from [lindex $names end] to scan_out\[$index\]."
+      utl::error FLW 950 "No path from $old_last to scan_out\[$index\]."
     }
   }
 
   # Connect SI along the new order and hand scan_out to the new last register
-  set previous [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
+  set previous $entry_net
   foreach name $members {
     set si [[$block findInst $name] findITerm SI]
     $si disconnect
