@@ -77,6 +77,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RXB_FLOW_SDC           = flow/constraints/jesi_rxb.sdc
 export RXB_CLOCK_BALANCE      = 1
+export RXB_HOLD_DELAY_CELLS   = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -21,15 +21,20 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Keep the tree before repair, for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
-# Free the hold buffers (HB*), which the platform bars with its xp cells.
-# A partition's registers sit its own tree's insertion delay behind its
-# pins, and the top has no register of rx_clk to measure its budgets from,
-# so every PCS input of the top needs about 150 ps of delay at FF (T7).
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# Free the hold buffers (HB*) at the top, which the platform bars with its
+# xp cells. A partition's registers sit its own tree's insertion delay
+# behind its pins, and the top has no register of rx_clk to measure its
+# budgets from, so every PCS input of the top needs about 150 ps of delay
+# at FF, and repair stopped at its buffer limit after 10,029 buffers (T7).
+set repair_arguments {}
+if { [info exists ::env(RXB_HOLD_DELAY_CELLS)] } {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set repair_arguments {-max_buffer_percent 40}
+}
 
 # Repair setup and hold at both corners
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper {*}$repair_arguments
 
 # Legalise the repair buffers
 detailed_placement
