@@ -45,6 +45,7 @@ start unit_port env BUILD=build/ci/unit_port sh tests/unit/port/run.sh
 start signoff_port signoff run signoff/rxb_port.toml --only lock,design,bench,mutants --out build/ci/signoff_rxb_port -j 4
 start signoff_top signoff run signoff/jesi_rxb.toml --only lock,design,bench,mutants --out build/ci/signoff_jesi_rxb -j 4
 start flow_port make flow-ci NUM_CORES=4
+start coverage make coverage COVERAGE_BUILD=build/ci/coverage
 finish
 
 # Constraints and taps before routing, at every level
