@@ -153,8 +153,7 @@ doc/testbench.rst.
        reaches the check in it is dropped whole, even if it ends after it:
        nothing stored, no cell asked, no ACK or NACK, counted as dropped.
        The first data frame with a valid check after it loads E. The bench
-       still starts its partners inside the hold-off after every reset and
-       start, so the row stays open in signoff/pending until it waits.
+       waits out the hold-off after every reset and start.
      - unit tests ``tb_seq_check`` and ``tb_port`` (tests/unit/port), model
        tests (test_core_reset_stale_frame and the hold-off tests), retry
        model (rule R5); bench cases run (case core_reset_stale_frame)

@@ -311,7 +311,7 @@ lost are not recovered, and their release by a later ACK is not a fault.
 R5. After a core reset alone, the receive side drops every data frame and the
 engine sends no ACK or NACK for a hold-off longer than the link's round trip
 (both link delays and the partner's reply time). Only then does R4 apply. The
-specification sets the hold-off as a configuration value. A core reset still
+specification fixes the hold-off at 1,024 core cycles. A core reset still
 loses the frames that the buffer held, and a frame that was delivered but
 whose ACK was lost is delivered again after the reset.
 
