@@ -49,6 +49,13 @@ VIEW_RESULTS  = build/rxb_port/results/asap7/rxb_port/$(VIEW_VARIANT)
 
 abstract-port: $(PORT_VIEWS)/rxb_port.lef
 
+$(PORT_RESULTS)/3_place.odb:
+	$(MAKE) place-port
+
+build/rxb_port/results/asap7/rxb_port/eco/6_final.odb:
+	$(MAKE) final-port
+	$(MAKE) eco-port
+
 $(PORT_VIEWS)/rxb_port.lef: $(VIEW_RESULTS)/$(VIEW_SOURCE).odb flow/scripts/write_views.tcl flow/constraints/rxb_port.sdc
 	for corner in slow fast typical; do \
 	  $(PORT_FLOW) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner FLOW_VARIANT=$(VIEW_VARIANT) \
