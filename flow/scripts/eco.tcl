@@ -59,7 +59,7 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 16 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Fill and hand the result to the final report and stream-out
