@@ -9,6 +9,9 @@ source flow/scripts/scan_util.tcl
 
 set block [ord::get_db_block]
 source $::env(RESULTS_DIR)/scan_chains.tcl
+if { [array size scan_chain] == 0 } {
+  utl::error FLW 954 "No scan chain is listed in $::env(RESULTS_DIR)/scan_chains.tcl."
+}
 
 # Find the synchroniser pairs that must stay together
 set registers {}
@@ -27,7 +30,10 @@ dict for {first second} $stages {
 
 # Group each chain's units by the net on their clock pin
 set leaf_count 0
-set chain_list [open $::env(RESULTS_DIR)/scan_chains.tcl w]
+# Write the new list beside the old one, and replace it only at the end, so
+# that a run that stops halfway leaves the old list (an empty list after a
+# failed run left the top's chains unordered in T7c)
+set chain_list [open $::env(RESULTS_DIR)/scan_chains.tcl.new w]
 foreach index [lsort -integer [array names scan_chain]] {
   set names $scan_chain($index)
   set units {}
@@ -143,6 +149,7 @@ foreach index [lsort -integer [array names scan_chain]] {
   puts $chain_list "set scan_chain($index) {$members}"
 }
 close $chain_list
+file rename -force $::env(RESULTS_DIR)/scan_chains.tcl.new $::env(RESULTS_DIR)/scan_chains.tcl
 utl::info FLW 951 "Ordered [array size scan_chain] chains by clock leaf, $leaf_count leaf groups in all."
 
 # Remove the buffers that only carried the old shift paths
