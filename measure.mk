@@ -1,5 +1,6 @@
 # Project measures of the layout, power and latency
 
+PYTHON           ?= python3
 MEASURE_STAGE    ?= 6_final
 MEASURE_PORT_ODB ?= build/rxb_port/results/asap7/rxb_port/base/$(MEASURE_STAGE).odb
 MEASURE_TOP_ODB  ?= build/jesi_rxb/results/asap7/jesi_rxb/base/$(MEASURE_STAGE).odb
@@ -13,3 +14,14 @@ measure:
 # The same measures on bad inputs, each of which must fail
 measure-fault:
 	bash tests/measure/fault_measure.sh $(MEASURE_PORT_ODB) $(MEASURE_TOP_ODB)
+
+.PHONY: latency latency-fault
+
+# ACK and XOFF latency from the bench's logs (make bench first)
+LATENCY_BENCH ?= build/signoff-bench-top
+
+latency:
+	$(PYTHON) tests/measure/bench_latency.py $(LATENCY_BENCH)
+
+latency-fault:
+	bash tests/measure/fault_latency.sh $(LATENCY_BENCH)
