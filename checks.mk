@@ -30,8 +30,8 @@ unit:
 .PHONY: scan-sim reset-sim
 
 scan-sim:
-	$(PYTHON) tests/scan/run_scan.py
-	bash tests/scan/fault_broken_chain.sh
+	$(PYTHON) tests/scan/run_scan.py --stage $(or $(SCAN_STAGE),6_final) --levels $(or $(SCAN_LEVELS),rxb_port jesi_rxb)
+	SCAN_STAGE=$(or $(SCAN_STAGE),6_final) SCAN_LEVELS="$(or $(SCAN_LEVELS),rxb_port jesi_rxb)" bash tests/scan/fault_broken_chain.sh
 
 reset-sim:
 	bash tests/reset/run_reset.sh

@@ -1,61 +1,67 @@
 #!/usr/bin/env bash
-# Broken scan chain fault case
+# Broken scan chain fault cases
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD=/var/cache/jesi-rxb/scan/fault
-ODB=${ODB:-build/rxb_port/results/asap7/rxb_port/base/3_place.odb}
-CHAINS=${CHAINS:-build/rxb_port/results/asap7/rxb_port/base/scan_chains.tcl}
-CHAIN=2
-POSITION=300
-mkdir -p "$BUILD"
+stage=${SCAN_STAGE:-6_final}
+levels=${SCAN_LEVELS:-rxb_port jesi_rxb}
+build=${SCAN_BUILD:-build/scan}/fault
+port_results=build/rxb_port/results/asap7/rxb_port/base
+top_results=build/jesi_rxb/results/asap7/jesi_rxb/base
+passed=0
+failed=0
+mkdir -p "$build"
 
-# Write a fresh copy of the netlist
-echo "fault_broken_chain: writing the netlist from $ODB"
-if ! SCAN_ODB="$ODB" SCAN_NETLIST="$BUILD/good.v" \
-    openroad -no_init -no_splash -threads 4 -exit tests/scan/write_netlist.tcl >"$BUILD/write_netlist.log" 2>&1; then
-  echo "FAIL fault_broken_chain: cannot write the netlist, see $BUILD/write_netlist.log"
-  echo "0 passed, 1 failed"
+fail() {
+  echo "FAIL fault_broken_chain: $1"
+  echo "$passed passed, $((failed + 1)) failed"
   exit 1
+}
+
+# Write a fresh copy of a level's netlist
+write_netlist() {
+  local odb=$1 netlist=$2
+  [ -f "$odb" ] || fail "$odb is missing"
+  echo "fault_broken_chain: writing $netlist from $odb"
+  SCAN_ODB="$odb" SCAN_NETLIST="$netlist" openroad -no_init -no_splash -threads 1 -exit tests/scan/write_netlist.tcl \
+    >"$netlist.log" 2>&1 || fail "cannot write $netlist, see $netlist.log"
+}
+
+# Run the shift check on a broken copy, which must fail on the named chains alone
+expect_failures() {
+  local case=$1 level=$2 chains=$3 summary=$4
+  shift 4
+  python3 tests/scan/run_scan.py --levels "$level" --build "$build/$case" "$@" | tee "$build/$case.log"
+  local status=${PIPESTATUS[0]}
+  local reported
+  reported=$(sed -n "s/^FAIL $level chain  *\([0-9]*\) .*/\1/p" "$build/$case.log" | tr '\n' ' ' | sed 's/ $//')
+  if [ "$status" -ne 0 ] && [ "$reported" = "$chains" ] && grep -q "^$summary$" "$build/$case.log"; then
+    echo "PASS fault_broken_chain: $case: chains $chains of $level reported broken, the others pass"
+    passed=$((passed + 1))
+  else
+    echo "FAIL fault_broken_chain: $case: chains '$reported' reported, '$chains' expected (exit $status)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Partition: register 300 of chain 2 bypassed
+if [[ " $levels " == *" rxb_port "* ]]; then
+  write_netlist "$port_results/$stage.odb" "$build/rxb_port_good.v"
+  python3 tests/scan/break_netlist.py --chains "$port_results/scan_chains.tcl" --bypass 2:300 \
+    "$build/rxb_port_good.v" "$build/rxb_port_broken.v" || fail "cannot edit the partition's netlist"
+  expect_failures partition rxb_port "2" "7 passed, 1 failed" --netlist "$build/rxb_port_broken.v"
 fi
 
-# Bypass one register of the chain by moving the next register's SI onto its input
-echo "fault_broken_chain: bypassing register $POSITION of chain $CHAIN"
-if ! python3 - "$CHAINS" "$CHAIN" "$POSITION" "$BUILD/good.v" "$BUILD/broken.v" <<'PYTHON'
-import re, sys
-chains, chain, position, good, broken = sys.argv[1], int(sys.argv[2]), int(sys.argv[3]), sys.argv[4], sys.argv[5]
-line = next(l for l in open(chains) if l.startswith(f"set scan_chain({chain}) "))
-names = [re.sub(r"\\(.)", r"\1", n) for n in re.findall(r"\{([^{}]*)\}", line.split(" ", 2)[2][1:-2])]
-bypassed, next_register = names[position], names[position + 1]
-text = open(good).read()
-
-def si_pin(name):
-    match = re.search(r"\\" + re.escape(name) + r" \s*\((?:[^;]*?)\.SI\(([^()]*)\)", text)
-    if not match:
-        sys.exit(f"no SI pin found on {name}")
-    return match
-
-source_net = si_pin(bypassed).group(1)
-target = si_pin(next_register)
-text = text[:target.start(1)] + source_net + text[target.end(1):]
-open(broken, "w").write(text)
-print(f"fault_broken_chain: SI of {next_register} moved to {source_net.strip()}, {bypassed} left out")
-PYTHON
-then
-  echo "FAIL fault_broken_chain: cannot edit the netlist"
-  echo "0 passed, 1 failed"
-  exit 1
+# Top: register 300 of the top's chain 3 bypassed, and u_port1's scan_in[2] and [3] crossed
+if [[ " $levels " == *" jesi_rxb "* ]]; then
+  write_netlist "$top_results/$stage.odb" "$build/jesi_rxb_good.v"
+  write_netlist "$port_results/$stage.odb" "$build/rxb_port_good.v"
+  python3 tests/scan/break_netlist.py --chains "$top_results/scan_chains.tcl" --bypass 3:300 \
+    --cross u_port1:scan_in:2:3 "$build/jesi_rxb_good.v" "$build/jesi_rxb_broken.v" \
+    || fail "cannot edit the top's netlist"
+  expect_failures top jesi_rxb "3 26 27" "45 passed, 3 failed" \
+    --netlist "$build/jesi_rxb_broken.v" --netlist "$build/rxb_port_good.v"
 fi
 
-# Run the shift check on the broken copy, which must fail on that chain alone
-python3 tests/scan/run_scan.py --netlist "$BUILD/broken.v" --build "$BUILD" | tee "$BUILD/run_scan.log"
-status=${PIPESTATUS[0]}
-if [ "$status" -ne 0 ] && grep -q "^FAIL chain  *$CHAIN " "$BUILD/run_scan.log" \
-    && grep -q "^7 passed, 1 failed$" "$BUILD/run_scan.log"; then
-  echo "PASS fault_broken_chain: chain $CHAIN reported broken, the others pass"
-  echo "1 passed, 0 failed"
-  exit 0
-fi
-echo "FAIL fault_broken_chain: the broken chain was not reported (exit $status)"
-echo "0 passed, 1 failed"
-exit 1
+echo "$passed passed, $failed failed"
+[ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]

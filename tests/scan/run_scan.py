@@ -15,6 +15,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
 PORT_RESULTS = "build/rxb_port/results/asap7/rxb_port/base"
 PORT_REPORTS = "build/rxb_port/reports/asap7/rxb_port/base"
+TOP_RESULTS = "build/jesi_rxb/results/asap7/jesi_rxb/base"
+TOP_REPORTS = "build/jesi_rxb/reports/asap7/jesi_rxb/base"
 MAX_CHAIN_LENGTH = 1200
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 THRESHOLDS = ["LVT", "RVT", "SLVT"]
@@ -241,70 +243,169 @@ def chain_pattern(chain, length):
     return bits[:length]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
-    parser.add_argument("--odb", default=os.path.join(PORT_RESULTS, "3_place.odb"),
-                        help="database to write the netlist from when no --netlist is given")
-    parser.add_argument("--netlist", action="append", default=[],
-                        help="gate-level netlist, repeated for a top and its partitions")
-    parser.add_argument("--verilog", action="append", default=[], help="extra model, such as an SRAM")
-    parser.add_argument("--design", default="designs/rxb_port.json", help="design file with clocks and resets")
-    parser.add_argument("--chains", action="append", default=[],
-                        help="CHAINS.tcl,CHAINS.txt[,OFFSET[,MODULE]] of one stitched level")
-    parser.add_argument("--build", default="/var/cache/jesi-rxb/scan")
-    parser.add_argument("--jobs", type=int, default=4)
-    args = parser.parse_args()
+# Partition chains through the top
 
-    os.chdir(ROOT)
-    build = os.path.abspath(args.build)
-    os.makedirs(build, exist_ok=True)
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    if not args.chains:
-        args.chains = [f"{PORT_RESULTS}/scan_chains.tcl,{PORT_REPORTS}/scan_chains.txt"]
-    chain_specs = []
-    for spec in args.chains:
-        fields = spec.split(",")
-        if len(fields) < 2 or len(fields) > 4:
-            stop(f"--chains {spec} is not CHAINS.tcl,CHAINS.txt[,OFFSET[,MODULE]]")
-        for path in fields[:2]:
-            if not os.path.isfile(path):
-                stop(f"chain record {path} is missing")
-        chain_specs.append(fields)
+def concatenation(text):
+    text = text.strip()
+    if not text.startswith("{"):
+        return [plain_name(text)]
+    return [plain_name(name) for name in text.strip("{}").split(",")]
 
-    for tool in ("openroad", "yosys", "verilator"):
-        if subprocess.run(["which", tool], capture_output=True).returncode != 0:
-            stop(f"{tool} is not on PATH")
-    if not os.path.isfile(args.design):
-        stop(f"design file {args.design} is missing")
-    with open(args.design) as handle:
+
+def trace_to_port(module, directions, drivers, net, port):
+    """Follow a net back through buffers and inverters to a bit of a top port."""
+    inversions = 0
+    cells = []
+    for _ in range(100):
+        match = re.match(rf"^{port}\[(\d+)\]$", net)
+        if match and port in module.ports:
+            return int(match.group(1)), inversions, cells
+        if net in module.assigns:
+            net = module.assigns[net]
+            continue
+        driver = drivers.get(net)
+        if driver is None:
+            return None, inversions, cells + [f"undriven net {net}"]
+        instance, cell, pins = driver
+        inputs = [pin for pin in pins if directions.get(cell, {}).get(pin) == "input"]
+        if not CLOCK_PASS_CELL.match(cell) or len(inputs) != 1:
+            return None, inversions, cells + [f"{cell} {instance}"]
+        if re.match(r"^(INV|CKINV)", cell):
+            inversions += 1
+        cells.append(instance)
+        net = pins[inputs[0]]
+    return None, inversions, cells + ["a loop"]
+
+
+def partition_chains(top_module, partition_module, directions, drivers, summary_of):
+    """Find the top's scan port bits that reach each partition's chains one to one."""
+    records = {}
+    problems = []
+    partitions = {name: pins for name, (cell, pins) in top_module.instances.items() if cell == partition_module.name}
+    if not partitions:
+        stop(f"no instance of {partition_module.name} in {top_module.name}")
+    width = partition_module.ports["scan_in"][1]
+
+    # Trace every top scan_out bit back to the partition output that drives it
+    macro_outputs = {}
+    for name, pins in partitions.items():
+        bits = concatenation(pins.get("scan_out", ""))
+        for position, net in enumerate(bits):
+            macro_outputs[net] = (name, len(bits) - 1 - position)
+    driven_by = {}
+    for out_chain in range(top_module.ports["scan_out"][1]):
+        source, inversions = trace_to_port_output(top_module, directions, drivers, f"scan_out[{out_chain}]",
+                                                  macro_outputs)
+        if source is not None:
+            driven_by[source] = (out_chain, inversions)
+
+    for name, pins in sorted(partitions.items()):
+        # Number the partition after the rx clock port that reaches it
+        clock = clock_source(top_module, directions, pins.get("rx_clk", ""), drivers)
+        number = re.match(r"^rx_clk(\d+)$", clock)
+        if not number:
+            problems.append((None, f"{name}/rx_clk comes from {clock}, not from an rx_clk port"))
+            continue
+        partition = int(number.group(1))
+        inputs = concatenation(pins.get("scan_in", ""))
+        if len(inputs) != width:
+            problems.append((None, f"{name}/scan_in has {len(inputs)} bits connected, {width} expected"))
+            continue
+        for index in range(width):
+            chain, inversions, cells = trace_to_port(top_module, directions, drivers, inputs[width - 1 - index],
+                                                     "scan_in")
+            if chain is None:
+                problems.append((None, f"{name}/scan_in[{index}] is not driven from a scan_in port "
+                                       f"(the trace stops at {cells[-1]})"))
+                continue
+            expected = 16 + 8 * partition + index
+            if chain != expected:
+                problems.append((chain, f"scan_in[{chain}] reaches {name}/scan_in[{index}], "
+                                        f"planned for scan_in[{expected}]"))
+            out_chain, out_inversions = driven_by.get((name, index), (None, 0))
+            if out_chain != chain:
+                problems.append((chain, f"{name}/scan_out[{index}] drives scan_out[{out_chain}], "
+                                        f"not scan_out[{chain}]"))
+            if chain in records:
+                problems.append((chain, f"scan_in[{chain}] reaches two partition chains"))
+            records[chain] = {"instance": name, "index": index, "inversions": inversions + out_inversions,
+                              "summary": summary_of[index]}
+    return records, problems
+
+
+def trace_to_port_output(module, directions, drivers, net, macro_outputs):
+    """Follow a top output port back through buffers to a partition's scan_out bit."""
+    inversions = 0
+    for _ in range(100):
+        if net in macro_outputs:
+            return macro_outputs[net], inversions
+        if net in module.assigns:
+            net = module.assigns[net]
+            continue
+        driver = drivers.get(net)
+        if driver is None:
+            return None, inversions
+        _, cell, pins = driver
+        inputs = [pin for pin in pins if directions.get(cell, {}).get(pin) == "input"]
+        if not CLOCK_PASS_CELL.match(cell) or len(inputs) != 1:
+            return None, inversions
+        if re.match(r"^(INV|CKINV)", cell):
+            inversions += 1
+        net = pins[inputs[0]]
+    return None, inversions
+
+
+# Netlists and chain records of each level
+
+LEVELS = {
+    "rxb_port": {"design": "designs/rxb_port.json", "results": PORT_RESULTS, "reports": PORT_REPORTS,
+                 "verilog": []},
+    "jesi_rxb": {"design": "design.json", "results": TOP_RESULTS, "reports": TOP_REPORTS,
+                 "verilog": ["tests/reset/sram_models.sv"], "partition": "rxb_port"},
+}
+
+
+def write_netlist(odb, netlist, build):
+    if not os.path.isfile(odb):
+        stop(f"database {odb} is missing")
+    say(f"writing {netlist} from {odb}")
+    environment = dict(os.environ, SCAN_ODB=os.path.abspath(odb), SCAN_NETLIST=netlist)
+    run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+         os.path.join(HERE, "write_netlist.tcl")], os.path.join(build, f"write_{os.path.basename(netlist)}.log"),
+        environment)
+
+
+def default_netlists(level, stage, build):
+    netlists = []
+    for name in [level] + ([LEVELS[level]["partition"]] if "partition" in LEVELS[level] else []):
+        netlist = os.path.join(build, f"{name}_{stage}.v")
+        write_netlist(os.path.join(LEVELS[name]["results"], f"{stage}.odb"), netlist, build)
+        netlists.append(netlist)
+    return netlists
+
+
+# One shift simulation of one level
+
+def simulate(level, netlists, extra_verilog, chain_specs, build, jobs, flow_home):
+    design_path = LEVELS[level]["design"]
+    if not os.path.isfile(design_path):
+        stop(f"design file {design_path} is missing")
+    with open(design_path) as handle:
         design = json.load(handle)
     top = design["top"]
-
-    # Write the netlist from the database
-    netlists = args.netlist
-    if not netlists:
-        if not os.path.isfile(args.odb):
-            stop(f"database {args.odb} is missing")
-        stem = os.path.splitext(os.path.basename(args.odb))[0]
-        netlist = os.path.join(build, f"{top}_{stem}.v")
-        say(f"writing {netlist} from {args.odb}")
-        environment = dict(os.environ, SCAN_ODB=os.path.abspath(args.odb), SCAN_NETLIST=netlist)
-        run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
-             os.path.join(HERE, "write_netlist.tcl")], os.path.join(build, "write_netlist.log"), environment)
-        netlists = [netlist]
-    for path in netlists + args.verilog:
+    for path in netlists + extra_verilog:
         if not os.path.isfile(path):
             stop(f"{path} is missing")
 
     # Read the netlists
     modules = {}
     for path in netlists:
-        say(f"reading {path}")
+        say(f"{level}: reading {path}")
         read_netlist(path, modules)
     if top not in modules:
         stop(f"no module {top} in {' '.join(netlists)}")
     extra_modules = set()
-    for path in args.verilog:
+    for path in extra_verilog:
         with open(path) as handle:
             extra_modules.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M))
     instances_of = {}
@@ -313,19 +414,20 @@ def main():
             if cell not in modules and cell not in extra_modules:
                 instances_of.setdefault(cell, []).append((module.name, pins))
     count = sum(len(module.instances) for module in modules.values())
-    say(f"{count} instances of {len(instances_of)} cell types in {len(modules)} modules")
+    say(f"{level}: {count} instances of {len(instances_of)} cell types in {len(modules)} modules")
 
     # Build the cell models
-    say("converting the Liberty functions into cell models")
+    say(f"{level}: converting the Liberty functions into cell models")
     models_path, directions = build_models(set(instances_of), instances_of, build, flow_home)
-    say(f"wrote {len(directions)} cell models to {models_path}")
+    say(f"{level}: wrote {len(directions)} cell models to {models_path}")
 
-    # Read the chain records
+    # Read the chain records of the level's own chains
     top_module = modules[top]
     if "scan_in" not in top_module.ports or "scan_out" not in top_module.ports:
         stop(f"{top} has no scan_in or scan_out port")
     width = top_module.ports["scan_in"][1]
     chains = {}
+    drivers = {name: output_drivers(module, directions) for name, module in modules.items()}
     for fields in chain_specs:
         tcl_path, text_path = fields[0], fields[1]
         offset = int(fields[2]) if len(fields) > 2 else 0
@@ -340,24 +442,56 @@ def main():
             chain = offset + index
             if chain in chains or chain >= width:
                 stop(f"chain {chain} of {tcl_path} is listed twice or has no scan_in bit")
-            chains[chain] = {"registers": registers, "summary": summary[index],
-                             "module": module_name, "source": f"{tcl_path} chain {index}"}
+            chains[chain] = {"registers": registers, "summary": summary[index], "module": module_name,
+                             "instance": "", "inversions": 0, "label": ""}
+
+    # Find each partition's chains behind the top's scan ports
+    problems = {}
+    if "partition" in LEVELS[level]:
+        partition = LEVELS[level]["partition"]
+        if partition not in modules:
+            stop(f"no netlist of {partition} among {' '.join(netlists)}")
+        results = LEVELS[partition]["results"]
+        reports = LEVELS[partition]["reports"]
+        for path in (f"{results}/scan_chains.tcl", f"{reports}/scan_chains.txt"):
+            if not os.path.isfile(path):
+                stop(f"chain record {path} is missing")
+        lists = read_chain_list(f"{results}/scan_chains.tcl")
+        summary = read_chain_summary(f"{reports}/scan_chains.txt")
+        if set(lists) != set(summary) or set(lists) != set(range(modules[partition].ports["scan_in"][1])):
+            stop(f"the chain records of {partition} do not cover its scan_in bits")
+        records, wiring = partition_chains(top_module, modules[partition], directions, drivers[top], summary)
+        for chain, line in wiring:
+            say(f"{level}: wiring to the partitions: {line}")
+            if chain is None:
+                stop(f"{level}: {line}")
+            problems.setdefault(chain, []).append(line)
+        for chain, record in records.items():
+            if chain in chains:
+                stop(f"scan_in[{chain}] is both a top chain and a partition chain")
+            chains[chain] = {"registers": lists[record["index"]], "summary": record["summary"],
+                             "module": partition, "instance": record["instance"],
+                             "inversions": record["inversions"],
+                             "label": f"{record['instance']} chain {record['index']}"}
+        say(f"{level}: {len(records)} partition chains reached through the top's scan ports")
     for chain in range(width):
         if chain not in chains:
-            stop(f"no chain record for scan_in[{chain}]")
-    say(f"{len(chains)} chains recorded, longest {max(len(c['registers']) for c in chains.values())} registers")
+            stop(f"no chain record for scan_in[{chain}] of {top}")
+    say(f"{level}: {len(chains)} chains, longest {max(len(c['registers']) for c in chains.values())} registers")
 
     # Check length, domain and the record of each chain
-    problems = {chain: [] for chain in chains}
-    drivers = {name: output_drivers(module, directions) for name, module in modules.items()}
+    for chain in chains:
+        problems.setdefault(chain, [])
     for chain, record in sorted(chains.items()):
         module = modules[record["module"]]
         registers = record["registers"]
         summary = record["summary"]
         if len(registers) > MAX_CHAIN_LENGTH:
             problems[chain].append(f"{len(registers)} registers, over {MAX_CHAIN_LENGTH}")
-        if summary["length"] != len(registers) or summary["first"] != registers[0] or summary["last"] != registers[-1]:
-            problems[chain].append("summary and chain list disagree")
+        # The clock-tree stage orders each chain again and rewrites only the chain list, so the summary's
+        # ends may differ from it.
+        if summary["length"] != len(registers):
+            problems[chain].append(f"{len(registers)} registers listed, {summary['length']} in the summary")
         domains = {}
         for register in registers:
             found = module.instances.get(register)
@@ -376,7 +510,7 @@ def main():
     owner = {}
     for chain, record in sorted(chains.items()):
         for register in record["registers"]:
-            key = (record["module"], register)
+            key = (record["instance"], record["module"], register)
             if key in owner:
                 problems[chain].append(f"{register} is also in chain {owner[key]}")
             owner[key] = chain
@@ -414,26 +548,26 @@ def main():
         connections.append(f"    .{port}({value})")
     for port in clocks + list(resets) + ["scan_en", "test_mode"]:
         if port not in top_module.ports:
-            stop(f"port {port} of {args.design} is not in the netlist of {top}")
+            stop(f"port {port} of {design_path} is not in the netlist of {top}")
     with open(os.path.join(build, "scan_dut.svh"), "w") as handle:
         handle.write(f"  {top} dut (\n" + ",\n".join(connections) + "\n  );\n")
-    say(f"clocks {' '.join(clocks)} on one 10 ns test clock, scan_en and test_mode high, "
+    say(f"{level}: clocks {' '.join(clocks)} on one 10 ns test clock, scan_en and test_mode high, "
         f"resets inactive, {cycles} shift cycles")
 
     # Build the simulation
     object_folder = os.path.join(build, "obj")
     command = ["verilator", "--binary", "--timing", "--top-module", "scan_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
-               "--timescale", "1ns/1ps", "--build-jobs", str(args.jobs), "--threads", "1",
+               "--timescale", "1ns/1ps", "--build-jobs", str(jobs), "--threads", "1",
                "-CFLAGS", "-O0", "--output-split", "3000", "-Mdir", object_folder, f"-I{build}",
                f"-DSCAN_CHAINS={width}", f"-DSCAN_CYCLES={cycles}",
-               os.path.join(HERE, "scan_tb.sv"), models_path] + args.verilog + netlists
-    say("building the simulation with Verilator")
+               os.path.join(HERE, "scan_tb.sv"), models_path] + extra_verilog + netlists
+    say(f"{level}: building the simulation with Verilator")
     run(command, os.path.join(build, "verilator.log"))
 
     # Shift
     response_path = os.path.join(build, "response.txt")
-    say("shifting")
+    say(f"{level}: shifting")
     run([os.path.join(object_folder, "Vscan_tb"), f"+stimulus={stimulus_path}", f"+response={response_path}"],
         os.path.join(build, "simulation.log"))
     with open(response_path) as handle:
@@ -441,7 +575,7 @@ def main():
     if len(responses) != cycles or any(len(line) != width for line in responses):
         stop(f"{response_path} holds {len(responses)} lines, {cycles} of {width} bits expected")
 
-    # Compare each scan_out with its scan_in, once inverted per register
+    # Compare each scan_out with its scan_in, once inverted per register and per inverter on the way
     stream_in = {chain: "".join(str(bit) for bit in patterns[chain][:pattern_length]) for chain in chains}
     stream_out = {chain: "".join(line[width - 1 - chain] for line in responses) for chain in chains}
     flip = str.maketrans("01", "10")
@@ -449,7 +583,8 @@ def main():
     failed = 0
     for chain, record in sorted(chains.items()):
         length = len(record["registers"])
-        expected = stream_in[chain] if length % 2 == 0 else stream_in[chain].translate(flip)
+        inverting = (length + record["inversions"]) % 2 == 1
+        expected = stream_in[chain].translate(flip) if inverting else stream_in[chain]
         if stream_out[chain][length:length + pattern_length] != expected:
             found = "no scan_in pattern comes out"
             for source in sorted(chains):
@@ -460,14 +595,61 @@ def main():
                         found = (f"scan_in[{source}] comes out after {lag} cycles"
                                  f"{', inverted' if inverted else ''}")
             problems[chain].append(f"pattern not returned after {length} cycles ({found})")
-        line = (f"chain {chain:2d}  {record['summary']['domain']:<10} {length:5d} registers  "
-                f"{'inverting' if length % 2 else 'true'}")
+        label = f"  {record['label']}" if record["label"] else ""
+        line = (f"{level} chain {chain:2d}  {record['summary']['domain']:<10} {length:5d} registers  "
+                f"{'inverting' if inverting else 'true'}{label}")
         if problems[chain]:
             failed += 1
             print(f"FAIL {line}: {'; '.join(problems[chain])}", flush=True)
         else:
             passed += 1
             print(f"PASS {line}", flush=True)
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of the netlists.")
+    parser.add_argument("--levels", nargs="+", choices=sorted(LEVELS), default=["rxb_port", "jesi_rxb"],
+                        help="levels to simulate, each from its own netlist")
+    parser.add_argument("--stage", default="6_final",
+                        help="database stage to write the netlists from, 6_final or 3_place")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="gate-level netlist in place of the database's, the top's first, for one level")
+    parser.add_argument("--chains", action="append", default=[],
+                        help="CHAINS.tcl,CHAINS.txt[,OFFSET[,MODULE]] of the level's own chains")
+    parser.add_argument("--build", default="build/scan")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    os.chdir(ROOT)
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    if args.netlist and len(args.levels) != 1:
+        stop("--netlist needs exactly one level in --levels")
+    for tool in ("openroad", "yosys", "verilator"):
+        if subprocess.run(["which", tool], capture_output=True).returncode != 0:
+            stop(f"{tool} is not on PATH")
+
+    passed = 0
+    failed = 0
+    for level in args.levels:
+        build = os.path.abspath(os.path.join(args.build, level))
+        os.makedirs(build, exist_ok=True)
+        specs = args.chains or [f"{LEVELS[level]['results']}/scan_chains.tcl,{LEVELS[level]['reports']}/scan_chains.txt"]
+        chain_specs = []
+        for spec in specs:
+            fields = spec.split(",")
+            if len(fields) < 2 or len(fields) > 4:
+                stop(f"--chains {spec} is not CHAINS.tcl,CHAINS.txt[,OFFSET[,MODULE]]")
+            for path in fields[:2]:
+                if not os.path.isfile(path):
+                    stop(f"chain record {path} is missing")
+            chain_specs.append(fields)
+        netlists = args.netlist or default_netlists(level, args.stage, build)
+        level_passed, level_failed = simulate(level, netlists, LEVELS[level]["verilog"], chain_specs, build,
+                                              args.jobs, flow_home)
+        say(f"{level}: {level_passed} chains passed, {level_failed} failed")
+        passed += level_passed
+        failed += level_failed
 
     say(f"finished in {time.time() - start_time:.1f} s")
     print(f"{passed} passed, {failed} failed", flush=True)
