@@ -1,4 +1,4 @@
-# Partition power from placement
+# Power of a level from a placed or routed database
 
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
@@ -6,7 +6,17 @@ foreach lib $::env(POWER_LIBS) {
 read_db $::env(POWER_ODB)
 read_sdc $::env(POWER_SDC)
 
-# Clocks stay ideal, because the database has no clock tree yet
+# Use the extracted parasitics and the built tree when there is a SPEF,
+# else the placement estimate with ideal clocks
+if { $::env(POWER_SPEF) != "" } {
+  read_spef $::env(POWER_SPEF)
+  set_propagated_clock [all_clocks]
+  report_parasitic_annotation
+} else {
+  source $::env(POWER_PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 4
@@ -20,11 +30,32 @@ if {[llength [info commands sta::cmd_scene]]} {
 array set unit_power {}
 array set kind_power {}
 array set free_power {}
-set gated_clock_nets {}
-foreach gate [get_cells -filter "ref_name =~ ICG*"] {
-  lappend gated_clock_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+
+# Follow a clock net back through the tree's buffers and say whether a clock gate drives it
+array set gated_net {}
+proc gated_clock { net } {
+  global gated_net
+  set key [get_full_name $net]
+  if { [info exists gated_net($key)] } {
+    return $gated_net($key)
+  }
+  set gated 0
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] == 1 } {
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if { [string match ICG* $ref] } {
+      set gated 1
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $ref] } {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      if { [llength $input] == 1 } {
+        set gated [gated_clock [get_nets -of_objects $input]]
+      }
+    }
+  }
+  set gated_net($key) $gated
+  return $gated
 }
-set gated_clock_nets [lsort -unique $gated_clock_nets]
 
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
@@ -32,14 +63,17 @@ foreach inst [get_cells *] {
   lassign [sta::instance_power $inst $scene] internal switching leakage total
 
   set slash [string last "/" $name]
-  set unit [expr {$slash < 0 ? "rxb_port" : [string range $name 0 [expr {$slash - 1}]]}]
+  set unit [expr {$slash < 0 ? $::env(POWER_LEVEL) : [string range $name 0 [expr {$slash - 1}]]}]
 
-  if {[string match ICG* $cell]} {
+  if {[string match fakeram* $cell]} {
+    set kind "memories"
+  } elseif {$cell eq "rxb_port"} {
+    set kind "partitions"
+  } elseif {[string match ICG* $cell]} {
     set kind "clock gates"
   } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $cell]} {
     set clock_pin [get_pins -of_objects $inst -filter "is_clock"]
-    set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
-    if {[lsearch -sorted -exact $gated_clock_nets $clock_net] >= 0} {
+    if {[gated_clock [get_nets -of_objects $clock_pin]]} {
       set kind "registers, gated clock"
     } else {
       set kind "registers, free clock"

@@ -5,7 +5,15 @@
 module power_gate_tb;
 
   logic core_clk = 0;
+`ifdef POWER_TOP
+  logic rx_clk0 = 0;
+  logic rx_clk1 = 0;
+  logic rx_clk2 = 0;
+  logic rx_clk3 = 0;
+  logic ring_clk = 0;
+`else
   logic rx_clk = 0;
+`endif
 
   `include "gate_pins.svh"
 
@@ -15,6 +23,7 @@ module power_gate_tb;
   longint window_to;
   realtime core_period = 0.888889;
   realtime rx_period = 1.28;
+  realtime ring_period = 4.0;
 
   // Locals of the processes below sit here, because tracing them trips the simulator's localize pass
   longint core_edges = 0;
@@ -26,7 +35,7 @@ module power_gate_tb;
   bit dumping = 0;
   longint acks = 0;
 
-  // Clocks as in the RTL run, port 0 phase
+  // Clocks as in the RTL run, with port 0's rx phase in the partition
 
   initial begin
     forever begin
@@ -37,7 +46,15 @@ module power_gate_tb;
     end
   end
 
+`ifdef POWER_TOP
+  initial begin #0.17; forever #(rx_period / 2.0) rx_clk0 = ~rx_clk0; end
+  initial begin #0.53; forever #(rx_period / 2.0) rx_clk1 = ~rx_clk1; end
+  initial begin #0.91; forever #(rx_period / 2.0) rx_clk2 = ~rx_clk2; end
+  initial begin #1.13; forever #(rx_period / 2.0) rx_clk3 = ~rx_clk3; end
+  initial begin #1.7; forever #(ring_period / 2.0) ring_clk = ~ring_clk; end
+`else
   initial begin #0.17; forever #(rx_period / 2.0) rx_clk = ~rx_clk; end
+`endif
 
   // Count retry messages, to compare with the RTL run
   always @(posedge core_clk) if (dumping && ack_valid) acks++;
@@ -54,7 +71,13 @@ module power_gate_tb;
       if (!dumping && stamp >= window_from) begin
         #((window_from / 1000.0) - $realtime);
         $dumpfile(vcd_path);
+`ifdef POWER_TOP
+        // Dump the top's nets and its instances' pins, but not the inside of the partitions, which are
+        // macros in the top's database
+        $dumpvars(2, part);
+`else
         $dumpvars(0, part);
+`endif
         dumping = 1;
       end
       if (stamp >= window_to) break;

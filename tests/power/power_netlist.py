@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Placed partition for the activity run
+# Gate netlist for the activity run
 
 import argparse
 import os
@@ -10,38 +10,36 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "scan"))
 import run_scan  # noqa: E402
 
-PLACED_MODULE = "rxb_port_placed"
-CLOCKS = ["core_clk", "rx_clk"]
+# Clocks, the recorder's instance and the output that counts retry messages, for each level
+LEVELS = {
+    "rxb_port": {"clocks": ["core_clk", "rx_clk"], "probe": "u_port0.u_probe", "ack": "tx_ack_valid"},
+    "jesi_rxb": {"clocks": ["core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "ring_clk"],
+                 "probe": "dut.u_probe", "ack": "tx0_ack_valid"},
+}
 
-# Only port 0 writes, 100 ps after each edge of either clock, when its inputs have settled.
-RECORDER = """
+# Only one instance writes, 100 ps after each edge of any clock, when its inputs have settled.
+RECORDER_START = """
   int pins_file = 0;
   string pins_path;
   string scope;
 
   initial begin
     scope = $sformatf("%m");
-    if ($value$plusargs("pins=%s", pins_path) && scope.substr(scope.len() - 15, scope.len() - 1) == "u_port0.u_probe")
+    if ($value$plusargs("pins=%s", pins_path) && scope.len() >= SUFFIX_LENGTH
+        && scope.substr(scope.len() - SUFFIX_LENGTH, scope.len() - 1) == "SUFFIX")
       pins_file = $fopen(pins_path, "w");
   end
 
-  real core_stamp;
-  real rx_stamp;
-
   // Copy $realtime before scaling it, because the simulator truncates it inside a product
-  always @(posedge core_clk) if (pins_file != 0) begin
-    #0.1;
-    core_stamp = $realtime;
-    $fwrite(pins_file, "%0.0f %h\\n", core_stamp * 1000.0, VECTOR);
-  end
+"""
 
-  always @(posedge rx_clk) if (pins_file != 0) begin
+RECORDER_CLOCK = """
+  real CLOCK_stamp;
+  always @(posedge CLOCK) if (pins_file != 0) begin
     #0.1;
-    rx_stamp = $realtime;
-    $fwrite(pins_file, "%0.0f %h\\n", rx_stamp * 1000.0, VECTOR);
+    CLOCK_stamp = $realtime;
+    $fwrite(pins_file, "%0.0f %h\\n", CLOCK_stamp * 1000.0, VECTOR);
   end
-
-  final if (pins_file != 0) $fclose(pins_file);
 """
 
 
@@ -50,47 +48,67 @@ def range_of(width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Cell models, pin recorder and replay instance of the placed partition.")
-    parser.add_argument("--netlist", required=True, help="netlist written from the placed database")
+    parser = argparse.ArgumentParser(description="Cell models, pin recorder and replay instance of a level's netlist.")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="rxb_port")
+    parser.add_argument("--netlist", action="append", required=True,
+                        help="netlist written from the placed or routed database, the level's first")
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    level = LEVELS[args.level]
+    gate_module = f"{args.level}_gates"
 
-    # Read the netlist and model its cells from Liberty
+    # Read the netlists and model their cells from Liberty
     modules = {}
-    run_scan.read_netlist(args.netlist, modules)
-    if "rxb_port" not in modules:
-        run_scan.stop(f"no module rxb_port in {args.netlist}")
-    top = modules["rxb_port"]
+    for path in args.netlist:
+        run_scan.read_netlist(path, modules)
+    if args.level not in modules:
+        run_scan.stop(f"no module {args.level} in {args.netlist[0]}")
+    top = modules[args.level]
     instances_of = {}
-    for name, (cell, pins) in top.instances.items():
-        instances_of.setdefault(cell, []).append((name, pins))
+    for module in modules.values():
+        for name, (cell, pins) in module.instances.items():
+            if cell not in modules and not cell.startswith("fakeram"):
+                instances_of.setdefault(cell, []).append((name, pins))
     models_path, _ = run_scan.build_models(set(instances_of), instances_of, args.build, flow_home)
-    print(f"power: {len(top.instances)} instances of {len(instances_of)} cell types, models in {models_path}")
+    count = sum(len(module.instances) for module in modules.values())
+    print(f"power: {count} instances of {len(instances_of)} cell types in {len(modules)} modules, "
+          f"models in {models_path}")
 
-    # Rename the module, so that it never clashes with the RTL partition
-    with open(args.netlist) as handle:
-        text = handle.read()
-    text, count = re.subn(r"^module\s+rxb_port\b", f"module {PLACED_MODULE}", text, count=1, flags=re.M)
-    if count != 1:
-        run_scan.stop("cannot rename module rxb_port")
-    with open(os.path.join(args.build, "placed_netlist.v"), "w") as handle:
-        handle.write(text)
+    # Rename the level's module, so that it never clashes with the RTL
+    texts = []
+    for index, path in enumerate(args.netlist):
+        with open(path) as handle:
+            text = handle.read()
+        if index == 0:
+            text, renamed = re.subn(rf"^module\s+{args.level}\b", f"module {gate_module}", text, count=1, flags=re.M)
+            if renamed != 1:
+                run_scan.stop(f"cannot rename module {args.level}")
+        texts.append(text)
+    with open(os.path.join(args.build, "gate_netlist.v"), "w") as handle:
+        handle.write("\n".join(texts))
 
-    # Recorder bound into the RTL partition, and the pins of the netlist in the same order
-    inputs = [port for port in top.port_order if top.ports[port][0] == "input" and port not in CLOCKS]
-    for clock in CLOCKS:
+    # Recorder bound into the RTL, and the pins of the netlist in the same order
+    clocks = level["clocks"]
+    for clock in clocks:
         if top.ports.get(clock, ("", 0))[0] != "input":
             run_scan.stop(f"the netlist has no input {clock}")
+    if top.ports.get(level["ack"], ("", 0))[0] != "output":
+        run_scan.stop(f"the netlist has no output {level['ack']}")
+    inputs = [port for port in top.port_order if top.ports[port][0] == "input" and port not in clocks]
     width = sum(top.ports[port][1] for port in inputs)
-    declarations = [f"  input logic {range_of(top.ports[port][1])}{port}" for port in CLOCKS + inputs]
+    declarations = [f"  input logic {range_of(top.ports[port][1])}{port}" for port in clocks + inputs]
     vector = "{" + ", ".join(inputs) + "}"
+    recorder = RECORDER_START.replace("SUFFIX_LENGTH", str(len(level["probe"]))).replace("SUFFIX", level["probe"])
+    recorder += "".join(RECORDER_CLOCK.replace("CLOCK", clock).replace("VECTOR", vector) for clock in clocks)
     with open(os.path.join(args.build, "power_probe.sv"), "w") as handle:
         handle.write("`timescale 1ns/1ps\n\nmodule power_probe (\n" + ",\n".join(declarations) + "\n);\n")
-        handle.write(RECORDER.replace("VECTOR", vector))
-        handle.write("endmodule\n")
+        handle.write(recorder)
+        handle.write("\n  final if (pins_file != 0) $fclose(pins_file);\nendmodule\n")
+    with open(os.path.join(args.build, "power_bind.svh"), "w") as handle:
+        handle.write(f"  bind {args.level} power_probe u_probe (.*);\n")
 
-    connections = [f"    .{clock}({clock})" for clock in CLOCKS]
+    connections = [f"    .{clock}({clock})" for clock in clocks]
     high = width
     for port in inputs:
         low = high - top.ports[port][1]
@@ -98,13 +116,14 @@ def main():
         high = low
     for port in top.port_order:
         if top.ports[port][0] == "output":
-            connections.append(f"    .{port}({'ack_valid' if port == 'tx_ack_valid' else ''})")
+            connections.append(f"    .{port}({'ack_valid' if port == level['ack'] else ''})")
     with open(os.path.join(args.build, "gate_pins.svh"), "w") as handle:
         handle.write(f"  localparam int PIN_BITS = {width};\n")
         handle.write(f"  logic [{width - 1}:0] pins = '0;\n")
         handle.write("  logic ack_valid;\n")
-        handle.write(f"  {PLACED_MODULE} part (\n" + ",\n".join(connections) + "\n  );\n")
+        handle.write(f"  {gate_module} part (\n" + ",\n".join(connections) + "\n  );\n")
     print(f"power: {len(inputs)} input ports ({width} bits) recorded and replayed")
+
 
 if __name__ == "__main__":
     main()

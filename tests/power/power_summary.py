@@ -9,7 +9,8 @@ import sys
 LIMIT_PERCENT = 20.0
 MIN_ANNOTATED = 0.95
 MIN_LINE_RATE = 99.0
-GROUPS = ["Sequential", "Combinational", "Clock", "Total"]
+GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Total"]
+PARTITIONS = 4
 
 
 def fail(text):
@@ -66,8 +67,20 @@ def table(title, rows):
 def main():
     parser = argparse.ArgumentParser(description="Summarise the power runs.")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--mode", choices=["routed", "placed"], required=True)
+    parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="idle limit, percent of full load")
+    parser.add_argument("--level", choices=["rxb_port", "jesi_rxb"], default="rxb_port")
+    parser.add_argument("--partition-build", help="the partition's power build, which the top's figure adds")
     args = parser.parse_args()
     cases = {case: read_case(args.build, case) for case in ("idle", "load")}
+    partition = None
+    if args.level == "jesi_rxb":
+        if not args.partition_build:
+            fail("the top needs --partition-build")
+        mode = read(os.path.join(args.partition_build, "mode")).strip()
+        if mode != args.mode:
+            fail(f"the partition's power run in {args.partition_build} is {mode}, not {args.mode}")
+        partition = {case: read_case(args.partition_build, case) for case in ("idle", "load")}
 
     # Check the activity and the replay
     for case, figures in cases.items():
@@ -90,16 +103,32 @@ def main():
         for group in GROUPS:
             internal, switching, leakage, total = figures["groups"][group]
             rows.append(f"{case:<6}{group:<15}{internal:>10.3f}{switching:>11.3f}{leakage:>10.4f}{total:>10.3f}")
-    table("power: rxb_port standard cells, mW (estimate from placement, ideal clocks, typical corner)", rows)
+    basis = {"routed": "routed, extracted parasitics, propagated clocks",
+             "placed": "placed, estimated wires, ideal clocks"}[args.mode]
+    table(f"power: {args.level}, mW ({basis}, typical corner)", rows)
 
-    idle = cases["idle"]["groups"]["Total"][3]
-    load = cases["load"]["groups"]["Total"][3]
+    # Add the partitions to the top, in place of their views' own figures
+    totals = {}
+    for case, figures in cases.items():
+        totals[case] = figures["groups"]["Total"][3]
+        if partition:
+            views = figures["KIND"].get("partitions", [0, 0, 0, 0, 0])[4]
+            memories = figures["KIND"].get("memories", [0, 0, 0, 0, 0])[4]
+            own = figures["groups"]["Total"][3] - figures["groups"]["Macro"][3]
+            partitions = PARTITIONS * partition[case]["groups"]["Total"][3]
+            totals[case] = totals[case] - views + partitions
+            print(f"power: {case}: top standard cells {own:.3f} mW, memories {memories:.3f} mW, "
+                  f"{PARTITIONS} partitions {partitions:.3f} mW (port 0's figure each), "
+                  f"partition views {views:.3f} mW left out, block {totals[case]:.3f} mW")
+
+    idle = totals["idle"]
+    load = totals["load"]
     ratio = 100.0 * idle / load
     print(f"FIGURE power_idle_mw {idle:.3f}")
     print(f"FIGURE power_load_mw {load:.3f}")
     print(f"FIGURE power_idle_ratio_pct {ratio:.1f}")
-    verdict = "within" if ratio <= LIMIT_PERCENT else "above"
-    print(f"power: idle is {ratio:.1f}% of full load, {verdict} the {LIMIT_PERCENT:.0f}% limit (estimate)")
+    verdict = "within" if ratio <= args.limit else "above"
+    print(f"power: idle is {ratio:.1f}% of full load, {verdict} the {args.limit:g}% limit ({args.mode})")
 
     # Where the idle power goes
     for label, title, count in (("KIND", "kind", 10), ("UNIT", "unit", 8), ("FREE", "unit, free-clock registers", 8)):
@@ -110,6 +139,10 @@ def main():
             loaded = cases["load"][label].get(name, [0, 0, 0, 0, 0])[4]
             rows.append(f"{name:<40}{values[0]:>7}{values[4]:>10.3f}{loaded:>10.3f}")
         table(f"power: idle by {title}", rows)
+
+    if ratio > args.limit:
+        fail(f"idle is {ratio:.1f}% of full load, over {args.limit:g}%")
+    print(f"PASS power: idle is {ratio:.1f}% of full load")
 
 
 if __name__ == "__main__":

@@ -50,8 +50,8 @@ module power_tb;
 
   jesi_rxb dut (.*);
 
-  // pins of port 0 for the netlist replay
-  bind rxb_port power_probe u_probe (.*);
+  // recorder of the replayed level's pins
+  `include "power_bind.svh"
 
   // run settings
   string case_name = "idle";
