@@ -15,6 +15,7 @@ PARTITIONS = 4
 
 def fail(text):
     print(f"FAIL power: {text}")
+    print("0 passed, 1 failed")
     sys.exit(1)
 
 
@@ -30,6 +31,9 @@ def read_case(build, case):
     rtl = read(os.path.join(build, f"{case}_rtl.log"))
     gate = read(os.path.join(build, f"{case}_gate.log"))
     figures = {"groups": {}, "UNIT": {}, "KIND": {}, "FREE": {}}
+
+    drivers = re.search(r"^Found (\d+) unannotated drivers", power, re.M)
+    figures["unannotated_drivers"] = int(drivers.group(1)) if drivers else None
 
     annotated = re.search(r"^vcd\s+(\d+)", power, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)", power, re.M)
@@ -88,6 +92,10 @@ def main():
         print(f"power: {case}: {figures['annotated']} of {figures['pins']} pins annotated from the VCD ({100 * fraction:.1f}%)")
         if fraction < MIN_ANNOTATED:
             fail(f"{case}: only {100 * fraction:.1f}% of the pins annotated")
+        if args.mode == "routed":
+            if figures["unannotated_drivers"] is None:
+                fail(f"{case}: no parasitic annotation report in {case}_power.log")
+            print(f"power: {case}: {figures['unannotated_drivers']} drivers without parasitics from the SPEF")
         rtl_acks, gate_acks = figures["acks"]
         print(f"power: {case}: {rtl_acks} retry messages from the RTL, {gate_acks} from the netlist replay")
         if abs(rtl_acks - gate_acks) > 1:
@@ -143,6 +151,7 @@ def main():
     if ratio > args.limit:
         fail(f"idle is {ratio:.1f}% of full load, over {args.limit:g}%")
     print(f"PASS power: idle is {ratio:.1f}% of full load")
+    print("1 passed, 0 failed")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ top_results=$root/build/jesi_rxb/results/asap7/jesi_rxb/base
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 warmup=${POWER_WARMUP:-2000}
 window=${POWER_WINDOW:-3000}
+jobs=${POWER_JOBS:-4}
 started=$(date +%s)
 
 say() {
@@ -17,6 +18,7 @@ say() {
 
 fail() {
   echo "FAIL power: $1"
+  echo "0 passed, 1 failed"
   exit 1
 }
 
@@ -108,7 +110,7 @@ print(' '.join(d['files'] + [f for f in d['bench']['files'] if f.startswith('rtl
 say "building the RTL run with Verilator"
 # shellcheck disable=SC2086
 verilator --binary --timing --top-module power_tb -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
-  --timescale 1ns/1ps --build-jobs 4 --threads 1 -CFLAGS -O1 -Mdir "$build/obj_rtl" -I"$build" \
+  --timescale 1ns/1ps --build-jobs "$jobs" --threads 1 -CFLAGS -O1 -Mdir "$build/obj_rtl" -I"$build" \
   tests/unit/ctrl/models/ICGx1_ASAP7_75t_R.sv tests/reset/sram_models.sv "$build/power_probe.sv" $rtl_files \
   "$here/power_lane.sv" "$here/power_tb.sv" >"$build/verilator_rtl.log" 2>&1 \
   || fail "RTL run not built, see $build/verilator_rtl.log"
