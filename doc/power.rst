@@ -3,40 +3,74 @@ Power estimate
 
 The specification limits the idle power of Jesi-RXB (every link up, no
 traffic) to 20% of its full-load power. Most of the idle power comes from
-registers whose clocks run free, so the ratio is estimated from the placed
-partition ``rxb_port`` with real switching activity for both cases. Every
-figure on this page is an estimate from placement with ideal clocks.
+registers whose clocks run free and from the clock trees that feed them, so
+the ratio is estimated with real switching activity for both cases. The
+estimate is made on the partition ``rxb_port``, and it can be extended to the
+top ``jesi_rxb``.
 
 Method
 ------
 
-``tests/power/run_power.sh`` runs the whole estimate from the placed
-database ``build/rxb_port/results/asap7/rxb_port/base/3_place.odb`` and
-writes everything to ``/var/cache/jesi-rxb/power/``. It takes about 8
-minutes. It runs these steps:
+``tests/power/run_power.sh`` runs the whole estimate. By default it reads the
+routed partition (``6_final.odb``, with ``6_final.spef`` and ``6_final.sdc``
+beside it) and writes everything to ``build/power/rxb_port/``. It runs these
+steps:
 
 #. Writes the netlist from the database and models its cells from the
    Liberty functions, with the scan test's model generation
    (``tests/scan/run_scan.py``).
 #. Simulates the RTL of the whole block with Verilator in the wrapper
-   ``tests/power/power_tb.sv``. A recorder bound into ``rxb_port`` writes
-   the input pins of ``u_port0`` 100 ps after every edge of ``core_clk`` and
-   ``rx_clk``.
-#. Replays the recorded pins into the placed netlist with Icarus
-   (``tests/power/power_gate_tb.sv``) and dumps every net of the window to
-   a VCD. Icarus is used here because Verilator stops with an internal
-   error when it traces these benches.
-#. Reads the VCD into OpenROAD with ``read_vcd -scope power_gate_tb/part``,
-   runs ``report_power`` and sums the instances by unit and by kind
-   (``tests/power/power.tcl``).
-#. Checks that at least 95% of the pins are annotated, that the replay
-   gives the same number of retry messages as the RTL, and that the load
-   case runs at line rate, then prints the figures
-   (``tests/power/power_summary.py``).
+   ``tests/power/power_tb.sv``. A recorder bound into the measured level
+   (``u_port0`` for the partition, the top itself for the top) writes its
+   input pins 100 ps after every edge of each of its clocks.
+#. Replays the recorded pins into the netlist with Icarus
+   (``tests/power/power_gate_tb.sv``) and dumps the nets of the window to a
+   VCD. Icarus is used here because Verilator stops with an internal error
+   when it traces these benches.
+#. Reads the database, the SDC and the parasitics into OpenROAD, then the
+   VCD with ``read_vcd -scope power_gate_tb/part``, runs ``report_power``
+   and sums the instances by unit and by kind (``tests/power/power.tcl``).
+#. Checks the activity and the replay, prints the figures and fails when idle
+   is over 20% of full load (``tests/power/power_summary.py``).
 
-The script fails if a tool, an input or a step is missing. You can change
-the warm-up and the window with ``POWER_WARMUP`` and ``POWER_WINDOW`` (core
-cycles) and the build folder with ``POWER_BUILD``.
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Command
+     - Database
+     - Wires
+     - Clocks
+   * - ``run_power.sh [ODB]``
+     - ``6_final.odb`` of the partition
+     - extracted, from the SPEF (``POWER_SPEF``)
+     - propagated through the built tree
+   * - ``run_power.sh --placed [ODB]``
+     - ``3_place.odb`` of the partition
+     - estimated from placement (``estimate_parasitics -placement``)
+     - ideal
+   * - ``run_power.sh [--placed] --top [ODB]``
+     - the top's database of the same stage, with the partition's
+     - as above
+     - as above
+
+The top's run simulates the top's netlist with the four partitions from the
+partition's own netlist and the SRAMs from ``tests/reset/sram_models.sv``,
+but dumps only the top's own nets, because the partitions are macros in the
+top's database. It reads the SRAMs' Liberty files and the partition's typical
+view (``build/rxb_port/views/rxb_port_typical.lib``). The block's figure is
+the top's own cells and memories plus four times the partition's figure from
+the partition's run of the same mode (``POWER_PARTITION_BUILD``), which must
+be made first. The view's own figure is left out so that nothing is counted
+twice.
+
+The summary fails when a tool, an input or a report line is missing, when
+fewer than 95% of the pins are annotated from the VCD, when the replay gives
+a different number of retry messages from the RTL, when the load case falls
+below 99% of line rate or the idle case delivers a frame, and when idle is
+over the limit. ``power_summary.py --limit 5`` on the placed run W3 was seen
+to fail on the limit. You can change the warm-up and the window with
+``POWER_WARMUP`` and ``POWER_WINDOW`` (core cycles) and the build folder
+with ``POWER_BUILD``.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -56,145 +90,185 @@ cycles) and the build folder with ``POWER_BUILD``.
 Both cases warm up for 2,000 core cycles after traffic starts and measure a
 window of 3,000 core cycles (2,667 ns). The clocks run at their own periods
 (0.888889 ns, 1.28 ns and 4 ns). The power analysis uses the typical
-libraries of the platform (``TC_NLDM_LIB_FILES``, 0.70 V) and the partition's
-placed SDC.
+libraries of the platform (``TC_NLDM_LIB_FILES``, 0.70 V) and the SDC written
+with the database (``3_place.sdc`` or ``6_final.sdc``).
 
 Results
 -------
 
-Two runs were made. The first (W1 in runs/) found idle at 20.7% of full
-load. 1.24 mW of its 1.46 mW idle came from registers that loaded every
-cycle although the plan lets only the rx input registers, the FIFO pointers
-and the timers run free: the CRC unit's stage-1 and word-queue registers
-and the deframer's word registers. They now load only with a word, so
-synthesis gates them. The second run (W2) is on the partition placed from
-that RTL, 29,985 instances. Every pin (108,743) was annotated from the VCD
-in both cases. The load case delivered 397 frames on each fabric port in
-the window (100.0% of line rate), and the replay gave the RTL's 397 retry
-messages.
-
-.. list-table:: ``rxb_port`` standard cells, mW (estimate from placement, ideal clocks, typical corner)
+.. list-table:: Runs
    :header-rows: 1
 
    * - Run
-     - Case
-     - Internal
-     - Switching
-     - Leakage
-     - Total
-     - of which the clock group
+     - Level and database
+     - Wires and clocks
    * - W1
-     - idle
-     - 1.348
-     - 0.023
-     - 0.094
+     - ``rxb_port``, placed on the P1 outline
+     - no wire load, ideal clocks
+   * - W2
+     - ``rxb_port``, placed (P2)
+     - no wire load, ideal clocks
+   * - W3
+     - ``rxb_port``, placed (P2)
+     - estimated from placement, ideal clocks
+   * - W4
+     - ``rxb_port`` after the clock tree (``4_cts.odb`` of the clock-tree
+       stage of commit fceb8a0)
+     - estimated from placement and written to a SPEF, propagated clocks
+   * - W5
+     - ``jesi_rxb``, placed (T4), with four times W3
+     - estimated from placement, ideal clocks
+
+W1 and W2 read no parasitics, and the ASAP7 libraries have no wire-load
+model, so their figures count pin capacitance only. Every run annotated every
+pin from its VCD, the load case delivered 397 frames on each fabric port in
+the window (100.0% of line rate), and the replay gave the RTL's retry
+messages (397 under load, none in idle).
+
+.. list-table:: Power at the typical corner, mW
+   :header-rows: 1
+
+   * - Run
+     - Idle
+     - Load
+     - Clock group, idle / load
+     - Idle over load
+   * - W1
      - 1.464
-     - 0.077
-   * - W1
-     - load
-     - 5.217
-     - 1.795
-     - 0.078
      - 7.090
-     - 0.252
+     - 0.077 / 0.252
+     - 20.7%
    * - W2
-     - idle
-     - 0.680
-     - 0.023
-     - 0.085
      - 0.787
-     - 0.078
-   * - W2
-     - load
-     - 5.014
-     - 1.847
-     - 0.079
      - 6.940
-     - 0.358
+     - 0.078 / 0.358
+     - 11.3%
+   * - W3
+     - 0.794
+     - 7.795
+     - 0.078 / 0.358
+     - 10.2%
+   * - W4
+     - 3.733
+     - 13.334
+     - 3.027 / 5.734
+     - 28.0%
+   * - W5 (block)
+     - 16.748
+     - 81.942
+     - 
+     - 20.4%
 
-Idle is 11.3% of full load in W2, within the 20% limit, against 20.7% in W1.
-The clock group holds only the clock gates, because there is no clock tree
-yet, and the tree that feeds the free-running registers will add to idle.
-The clock pin power of the registers is reported under their own internal
-power. The tables below are from W1.
+W1 found 1.24 mW of its idle figure in registers that loaded every cycle
+although the plan lets only the rx input registers, the FIFO pointers and
+the timers run free: the CRC unit's stage-1 and word-queue registers and the
+deframer's word registers. They now load only with a word, so synthesis gates
+them, and W2 and W3 are on the partition placed from that RTL.
 
-.. list-table:: Idle power by kind of cell, mW
+The estimated wires add 0.86 mW to the load case and almost nothing to idle
+(W3 against W2). The clock tree changes the picture. In W4 the clock group
+alone draws 3.03 mW in idle, more than the whole partition in W3, and idle
+rises to 28.0% of full load, over the limit. The tree of the clock-tree stage
+holds 99 ``BUFx24`` buffers, and the part of it above the clock gates toggles
+whether or not the gates are open. W4's wires come from placement, so the
+figure must be repeated on the routed database with its extracted SPEF.
+
+.. list-table:: Idle power of the partition by kind of cell, mW
    :header-rows: 1
 
    * - Kind
      - Cells
-     - Idle
-     - Load
-   * - registers on a free-running clock
-     - 1,186
-     - 1.239
-     - 1.788
-   * - logic
-     - 21,382
+     - W3 idle
+     - W3 load
+     - W4 idle
+     - W4 load
+   * - logic, with the clock tree's buffers in W4
+     - 21,147 (W4: 24,347)
      - 0.091
-     - 3.187
+     - 3.778
+     - 3.045
+     - 9.574
+   * - registers on a free-running clock
+     - 498
+     - 0.566
+     - 0.841
+     - 0.556
+     - 0.830
    * - clock gates
-     - 167
-     - 0.077
-     - 0.252
+     - 171
+     - 0.078
+     - 0.358
+     - 0.074
+     - 0.125
    * - registers on a gated clock
-     - 6,180
-     - 0.057
-     - 1.862
+     - 6,868
+     - 0.059
+     - 2.818
+     - 0.058
+     - 2.806
 
-.. list-table:: Free-running registers in idle, by unit
+In W3 the free-running registers take 0.566 mW of idle, of which the rx
+input registers of ``u_rx_path/u_pcs_decode`` (275 registers) take
+0.275 mW. The clock pin power of the registers is reported under their own
+internal power.
+
+The top (W5) adds its own standard cells and memories to four times the
+partition's W3 figure:
+
+.. list-table:: W5, the block in mW
    :header-rows: 1
 
-   * - Unit
-     - Registers
-     - Idle (mW)
-   * - ``u_rx_path/u_crc32``
-     - 534
-     - 0.522
-   * - ``u_rx_path/u_pcs_decode``
-     - 275
-     - 0.275
-   * - ``u_rx_path/u_deframe``
-     - 227
-     - 0.223
-   * - ``rxb_port`` pin registers and stop control
-     - 56
-     - 0.081
-   * - ``u_counters``
-     - 39
-     - 0.053
-   * - ``u_pause_timers``
-     - 8
-     - 0.023
+   * - Part
+     - Idle
+     - Load
+   * - Top standard cells
+     - 5.198
+     - 16.668
+   * - Memories (16 ``fakeram_256x64``, 2 ``fakeram7_256x32``)
+     - 8.373
+     - 34.094
+   * - Four partitions (four times W3)
+     - 3.177
+     - 31.180
+   * - Block
+     - 16.748
+     - 81.942
 
-Leakage is 0.09 mW, so the idle power is almost all clock pin power of
-registers whose clocks never stop.
+Idle is 20.4% of full load for the block, just over the limit, and W4 shows
+that the partitions' clock trees will add to it. Two items make up most of
+the top's idle figure:
+
+* The two link RAMs draw 3.16 mW each in idle as under load, because their
+  clock runs in every cycle. The platform's ``fakeram7_256x32`` model
+  charges its clock power whether or not ``ce_in`` is high, so a real memory
+  may draw less, but the specification gates only the bank pairs' clocks.
+* 1,975 registers of the top run on a free clock and take 2.84 mW in idle:
+  ``u_alloc`` (558 registers, 0.795 mW), ``u_queue`` (544, 0.783 mW),
+  ``u_occupancy`` (476, 0.682 mW) and the top's own pin registers (397,
+  0.577 mW). The specification lets only the rx input registers, the FIFO
+  pointers and the timers run free.
 
 Reducing the ratio
 ------------------
 
-The specification lets only the rx input registers, the FIFO pointers and
-the timers run free, but ``rxb_crc32`` and ``rxb_deframe`` hold about 760
-free-running registers. Most of them load every cycle without an enable: the first
-CRC stage (``s1_data``, ``s1_term``, ``s1_residue``, ``s1_bytes`` and the
-other ``s1_*`` fields), the output word ``head``, and ``held_lane`` and the
-``word_*`` fields of the deframer. If each is loaded only with its valid
-signal (``word_valid``, ``emit_valid``, a push), synthesis gates them and
-about 0.7 mW leaves the idle figure. That would bring idle to about 0.75 mW,
-near 11% of full load. The 275 registers of ``rxb_pcs_decode`` are the rx
-input registers and must stay free.
+The partition's clock tree is now the largest idle item (W4). Smaller tree
+buffers, or gates placed closer to the root so that less of the tree runs in
+idle, would reduce it. At the top, loading the allocator, queue and occupancy
+registers only with a valid signal lets synthesis gate them, as it did for the
+partition's CRC and deframer registers after W1, and gating the link RAMs'
+clock with their accesses would remove about 6 mW of idle if the memories
+draw clock power as the model does. The 275 registers of ``rxb_pcs_decode``
+are the rx input registers and must stay free.
 
 What is left out
 ----------------
 
-* The clock trees do not exist yet, so their power is missing from both
-  cases. The trees of free-running registers toggle in idle too, so the
-  ratio will rise when they are added.
+* W4's parasitics are estimated from placement, and no run has used the
+  routed database's extracted SPEF yet.
+* W5 has no clock tree at either level, and the partitions in it are W3's.
 * Activity comes from a zero-delay simulation, so glitches are not counted.
-* Wires are the placement estimate, without extracted parasitics.
 * Leakage is at the typical corner's 0 °C and would be higher when hot.
 * Ports 1 to 3 are taken to draw the same as port 0.
-* The top ``jesi_rxb`` is not estimated, because its placed database did not
-  exist. For the top, add its own standard cells, four partitions and the
-  SRAMs at full load (4 mW for each ``fakeram_256x64`` and 2 mW for each
-  ``fakeram7_256x32``, 68 mW in all), which are gated off in idle.
+* The memories' figures come from the platform's fake Liberty models. Under
+  load in W5 they give 1.74 mW for each ``fakeram_256x64`` and 3.16 mW for
+  each link RAM, against the 4 mW and 2 mW of the IR-drop budget.
