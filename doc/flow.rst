@@ -489,3 +489,189 @@ for resizing and detailed placement. ``signoff run --early`` passes on its
 globally placed database, and so do the placement checks on
 ``3_place.odb``.
 
+
+Project measures
+----------------
+
+``signoff run`` judges timing, layout, power and the bench. A few limits of
+the specification lie outside it, and the project measures them with its
+own scripts. Each reads the final databases
+(``build/<level>/results/asap7/<level>/base/6_final.odb`` and its netlist,
+SPEF and SDC) unless you name others, fails when a database, tool, report or
+figure is missing, and ends with a line ``N passed, M failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it measures
+     - Limit
+   * - ``make measure``
+     - Partition utilisation, channels between partitions, SLVT share of
+       both levels
+     - 56%, 12 um, 35%
+   * - ``make scan-sim``
+     - Shift through every scan chain of both levels
+     - every chain returns its pattern
+   * - ``make latency``
+     - ACK and XOFF latency in the logs of a bench run
+     - 24 and 6 core cycles
+   * - ``tests/power/run_power.sh``
+     - Idle and full-load power of the partition (doc/power.rst)
+     - idle at most 20% of full load
+
+The ``measure`` and ``latency`` targets are in ``measure.mk``. To measure the
+placed databases instead, give ``MEASURE_STAGE=3_place`` or
+``SCAN_STAGE=3_place``, or run ``tests/power/run_power.sh --placed``.
+
+Layout measures
+~~~~~~~~~~~~~~~
+
+``tests/measure/measure.tcl`` reads one database in OpenROAD, and
+``tests/measure/run_measure.sh`` runs it on the partition and on the top,
+each in its own session. A standard cell is every instance that is not a
+macro and whose LEF class is neither ``CORE SPACER`` (the fill and
+``DECAP`` cells of ASAP7) nor ``CORE WELLTAP`` (the tap cells, which are
+also the end caps). Tie cells, clock gates, clock-tree buffers and every
+buffer that repair added are therefore counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - How it is taken
+     - Level
+     - Limit
+   * - Utilisation
+     - Standard-cell area over the core area outside the macros (the whole
+       core in the partition)
+     - ``rxb_port``
+     - 56%
+   * - Channel
+     - Gap between the facing edges of two neighbouring ``rxb_port``
+       instances, whose boxes include the partition's 1.08 um margin
+     - ``jesi_rxb``
+     - 12 um
+   * - SLVT share
+     - SLVT cells (``*_ASAP7_75t_SL``) over all standard cells of the level,
+       by count as in `Synthesis`_. The area share is printed beside it
+     - each level
+     - 35%
+
+The partition's report also gives its cell area, its placed outline, and the
+die that its cells would fill at exactly 56% with the same core shape and
+margins. The top counts only its own cells, because the partitions' cells
+are counted at their own level, and its utilisation is printed without a
+limit. The limits can be lowered for a test with ``MEASURE_MAX_UTILISATION``,
+``MEASURE_MAX_CHANNEL`` and ``MEASURE_MAX_SLVT``.
+
+``make measure-fault`` runs the measures on five bad inputs and passes only
+when each of them fails: the utilisation limit lowered to 40%, the SLVT limit
+lowered to 10%, the channel limit lowered to 8 um, the partition's database
+measured as the top (no partitions), and a missing database. A database that
+OpenROAD cannot read ends the session without its result line, and is
+counted as a failure.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/run_scan.py`` writes each level's netlist from its database,
+models the cells from their Liberty functions, shifts a pattern through
+every chain with Verilator, and compares each ``scan_out`` with its
+``scan_in``, inverted once for each register (see the note under `Scan`_).
+The top is simulated from its own netlist, with the four partitions from the
+partition's netlist and the SRAMs from ``tests/reset/sram_models.sv``.
+
+The top's chains 0 to 15 are read from its ``scan_chains.tcl``. Chains 16
+to 47 are found by tracing each partition's ``scan_in`` and ``scan_out`` pins
+back through the top's buffers to the top's ports. A partition is numbered by
+the ``rx_clk`` port that reaches it, and its chain ``i`` must be reached from
+``scan_in[16 + 8p + i]`` and drive ``scan_out[16 + 8p + i]``. A chain fails
+when its wiring breaks that rule, when it holds a register that is not a
+scan register, has more than 1,200 registers or mixes clock domains, or when
+its pattern does not come back after as many cycles as it has registers.
+
+The clock-tree stage orders the chains again and rewrites
+``scan_chains.tcl`` but not ``scan_chains.txt``, so only the length and the
+clock domain of each summary line are compared with the chain list.
+
+``make scan-sim`` runs both levels and then ``fault_broken_chain.sh``. You
+can narrow it with ``SCAN_LEVELS=rxb_port`` or move it to the placed
+databases with ``SCAN_STAGE=3_place``. The fault script plants faults with
+``tests/scan/break_netlist.py`` and passes only when exactly the broken
+chains fail:
+
+* in the partition, register 300 of chain 2 is bypassed (chain 2 fails);
+* at the top, register 300 of chain 3 is bypassed, and ``u_port1``'s
+  ``scan_in[2]`` and ``scan_in[3]`` are crossed (chains 3, 26 and 27 fail,
+  and the wiring trace names the crossed pins).
+
+Verilator needs about 8 minutes to build the top, so ``make scan-sim`` takes
+about 20 minutes on 4 threads.
+
+Latency
+~~~~~~~
+
+``tests/measure/bench_latency.py`` reads the run logs that ``signoff run``
+leaves in ``<out>/bench/run.test=<name>.log``, by default those of
+``make bench`` (``build/signoff-bench-top``, or ``LATENCY_BENCH``). Every
+run prints ``FIGURE ack_latency_max_cycles``, the most core cycles from the
+last PCS block of a frame to its ACK or NACK on ``tx<p>_ack_*``. The script
+takes the worst run, fails over 24 or when a run lacks the figure, and checks
+it against ``bench_max_ack_latency_max_cycles`` in ``report.json``.
+
+For XOFF the script expects ``FIGURE xoff_latency_max_cycles``, the core
+cycles from the allocation that reaches a threshold to the rise of
+``tx<p>_xoff``, in at least one run, with a limit of 6. The bench does not
+print that figure yet. It prints only the rise counted from the PCS block of
+the cell (``pause`` run, bound 30 in the bench), which the script lists
+without judging it. Until the bench prints the allocation figure,
+``make latency`` fails on XOFF.
+
+``make latency-fault`` runs the script on edited copies of a bench run and
+passes when it gives the expected verdict on each: a complete run with an
+XOFF figure of 5 passes, and an ACK latency of 25, a missing ACK figure, an
+XOFF latency of 7 and a folder without logs each fail.
+
+Results of the measures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Limit
+     - Run
+   * - Partition utilisation, placed
+     - 47.61% (4,798.2 um2 of cells in a 10,077.7 um2 core, 28,684 cells)
+     - 56%
+     - P2
+   * - Die at 56%, placed
+     - 8,985.8 um2 (121.66 x 73.86 um), against 131.76 x 79.92 um placed
+     -
+     - P2
+   * - Channels between partitions
+     - 8.640 um, all three
+     - 12 um
+     - T4
+   * - SLVT share, placed
+     - 18.92% partition, 14.25% top (area 12.77% and 9.39%)
+     - 35%
+     - P2, T4
+   * - Scan shift, placed netlists
+     - 8 of 8 partition chains, 48 of 48 top chains (16 own, 32 in the
+       partitions)
+     - every chain
+     - P2, T4
+   * - ACK latency
+     - 23 core cycles (``lengths``), 20 in ``workload``
+     - 24
+     - bench of commit aedbb99
+   * - XOFF latency from the allocation
+     - not printed by the bench
+     - 6
+     - bench of commit aedbb99
+
+``make measure-fault`` (5 passed), ``make latency-fault`` (5 passed) and
+both fault cases of the scan shift passed on the same inputs.
