@@ -647,6 +647,10 @@ Results of the measures
      - 47.61% (4,798.2 um2 of cells in a 10,077.7 um2 core, 28,684 cells)
      - 56%
      - P2
+   * - Partition utilisation after the clock tree and hold repair
+     - 54.76% (5,519.0 um2, 31,884 cells)
+     - 56%
+     - ``4_cts.odb`` of the clock-tree stage (commit fceb8a0), as in W4
    * - Die at 56%, placed
      - 8,985.8 um2 (121.66 x 73.86 um), against 131.76 x 79.92 um placed
      -
