@@ -50,7 +50,7 @@ for tool in openroad verilator iverilog vvp python3 make; do
   command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
 for file in "$odb" "$sdc" ${spef:+"$spef"} "$root/design.json" \
-    "$root/tests/scan/run_scan.py" "$root/tests/scan/write_netlist.tcl" "$root/tests/scan/icg_models.sv" \
+    "$root/tests/scan/run_scan.py" "$root/tests/scan/write_netlist.tcl" \
     "$root/tests/unit/ctrl/models/ICGx1_ASAP7_75t_R.sv" "$root/tests/reset/sram_models.sv" \
     "$here/power_tb.sv" "$here/power_lane.sv" "$here/power_gate_tb.sv" "$here/power_netlist.py" \
     "$here/power.tcl" "$here/power_summary.py"; do

@@ -23,6 +23,14 @@ THRESHOLDS = ["LVT", "RVT", "SLVT"]
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_CELL = re.compile(r"^SDF[HL]x")
+ICG_CELL = re.compile(r"^ICGx\w+_ASAP7_75t_(L|R|SL|SRAM)$")
+ICG_MODEL = """module {name} (input CLK, input ENA, input SE, output GCLK);
+  logic enable_latch;
+  always_latch
+    if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
 
 start_time = time.time()
 
@@ -131,9 +139,12 @@ def build_models(cell_types, instances_of, build, flow_home):
     with open(liberty_models) as handle:
         for match in re.finditer(r"^module\s+(\S+)\((.*?)^endmodule\n", handle.read(), flags=re.S | re.M):
             available[match.group(1)] = match.group(0)
-    with open(os.path.join(HERE, "icg_models.sv")) as handle:
-        for match in re.finditer(r"^module\s+(\w+)\s*\((.*?)^endmodule\n", handle.read(), flags=re.S | re.M):
-            available[match.group(1)] = match.group(0)
+
+    # Liberty gives the clock gates as a statetable, which read_liberty leaves out, so every ICG gets the
+    # latch model of latch_posedge_precontrol, open while CLK is low.
+    for cell in cell_types:
+        if ICG_CELL.match(cell):
+            available[cell] = ICG_MODEL.format(name=cell)
 
     texts = []
     missing = []
