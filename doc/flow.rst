@@ -495,10 +495,10 @@ Project measures
 
 ``signoff run`` judges timing, layout, power and the bench. A few limits of
 the specification lie outside it, and the project measures them with its
-own scripts. Each reads the final databases
-(``build/<level>/results/asap7/<level>/base/6_final.odb`` and its netlist,
-SPEF and SDC) unless you name others, fails when a database, tool, report or
-figure is missing, and ends with a line ``N passed, M failed``.
+own scripts. The layout, scan and power scripts read the final databases
+(``build/<level>/results/asap7/<level>/base/6_final.odb`` and its SPEF and
+SDC) unless you name others. Every script fails when a database, tool,
+report or figure is missing, and ends with a line ``N passed, M failed``.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +517,8 @@ figure is missing, and ends with a line ``N passed, M failed``.
      - ACK and XOFF latency in the logs of a bench run
      - 24 and 6 core cycles
    * - ``tests/power/run_power.sh``
-     - Idle and full-load power of the partition (doc/power.rst)
+     - Idle and full-load power of the partition or the top
+       (doc/power.rst)
      - idle at most 20% of full load
 
 The ``measure`` and ``latency`` targets are in ``measure.mk``. To measure the
@@ -668,6 +669,15 @@ Results of the measures
        partitions)
      - every chain
      - P2, T4
+   * - Scan shift, partition after the clock tree
+     - 8 of 8 chains, ordered again by clock leaf
+     - every chain
+     - ``4_cts.odb`` of commit fceb8a0
+   * - Scan shift, top after the clock tree
+     - not run: its ``scan_chains.tcl`` is empty, and the clock-tree stage
+       reported 0 chains ordered (``FLW-0951``)
+     - every chain
+     - ``4_cts.odb`` of commit fceb8a0
    * - ACK latency
      - 23 core cycles (``lengths``), 20 in ``workload``
      - 24
