@@ -651,7 +651,7 @@ Results of the measures
    * - Partition utilisation after the clock tree and hold repair
      - 54.76% (5,519.0 um2, 31,884 cells)
      - 56%
-     - ``4_cts.odb`` of the clock-tree stage (commit fceb8a0), as in W4
+     - ``4_cts.odb`` from the clock-tree stage of fceb8a0, as in W4
    * - Die at 56%, placed
      - 8,985.8 um2 (121.66 x 73.86 um), against 131.76 x 79.92 um placed
      -
@@ -672,12 +672,12 @@ Results of the measures
    * - Scan shift, partition after the clock tree
      - 8 of 8 chains, ordered again by clock leaf
      - every chain
-     - ``4_cts.odb`` of commit fceb8a0
+     - ``4_cts.odb`` from the clock-tree stage of fceb8a0
    * - Scan shift, top after the clock tree
      - not run: its ``scan_chains.tcl`` is empty, and the clock-tree stage
        reported 0 chains ordered (``FLW-0951``)
      - every chain
-     - ``4_cts.odb`` of commit fceb8a0
+     - ``4_cts.odb`` from the clock-tree stage of fceb8a0
    * - ACK latency
      - 23 core cycles (``lengths``), 20 in ``workload``
      - 24

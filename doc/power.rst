@@ -112,8 +112,8 @@ Results
      - ``rxb_port``, placed (P2)
      - estimated from placement, ideal clocks
    * - W4
-     - ``rxb_port`` after the clock tree (``4_cts.odb`` of the clock-tree
-       stage of commit fceb8a0)
+     - ``rxb_port`` after the clock tree (``4_cts.odb`` from the clock-tree
+       stage of fceb8a0)
      - estimated from placement and written to a SPEF, propagated clocks
    * - W5
      - ``jesi_rxb``, placed (T4), with four times W3
