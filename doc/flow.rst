@@ -664,6 +664,11 @@ Results of the measures
      - 18.92% partition, 14.25% top (area 12.77% and 9.39%)
      - 35%
      - P2, T4
+   * - SLVT share after the clock tree
+     - 17.44% partition, 16.62% top (the top's tree is built of SLVT
+       buffers)
+     - 35%
+     - ``4_cts.odb`` from the clock-tree stage of fceb8a0
    * - Scan shift, placed netlists
      - 8 of 8 partition chains, 48 of 48 top chains (16 own, 32 in the
        partitions)

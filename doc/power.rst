@@ -118,6 +118,10 @@ Results
    * - W5
      - ``jesi_rxb``, placed (T4), with four times W3
      - estimated from placement, ideal clocks
+   * - W6
+     - ``jesi_rxb`` after the clock tree (``4_cts.odb`` from the same stage),
+       with four times W4
+     - estimated from placement and written to a SPEF, propagated clocks
 
 W1 and W2 read no parasitics, and the ASAP7 libraries have no wire-load
 model, so their figures count pin capacitance only. Every run annotated every
@@ -156,8 +160,13 @@ messages (397 under load, none in idle).
    * - W5 (block)
      - 16.748
      - 81.942
-     - 
+     - top 0.359 / 0.874
      - 20.4%
+   * - W6 (block)
+     - 45.297
+     - 123.674
+     - top 17.180 / 19.389
+     - 36.6%
 
 W1 found 1.24 mW of its idle figure in registers that loaded every cycle
 although the plan lets only the rx input registers, the FIFO pointers and
@@ -212,31 +221,35 @@ input registers of ``u_rx_path/u_pcs_decode`` (275 registers) take
 0.275 mW. The clock pin power of the registers is reported under their own
 internal power.
 
-The top (W5) adds its own standard cells and memories to four times the
-partition's W3 figure:
+The top adds its own standard cells and memories to four times the
+partition's figure:
 
-.. list-table:: W5, the block in mW
+.. list-table:: The block in mW, idle / load
    :header-rows: 1
 
    * - Part
-     - Idle
-     - Load
+     - W5 (placed)
+     - W6 (after the clock trees)
    * - Top standard cells
-     - 5.198
-     - 16.668
+     - 5.198 / 16.668
+     - 21.991 / 36.244
    * - Memories (16 ``fakeram_256x64``, 2 ``fakeram7_256x32``)
-     - 8.373
-     - 34.094
-   * - Four partitions (four times W3)
-     - 3.177
-     - 31.180
+     - 8.373 / 34.094
+     - 8.373 / 34.094
+   * - Four partitions
+     - 3.177 / 31.180 (W3)
+     - 14.933 / 53.336 (W4)
    * - Block
-     - 16.748
-     - 81.942
+     - 16.748 / 81.942
+     - 45.297 / 123.674
 
-Idle is 20.4% of full load for the block, just over the limit, and W4 shows
-that the partitions' clock trees will add to it. Two items make up most of
-the top's idle figure:
+Idle is 20.4% of full load for the placed block (W5), just over the limit,
+and 36.6% once both levels have their clock trees (W6). In W6 the top's clock
+group draws 17.18 mW in idle against 19.39 mW under load. The top's tree
+holds 1,780 ``BUFx4_ASAP7_75t_SL`` balance buffers and 359
+``BUFx24_ASAP7_75t_SL``, and nearly all of it runs whether or not the
+regional gates are open. Besides the trees, two items make up most of the
+top's idle figure:
 
 * The two link RAMs draw 3.16 mW each in idle as under load, because their
   clock runs in every cycle. The platform's ``fakeram7_256x32`` model
@@ -251,9 +264,9 @@ the top's idle figure:
 Reducing the ratio
 ------------------
 
-The partition's clock tree is now the largest idle item (W4). Smaller tree
-buffers, or gates placed closer to the root so that less of the tree runs in
-idle, would reduce it. At the top, loading the allocator, queue and occupancy
+The clock trees are now the largest idle items at both levels (W4, W6).
+Fewer and smaller tree buffers above the gates, and gates placed closer to
+the root so that less of each tree runs in idle, would reduce them. At the top, loading the allocator, queue and occupancy
 registers only with a valid signal lets synthesis gate them, as it did for the
 partition's CRC and deframer registers after W1, and gating the link RAMs'
 clock with their accesses would remove about 6 mW of idle if the memories
@@ -263,8 +276,8 @@ are the rx input registers and must stay free.
 What is left out
 ----------------
 
-* W4's parasitics are estimated from placement, and no run has used the
-  routed database's extracted SPEF yet.
+* W4's and W6's parasitics are estimated from placement, and no run has used
+  a routed database's extracted SPEF yet.
 * W5 has no clock tree at either level, and the partitions in it are W3's.
 * Activity comes from a zero-delay simulation, so glitches are not counted.
 * Leakage is at the typical corner's 0 °C and would be higher when hot.
