@@ -247,8 +247,8 @@ Idle is 20.4% of full load for the placed block (W5), just over the limit,
 and 36.6% once both levels have their clock trees (W6). In W6 the top's clock
 group draws 17.18 mW in idle against 19.39 mW under load. The top's tree
 holds 1,780 ``BUFx4_ASAP7_75t_SL`` balance buffers and 359
-``BUFx24_ASAP7_75t_SL``, and nearly all of it runs whether or not the
-regional gates are open. Besides the trees, two items make up most of the
+``BUFx24_ASAP7_75t_SL``, and nearly all of it toggles in idle as it does
+under load. Besides the trees, two items make up most of the
 top's idle figure:
 
 * The two link RAMs draw 3.16 mW each in idle as under load, because their
