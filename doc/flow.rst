@@ -652,6 +652,15 @@ Results of the measures
      - 54.76% (5,519.0 um2, 31,884 cells)
      - 56%
      - ``4_cts.odb`` from the clock-tree stage of fceb8a0, as in W4
+   * - Partition utilisation, routed
+     - 54.83% (5,525.6 um2 of cells, 32,065 cells, besides 38,612 fill and
+       decap and 1,301 tap cells)
+     - 56%
+     - ``6_final.odb`` of build p5b
+   * - Die at 56%, routed
+     - 10,315.1 um2 (130.40 x 79.10 um), against 131.76 x 79.92 um
+     -
+     - ``6_final.odb`` of build p5b
    * - Die at 56%, placed
      - 8,985.8 um2 (121.66 x 73.86 um), against 131.76 x 79.92 um placed
      -
@@ -664,6 +673,10 @@ Results of the measures
      - 18.92% partition, 14.25% top (area 12.77% and 9.39%)
      - 35%
      - P2, T4
+   * - SLVT share, routed partition
+     - 25.39% (8,141 of 32,065 cells, area 23.88%)
+     - 35%
+     - ``6_final.odb`` of build p5b
    * - SLVT share after the clock tree
      - 17.44% partition, 16.62% top (the top's tree is built of SLVT
        buffers)
@@ -678,6 +691,11 @@ Results of the measures
      - 8 of 8 chains, ordered again by clock leaf
      - every chain
      - ``4_cts.odb`` from the clock-tree stage of fceb8a0
+   * - Scan shift, routed partition
+     - 8 of 8 chains (7,373 registers), and the fault case fails chain 2
+       alone
+     - every chain
+     - ``6_final.odb`` of build p5b
    * - Scan shift, top after the clock tree
      - not run: its ``scan_chains.tcl`` is empty, and the clock-tree stage
        reported 0 chains ordered (``FLW-0951``)
@@ -693,4 +711,5 @@ Results of the measures
      - bench of commit aedbb99
 
 ``make measure-fault`` (5 passed), ``make latency-fault`` (5 passed) and
-both fault cases of the scan shift passed on the same inputs.
+both fault cases of the scan shift passed on the placed inputs. The top has
+no routed database yet, so its routed figures are still to be measured.

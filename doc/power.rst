@@ -122,6 +122,9 @@ Results
      - ``jesi_rxb`` after the clock tree (``4_cts.odb`` from the same stage),
        with four times W4
      - estimated from placement and written to a SPEF, propagated clocks
+   * - W7
+     - ``rxb_port`` routed (``6_final.odb`` of build p5b)
+     - extracted (``6_final.spef``), propagated clocks
 
 W1 and W2 read no parasitics, and the ASAP7 libraries have no wire-load
 model, so their figures count pin capacitance only. Every run annotated every
@@ -167,6 +170,11 @@ messages (397 under load, none in idle).
      - 123.674
      - top 17.180 / 19.389
      - 36.6%
+   * - W7
+     - 4.751
+     - 15.312
+     - 4.034 / 7.496
+     - 31.0%
 
 W1 found 1.24 mW of its idle figure in registers that loaded every cycle
 although the plan lets only the rx input registers, the FIFO pointers and
@@ -179,8 +187,10 @@ The estimated wires add 0.86 mW to the load case and almost nothing to idle
 alone draws 3.03 mW in idle, more than the whole partition in W3, and idle
 rises to 28.0% of full load, over the limit. The tree of the clock-tree stage
 holds 99 ``BUFx24`` buffers, and the part of it above the clock gates toggles
-whether or not the gates are open. W4's wires come from placement, so the
-figure must be repeated on the routed database with its extracted SPEF.
+whether or not the gates are open. The routed partition (W7), with its
+extracted SPEF, confirms it: the clock group draws 4.03 mW of the 4.75 mW
+idle, its tree holds 100 ``BUFx24_ASAP7_75t_SL`` buffers, and idle is 31.0%
+of full load.
 
 .. list-table:: Idle power of the partition by kind of cell, mW
    :header-rows: 1
@@ -276,8 +286,9 @@ are the rx input registers and must stay free.
 What is left out
 ----------------
 
-* W4's and W6's parasitics are estimated from placement, and no run has used
-  a routed database's extracted SPEF yet.
+* W4's and W6's parasitics are estimated from placement. Only the partition
+  has been measured from a routed database and its SPEF (W7), and W7 reports
+  457 drivers without parasitics in the SPEF.
 * W5 has no clock tree at either level, and the partitions in it are W3's.
 * Activity comes from a zero-delay simulation, so glitches are not counted.
 * Leakage is at the typical corner's 0 °C and would be higher when hot.
