@@ -254,7 +254,9 @@ partition's figure:
      - 45.297 / 123.674
 
 Idle is 20.4% of full load for the placed block (W5), just over the limit,
-and 36.6% once both levels have their clock trees (W6). In W6 the top's clock
+and 36.6% once both levels have their clock trees (W6). With four times the
+routed partition (W7) in place of W4, W6's top gives 49.369 mW against
+131.586 mW, 37.5%. In W6 the top's clock
 group draws 17.18 mW in idle against 19.39 mW under load. The top's tree
 holds 1,780 ``BUFx4_ASAP7_75t_SL`` balance buffers and 359
 ``BUFx24_ASAP7_75t_SL``, and nearly all of it toggles in idle as it does
