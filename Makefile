@@ -113,6 +113,7 @@ clean-port:
 clean-top:
 	rm -rf build/jesi_rxb
 include checks.mk
+include measure.mk
 
 # Every level to GDS, then the sign-off of each level and the project's own
 # measures of what it does not judge

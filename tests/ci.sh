@@ -54,7 +54,7 @@ start early_top bash -c "make synth-top NUM_CORES=4 VIEW_VARIANT=base VIEW_SOURC
 finish
 
 # Scan shift through every chain of the placed partition
-start scan_sim make scan-sim
+start scan_sim make scan-sim SCAN_STAGE=3_place SCAN_LEVELS=rxb_port
 finish
 
 echo "ci: $passed passed, $failed failed"
