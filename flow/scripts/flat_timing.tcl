@@ -112,7 +112,7 @@ proc load_flat_design { corner } {
 
   # Count leaf instances left as black boxes
   set unlinked 0
-  foreach inst [get_cells -hierarchical * -filter "is_hierarchical == false"] {
+  foreach inst [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
     if { [get_property $inst liberty_cell] in {"" NULL} } {
       incr unlinked
       if { $unlinked <= 10 } {
