@@ -1,4 +1,4 @@
-# Flat timing
+# Flat timing and clock trunk
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -26,7 +26,7 @@ FLAT_ENV = FLAT_RESULTS=$(FLAT_RESULTS) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) \
 	FLAT_ARGS="$(FLAT_ARGS)"
 
-.PHONY: flat-timing flat-dev-netlists
+.PHONY: flat-timing trunk-report flat-dev-netlists
 
 flat-timing:
 	mkdir -p build/flat
@@ -35,6 +35,11 @@ flat-timing:
 	FLAT_LIBS_TYPICAL="$(call flat_libs,TC_NLDM_LIB_FILES)" \
 	$(FLAT_ENV) FLAT_JOBS=$(FLAT_JOBS) \
 	sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl
+
+trunk-report:
+	mkdir -p build/flat
+	FLAT_LIBS_SLOW="$(call flat_libs,WC_NLDM_LIB_FILES)" $(FLAT_ENV) \
+	sta -no_init -no_splash -exit flow/scripts/trunk_report.tcl
 
 # Placed netlists of both levels, for trying the scripts before routing
 FLAT_DEV = build/flat/dev
