@@ -389,6 +389,197 @@ hold paths at the fast corner, total and worst negative slack, area) and
 cells and utilisation) to the level's reports folder. Clocks are still
 ideal at this stage.
 
+Flat timing
+-----------
+
+``signoff`` times each level on its own, with the partition as a Liberty
+view inside the top. ``flow/scripts/flat_timing.tcl`` times the top with
+the four copies of ``rxb_port`` flattened into it, so that paths across a
+partition boundary are timed cell by cell on both sides. It runs in
+OpenSTA (``sta``) from the project root.
+
+The script reads the routed netlists of both levels, with ``rxb_port``
+defined by its own netlist so that ``u_port0`` to ``u_port3`` link to that
+module, and links ``jesi_rxb``. It then reads the top's SPEF, and the
+partition's SPEF once for each copy with ``read_spef -path u_portN``. Each
+corner and mode runs in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+   * - ``slow``
+     - The flow's WC list (``WC_NLDM_LIB_FILES``) and both SRAM views
+   * - ``fast``
+     - The BC list and both SRAM views
+   * - ``typical``
+     - The TC list and both SRAM views
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+   * - ``func``
+     - ``flow/constraints/jesi_rxb.sdc``
+   * - ``shift``
+     - ``flow/constraints/jesi_rxb_shift.sdc``
+
+The SDC is sourced as it is, after ``set clock_tree_built 1``, so that
+``at_mean_arrival`` refers the port budgets to the registers, and every
+clock is then propagated. In the functional mode the script adds the
+partition SDC's bounds on its ``rx_clk`` to ``core_clk`` crossings
+(``set_max_delay`` of one core cycle without clock latency, and no hold
+check) for each copy's ``rx_clk<p>``, because the top SDC sees the
+partition only as a Liberty view and carries no such exceptions. The
+script stops if ``flow/constraints/rxb_port.sdc`` no longer contains those
+four lines.
+
+Each session writes ``build/flat/<corner>_<mode>.rpt`` with the worst setup
+and hold slack and the count of failing endpoints of every path group, the
+five worst setup and hold paths of each group, and the worst paths through
+any pin of ``u_port0`` to ``u_port3``. Its log is
+``build/flat/<corner>_<mode>.log``. When all sessions have ended, the
+script prints one line for each corner and mode, for example
+``flat: slow func setup=12.3 hold=4.1``, and writes
+``build/flat/summary.csv``.
+
+The run fails, and exits non-zero, on any of the following:
+
+* negative setup or hold slack in any group, or no timed path at all;
+* a missing netlist, SPEF, SDC or Liberty file;
+* a partition instance that is missing or that is not linked to the
+  ``rxb_port`` module, or any leaf instance without a Liberty cell
+  (``FLAT_MAX_UNLINKED``, 0);
+* more than 10 drivers whose nets are unannotated or partly annotated
+  (``FLAT_MAX_UNANNOTATED``), from ``report_parasitic_annotation``;
+* any warning about a SPEF line (``FLAT_MAX_SPEF_WARNINGS``, 0), or any
+  warning raised by the SDC or the script;
+* an error in any session, or a session that ends without its result.
+
+The counts are in ``summary.csv``, and the unannotated drivers are listed
+in ``build/flat/<corner>_<mode>_annotation.txt``.
+
+Run it with ``make flat-timing`` once both levels are routed. By default
+it reads ``6_final.v`` and ``6_final.spef`` of each level from
+``/var/cache/jesi-rxb/build``. You can point it elsewhere with
+``FLAT_RESULTS``, or at single files with ``FLAT_TOP_NETLIST``,
+``FLAT_PORT_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PORT_SPEF``.
+``FLAT_JOBS`` sessions run at a time (``NUM_CORES`` by default), and
+``FLAT_CORNERS`` and ``FLAT_MODES`` narrow the run while you work on it.
+Most of a session's time goes into the SDC, whose ``at_mean_arrival``
+times the design once for every budget after the tree is built.
+
+Before routing there is no SPEF. ``make flat-dev-netlists`` writes the
+placed netlists of both levels to ``build/flat/dev/``, and
+
+.. code-block:: sh
+
+   make flat-timing FLAT_ARGS=--no-spef \
+     FLAT_TOP_NETLIST=build/flat/dev/jesi_rxb_3_place.v \
+     FLAT_PORT_NETLIST=build/flat/dev/rxb_port_3_place.v
+
+times them without parasitics. Such a run prints that it did NOT read
+parasitics and always fails, whatever its slack.
+
+The script was seen to fail on these inputs, with the placed netlists and
+SPEF estimated from placement:
+
+* a partition SPEF path that does not exist, which stops the run before any
+  session starts;
+* a top netlist without ``u_port3``, which stops each session after the
+  link;
+* the top netlist given as the partition's, so that ``u_port0`` became a
+  black box;
+* a top SPEF cut off halfway, which leaves thousands of drivers
+  unannotated;
+* a slow Liberty list without the SRAM views, which leaves the 18
+  memories unlinked and their SPEF pins unknown;
+* the placed netlists with ``--no-spef``, which fail on slack as well,
+  because placed clocks have no tree.
+
+Clock trunk report
+------------------
+
+``flow/scripts/trunk_report.tcl`` measures the ``core_clk`` tree of the
+routed top against the specification, section Clocking. It loads the design
+as the flat timing does (slow corner, functional mode, propagated clocks,
+partitions flattened) and then sets the on-chip-variation derates to 1, so
+the figures are the nominal latencies that the tree was built to. Setup and
+hold with the derates are the flat timing's task.
+
+The script expects the trunk under these names, which are set at its top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instance
+     - Output net
+   * - Root buffer, near the ``core_clk`` pin
+     - ``ctrunk_root``
+     -
+   * - Level-1 buffers
+     - ``ctrunk_l1_0``, ``ctrunk_l1_1``
+     -
+   * - Taps, one above each partition column
+     - ``ctrunk_tap0`` to ``ctrunk_tap3``
+     - ``core_clk_tap0`` to ``core_clk_tap3``
+   * - Partition gates
+     - the ICG of ``g_port[p].u_gate``
+     -
+   * - Bank-pair gates
+     - the ICG of ``g_pair[k].u_gate``
+     -
+
+The region of every sink is found by walking the clock network from the
+``core_clk`` port through wires, buffers, inverters and clock gates, and
+not from sink names. A sink takes the last tap and the last partition or
+bank-pair gate above it, so the partition's own gates and the top's
+register-level gates stay inside their region. A sink under a tap but under
+no regional gate belongs to its column's ungated top region. Sinks are the
+clock pins with a timing check (flip-flops, SRAM clock pins and partition
+flip-flops). Other clock loads are listed apart.
+
+.. list-table:: Limits, at the slow corner
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+   * - Spread of the latencies at the four tap outputs
+     - 40 ps
+   * - Skew within a region (a gate's fanout, or a column's ungated sinks)
+     - 80 ps
+   * - Skew across the ``core_clk`` domain, partition flip-flops included
+     - 100 ps
+   * - ``core_clk`` sinks outside 250 to 350 ps
+     - 0
+   * - ``rx_clk<p>`` insertion delay
+     - 350 ps
+
+The report also gives the insertion delay and skew of ``ring_clk`` and each
+``rx_clk<p>``, and checks that each tap hangs below ``ctrunk_root`` and one
+level-1 buffer, that each tap drives its own net, that partition gate p is
+under tap p, that every partition and bank-pair gate in the netlist clocks
+something under a tap, and that every ``core_clk`` register found by
+``all_registers`` was reached by the walk. It does not check where the
+buffers are placed.
+
+Run it with ``make trunk-report``, which takes the same variables as
+``make flat-timing``. It writes ``build/flat/trunk_report.txt``, prints
+each miss as ``trunk: MISS:`` and exits non-zero on any miss, on a missing
+tap or when no sink is found. ``FLAT_ARGS=--no-spef`` works here too, and
+the run then fails as well.
+
+The report was seen to fail on the placed netlists (no trunk, with the
+message ``the trunk is missing: no instance ctrunk_tap0`` and one for each
+other tap) and on small hand-made netlists that carry the trunk's names:
+one with six extra buffers ahead of ``ctrunk_tap3`` (tap spread over
+40 ps) and one with a late branch inside a bank-pair region (region skew
+over 80 ps). The same netlist without these faults met every limit except
+the parasitics.
+
 Results
 -------
 
