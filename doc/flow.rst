@@ -434,7 +434,9 @@ partition SDC's bounds on its ``rx_clk`` to ``core_clk`` crossings
 check) for each copy's ``rx_clk<p>``, because the top SDC sees the
 partition only as a Liberty view and carries no such exceptions. The
 script stops if ``flow/constraints/rxb_port.sdc`` no longer contains those
-four lines.
+four lines. The partition SDC's bounds on its reset pins are not added,
+because in the flat view those pins are driven from the top, whose SDC
+constrains them.
 
 Each session writes ``build/flat/<corner>_<mode>.rpt`` with the worst setup
 and hold slack and the count of failing endpoints of every path group, the

@@ -177,11 +177,12 @@ proc apply_port_crossings {} {
   }
 }
 
+# Source the SDC at global level as the flow does, after the tree flag
 proc read_mode_constraints { mode } {
-  global mode_sdc clock_tree_built
+  global mode_sdc
   progress "reading [dict get $mode_sdc $mode]"
-  set clock_tree_built 1
-  source [dict get $mode_sdc $mode]
+  set ::clock_tree_built 1
+  uplevel #0 [list source [dict get $mode_sdc $mode]]
   if { $mode == "func" } {
     check_port_crossings
     apply_port_crossings

@@ -23,7 +23,7 @@ set rx_insertion_limit 350
 
 set corner slow
 set mode func
-set report $out_dir/trunk_report.txt
+set report_file $out_dir/trunk_report.txt
 set misses {}
 
 proc miss { message } {
@@ -182,7 +182,7 @@ if { $reconverging } {
 if { $sinks == {} } {
   miss "no $trunk_clock sinks found"
 }
-set stream [open $report w]
+set stream [open $report_file w]
 puts $stream "Clock trunk of jesi_rxb, $corner corner, $mode mode, nominal delays"
 puts $stream "Parasitics: [expr { $use_spef ? "read" : "NOT read" }]\n"
 
@@ -327,8 +327,8 @@ close $stream
 set tap_summary [expr { [llength $tap_latencies] ? [join [lmap value $tap_latencies { ps $value }] /] : "-" }]
 puts "trunk: taps $tap_summary ps, spread [ps $tap_spread] ps, domain skew [ps $domain_skew] ps, $outside sinks outside the window"
 if { [llength $misses] } {
-  puts "trunk: FAIL, [llength $misses] misses, see $report"
+  puts "trunk: FAIL, [llength $misses] misses, see $report_file"
   exit 1
 }
-puts "trunk: pass, $report"
+puts "trunk: pass, $report_file"
 exit 0
