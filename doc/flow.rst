@@ -461,7 +461,10 @@ The run fails, and exits non-zero, on any of the following:
 * an error in any session, or a session that ends without its result.
 
 The counts are in ``summary.csv``, and the unannotated drivers are listed
-in ``build/flat/<corner>_<mode>_annotation.txt``.
+in ``build/flat/<corner>_<mode>_annotation.txt``. A driver without a load,
+such as the dummy loads that clock tree synthesis adds, has no net in the
+SPEF. Such drivers are counted apart (``unannotated_unloaded``) and do not
+fail the run.
 
 Run it with ``make flat-timing`` once both levels are routed. By default
 it reads ``6_final.v`` and ``6_final.spef`` of each level from

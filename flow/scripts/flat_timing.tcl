@@ -138,11 +138,50 @@ proc read_flat_parasitics { annotation_file } {
   set stream [open $annotation_file]
   set text [read $stream]
   close $stream
-  if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> listed]
        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
     error "could not read the annotation report $annotation_file"
   }
-  return [list $unannotated $partial]
+
+  # The tree's dummy loads drive nothing and have no net in the SPEF, so
+  # drivers without a load are counted apart
+  set unannotated 0
+  set unloaded 0
+  set section ""
+  foreach line [split $text \n] {
+    if { [string match "Found *" $line] } {
+      set section [expr { [regexp {^Found \d+ unannotated drivers} $line] ? "driver" : "" }]
+    } elseif { $section == "driver" && [string match " *" $line] } {
+      if { [driver_loads [string trim $line]] == 0 } {
+        incr unloaded
+      } else {
+        incr unannotated
+      }
+    }
+  }
+  if { $unannotated + $unloaded != $listed } {
+    error "read $unannotated + $unloaded of the $listed unannotated drivers in $annotation_file"
+  }
+  return [list $unannotated $partial $unloaded]
+}
+
+# Loads of a driver pin, or -1 for a name that does not resolve
+proc driver_loads { name } {
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" || $pin == "" } {
+    return -1
+  }
+  set loads 0
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex out_edge_iterator]
+    while { [$iterator has_next] } {
+      if { [[$iterator next] role] == "wire" } {
+        incr loads
+      }
+    }
+    $iterator finish
+  }
+  return $loads
 }
 
 # The top SDC times each partition as a Liberty view, which hides the
@@ -234,8 +273,9 @@ proc time_session { corner mode } {
 
   set unannotated none
   set partial none
+  set unloaded none
   if { $use_spef } {
-    lassign [read_flat_parasitics $out_dir/${name}_annotation.txt] unannotated partial
+    lassign [read_flat_parasitics $out_dir/${name}_annotation.txt] unannotated partial unloaded
     if { $unannotated + $partial > $max_unannotated } {
       lappend failures "$unannotated unannotated and $partial partially annotated drivers (limit $max_unannotated)"
     }
@@ -249,7 +289,7 @@ proc time_session { corner mode } {
   progress "timing $corner $mode"
   set stream [open $report w]
   puts $stream "Flat timing of jesi_rxb, $corner corner, $mode mode"
-  puts $stream "Parasitics: [expr { $use_spef ? "read" : "NOT read" }], unlinked instances: $unlinked, unannotated drivers: $unannotated, partially annotated: $partial\n"
+  puts $stream "Parasitics: [expr { $use_spef ? "read" : "NOT read" }], unlinked instances: $unlinked, unannotated drivers: $unannotated, partially annotated: $partial, unannotated without a load: $unloaded\n"
   puts $stream [format "%-16s %12s %10s %12s %10s" group setup_wns failing hold_wns failing]
   set groups [path_groups]
   set setup ""
@@ -314,7 +354,7 @@ proc time_session { corner mode } {
   set stream [open $out_dir/$name.result w]
   puts $stream [list setup [format_slack $setup] hold [format_slack $hold] \
     boundary_setup [format_slack $boundary_setup] boundary_hold [format_slack $boundary_hold] \
-    unlinked $unlinked unannotated $unannotated partial $partial \
+    unlinked $unlinked unannotated $unannotated partial $partial unloaded $unloaded \
     parasitics [expr { $use_spef ? "spef" : "none" }] failures $failures]
   close $stream
 
@@ -402,8 +442,8 @@ proc run_sessions {} {
   }
 
   # Collect one row a session
-  set columns {setup hold boundary_setup boundary_hold unlinked unannotated partial parasitics}
-  set rows [list "corner,mode,setup_wns_ps,hold_wns_ps,boundary_setup_ps,boundary_hold_ps,unlinked,unannotated,partially_annotated,parasitics,spef_warnings,status,failures"]
+  set columns {setup hold boundary_setup boundary_hold unlinked unannotated partial unloaded parasitics}
+  set rows [list "corner,mode,setup_wns_ps,hold_wns_ps,boundary_setup_ps,boundary_hold_ps,unlinked,unannotated,partially_annotated,unannotated_unloaded,parasitics,spef_warnings,status,failures"]
   set lines {}
   set failed 0
   foreach corner $corners {

@@ -151,7 +151,7 @@ if { [catch {
     miss "$unlinked unlinked instances"
   }
   if { $use_spef } {
-    lassign [read_flat_parasitics $out_dir/trunk_annotation.txt] unannotated partial
+    lassign [read_flat_parasitics $out_dir/trunk_annotation.txt] unannotated partial unannotated_unloaded
     if { $unannotated + $partial > $max_unannotated } {
       miss "$unannotated unannotated and $partial partially annotated drivers"
     }
@@ -184,7 +184,11 @@ if { $sinks == {} } {
 }
 set stream [open $report_file w]
 puts $stream "Clock trunk of jesi_rxb, $corner corner, $mode mode, nominal delays"
-puts $stream "Parasitics: [expr { $use_spef ? "read" : "NOT read" }]\n"
+if { $use_spef } {
+  puts $stream "Parasitics: read, $unannotated unannotated and $partial partially annotated drivers, $unannotated_unloaded more without a load\n"
+} else {
+  puts $stream "Parasitics: NOT read\n"
+}
 
 # Taps
 set tap_latencies {}
