@@ -499,6 +499,7 @@ SPEF estimated from placement:
   black box;
 * a top SPEF cut off halfway, which leaves thousands of drivers
   unannotated;
+* an SDC with a ``set_load`` on a port that does not exist;
 * a slow Liberty list without the SRAM views, which leaves the 18
   memories unlinked and their SPEF pins unknown;
 * the placed netlists with ``--no-spef``, which fail on slack as well,
@@ -572,10 +573,12 @@ something under a tap, and that every ``core_clk`` register found by
 buffers are placed.
 
 Run it with ``make trunk-report``, which takes the same variables as
-``make flat-timing``. It writes ``build/flat/trunk_report.txt``, prints
-each miss as ``trunk: MISS:`` and exits non-zero on any miss, on a missing
-tap or when no sink is found. ``FLAT_ARGS=--no-spef`` works here too, and
-the run then fails as well.
+``make flat-timing``. It writes ``build/flat/trunk_report.txt`` and the
+session's log ``build/flat/trunk_report.log``, prints each miss as
+``trunk: MISS:`` and exits non-zero on any miss, on a missing tap, when no
+sink is found, or on the same warnings and errors in its log that fail the
+flat timing. ``FLAT_ARGS=--no-spef`` works here too, and the run then fails
+as well.
 
 The report was seen to fail on the placed netlists (no trunk, with the
 message ``the trunk is missing: no instance ctrunk_tap0`` and one for each
@@ -583,7 +586,8 @@ other tap) and on small hand-made netlists that carry the trunk's names:
 one with six extra buffers ahead of ``ctrunk_tap3`` (tap spread over
 40 ps) and one with a late branch inside a bank-pair region (region skew
 over 80 ps). The same netlist without these faults met every limit except
-the parasitics.
+the parasitics, and failed again when its SDC named a port that does not
+exist.
 
 Results
 -------

@@ -368,6 +368,25 @@ proc time_session { corner mode } {
   return [expr { [llength $failures] == 0 }]
 }
 
+# Warnings and errors in a session's log
+proc log_findings { text log } {
+  global max_spef_warnings
+  set findings {}
+  set spef_warnings [regexp -all -line {^Warning.*\.spef} $text]
+  if { $spef_warnings > $max_spef_warnings } {
+    lappend findings "$spef_warnings SPEF warnings (limit $max_spef_warnings)"
+  }
+  set command_warnings [regexp -all -line {^Warning.*\.(sdc|tcl)[ ,]} $text]
+  if { $command_warnings } {
+    lappend findings "$command_warnings warnings from the constraints or the script"
+  }
+  set errors [regexp -all -line {^Error} $text]
+  if { $errors } {
+    lappend findings "$errors errors in $log"
+  }
+  return $findings
+}
+
 # Sessions, several at a time
 proc session_output { channel job } {
   global session_logs running finished
@@ -410,7 +429,7 @@ proc start_session { job } {
 }
 
 proc run_sessions {} {
-  global corners modes out_dir jobs running finished max_spef_warnings use_spef
+  global corners modes out_dir jobs running finished use_spef
 
   set missing [missing_inputs $corners $modes]
   if { [llength $missing] } {
@@ -466,16 +485,8 @@ proc run_sessions {} {
         dict lappend result failures "no result (exit [dict get $finished $job])"
       }
       set spef_warnings [regexp -all -line {^Warning.*\.spef} $text]
-      if { $spef_warnings > $max_spef_warnings } {
-        dict lappend result failures "$spef_warnings SPEF warnings (limit $max_spef_warnings)"
-      }
-      set command_warnings [regexp -all -line {^Warning.*\.(sdc|tcl)[ ,]} $text]
-      if { $command_warnings } {
-        dict lappend result failures "$command_warnings warnings from the constraints or this script"
-      }
-      set errors [regexp -all -line {^Error} $text]
-      if { $errors } {
-        dict lappend result failures "$errors errors in $log"
+      foreach finding [log_findings $text $log] {
+        dict lappend result failures $finding
       }
       if { [dict get $finished $job] != 0 && [llength [dict get $result failures]] == 0 } {
         dict lappend result failures "session exit [dict get $finished $job]"

@@ -24,7 +24,34 @@ set rx_insertion_limit 350
 set corner slow
 set mode func
 set report_file $out_dir/trunk_report.txt
+set log_file $out_dir/trunk_report.log
 set misses {}
+
+# Run the report in a session of its own and check that session's log
+if { ![info exists ::env(TRUNK_SESSION)] } {
+  file mkdir $out_dir
+  set ::env(TRUNK_SESSION) 1
+  set channel [open "|sta -no_init -no_splash -exit [info script] 2>@1" r]
+  set stream [open $log_file w]
+  while { [gets $channel line] >= 0 } {
+    puts $stream $line
+    if { [regexp {^(trunk|flat): } $line] } {
+      puts $line
+    }
+  }
+  close $stream
+  set code 0
+  if { [catch { close $channel } message options] } {
+    set code 1
+  }
+  set stream [open $log_file]
+  set findings [log_findings [read $stream] $log_file]
+  close $stream
+  foreach finding $findings {
+    puts "trunk: FAIL: $finding"
+  }
+  exit [expr { $code || [llength $findings] }]
+}
 
 proc miss { message } {
   global misses
