@@ -114,6 +114,7 @@ clean-top:
 	rm -rf build/jesi_rxb
 include checks.mk
 include measure.mk
+include flat.mk
 
 # Every level to GDS, then the sign-off of each level and the project's own
 # measures of what it does not judge

@@ -4,9 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
 # Routed results of both levels
-FLAT_RESULTS      ?= /var/cache/jesi-rxb/build
-FLAT_TOP_RESULTS   = $(FLAT_RESULTS)/jesi_rxb/results/asap7/jesi_rxb/base
-FLAT_PORT_RESULTS  = $(FLAT_RESULTS)/rxb_port/results/asap7/rxb_port/base
+FLAT_RESULTS      ?= build
+FLAT_TOP_RESULTS   = $(FLAT_RESULTS)/jesi_rxb/results/asap7/jesi_rxb/eco
+FLAT_PORT_RESULTS  = $(FLAT_RESULTS)/rxb_port/results/asap7/rxb_port/eco
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_PORT_NETLIST ?= $(FLAT_PORT_RESULTS)/6_final.v
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_RESULTS)/6_final.spef
@@ -46,8 +46,8 @@ FLAT_DEV = build/flat/dev
 
 flat-dev-netlists: $(FLAT_DEV)/jesi_rxb_3_place.v $(FLAT_DEV)/rxb_port_3_place.v
 
-$(FLAT_DEV)/jesi_rxb_3_place.v: $(FLAT_TOP_RESULTS)/3_place.odb
-$(FLAT_DEV)/rxb_port_3_place.v: $(FLAT_PORT_RESULTS)/3_place.odb
+$(FLAT_DEV)/jesi_rxb_3_place.v: $(FLAT_RESULTS)/jesi_rxb/results/asap7/jesi_rxb/base/3_place.odb
+$(FLAT_DEV)/rxb_port_3_place.v: $(FLAT_RESULTS)/rxb_port/results/asap7/rxb_port/base/3_place.odb
 
 $(FLAT_DEV)/%_3_place.v:
 	mkdir -p $(FLAT_DEV)

@@ -8,7 +8,7 @@ proc setting { name default } {
 }
 
 # Inputs
-set main_results [setting FLAT_RESULTS /var/cache/jesi-rxb/build]
+set main_results [setting FLAT_RESULTS build]
 set top_results $main_results/jesi_rxb/results/asap7/jesi_rxb/base
 set port_results $main_results/rxb_port/results/asap7/rxb_port/base
 set top_netlist [setting FLAT_TOP_NETLIST $top_results/6_final.v]
