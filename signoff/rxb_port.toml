@@ -57,6 +57,34 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Crossings between rx_clk and core_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_path.u_cdc_fifo.flush_ack", "u_rx_path.u_cdc_fifo.flush_req", "u_rx_path.u_cdc_fifo.read_gray", "u_rx_path.u_cdc_fifo.write_gray"]
+reason = "the FIFO's Gray pointers and its flush request and acknowledge pass two-flop synchronisers (rxb_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_path.u_rx_reset_sync.stage1", "u_rx_path.u_rx_reset_sync.stage2"]
+reason = "rx_rst_n is asserted asynchronously and released through rxb_reset_sync in rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core_rst_n is asserted asynchronously and released through rxb_reset_sync in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_path.u_cdc_fifo.flush_need"]
+reason = "a flush reaches the other domain as a reset, asserted asynchronously and released through rxb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_path.u_cdc_fifo.entries"]
+reason = "a FIFO word is read only once the synchronised write pointer shows it written, and stays unchanged until the read pointer passes it"
+
 # Scan ports stand in the RTL with outputs tied low, and the chains are
 # stitched after placement
 [[inserted]]
