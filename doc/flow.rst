@@ -565,8 +565,8 @@ SPEF. Such drivers are counted apart (``unannotated_unloaded``) and do not
 fail the run.
 
 Run it with ``make flat-timing`` once both levels are routed. By default
-it reads ``6_final.v`` and ``6_final.spef`` of each level from
-``/var/cache/jesi-rxb/build``. You can point it elsewhere with
+it reads ``6_final.v`` and ``6_final.spef`` of each level's ECO variant
+under ``build/``. You can point it elsewhere with
 ``FLAT_RESULTS``, or at single files with ``FLAT_TOP_NETLIST``,
 ``FLAT_PORT_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PORT_SPEF``.
 ``FLAT_JOBS`` sessions run at a time (``NUM_CORES`` by default), and
@@ -954,11 +954,11 @@ Results of the measures
      - 54.83% (5,525.6 um2 of cells, 32,065 cells, besides 38,612 fill and
        decap and 1,301 tap cells)
      - 56%
-     - ``6_final.odb`` of build p5b
+     - ``6_final.odb`` of run P5
    * - Die at 56%, routed
      - 10,315.1 um2 (130.40 x 79.10 um), against 131.76 x 79.92 um
      -
-     - ``6_final.odb`` of build p5b
+     - ``6_final.odb`` of run P5
    * - Die at 56%, placed
      - 8,985.8 um2 (121.66 x 73.86 um), against 131.76 x 79.92 um placed
      -
@@ -974,7 +974,7 @@ Results of the measures
    * - SLVT share, routed partition
      - 25.39% (8,141 of 32,065 cells, area 23.88%)
      - 35%
-     - ``6_final.odb`` of build p5b
+     - ``6_final.odb`` of run P5
    * - SLVT share after the clock tree
      - 17.44% partition, 16.62% top (the top's tree is built of SLVT
        buffers)
@@ -993,7 +993,7 @@ Results of the measures
      - 8 of 8 chains (7,373 registers), and the fault case fails chain 2
        alone
      - every chain
-     - ``6_final.odb`` of build p5b
+     - ``6_final.odb`` of run P5
    * - Scan shift, top after the clock tree
      - not run: its ``scan_chains.tcl`` is empty, and the clock-tree stage
        reported 0 chains ordered (``FLW-0951``)

@@ -123,7 +123,7 @@ Results
        with four times W4
      - estimated from placement and written to a SPEF, propagated clocks
    * - W7
-     - ``rxb_port`` routed (``6_final.odb`` of build p5b)
+     - ``rxb_port`` routed (``6_final.odb`` of run P5)
      - extracted (``6_final.spef``), propagated clocks
 
 W1 and W2 read no parasitics, and the ASAP7 libraries have no wire-load

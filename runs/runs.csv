@@ -7,3 +7,19 @@ T3,jesi_rxb,placed,59b8478,34.1,0.0,112.8,-161.4,,,40853,7013,31.8,top own paths
 C1,both,landing checks,59b8478,,,,,,,,,,make ci on a clean clone: 10 passed 0 failed in 29 min
 T4,jesi_rxb,placed,fd3d20d,25.4,0.0,446.5,-161.3,,,40791,6997,31.7,partition scan pins in the south channels; into partitions core_clk +61.0 ps
 C2,both,landing checks,3e935c0,,,,,,,,,,make ci on a clean clone: 10 passed 0 failed in 30 min
+G2,jesi_rxb,global route,9b840df+,,,,,1157,,,,,T4 placement; per-layer adjustments M2 0.30 to M7 0.05; five extra iterations; 985 on M6
+G3,jesi_rxb,global route,9b840df+,,,,,31,,,,,G2 with M5-to-M8 stacks two cuts tall
+T5,jesi_rxb,placed,cd32944,25.4,0.0,446.5,-161.3,,,40791,6997,31.7,two-cut power stacks; placement equal to T4
+G4,jesi_rxb,global route,cd32944,,,,,26,,,,,T5 placement; five extra iterations
+P3,rxb_port,clock tree,9b840df+,4.8,0.0,,-9.8,,,,,,scan ordered by location; hold repair stopped at 6354 buffers (RSZ-0060)
+P4,rxb_port,global route,fceb8a0,,,,,0,,,,,scan ordered by clock leaf; 1419 hold buffers at the tree; detailed route stopped after its first iteration
+T6,jesi_rxb,clock tree trials,2ecb4a8,,,,,,,,,,registers at SS 742-889 ps stock; 392-487 ps with trunk clones and balance (T6d)
+T7,jesi_rxb,clock tree,2ecb4a8,-97.5,-2214.1,,-64.4,,,,,,hold repair stopped at 10029 buffers (RSZ-0060) on the PCS inputs
+T7c,jesi_rxb,clock tree,60c88cf,-98.9,,,-7.8,,,,,,HB cells freed; 63 setup endpoints fail (clock-gate enables)
+T7d,jesi_rxb,global route,60c88cf,,,,,4,,,,,30 extra iterations in 48 min; 4 on M6 left (GRT-0116)
+C3,both,landing checks,1b741bd,,,,,,,,,,make ci on a clean clone: 9 passed 2 failed (early_top and scan_sim needed placed views); fixed in d14884b
+P5,rxb_port,routed,b14bfee,32.8,,,-11.6,0,0,32065,5526,54.8,hold-off RTL; SLVT clock buffers; detailed route 2 h 18 min on 8 threads to 0 violations; slack from the ECO's timing of 6_final
+W3,rxb_port,power,aedbb99+,,,,,,,,,,placed P2 with wire estimates: idle 10.2% of full load
+W4,rxb_port,power,fceb8a0,,,,,,,,,,after the tree (estimated parasitics): idle 28.0%
+W6,both,power,2ecb4a8,,,,,,,,,,top after its tree with four W4 partitions: idle 36.6%
+W7,rxb_port,power,b14bfee,,,,,,,,,,routed P5 with its SPEF: idle 4.751 mW against 15.312 mW full load, 31.0%
