@@ -13,40 +13,47 @@ hardened partition `rxb_port`, placed four times.
 
 ![Placed top jesi_rxb (run T4): memory row above, four partitions below](runs/images/jesi_rxb_placed.png)
 
-**Status: not signed off.** Both levels are synthesised and placed at full
-size. Clock trees, routing, GDS and the full `signoff run` have not been run
-yet, so every timing figure below is from placement with ideal clocks, and
-the figures of the top rest on typical-only SRAM views and a partition view
-from placement. The open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 65e92cb (see
+below). The partition `rxb_port` is routed to GDS with no DRC violation from
+the router (run P5) and has had its first full `signoff run` (S1, S2); the
+misses stand in `signoff/pending`. The top `jesi_rxb` has its clock trunk and
+trees (T7c), but its global route left an overflow of 4 on M6 after 30
+iterations (T7d), so it is not routed, and no top GDS, top sign-off, flat
+timing or trunk report exists yet.
+
+## RTL freeze
+
+The RTL was frozen at commit 65e92cb, which added the 1,024-cycle hold-off
+after a core reset or port start (review row DR-17). Every later change to
+`rtl/` needs a reason from a report, a review or a failing test. Coverage
+(`make coverage`) is part of `make ci` from the freeze.
 
 ## Targets and results
 
-Run names refer to `runs/README.rst` and `runs/runs.csv`. C1 is the landing
-check (`make ci`) on a clean clone of commit 59b8478, which also reproduced
-P2 exactly. C2 repeated it on commit 3e935c0: 10 passed, 0 failed, in 30
-minutes.
+Run names refer to `runs/README.rst` and `runs/runs.csv`. Slack is in ps,
+setup at SS and hold at FF unless the row says otherwise.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Line rate, 64-byte frames on all four ports | 99.5% | 100.00% | C1 (bench `workload`) |
-| ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | C1 (bench) |
-| XOFF after the allocation that crosses the threshold | 6 core cycles | 5 by construction (engine 2, relay 1, partition 2); not measured at the allocation. The bench checks the pin bound of 30 cycles from the PCS block | C1 (bench `refusal`) |
-| Setup at SS, partition, `core_clk` / `rx_clk` | 0 | +104.1 / +542.8 ps (placed, ideal clocks) | P2, C1 |
-| Setup at SS, top's own paths, `core_clk` / `ring_clk` | 0 | +25.4 / +652.8 ps (placed, ideal clocks) | T4 |
-| Setup at SS, top paths into the partitions, `core_clk` / `rx_clk` | 0 | +61.0 / +446.5 ps (placed, ideal clocks, partition view from placement) | T4 |
-| Hold at FF | 0 | -161 ps before the clock tree, left for repair after it | T4 |
-| Uncertainty, port budgets, drivers, loads, derates | the specification's | `signoff --early` passes sdc, constrained and exceptions at both levels | C1 |
-| Insertion delay, skew, tap spread | 350/590/350 ps, 80/100 ps, 40 ps | not measured: no clock tree yet | |
-| Idle standard-cell power | 20% of full load | 11.3% (0.787 mW against 6.940 mW, one partition, estimate) | W2 |
-| Partition utilisation | 56% | 47.6% after placement; the outline allows 15% for tree and repair | P2 |
-| Channels between partitions | 12 um | 8.64 um | P2, T3 |
-| SLVT share | 35% | 22.9% partition, 19.4% top (after synthesis) | C1 |
-| Global-route overflow of the top (crossbar plan) | 0 | not obtained: overflow after the first pass, and the extra iterations had not ended after 45 minutes | G1 |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
-| Cells | plan 24,000 and 19,000 | 29,464 and 39,238 after synthesis | C1 |
-| Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20 | C1 |
-| No control output unknown after reset | 0 | 29 passed, 0 failed | C1 (`make reset-sim`) |
-| Scan shift through every chain | every chain | 8 of 8 partition chains (placed netlist) | C1 (`make scan-sim`) |
+| Line rate, 64-byte frames on all four ports | 99.5% | 100.00% | bench at b14bfee (`workload`) |
+| ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
+| XOFF after the allocation that crosses the threshold | 6 core cycles | 5 by construction; not printed by the bench, so `make latency` fails on it | |
+| Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% | `make coverage` at 4528d1c with the hold-off RTL |
+| Setup and hold, routed partition, every mode and corner | 0 | setup met; hold -12.7 ps on one scan input (S1, before the ECO); removal -56.4 ps on the core reset synchroniser in shift mode | S1, S2 |
+| Setup, top after its tree | 0 | -98.9 ps on 63 endpoints, most of them enables of cloned clock gates | T7c |
+| Hold, top after its tree | 0 | -7.8 ps after about 5,300 hold buffers | T7c |
+| Global-route overflow of the top | 0 | 4 on M6 after 30 iterations | T7d |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | top registers 396 to 625 ps at SS (T7c, placement estimates); partition: core 194 to 233 ps and rx 198 to 223 ps after its own pin | T7c, P5 |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | 153 to 225 ps per column at SS (T7c, placement estimates); domain and taps not measured on a routed top | T7c |
+| Idle standard-cell power | 20% of full load | 31.0% on the routed partition (4.751 mW against 15.312 mW), led by its clock tree | W7 |
+| Partition utilisation | 56% | 54.8% routed (5,525.6 um2 of cells in a 129.6 x 77.76 um core) | P5 (`make measure`) |
+| Channels between partitions | 12 um | 8.64 um | T5 (`make measure`) |
+| SLVT share of cells | 35% | 25.4% routed partition; 16.6% top after its tree | P5, T7c |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition in S2; top not routed | S2 |
+| Cells | plan 24,000 and 19,000 | 32,065 routed partition; 39,238 top after synthesis | P5, C1 |
+| Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
+| No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
+| Scan shift through every chain | every chain | partition 8 of 8 on the routed netlist; top 48 of 48 on the placed netlists | P5, T4 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -55,7 +62,13 @@ The test command is `make ci`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The landing checks: model tests, reset simulation, unit benches of the rx path and the partition, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its floorplan and scan checks, `signoff run --early` at both levels, and the scan shift simulation. About 30 minutes on 15 cores |
+| `make ci` | The landing checks: model tests, reset simulation, unit benches of the rx path and the partition, `signoff run --only lock,design,bench,mutants` at both levels, coverage, the partition through global placement with its floorplan and scan checks, `signoff run --early` at both levels, and the scan shift simulation of the placed partition. About 30 minutes on 15 cores |
+| `make signoff` | Both levels to GDS (`make gds`: partition, its ECO and views, then the top and its ECO), `signoff run` of each level, and the project's measures below |
+| `make final-port`, `make eco-port`, `make abstract-port` | The partition to GDS, its timing ECO, and its LEF, Liberty (one session a corner) and GDS for the top |
+| `make cts-top`, `make final-top`, `make eco-top` | The top's clock trees, the top to GDS, and its timing ECO |
+| `make flat-timing`, `make trunk-report` | Flat timing across the hierarchy in sta, and the core_clk trunk against its targets, on the routed levels |
+| `make measure`, `make latency` | Utilisation, channels and SLVT share of the final databases; ACK and XOFF latencies from a bench run |
+| `make coverage` | Line and branch coverage of the bench at both levels |
 | `make bench` | The testbench on the RTL at both levels through `signoff` |
 | `make place-port`, `make place-top` | The flow through placement (doc/flow.rst) |
 | `make congestion-top` | Global-route congestion of the placed top |
@@ -72,14 +85,26 @@ The Python tests need pytest, which `.ci/run` installs.
 
 ## Open items
 
-- Clock trees, routing, GDS, views and the full sign-off of both levels.
-- After a core reset alone, the partition can resync on a frame still in
-  flight from before the reset (found by the retry model, review row
-  DR-17). The fix needs a hold-off after reset.
-- The bench drives the PCS lanes and `fab<q>_ready` with nonblocking writes
-  at the clock edge, which Verilator lets reach the design at that same
-  edge. The ring and the core reset are driven between edges.
-- Coverage, gate-level simulation and equivalence have not been run.
+The rows of `signoff/pending` give the figures. In short:
+
+- The top is not routed. Its global route left 4 overflow on M6 over the
+  memory row (T7d), which the router suggests clearing with no derating
+  of M6. Its clock-gate enables miss setup by up to 98.9 ps (T7c) because
+  the balance delays the registers behind each cloned gate after the gate,
+  not ahead of it. Its registers arrive 396 to 625 ps after the clock pin at
+  SS, over the 350 ps cap, because the trunk alone takes about 185 ps to
+  the taps on ASAP7's wires. No top GDS, views, sign-off, flat timing or
+  trunk report exists.
+- The routed partition misses idle power (31.0% of full load against 20%),
+  with its clock tree as the largest idle item, and the sign-off's slew
+  limit on the CDC FIFO's read select (87 pins, up to 405 ps against
+  320 ps), the port buffers of nine scan ports, and removal on the core
+  reset synchroniser in shift mode.
+- The partition's detailed route took 2 h 18 min to converge: global route
+  packs M2 (43% against 2% on M5), which a stronger M2 derating should
+  relieve.
+- The bench does not print the XOFF latency from the allocation, so
+  `make latency` fails on it.
 
 ## Documents
 
