@@ -74,7 +74,7 @@ The test command is `make ci`.
 | `make congestion-top` | Global-route congestion of the placed top |
 | `make model` | The Murphi protocol models (Debian package `rumur`, installed by the target; outside CI) |
 | `make test-model` | The Python reference model's tests |
-| `make reset-sim`, `make scan-sim` | The four-state reset simulation and the scan shift simulation |
+| `make reset-sim`, `make scan-sim` | The four-state reset simulation, and the scan shift simulation through every chain of both levels (`SCAN_STAGE`, `SCAN_LEVELS`) |
 | `make unit` | The unit benches of the RTL units |
 | `make images` | The layout pictures in runs/images (needs KLayout) |
 
