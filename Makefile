@@ -41,9 +41,9 @@ flow-ci:
 
 # Views of the partition for the top, one session a corner, because with
 # several corners loaded every view gets the slow clock-to-output. They come
-# from the ECO variant's final database, or from VIEW_VARIANT=base
-# VIEW_SOURCE=4_cts to start the top early.
-VIEW_VARIANT ?= eco
+# from the final database, from VIEW_SOURCE=4_cts to start the top early, or
+# from VIEW_VARIANT=eco once an ECO has run.
+VIEW_VARIANT ?= base
 VIEW_SOURCE  ?= 6_final
 VIEW_RESULTS  = build/rxb_port/results/asap7/rxb_port/$(VIEW_VARIANT)
 
@@ -52,9 +52,8 @@ abstract-port: $(PORT_VIEWS)/rxb_port.lef
 $(PORT_RESULTS)/3_place.odb:
 	$(MAKE) place-port
 
-build/rxb_port/results/asap7/rxb_port/eco/6_final.odb:
+$(PORT_RESULTS)/6_final.odb:
 	$(MAKE) final-port
-	$(MAKE) eco-port
 
 $(PORT_VIEWS)/rxb_port.lef: $(VIEW_RESULTS)/$(VIEW_SOURCE).odb flow/scripts/write_views.tcl flow/constraints/rxb_port.sdc
 	for corner in slow fast typical; do \
@@ -85,8 +84,9 @@ cts-top:
 final-top:
 	$(TOP_FLOW) finish
 
-# Timing ECO on each routed level, a flow variant of its own that the
-# sign-off reads
+# Timing ECO on each routed level, as a flow variant of its own. Its
+# detailed route takes the whole block again, so it is run by hand, and the
+# sign-off then needs its files pointed at the eco variant.
 eco-port:
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS))
@@ -101,11 +101,9 @@ eco-top:
 .PHONY: gds eco-port eco-top
 gds:
 	$(MAKE) final-port
-	$(MAKE) eco-port
 	$(MAKE) abstract-port
 	$(MAKE) place-top
 	$(MAKE) final-top
-	$(MAKE) eco-top
 
 clean-port:
 	rm -rf build/rxb_port

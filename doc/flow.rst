@@ -401,22 +401,29 @@ runs after global and detailed routing, and fill follows.
 Timing ECO
 ----------
 
-``make eco-port`` and ``make eco-top`` run ``eco.tcl`` on each level's routed
-database, as a flow variant of its own (``eco``) whose final database and
-GDS the sign-off reads. The script times the layout with the committed SDC,
-the extracted parasitics and propagated clocks, repairs hold and then
-setup, and legalises only new and resized cells (every other cell is locked
-meanwhile). It then destroys the wires of the nets whose pins changed,
-routes incrementally, checks antennas, fills, and hands the result to the
-flow's final report and stream-out (``do-6_report do-gds``). When nothing
-needs repair, the variant equals the routed database.
+``make eco-port`` and ``make eco-top`` run ``eco.tcl`` on a level's routed
+database, as a flow variant of its own (``eco``). The script times the
+layout with the committed SDC, the extracted parasitics and propagated
+clocks, repairs hold and then setup, and legalises only new and resized
+cells (every other cell is locked meanwhile). It then destroys the wires of
+the nets whose pins changed, routes incrementally, checks antennas, fills,
+and hands the result to the flow's final report and stream-out
+(``do-6_report do-gds``).
+
+On its first use (E1, on the routed partition of P5) it found setup met
+(+32.8 ps) and hold at -11.6 ps, and added 25 hold buffers (124 cells
+changed). Its detailed route then took the whole block again: 30% of the
+first iteration after 9 minutes on 6 threads, against 2 h 18 min for the
+partition's full route. E1 was stopped, and the sign-off reads the routed
+database itself (the ``base`` variant). The ECO needs its detailed route
+held to the touched nets before it can close the last misses.
 
 Views of the partition
 ----------------------
 
 ``make abstract-port`` writes the partition's LEF and its slow, fast and
-typical Liberty with ``write_views.tcl`` from the ECO variant's final
-database, one OpenROAD session a corner, and copies them with the GDS to
+typical Liberty with ``write_views.tcl`` from the final database
+(``VIEW_VARIANT=eco`` once an ECO has run), one OpenROAD session a corner, and copies them with the GDS to
 ``build/rxb_port/views/``. With several corners loaded, every view gets the
 slow clock-to-output. Each session reads the committed SDC with
 ``RXB_NO_DRIVERS`` set, which leaves out the driving cells, because
@@ -565,8 +572,8 @@ SPEF. Such drivers are counted apart (``unannotated_unloaded``) and do not
 fail the run.
 
 Run it with ``make flat-timing`` once both levels are routed. By default
-it reads ``6_final.v`` and ``6_final.spef`` of each level's ECO variant
-under ``build/``. You can point it elsewhere with
+it reads ``6_final.v`` and ``6_final.spef`` of each level under
+``build/``. You can point it elsewhere with
 ``FLAT_RESULTS``, or at single files with ``FLAT_TOP_NETLIST``,
 ``FLAT_PORT_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PORT_SPEF``.
 ``FLAT_JOBS`` sessions run at a time (``NUM_CORES`` by default), and
