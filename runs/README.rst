@@ -307,3 +307,121 @@ The trunk reaches the taps in about 185 ps at SS with placement estimates,
 most of it wire, so the top's registers cannot reach the 350 ps that the
 specification caps them at. The balance holds them near the partitions'
 registers instead, which sit about 215 ps behind the partitions' pins.
+
+P5: the partition to GDS
+------------------------
+
+P5 ran the partition from synthesis with the hold-off RTL, SLVT clock
+buffers and the scan order by clock leaf. The tree and its repair added
+1,419 hold buffers, global route ended with no overflow, and detailed route
+took 2 h 18 min on 8 threads (a copy of the run from its global route):
+
+.. code-block:: text
+
+    iteration 0: 11,788 violations (M2: 3,306 end-of-line keep-out, 2,275 recheck, 1,270 short)
+    iteration 1:  1,369
+    iteration 2:    792
+    iteration 3:     41
+    iteration 4:      5
+    iteration 6:      0
+
+Global route had packed M2 (43% used against 2% on M5) under the platform's
+flat 0.25 derating, and almost every early violation was on M2, so the next
+run of the partition should derate M2 and M3 more. Routed, the partition
+holds 32,065 cells and 5,525.6 um2 in its 129.6 x 77.76 um core, 54.8%
+against the 56% limit. The die that 56% would give is 10,315 um2.
+
+E1: the timing ECO on the routed partition
+------------------------------------------
+
+``eco.tcl`` on P5 timed the layout with its extracted parasitics:
+
+.. code-block:: text
+
+    worst slack max 32.8
+    worst slack min -11.6
+    [INFO RSZ-0046] Found 133 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    [INFO FLW-0980] ECO changed or added 124 cells.
+
+Its detailed route then routed the whole block again (30% of the first
+iteration after 9 minutes on 6 threads), so E1 was stopped and no ECO
+variant was written. The sign-off reads P5's own database.
+
+S1: first full sign-off of the partition
+----------------------------------------
+
+``signoff run`` on P5 (the base variant), with the crossings listed after
+its first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, size, structure, design, grid, lvs, parasitics, corners, equiv, routing, exceptions, constrained, clocks, sdc
+     - pass
+   * - crossings
+     - 2,497 unlisted at first; with the five entries that it drafted, 7 of 7 pass
+   * - electrical
+     - slew over 320 ps on 87 pins of the CDC FIFO's read select (up to 405 ps at FF); nine scan ports meet a register with no buffer
+   * - slack
+     - hold -12.7 ps on ``scan_in[4]`` to ``tx_pause[0]``'s scan input; removal -56.4 ps at SS on the core reset synchroniser in shift mode
+
+The scan ports lost their buffers when the chains were re-ordered after the
+tree: the re-ordering ties the entry net and the last register's output to
+the port directly. The reset synchroniser's removal check exists only in
+shift mode, where the reset is an input timed against the test clock, and
+the flow repairs against the functional SDC only.
+
+T7: the top's tree and global route
+-----------------------------------
+
+T7 built the trunk, the clones and the balance on the T5 placement, with
+partition views from P4's clock-tree stage. Its repair stopped at the buffer
+limit after 10,029 hold buffers, with -64.4 ps left on the PCS inputs: the
+top has no register of ``rx_clk<p>``, so its PCS budgets count from the
+clock's edge at the pin, while the partition's registers sit about 150 ps
+behind it at FF. With the HB delay cells freed and a 40% buffer limit
+(T7c), hold ended at -7.8 ps. Setup ended at -98.9 ps on 63 endpoints:
+
+.. code-block:: text
+
+    31  enables of cloned reader clock gates
+    11  enables of reader clock gates
+     7  enables of occupancy clock gates
+     6  partition scan inputs
+     5  u_queue/filled
+     3  tx pause and ack outputs
+
+The balance delays the registers behind each gate after the gate, so the
+gate's clock pin stays a balance stage or more ahead of its registers, and
+the enable loses that time. Delaying ahead of the gate is the fix for the
+next run. After repair and legalisation the columns' registers spread over
+396 to 625 ps at SS (placement estimates), against 392 to 495 ps straight
+after the balance. A failed earlier attempt (T7b) had left the scan chain
+list empty, so T7c re-ordered no chain; the list is now replaced only when
+the re-ordering ends.
+
+T7d's global route ran its 30 extra iterations in 48 minutes and stopped
+with overflow on M6 (GRT-0116):
+
+.. code-block:: text
+
+    M6             1243657        289593           23.29%             1 /  0 /  4
+    Total          5848182       1426465           24.39%             1 /  0 /  4
+    [WARNING GRT-0704] Try reduce the layer adjustment from 5% to 0%
+
+The overflow sits over the memory row, where M6 is the only horizontal
+signal layer. The top was not routed in this pass.
+
+C3: landing checks on the merged RTL and bench
+----------------------------------------------
+
+``make ci`` on a clean clone of 1b741bd passed 9 checks and failed two:
+the top's early check and the scan simulation needed the partition's views
+and placed database, which the views rule no longer built once it read the
+routed database. The landing checks now ask for views from the placement
+(d14884b). Mutants: top 29 of 30 and 16 of 20, partition 28 of 30 and 20
+of 20.
