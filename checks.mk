@@ -46,6 +46,8 @@ images:
 	IMAGE_DEF=build/images/rxb_port.def IMAGE_PNG=runs/images/rxb_port_placed.png klayout -zz -r flow/scripts/layout_image.py
 	IMAGE_ODB=build/jesi_rxb/results/asap7/jesi_rxb/base/3_place.odb IMAGE_DEF=build/images/jesi_rxb.def openroad -no_init -exit flow/scripts/write_def.tcl
 	IMAGE_DEF=build/images/jesi_rxb.def IMAGE_LEFS=build/rxb_port/views/rxb_port.lef IMAGE_PNG=runs/images/jesi_rxb_placed.png klayout -zz -r flow/scripts/layout_image.py
+	IMAGE_ODB=build/rxb_port/results/asap7/rxb_port/base/6_final.odb IMAGE_DEF=build/images/rxb_port_routed.def openroad -no_init -exit flow/scripts/write_def.tcl
+	IMAGE_DEF=build/images/rxb_port_routed.def IMAGE_PNG=runs/images/rxb_port_routed.png klayout -zz -r flow/scripts/layout_image.py
 
 # Global-route congestion of the placed top (the crossbar routing plan)
 .PHONY: congestion-top

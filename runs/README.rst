@@ -329,7 +329,8 @@ Global route had packed M2 (43% used against 2% on M5) under the platform's
 flat 0.25 derating, and almost every early violation was on M2, so the next
 run of the partition should derate M2 and M3 more. Routed, the partition
 holds 32,065 cells and 5,525.6 um2 in its 129.6 x 77.76 um core, 54.8%
-against the 56% limit. The die that 56% would give is 10,315 um2.
+against the 56% limit. The die that 56% would give is 10,315 um2. The
+picture is ``images/rxb_port_routed.png``.
 
 E1: the timing ECO on the routed partition
 ------------------------------------------
