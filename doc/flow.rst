@@ -471,8 +471,11 @@ it reads ``6_final.v`` and ``6_final.spef`` of each level from
 ``/var/cache/jesi-rxb/build``. You can point it elsewhere with
 ``FLAT_RESULTS``, or at single files with ``FLAT_TOP_NETLIST``,
 ``FLAT_PORT_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PORT_SPEF``.
+``FLAT_SDC_FUNC`` and ``FLAT_SDC_SHIFT`` replace a mode's SDC.
 ``FLAT_JOBS`` sessions run at a time (``NUM_CORES`` by default), and
 ``FLAT_CORNERS`` and ``FLAT_MODES`` narrow the run while you work on it.
+``sta`` passes no arguments to its script, so switches go in
+``FLAT_ARGS``.
 Most of a session's time goes into the SDC, whose ``at_mean_arrival``
 times the design once for every budget after the tree is built.
 
@@ -570,7 +573,8 @@ level-1 buffer, that each tap drives its own net, that partition gate p is
 under tap p, that every partition and bank-pair gate in the netlist clocks
 something under a tap, and that every ``core_clk`` register found by
 ``all_registers`` was reached by the walk. It does not check where the
-buffers are placed.
+buffers are placed. Which bank-pair gates hang under which tap is reported
+but not checked, because the pairs do not stand two above each column.
 
 Run it with ``make trunk-report``, which takes the same variables as
 ``make flat-timing``. It writes ``build/flat/trunk_report.txt`` and the
