@@ -701,11 +701,31 @@ exist.
 Results
 -------
 
-All figures are from placement, with ideal clocks and estimated parasitics
-(setup at the slow corner, hold at the fast corner, the functional SDC).
-Those of the top rest on the placed partition's abstract and on the SRAMs'
-typical-only views, so they are estimates. Nothing was run past detailed
-placement: no clock tree, routing or sign-off timing.
+The partition is routed to GDS (run P5) and signed off with misses (S1).
+The top has its trunk and trees (T7c), but its global route stopped with 4
+overflow on M6 (T7d), so it has no routing yet. The records are in runs/.
+
+.. list-table:: After the clock trees and routing
+   :header-rows: 1
+
+   * - Level and run
+     - Result
+   * - ``rxb_port``, P5 routed, timed by E1 with extracted parasitics
+     - setup +32.8 ps, hold -11.6 ps; 0 router violations; 32,065 cells,
+       5,525.6 um2, 54.8% of the core
+   * - ``rxb_port``, S1 sign-off
+     - slack, electrical and crossings fail (the last passes with the
+       entries it drafted); the rest that has finished passes
+   * - ``jesi_rxb``, T7c after the tree
+     - setup -98.9 ps on 63 endpoints, hold -7.8 ps; registers 396 to
+       625 ps at SS (placement estimates)
+   * - ``jesi_rxb``, T7d global route
+     - 4 overflow on M6 after 30 iterations in 48 minutes
+
+The tables below are from placement, with ideal clocks and estimated
+parasitics (setup at the slow corner, hold at the fast corner, the
+functional SDC). Those of the top rest on the placed partition's abstract
+and on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table:: After synthesis
    :header-rows: 1
