@@ -3,7 +3,8 @@
 # The column trees are built net by net, so registers on a short branch,
 # such as the gates' enable registers beside the taps, arrive well ahead of
 # the rest. Each leaf net whose registers arrive early gets one buffer a
-# round, ahead of its loads, until it is within half a stage of the target.
+# round, ahead of its loads or of their clock gate, until it is within half
+# a stage of the target.
 # The target is the 90th percentile of the top's registers at SS before any
 # balance, which the partitions' registers also reach. It is fixed, because
 # each round's buffers load the branches above and pull it up.
@@ -34,12 +35,17 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
 
   # Group the early registers by the net on their clock pin
   set groups [dict create]
+  set net_objects [dict create]
   foreach entry $latencies {
     lassign $entry pin latency
     set net [get_nets -of_objects $pin]
+    dict set net_objects [get_full_name $net] $net
     dict lappend groups [get_full_name $net] [list $pin $latency]
   }
-  set early 0
+
+  # Registers behind a clock gate are delayed ahead of the gate, on its
+  # clock pin, so that the gate's enable keeps its whole cycle
+  set loads [dict create]
   dict for {net members} $groups {
     set mean 0.0
     foreach member $members {
@@ -48,7 +54,17 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
     if { $mean >= $target - $balance_tolerance } {
       continue
     }
-    set pins [lmap member $members { lindex $member 0 }]
+    set driver [lindex [get_pins -of_objects [dict get $net_objects $net] -filter "direction==output"] 0]
+    if { $driver != "" && [string match "ICG*" [get_property [$driver instance] ref_name]] } {
+      set gate_clock [get_pins -of_objects [$driver instance] -filter "lib_pin_name==CLK"]
+      dict lappend loads [get_full_name [get_nets -of_objects $gate_clock]] $gate_clock
+    } else {
+      dict lappend loads $net {*}[lmap member $members { lindex $member 0 }]
+    }
+  }
+
+  set early 0
+  dict for {net pins} $loads {
     set x 0
     set y 0
     foreach pin $pins {

@@ -107,7 +107,9 @@ foreach iterm $sinks {
 utl::info FLW 941 "Moved $moved core_clk sinks to the four taps."
 
 # Stand each regional gate at its tap, with its enable register (and the
-# inverter after its QN) beside it.
+# inverter after its QN) beside it. A partition's gate hangs on its own
+# partition's tap, whichever tap was nearest to where placement left it (the
+# trunk report of T7c found gates 0 and 3 on taps 1 and 2).
 # The enable launches at full insertion delay, so only a short wire is left
 # between register and gate.
 proc enable_cells { gate } {
@@ -150,6 +152,11 @@ foreach entry $gates {
   set offset [expr { $kind == "port" ? 3.0 : ($index % 2 ? 9.0 : -9.0) }]
   set x [expr { [lindex $tap_x $column] + $offset }]
   $gate setLocation [um $x] [um $strip_y]
+  if { $kind == "port" } {
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect [lindex $tap_nets $index]
+  }
   set cells [enable_cells $gate]
   if { ![llength $cells] } {
     utl::warn FLW 943 "[$gate getName] has no enable register on its ENA pin."
