@@ -354,15 +354,23 @@ S1: first full sign-off of the partition
 ----------------------------------------
 
 ``signoff run`` on P5 (the base variant), with the crossings listed after
-its first pass:
+its first pass. Figures: setup +32.8 ps, the worst hold-type slack -56.4 ps
+(removal in shift mode), 11.853 mW, die 10,530 um2, core 10,078 um2, cells
+5,525.6 um2, wire 162,290 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - placement, size, structure, design, grid, lvs, parasitics, corners, equiv, routing, exceptions, constrained, clocks, sdc
-     - pass
+   * - lock, placement, size, structure, design, grid, lvs, parasitics, corners, equiv, routing, exceptions, constrained, clocks, sdc, coverage, power, bench, ir, drc, mutants
+     - pass (drc on 36 of the die's 112 windows; mutants: survivors on the reset synchroniser's first stage and on a CRC byte mask)
+   * - gatesim
+     - 0 of 24: from random seed 3 and from all ones, every run stops on the top RTL's assertion in ``rxb_group`` (a writer starts a cell without a held one); seeds 1 and 2 pass
+   * - rtl
+     - 17 of 7,381 registers differ, all of ``u_pause_timers``' ``timer[1]`` and ``tx_pause[1]``, and 16 netlist registers (``timer[0][16]`` to ``timer[0][31]``) have no RTL partner, which looks like a naming shift of the unpacked timer array
+   * - record
+     - no row yet in ``runs/signoff.csv`` (S2 runs with ``--record``)
    * - crossings
      - 2,497 unlisted at first; with the five entries that it drafted, 7 of 7 pass
    * - electrical
