@@ -434,3 +434,29 @@ and placed database, which the views rule no longer built once it read the
 routed database. The landing checks now ask for views from the placement
 (d14884b). Mutants: top 29 of 30 and 16 of 20, partition 28 of 30 and 20
 of 20.
+
+S2: the recorded sign-off of the partition
+------------------------------------------
+
+S2 repeated S1 with the committed configuration (crossings listed) and
+``--record``, which wrote ``signoff.csv``. 22 checks pass, crossings among
+them. Slack and electrical are open under their rows in
+``signoff/pending``. Gatesim and rtl fail as in S1: their rows were added
+to ``signoff/pending`` after S2 had started, so S2 counts them as failed
+rather than open.
+
+.. code-block:: text
+
+    figures: synth_cells=29750 die_area_um2=10530 core_area_um2=10078 cell_area_um2=5525.6
+             wire_length_um=1.6229e+05 power_mw=11.853 setup_slack_ns=0.032794
+             hold_slack_ns=-0.056399 timed_endpoints=30408
+    SIGNOFF FAIL rxb_port (not signed off): 22 passed; failed: gatesim, rtl; open: slack, electrical
+
+C4: landing checks after the pass
+---------------------------------
+
+``make ci`` on a clean clone of 0584323 (coverage in, the partition's views
+from its placement for the early checks, scan simulation on the placed
+partition): 11 passed, 0 failed. The later commits change records,
+documents and the top's clock-tree scripts, which the landing checks do not
+run.
