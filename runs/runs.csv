@@ -23,7 +23,7 @@ W3,rxb_port,power,aedbb99+,,,,,,,,,,placed P2 with wire estimates: idle 10.2% of
 W4,rxb_port,power,fceb8a0,,,,,,,,,,after the tree (estimated parasitics): idle 28.0%
 W6,both,power,2ecb4a8,,,,,,,,,,top after its tree with four W4 partitions: idle 36.6%
 W7,rxb_port,power,b14bfee,,,,,,,,,,routed P5 with its SPEF: idle 4.751 mW against 15.312 mW full load, 31.0%
-E1,rxb_port,eco,0584323~,32.8,,,-11.6,,,,,,ECO timing of P5: 25 hold buffers added; stopped in its detailed route; no variant written
+E1,rxb_port,eco,1f9efb9,32.8,,,-11.6,,,,,,ECO timing of P5: 25 hold buffers added; stopped in its detailed route; no variant written
 S1,rxb_port,sign-off,b14bfee,32.8,,,-56.4,,,32065,5526,54.8,full signoff run on P5 (base toml copy): crossings unlisted; gatesim rtl slack electrical fail
 T8,jesi_rxb,clock tree trial,55c39bb,,,,,,,,,,balance ahead of gates: 767 buffers; registers at SS 352.6-474.0 ps before repair
 S2,rxb_port,sign-off,55c39bb,32.8,,,-56.4,,,32065,5526,54.8,recorded full run: 22 pass; gatesim and rtl fail; slack and electrical open

@@ -15,8 +15,10 @@ hardened partition `rxb_port`, placed four times.
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
 below). The partition `rxb_port` is routed to GDS with no DRC violation from
-the router (run P5) and has had its first full `signoff run` (S1, S2); the
-misses stand in `signoff/pending`. The top `jesi_rxb` has its clock trunk and
+the router (run P5) and has had its first full `signoff run` (S1, and S2
+with its figures recorded in `runs/signoff.csv`): 22 checks pass, DRC and
+LVS among them, and the misses (slack, electrical, gate-level simulation,
+the RTL comparison) stand in `signoff/pending`. The top `jesi_rxb` has its clock trunk and
 trees (T7c), but its global route left an overflow of 4 on M6 after 30
 iterations (T7d), so it is not routed, and no top GDS, top sign-off, flat
 timing or trunk report exists yet.
@@ -49,7 +51,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Partition utilisation | 56% | 54.8% routed (5,525.6 um2 of cells in a 129.6 x 77.76 um core) | P5 (`make measure`) |
 | Channels between partitions | 12 um | 8.64 um | T5 (`make measure`) |
 | SLVT share of cells | 35% | 25.4% routed partition; 16.6% top after its tree | P5, T7c |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition in S2; top not routed | S2 |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (sign-off `ir` passes); top not routed | S2 |
 | Cells | plan 24,000 and 19,000 | 32,065 routed partition; 39,238 top after synthesis | P5, C1 |
 | Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
