@@ -40,7 +40,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Line rate, 64-byte frames on all four ports | 99.5% | 100.00% | bench at b14bfee (`workload`) |
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | 5 by construction; not printed by the bench, so `make latency` fails on it | |
-| Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% | `make coverage` at 4528d1c with the hold-off RTL |
+| Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup met; hold -12.7 ps on one scan input (S1, before the ECO); removal -56.4 ps on the core reset synchroniser in shift mode | S1, S2 |
 | Setup, top after its tree | 0 | -98.9 ps on 63 endpoints, most of them enables of cloned clock gates | T7c |
 | Hold, top after its tree | 0 | -7.8 ps after about 5,300 hold buffers | T7c |
