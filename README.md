@@ -41,12 +41,12 @@ setup at SS and hold at FF unless the row says otherwise.
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | 5 by construction; not printed by the bench, so `make latency` fails on it | |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup met; hold -12.7 ps on one scan input (S1, before the ECO); removal -56.4 ps on the core reset synchroniser in shift mode | S1, S2 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +32.8 ps; hold -12.7 ps on one scan input; removal -56.4 ps on the core reset synchroniser in shift mode | S1, S2 |
 | Setup, top after its tree | 0 | -98.9 ps on 63 endpoints, most of them enables of cloned clock gates | T7c |
 | Hold, top after its tree | 0 | -7.8 ps after about 5,300 hold buffers | T7c |
 | Global-route overflow of the top | 0 | 4 on M6 after 30 iterations | T7d |
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | top registers 396 to 625 ps at SS (T7c, placement estimates); partition: core 194 to 233 ps and rx 198 to 223 ps after its own pin | T7c, P5 |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | 153 to 225 ps per column at SS (T7c, placement estimates); domain and taps not measured on a routed top | T7c |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | taps within 4.9 ps; ungated regions up to 120 ps; domain 286 ps (registers 480 to 766 ps, partitions' included). Flat trunk report on the tree databases with estimated parasitics, not on a routed top | T7c (`make trunk-report`) |
 | Idle standard-cell power | 20% of full load | 31.0% on the routed partition (4.751 mW against 15.312 mW), led by its clock tree | W7 |
 | Partition utilisation | 56% | 54.8% routed (5,525.6 um2 of cells in a 129.6 x 77.76 um core) | P5 (`make measure`) |
 | Channels between partitions | 12 um | 8.64 um | T5 (`make measure`) |
