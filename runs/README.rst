@@ -413,6 +413,14 @@ after the balance. A failed earlier attempt (T7b) had left the scan chain
 list empty, so T7c re-ordered no chain; the list is now replaced only when
 the re-ordering ends.
 
+The trunk report, run flat on T7c's tree database and the partition's
+with estimated parasitics, found the taps within 4.9 ps of each other
+(199.4 to 204.3 ps), but the ungated regions of columns 1 and 2 at 112 and
+120 ps of skew, the whole domain at 286 ps (registers 480 to 766 ps,
+partitions' included) and partition gates 0 and 3 on taps 1 and 2. The
+floorplan also puts three bank pairs over column 0 and one over column 1,
+where the specification plans two over each.
+
 T7d's global route ran its 30 extra iterations in 48 minutes and stopped
 with overflow on M6 (GRT-0116):
 
