@@ -1128,8 +1128,11 @@ module jesi_rxb_tb;
 
   task automatic xoff_case(int p, int i, int threshold, int xon, int total);
     rxb_frame frames[$];
+    rxb_frame previous;
+    rxb_frame crossing;
     realtime reached;
     realtime rise;
+    int most;
     int base;
     say($sformatf("XOFF on port %0d priority %0d at %0d cells", p, i, threshold));
     pri_en_value[p] = ~(8'h01 << i);
@@ -1143,6 +1146,24 @@ module jesi_rxb_tb;
       bench_fail($sformatf("tx%0d_xoff[%0d] rose %0d core cycles after the block of the cell", p, i,
                            cycles_between(reached, rise)));
     say($sformatf("tx%0d_xoff[%0d] rose %0d core cycles after the block of the cell", p, i, cycles_between(reached, rise)));
+
+    // bound the allocation by the ACK of the frame before
+    // The allocation is not at the pins. The frame before ends ahead of this
+    // frame's first request, and the engine answers an end on tx_ack three
+    // cycles after it takes it, so the allocation comes no earlier than two
+    // cycles after that ACK and the figure is an upper bound.
+    previous = frames[threshold - 2];
+    crossing = frames[threshold - 1];
+    if (!previous.acked || previous.sends != 1 || crossing.sends != 1)
+      bench_fail($sformatf("tx%0d_xoff[%0d]: frames seq %0d and %0d were not each sent once, the first ACKed", p, i,
+                           previous.seq, crossing.seq));
+    most = cycles_between(previous.acked_time, rise) + 2;
+    if (most < 1) bench_fail($sformatf("tx%0d_xoff[%0d] rose before the allocation of the cell", p, i));
+    if (most > xoff_latency_max) xoff_latency_max = most;
+    if (most > XOFF_ALLOCATION_LIMIT)
+      bench_fail($sformatf("tx%0d_xoff[%0d] rose up to %0d core cycles after the allocation of the cell (limit %0d)", p,
+                           i, most, XOFF_ALLOCATION_LIMIT));
+    say($sformatf("tx%0d_xoff[%0d] rose at most %0d core cycles after the allocation of the cell", p, i, most));
     for (int j = 0; j < PRIOS; j++) if (j != i && xoff_seen[p][j]) bench_fail($sformatf("tx%0d_xoff[%0d] high", p, j));
 
     // read slowly and watch the fall at XON
@@ -2706,6 +2727,7 @@ module jesi_rxb_tb;
 
     check_errored();
     $display("FIGURE ack_latency_max_cycles %0d", ack_latency_max);
+    if (xoff_latency_max >= 0) $display("FIGURE xoff_latency_max_cycles %0d", xoff_latency_max);
     $display("FIGURE cycles %0d", core_cycles);
     say($sformatf("%0d retry messages, %0d NACKs", message_total, nack_total));
     if (!bench_failed) $display("BENCH PASS");

@@ -9,6 +9,7 @@ package rxb_tb_pkg;
   localparam int MAX_LENGTH = 9216;
   localparam int ACK_LIMIT = 24;
   localparam int XOFF_LIMIT = 30;
+  localparam int XOFF_ALLOCATION_LIMIT = 6;
   localparam int PAUSE_LIMIT = 24;
   localparam int UNCERTAIN_LIMIT = 600;
 
@@ -66,6 +67,7 @@ package rxb_tb_pkg;
   bit nack_forbidden = 0;
   int deadline_cycles = ACK_LIMIT;
   int ack_latency_max = 0;
+  int xoff_latency_max = -1;
   int nack_total = 0;
   int message_total = 0;
   bit bench_failed = 0;
