@@ -10,7 +10,7 @@ import sys
 
 # Limit in core cycles, and whether every run must print the figure
 LIMITS = {"ack_latency_max_cycles": (24, True), "xoff_latency_max_cycles": (6, False)}
-XOFF_AT_PIN = re.compile(r"tx(\d)_xoff\[(\d)\] rose (\d+) core cycles after the block of the cell")
+XOFF_RISE = re.compile(r"tx(\d)_xoff\[(\d)\] rose at most (\d+) core cycles after the allocation of the cell")
 
 
 def main():
@@ -50,7 +50,7 @@ def main():
                 figures[figure] = float(value)
             except ValueError:
                 verdict(False, f"latency: {name}: cannot read FIGURE {figure} {value}")
-        runs[name] = {"figures": figures, "passed": "BENCH PASS" in text, "xoff_pins": XOFF_AT_PIN.findall(text)}
+        runs[name] = {"figures": figures, "passed": "BENCH PASS" in text, "xoff_rises": XOFF_RISE.findall(text)}
         if not runs[name]["passed"]:
             verdict(False, f"latency: {name}: the run did not end with BENCH PASS")
 
@@ -68,22 +68,38 @@ def main():
         print(f"FIGURE {figure} {values[worst]:g}")
         verdict(values[worst] <= limit, f"{figure}: {values[worst]:g} core cycles in {worst} (limit {limit})")
 
-    # Compare the worst ACK latency with the bench's own report
+    # Compare each worst figure with the bench's own report
     report_path = os.path.join(args.out, "report.json")
-    ack = [run["figures"]["ack_latency_max_cycles"] for run in runs.values() if "ack_latency_max_cycles" in run["figures"]]
+    reported = {}
     if not os.path.isfile(report_path):
         verdict(False, f"latency: {report_path} is missing")
     else:
         with open(report_path) as handle:
-            reported = json.load(handle).get("figures", {}).get("bench_max_ack_latency_max_cycles")
-        verdict(reported is not None and ack and reported == max(ack),
-                f"latency: report.json gives {reported} as the worst ACK latency, the logs {max(ack) if ack else None}")
+            reported = json.load(handle).get("figures", {})
+    for figure in LIMITS:
+        logged = [run["figures"][figure] for run in runs.values() if figure in run["figures"]]
+        if not logged or not os.path.isfile(report_path):
+            continue
+        value = reported.get(f"bench_max_{figure}")
+        verdict(value is not None and value == max(logged),
+                f"latency: report.json gives {value} as the worst {figure}, the logs {max(logged)}")
 
-    # Show the XOFF rise at the pin, which the bench times from the PCS block of the cell
+    # Check every XOFF rise against its run's figure and the limit
+    limit = LIMITS["xoff_latency_max_cycles"][0]
     for name, run in sorted(runs.items()):
-        for port, priority, cycles in run["xoff_pins"]:
-            print(f"latency: {name}: tx{port}_xoff[{priority}] rose {cycles} core cycles after the PCS block "
-                  f"(not from the allocation)")
+        rises = run["xoff_rises"]
+        figure = run["figures"].get("xoff_latency_max_cycles")
+        if not rises and figure is None:
+            continue
+        for port, priority, cycles in rises:
+            print(f"latency: {name}: tx{port}_xoff[{priority}] rose at most {cycles} core cycles after the allocation")
+        worst = max((int(cycles) for _, _, cycles in rises), default=None)
+        verdict(worst is not None and figure == worst,
+                f"latency: {name}: {len(rises)} XOFF rises, worst {worst}, against FIGURE xoff_latency_max_cycles {figure}")
+        for port, priority, cycles in rises:
+            if int(cycles) > limit:
+                verdict(False, f"latency: {name}: tx{port}_xoff[{priority}] rose up to {cycles} core cycles after "
+                        f"the allocation (limit {limit})")
     finish()
 
 

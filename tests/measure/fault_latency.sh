@@ -38,20 +38,29 @@ expect() {
   fi
 }
 
-# Give every run an XOFF figure within the limit, so that only the planted fault fails
-add_xoff='for log in run.*.log; do sed -i "s/^FIGURE cycles /FIGURE xoff_latency_max_cycles 5\nFIGURE cycles /" $log; done'
+make_case complete ":"
+expect complete 0 "^PASS xoff_latency_max_cycles: "
 
-make_case complete "$add_xoff"
-expect complete 0 "^PASS xoff_latency_max_cycles: 5 "
-
-make_case ack_over_limit "$add_xoff; sed -i 's/^FIGURE ack_latency_max_cycles .*/FIGURE ack_latency_max_cycles 25/' run.test=lengths.log"
+make_case ack_over_limit "sed -i 's/^FIGURE ack_latency_max_cycles .*/FIGURE ack_latency_max_cycles 25/' run.test=lengths.log"
 expect ack_over_limit 1 "^FAIL ack_latency_max_cycles: 25 core cycles in lengths"
 
-make_case ack_missing "$add_xoff; sed -i '/^FIGURE ack_latency_max_cycles/d' run.test=workload.log"
+make_case ack_missing "sed -i '/^FIGURE ack_latency_max_cycles/d' run.test=workload.log"
 expect ack_missing 1 "^FAIL ack_latency_max_cycles: missing from the runs workload"
 
-make_case xoff_over_limit "$add_xoff; sed -i 's/^FIGURE xoff_latency_max_cycles .*/FIGURE xoff_latency_max_cycles 7/' run.test=pause.log"
+# Raise the first rise of the pause run and its figure together
+rise='rose at most [0-9]* core cycles after the allocation'
+make_case xoff_over_limit "sed -i -e '0,/$rise/s//rose at most 7 core cycles after the allocation/' \
+  -e 's/^FIGURE xoff_latency_max_cycles .*/FIGURE xoff_latency_max_cycles 7/' run.test=pause.log"
 expect xoff_over_limit 1 "^FAIL xoff_latency_max_cycles: 7 core cycles in pause"
+
+make_case xoff_missing "sed -i '/^FIGURE xoff_latency_max_cycles/d' run.test=pause.log"
+expect xoff_missing 1 "^FAIL xoff_latency_max_cycles: no run prints it"
+
+make_case xoff_rise_over_figure "sed -i '0,/$rise/s//rose at most 7 core cycles after the allocation/' run.test=pause.log"
+expect xoff_rise_over_figure 1 "^FAIL latency: pause: .* worst 7, against FIGURE xoff_latency_max_cycles"
+
+make_case xoff_rises_missing "sed -i '/$rise/d' run.test=pause.log"
+expect xoff_rises_missing 1 "^FAIL latency: pause: 0 XOFF rises"
 
 make_case no_runs "rm -f run.*.log"
 expect no_runs 1 "^FAIL latency: no run log"
