@@ -950,18 +950,23 @@ last PCS block of a frame to its ACK or NACK on ``tx<p>_ack_*``. The script
 takes the worst run, fails over 24 or when a run lacks the figure, and checks
 it against ``bench_max_ack_latency_max_cycles`` in ``report.json``.
 
-For XOFF the script expects ``FIGURE xoff_latency_max_cycles``, the core
+For XOFF the script expects ``FIGURE xoff_latency_max_cycles`` in at least
+one run, with a limit of 6. The ``pause`` run prints it as the most core
 cycles from the allocation that reaches a threshold to the rise of
-``tx<p>_xoff``, in at least one run, with a limit of 6. The bench does not
-print that figure yet. It prints only the rise counted from the PCS block of
-the cell (``pause`` run, bound 30 in the bench), which the script lists
-without judging it. Until the bench prints the allocation figure,
-``make latency`` fails on XOFF.
+``tx<p>_xoff``.
+The allocation is not at the pins, so the figure is the bench's upper bound
+(Jesi-RXB testbench, XOFF latency). The script also reads each line
+``tx<p>_xoff[i] rose at most n core cycles after the allocation of the
+cell``, fails when one is over 6 or when the worst of a run differs from
+its figure, and checks the worst figure against
+``bench_max_xoff_latency_max_cycles`` in ``report.json``. The rise that the
+bench also prints from the PCS block of the cell is not read.
 
 ``make latency-fault`` runs the script on edited copies of a bench run and
-passes when it gives the expected verdict on each: a complete run with an
-XOFF figure of 5 passes, and an ACK latency of 25, a missing ACK figure, an
-XOFF latency of 7 and a folder without logs each fail.
+passes when it gives the expected verdict on each: the run as it is passes,
+and these fail: an ACK latency of 25, a missing ACK figure, an XOFF rise and
+figure of 7, a missing XOFF figure, one XOFF rise of 7 under a figure of 6,
+a run with its XOFF figure but no rise, and a folder without logs.
 
 Results of the measures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1033,12 +1038,12 @@ Results of the measures
    * - ACK latency
      - 23 core cycles (``lengths``), 20 in ``workload``
      - 24
-     - bench of commit aedbb99
+     - B2
    * - XOFF latency from the allocation
-     - not printed by the bench
+     - at most 6 core cycles in each of the three cases (``pause``)
      - 6
-     - bench of commit aedbb99
+     - B2
 
-``make measure-fault`` (5 passed), ``make latency-fault`` (5 passed) and
+``make measure-fault`` (5 passed), ``make latency-fault`` (8 passed in B2) and
 both fault cases of the scan shift passed on the placed inputs. The top has
 no routed database yet, so its routed figures are still to be measured.

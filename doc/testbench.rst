@@ -229,8 +229,10 @@ Runs
      - XOFF and XON at 48 and 32 cells, at programmed 10 and 4, and at 6 and
        10 where XOFF wins: the rise within 30 core cycles of the block carrying
        the first byte of the cell that reaches the threshold and not before
-       it, the fall at XON (below XOFF in the last case) with the reader
-       paced. PAUSE and PFC frames in traffic (timers of 90, 20 to 90
+       it, and at most 6 core cycles after that cell's allocation (see `XOFF
+       latency`_), the fall at XON (below XOFF in the last case) with the
+       reader paced. Prints ``FIGURE xoff_latency_max_cycles``. PAUSE and PFC
+       frames in traffic (timers of 90, 20 to 90
        quanta, 5.76 core cycles each), a time of zero, and a PAUSE with a bad
        FCS, a 60-byte PFC and opcode 0x0002 that must not act. PFC and PAUSE
        inside a replay window act within 24 cycles and add no NACK.
@@ -413,6 +415,38 @@ port start, frame seq 199 waiting`` (sign-off bench runs of both levels at
 commit 4528d1c). The other eleven runs pass. When the specification gives
 the hold-off, set ``restart_holdoff_cycles`` in tb/rxb_tb_pkg.sv to its
 length.
+
+XOFF latency
+------------
+
+``tx<p>_xoff[i]`` must rise within 6 core cycles of the allocation that
+brings the count to ``XOFF_THRESHOLD``. The allocation is made inside the
+top, so the bench bounds its cycle from the pins. Each XOFF case of the
+``pause`` run sends 64-byte frames of one priority, so the cell that reaches
+the threshold is the first and only cell of its frame. Two rules fix the
+earliest cycle of its allocation:
+
+* The partition ends a data frame before the next frame's first admission
+  request (Jesi-RXB interface, Frame ends).
+* The engine takes a request or a frame end one cycle after the partition
+  pins and registers its outputs (Jesi-RXB specification, Interfaces inside
+  the top), so the ACK of a frame is on ``tx<p>_ack_*`` three cycles after the
+  engine took the frame's end.
+
+The allocation therefore comes at least two cycles after the ACK of the frame
+before. The bench takes the cycles from that ACK to the rise, plus 2, as the
+latency, prints it for each case as ``tx<p>_xoff[i] rose at most n core
+cycles after the allocation of the cell``, and fails above 6. The run prints
+the worst case as ``FIGURE xoff_latency_max_cycles``, which ``make latency``
+reads.
+
+This is an upper bound. It is loose by the gap between the end of the frame
+before and the next first request beyond the one cycle the rule allows, about
+two cycles with back-to-back 64-byte frames on the present RTL. The RTL rises
+4 cycles after the allocation (the count, the compare, the top's relay and the
+partition's output flop), and every case reads 6, exactly the limit (run B2).
+A change in the receive path or in the traffic of these cases can raise the
+bound, and fail the run, with no change to XOFF.
 
 Decisions the specification leaves open
 ---------------------------------------
