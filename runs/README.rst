@@ -468,3 +468,61 @@ from its placement for the early checks, scan simulation on the placed
 partition): 11 passed, 0 failed. The later commits change records,
 documents and the top's clock-tree scripts, which the landing checks do not
 run.
+
+B2: XOFF latency from the allocation
+------------------------------------
+
+``make latency`` failed on XOFF because no run printed
+``xoff_latency_max_cycles``. The bench gave the rise only from the PCS block
+of the cell that reaches the threshold (20 to 22 cycles, bound 30), and the
+script matched that line, while the limit of 6 counts from the allocation.
+The allocation is not at the pins. The ``pause`` run now bounds it from the
+ACK of the frame before, which the rules on frame ends and on the engine's
+registers place at least two cycles ahead of it (Jesi-RXB testbench, XOFF
+latency), and fails above 6. The script reads the new lines and checks them
+against the run's figure and ``report.json``.
+
+``make bench`` on 4ed8b71 passed at both levels (lock, design and bench, 20
+of 20 items at the top, 16 of 16 for the partition), with
+``bench_xoff_latency_max_cycles=6`` in both reports:
+
+.. code-block:: text
+
+    pause: tx0_xoff[2] rose 20 core cycles after the block of the cell
+    pause: tx0_xoff[2] rose at most 6 core cycles after the allocation of the cell
+    pause: tx3_xoff[7] rose at most 6 core cycles after the allocation of the cell
+    pause: tx1_xoff[3] rose at most 6 core cycles after the allocation of the cell
+    PASS xoff_latency_max_cycles: 6 core cycles in pause (limit 6)
+    5 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (bench of efd40c4)
+     - After (bench of 4ed8b71)
+   * - ``make latency``
+     - 2 passed, 1 failed: no run prints ``xoff_latency_max_cycles``
+     - 5 passed, 0 failed
+   * - XOFF, port 0 priority 2, port 3 priority 7, port 1 priority 3
+     - not printed
+     - at most 6, 6 and 6 core cycles after the allocation
+   * - ACK latency, worst run
+     - 23 (``lengths``)
+     - 23 (``lengths``)
+   * - ``make latency-fault``
+     - 5 passed
+     - 8 passed
+
+The bound sits at the limit while the RTL takes 4 cycles. A copy of the
+bench with a probe on the engine's ``allocate`` gave 4 in each case; it is
+not kept, because the bench may not reach inside the design. The bound also
+depends on the traffic before the cell: with one more 64-byte frame of
+another priority ahead of it, the same RTL read 8 and the run failed. The
+``pause`` run with seeds 1 to 5, 7 and 11 read 6 in every case. With random
+initial values (``+verilator+rand+reset+2``), seeds 3 and 5 stopped at time
+zero on the RTL assertions in ``rxb_group`` and ``rxb_alloc``, as they do on
+the bench of efd40c4 (the ``rxb_port:gatesim`` row of ``signoff/pending``),
+so those two were read with zero initial values. Coverage and mutants were
+not run, since the RTL is unchanged, and the gate-level runs were not
+repeated.
