@@ -51,6 +51,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = flow/scripts/fastroute_top.tcl
+export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/grt_top_pre.tcl
 export PRE_FINAL_REPORT_TCL  = flow/scripts/layer_rc.tcl
 
 # Scan

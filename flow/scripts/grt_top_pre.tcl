@@ -1,0 +1,9 @@
+# Top global route layers
+
+# Give M6 and M7 every track. After the tree (T7d) M6 overflowed by 4 in
+# three gcells at the memory row's lower edge, where the SRAM straps leave it
+# four to seven tracks, and the router asked for no adjustment (GRT-0704).
+# The floorplan stores fastroute_top.tcl, so the values are set again here.
+foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
