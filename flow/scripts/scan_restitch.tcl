@@ -74,34 +74,45 @@ foreach index [lsort -integer [array names scan_chain]] {
   set members [concat {*}$order]
 
   # Find the chain's present ends from its wiring, not from the list, which
-  # an earlier run of this script may have written: the entry is the one SI
-  # net that no member drives, and the last register is the one whose QN
-  # feeds no member's SI
+  # an earlier run of this script may have written. Placement repair puts
+  # buffers into shift paths, so each SI net is traced back through them:
+  # the entry is the one SI net that no member drives, and the last register
+  # is the one member that drives no SI.
   set member_set [dict create]
   foreach name $names {
     dict set member_set $name 1
   }
-  set entry_net NULL
-  set old_last ""
+  set entries {}
+  set drivers [dict create]
   foreach name $names {
-    set inst [$block findInst $name]
-    set si_net [[$inst findITerm SI] getNet]
-    set driver [$si_net getFirstOutput]
-    if { $driver == "NULL" || ![dict exists $member_set [[$driver getInst] getName]] } {
-      set entry_net $si_net
-    }
-    set feeds 0
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if { [[$iterm getMTerm] getName] == "SI" && [dict exists $member_set [[$iterm getInst] getName]] } {
-        set feeds 1
-      }
-    }
-    if { !$feeds } {
-      set old_last $name
+    set si_net [[[$block findInst $name] findITerm SI] getNet]
+    set source [scan_driving_register $si_net]
+    if { $source == "NULL" || ![dict exists $member_set [$source getName]] } {
+      lappend entries $si_net
+    } else {
+      dict set drivers [$source getName] 1
     }
   }
-  if { $entry_net == "NULL" || $old_last == "" } {
-    utl::error FLW 953 "Chain $index has no clear entry or end."
+  set ends {}
+  foreach name $names {
+    if { ![dict exists $drivers $name] } {
+      lappend ends $name
+    }
+  }
+  if { [llength $entries] != 1 || [llength $ends] != 1 } {
+    utl::error FLW 953 "Chain $index has [llength $entries] entries and [llength $ends] ends."
+  }
+  set entry_net [lindex $entries 0]
+  set old_last [lindex $ends 0]
+
+  # Check that the entry comes from the chain's own scan_in port
+  set net $entry_net
+  while { [$net getBTermCount] == 0 && [$net getFirstOutput] != "NULL" \
+    && [scan_is_buffer [[$net getFirstOutput] getInst]] } {
+    set net [[scan_first_input [[$net getFirstOutput] getInst]] getNet]
+  }
+  if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_in\[$index\]"] < 0 } {
+    utl::error FLW 955 "Chain $index does not start at scan_in\[$index\]."
   }
 
   # Find the pin that carries the old last register toward scan_out, through
