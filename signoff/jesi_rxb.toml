@@ -19,6 +19,45 @@ lef = "build/rxb_port/views/rxb_port.lef"
 gds = "build/rxb_port/views/rxb_port.gds"
 lib = { slow = "build/rxb_port/views/rxb_port_slow.lib", fast = "build/rxb_port/views/rxb_port_fast.lib", typical = "build/rxb_port/views/rxb_port_typical.lib" }
 
+# Crossings between ring_clk and core_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack", "u_ring.req"]
+reason = "the ring node's request and the register block's acknowledge each pass a two-flop synchroniser (rxb_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "the ring node reads whether the core is out of reset through a two-flop synchroniser (rxb_sync) in ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.addr", "u_ring.held_header[15]", "u_ring.wdata"]
+reason = "the ring node holds address, write bit and data unchanged from before it raises its request until the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata"]
+reason = "the register block holds its read data unchanged from before it raises its acknowledge until the synchronised request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring_rst_n is asserted asynchronously and released through rxb_reset_sync in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core_rst_n is asserted asynchronously and released through rxb_reset_sync in core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
+reason = "each partition releases its resets through its own rxb_reset_sync, which the partition's sign-off judges as reset crossings"
+
 # Scan ports stand in the RTL with outputs tied low, and the chains are
 # stitched after placement
 [[inserted]]
