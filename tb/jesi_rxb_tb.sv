@@ -9,9 +9,9 @@ module jesi_rxb_tb;
   logic core_clk = 0;
   logic ring_clk = 0;
   logic rx_clk [PORTS] = '{default: 1'b0};
-  logic core_rst_n = 0;
-  logic ring_rst_n = 0;
-  logic rx_rst_n [PORTS] = '{default: 1'b0};
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+  logic rx_rst_n [PORTS] = '{default: 1'b1};
 
   // PCS lanes and retry outputs
   logic [131:0] pcs_data [PORTS] = '{default: '0};
@@ -181,6 +181,16 @@ module jesi_rxb_tb;
   task automatic say(string text);
     $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
   endtask
+
+  // Assert every reset just after time zero, ahead of the first clock edge at 0.3 ns. A reset that
+  // is low from the start gives the synchronisers' asynchronous clears no edge, and they would keep
+  // their power-up value up to the first clock edge.
+  initial begin : power_on_reset
+    #0.05;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    rx_rst_n = '{default: 1'b0};
+  end
 
   // Clocks
 
