@@ -468,3 +468,53 @@ from its placement for the early checks, scan simulation on the placed
 partition): 11 passed, 0 failed. The later commits change records,
 documents and the top's clock-tree scripts, which the landing checks do not
 run.
+
+S2g: gate-level simulation with the resets asserted after time zero
+-------------------------------------------------------------------
+
+In S1 and S2 every run from seed 3 or from all ones stopped at the first
+``core_clk`` edge (0.3 ns), before any reset had acted. The bench held its
+resets low from time zero, so the asynchronous clears of the reset
+synchronisers (``rxb_reset_sync``) never saw a falling edge, and the
+synchronised core reset kept its random start value up to that edge. From
+seed 3 it started high, and the top's check in ``rxb_group`` compared a
+random ``pin_cell_start`` with random held-cell counts. From all ones the
+check of a cell freed twice in ``rxb_alloc`` (line 187) tripped first, at the
+same edge. The RTL alone, with no netlist in it, stops in the same way from
+the same start, so the partition's netlist plays no part:
+
+.. code-block:: text
+
+    [0.000] clk->0 rst_n=1 start=01 held=00     probe on g_group[1], seed 3, RTL only
+    [0.300] tb core_clk=1 core_rst_n=0 ready=1
+    [0] %Error: rxb_group.sv:283: Assertion failed in jesi_rxb_tb.dut.g_group[1].u_group.unnamedblk14
+
+In silicon a reset held low from power-up clears the synchronisers at once,
+so this was a fault of the bench and not of the design or the check. The
+bench now starts its resets high and asserts them at 0.05 ns, ahead of every
+clock edge (a85ab31), and the synchronised core reset falls at 0.05 ns from
+every start. S2g ran ``signoff run --only gatesim`` on the netlists of S2
+(P5's synthesised and routed netlists) with that bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - Runs passed
+     - Items passed
+   * - S2
+     - resets low from time zero
+     - 48 of 96 (seeds 1 and 2 only)
+     - 0 of 24
+   * - S2g
+     - resets asserted at 0.05 ns
+     - 96 of 96
+     - 24 of 24
+
+S2g failed only on the pending row of gate-level simulation, under which
+nothing failed any more, so the row is removed. The bench at both levels
+passes with the change (``--only design,bench``, 12 runs at each level),
+with the same figures as S2 (``bench_cycles`` 12,429, ACK latency at most
+20 cycles). The partition's coverage check passes on it (99.2% of lines,
+98.9% of branches). Mutants were not run again on the changed bench.

@@ -28,3 +28,4 @@ S1,rxb_port,sign-off,b14bfee,32.8,,,-56.4,,,32065,5526,54.8,full signoff run on 
 T8,jesi_rxb,clock tree trial,55c39bb,,,,,,,,,,balance ahead of gates: 767 buffers; registers at SS 352.6-474.0 ps before repair
 S2,rxb_port,sign-off,55c39bb,32.8,,,-56.4,,,32065,5526,54.8,recorded full run: 22 pass; gatesim and rtl fail; slack and electrical open
 C4,both,landing checks,0584323,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
+S2g,rxb_port,gate-level simulation,a85ab31,,,,,,,32065,5526,54.8,signoff --only gatesim on the netlists of S2 with the resets asserted at 0.05 ns: 96 of 96 runs and 24 of 24 items pass; bench passes at both levels
