@@ -518,3 +518,81 @@ passes with the change (``--only design,bench``, 12 runs at each level),
 with the same figures as S2 (``bench_cycles`` 12,429, ACK latency at most
 20 cycles). The partition's coverage check passes on it (99.2% of lines,
 98.9% of branches). Mutants were not run again on the changed bench.
+
+N1: synthesis with the pause timers mapped per word
+---------------------------------------------------
+
+The rtl check of S1 and S2 found 17 registers of ``u_pause_timers`` that
+differ from the RTL, and 16 that have no partner. The timers are an
+unpacked array ``timer[8]`` of 16 bits, each word loaded by its own process.
+Synthesis makes a memory of it and merges the eight write ports into two
+ports four words wide, and ``memory_map`` then names one register per wide
+row:
+
+.. code-block:: text
+
+    Widening base width of memory timer in module rxb_pause_timers by factor 4.
+    Mapping memory \timer in module \rxb_pause_timers:
+      created 2 $dff cells and 0 static cells of width 64.
+
+The fan-in of each register in P5's netlist shows which RTL word it holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist register
+     - Loads from
+     - RTL register
+   * - ``timer[0][0]`` to ``[15]``
+     - ``load_time[15:0]``, ``load_mask[0]``
+     - ``timer[0]``
+   * - ``timer[0][16]`` to ``[31]``
+     - ``load_time[31:16]``, ``load_mask[1]``
+     - ``timer[1]``
+   * - ``timer[1][0]`` to ``[15]``
+     - ``load_time[79:64]``, ``load_mask[4]``
+     - ``timer[4]``
+   * - ``timer[r][b]`` in general
+     - ``load_time[64r + b]``
+     - ``timer[4r + b/16][b mod 16]``
+
+The logic is right (all 271 outputs are proved equal to the RTL in S2), but
+``timer[1][0]`` to ``[15]`` meet the RTL's ``timer[1]`` by name. Those 16
+registers and ``tx_pause[1]``, which follows the RTL's ``timer[1]``, then
+differ, and the netlist's ``timer[0][16]`` to ``[31]`` are left with no
+partner. The signoff guide asks for flip-flops that keep their RTL names, so
+the fault lies in the names that the flow gives them and not in the check.
+
+N1 synthesised the partition in the build folder, from the frozen RTL, with
+these lines after ``hierarchy`` in ``flow/scripts/synth.tcl``:
+
+.. code-block:: tcl
+
+    # Map the pause timers to registers at once, one per word
+    yosys proc rxb_pause_timers*
+    opt_clean rxb_pause_timers*
+    memory -nowiden rxb_pause_timers*
+
+A control synthesis with the committed script reproduced P5's
+``1_2_yosys.v`` byte for byte. N1 keeps the same 7,377 flip-flops, and
+only the timer registers change their names: they now read ``timer[0]`` to
+``timer[7]``, 16 bits each, and every one holds the RTL word of its name.
+ABC maps the counters, the sequence check and the cell stage a little
+differently, so N1 holds 29,595 cells against 29,750. The rtl check on N1's
+synthesised netlist (``--only rtl``, no layout) passes every item, and the
+34 compare points in the CRC that the proof leaves open rest on the random
+runs:
+
+.. code-block:: text
+
+    pass outputs: 271 of 271 outputs proved equal to the RTL
+    pass registers: 7347 of 7381 registers' next states proved equal to the RTL
+    pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+It failed only on the pending row, which still stands for P5's layout. The
+same change without the module selection (``memory -nowiden`` on the whole
+design) also gave the RTL's names, but changed the CDC FIFO's logic
+(7,832 cells against 7,709). Because the change needs a new synthesis and
+layout of the routed partition, it is not committed. The next full run of
+the partition must take it, and then remove the pending row of the rtl
+check.

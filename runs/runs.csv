@@ -29,3 +29,4 @@ T8,jesi_rxb,clock tree trial,55c39bb,,,,,,,,,,balance ahead of gates: 767 buffer
 S2,rxb_port,sign-off,55c39bb,32.8,,,-56.4,,,32065,5526,54.8,recorded full run: 22 pass; gatesim and rtl fail; slack and electrical open
 C4,both,landing checks,0584323,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
 S2g,rxb_port,gate-level simulation,a85ab31,,,,,,,32065,5526,54.8,signoff --only gatesim on the netlists of S2 with the resets asserted at 0.05 ns: 96 of 96 runs and 24 of 24 items pass; bench passes at both levels
+N1,rxb_port,synthesis trial,a85ab31+,,,,,,,29595,4254,,pause timers mapped per word ahead of synth (not committed): timer registers keep the RTL's names and the rtl check on the synthesised netlist passes every item; control synthesis reproduces P5's exactly
