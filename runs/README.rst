@@ -526,3 +526,131 @@ the bench of efd40c4 (the ``rxb_port:gatesim`` row of ``signoff/pending``),
 so those two were read with zero initial values. Coverage and mutants were
 not run, since the RTL is unchanged, and the gate-level runs were not
 repeated.
+
+S2g: gate-level simulation with the resets asserted after time zero
+-------------------------------------------------------------------
+
+In S1 and S2 every run from seed 3 or from all ones stopped at the first
+``core_clk`` edge (0.3 ns), before any reset had acted. The bench held its
+resets low from time zero, so the asynchronous clears of the reset
+synchronisers (``rxb_reset_sync``) never saw a falling edge, and the
+synchronised core reset kept its random start value up to that edge. From
+seed 3 it started high, and the top's check in ``rxb_group`` compared a
+random ``pin_cell_start`` with random held-cell counts. From all ones the
+check of a cell freed twice in ``rxb_alloc`` (line 187) tripped first, at the
+same edge. The RTL alone, with no netlist in it, stops in the same way from
+the same start, so the partition's netlist plays no part:
+
+.. code-block:: text
+
+    [0.000] clk->0 rst_n=1 start=01 held=00     probe on g_group[1], seed 3, RTL only
+    [0.300] tb core_clk=1 core_rst_n=0 ready=1
+    [0] %Error: rxb_group.sv:283: Assertion failed in jesi_rxb_tb.dut.g_group[1].u_group.unnamedblk14
+
+In silicon a reset held low from power-up clears the synchronisers at once,
+so this was a fault of the bench and not of the design or the check. The
+bench now starts its resets high and asserts them at 0.05 ns, ahead of every
+clock edge (a85ab31), and the synchronised core reset falls at 0.05 ns from
+every start. S2g ran ``signoff run --only gatesim`` on the netlists of S2
+(P5's synthesised and routed netlists) with that bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - Runs passed
+     - Items passed
+   * - S2
+     - resets low from time zero
+     - 48 of 96 (seeds 1 and 2 only)
+     - 0 of 24
+   * - S2g
+     - resets asserted at 0.05 ns
+     - 96 of 96
+     - 24 of 24
+
+S2g failed only on the pending row of gate-level simulation, under which
+nothing failed any more, so the row is removed. The bench at both levels
+passes with the change (``--only design,bench``, 12 runs at each level),
+with the same figures as S2 (``bench_cycles`` 12,429, ACK latency at most
+20 cycles). The partition's coverage check passes on it (99.2% of lines,
+98.9% of branches). Mutants were not run again on the changed bench.
+
+N1: synthesis with the pause timers mapped per word
+---------------------------------------------------
+
+The rtl check of S1 and S2 found 17 registers of ``u_pause_timers`` that
+differ from the RTL, and 16 that have no partner. The timers are an
+unpacked array ``timer[8]`` of 16 bits, each word loaded by its own process.
+Synthesis makes a memory of it and merges the eight write ports into two
+ports four words wide, and ``memory_map`` then names one register per wide
+row:
+
+.. code-block:: text
+
+    Widening base width of memory timer in module rxb_pause_timers by factor 4.
+    Mapping memory \timer in module \rxb_pause_timers:
+      created 2 $dff cells and 0 static cells of width 64.
+
+The fan-in of each register in P5's netlist shows which RTL word it holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist register
+     - Loads from
+     - RTL register
+   * - ``timer[0][0]`` to ``[15]``
+     - ``load_time[15:0]``, ``load_mask[0]``
+     - ``timer[0]``
+   * - ``timer[0][16]`` to ``[31]``
+     - ``load_time[31:16]``, ``load_mask[1]``
+     - ``timer[1]``
+   * - ``timer[1][0]`` to ``[15]``
+     - ``load_time[79:64]``, ``load_mask[4]``
+     - ``timer[4]``
+   * - ``timer[r][b]`` in general
+     - ``load_time[64r + b]``
+     - ``timer[4r + b/16][b mod 16]``
+
+The logic is right (all 271 outputs are proved equal to the RTL in S2), but
+``timer[1][0]`` to ``[15]`` meet the RTL's ``timer[1]`` by name. Those 16
+registers and ``tx_pause[1]``, which follows the RTL's ``timer[1]``, then
+differ, and the netlist's ``timer[0][16]`` to ``[31]`` are left with no
+partner. The signoff guide asks for flip-flops that keep their RTL names, so
+the fault lies in the names that the flow gives them and not in the check.
+
+N1 synthesised the partition in the build folder, from the frozen RTL, with
+these lines after ``hierarchy`` in ``flow/scripts/synth.tcl``:
+
+.. code-block:: tcl
+
+    # Map the pause timers to registers at once, one per word
+    yosys proc rxb_pause_timers*
+    opt_clean rxb_pause_timers*
+    memory -nowiden rxb_pause_timers*
+
+A control synthesis with the committed script reproduced P5's
+``1_2_yosys.v`` byte for byte. N1 keeps the same 7,377 flip-flops, and
+only the timer registers change their names: they now read ``timer[0]`` to
+``timer[7]``, 16 bits each, and every one holds the RTL word of its name.
+ABC maps the counters, the sequence check and the cell stage a little
+differently, so N1 holds 29,595 cells against 29,750. The rtl check on N1's
+synthesised netlist (``--only rtl``, no layout) passes every item, and the
+34 compare points in the CRC that the proof leaves open rest on the random
+runs:
+
+.. code-block:: text
+
+    pass outputs: 271 of 271 outputs proved equal to the RTL
+    pass registers: 7347 of 7381 registers' next states proved equal to the RTL
+    pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+It failed only on the pending row, which still stands for P5's layout. The
+same change without the module selection (``memory -nowiden`` on the whole
+design) also gave the RTL's names, but changed the CDC FIFO's logic
+(7,832 cells against 7,709). Because the change needs a new synthesis and
+layout of the routed partition, it is not committed. The next full run of
+the partition must take it, and then remove the pending row of the rtl
+check.

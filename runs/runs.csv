@@ -22,10 +22,12 @@ P5,rxb_port,routed,b14bfee,32.8,,,-11.6,0,0,32065,5526,54.8,hold-off RTL; SLVT c
 W3,rxb_port,power,aedbb99+,,,,,,,,,,placed P2 with wire estimates: idle 10.2% of full load
 W4,rxb_port,power,fceb8a0,,,,,,,,,,after the tree (estimated parasitics): idle 28.0%
 W6,both,power,2ecb4a8,,,,,,,,,,top after its tree with four W4 partitions: idle 36.6%
-W7,rxb_port,power,b14bfee,,,,,,,,,,routed P5 with its SPEF: idle 4.751 mW against 15.312 mW full load, 31.0%
+W7,rxb_port,power,b14bfee,,,,,,,,,,routed P5 with its SPEF: idle 4.751 mW against 15.312 mW full load (31.0%)
 E1,rxb_port,eco,1f9efb9,32.8,,,-11.6,,,,,,ECO timing of P5: 25 hold buffers added; stopped in its detailed route; no variant written
 S1,rxb_port,sign-off,b14bfee,32.8,,,-56.4,,,32065,5526,54.8,full signoff run on P5 (base toml copy): crossings unlisted; gatesim rtl slack electrical fail
 T8,jesi_rxb,clock tree trial,55c39bb,,,,,,,,,,balance ahead of gates: 767 buffers; registers at SS 352.6-474.0 ps before repair
 S2,rxb_port,sign-off,55c39bb,32.8,,,-56.4,,,32065,5526,54.8,recorded full run: 22 pass; gatesim and rtl fail; slack and electrical open
 C4,both,landing checks,0584323,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
 B2,both,bench,4ed8b71,,,,,,,,,,make bench at both levels: 12 runs pass; XOFF at most 6 cycles after the allocation (bound from the ACK before; RTL 4); make latency 5 passed
+S2g,rxb_port,gate-level simulation,a85ab31,,,,,,,32065,5526,54.8,signoff --only gatesim on the netlists of S2 with the resets asserted at 0.05 ns: 96 of 96 runs and 24 of 24 items pass; bench passes at both levels
+N1,rxb_port,synthesis trial,a85ab31+,,,,,,,29595,4254,,pause timers mapped per word ahead of synth (not committed): timer registers keep the RTL's names and the rtl check on the synthesised netlist passes every item; control synthesis reproduces P5's exactly
