@@ -394,9 +394,13 @@ Routing, antennas and fill
 
 The partition routes M2 to M5 and the top M2 to M7, with clock nets on M4
 and above. The top's global route derates M2 by 0.30, M3 and M4 by 0.25, M5
-by 0.20 and M6 and M7 by 0.05 (``fastroute_top.tcl``), because M6 is the
-only horizontal signal layer over the SRAMs. The flow's own antenna repair
-runs after global and detailed routing, and fill follows.
+by 0.20 and M6 and M7 by 0.05 at the floorplan (``fastroute_top.tcl``),
+because M6 is the only horizontal signal layer over the SRAMs. After the
+tree, ``grt_top_pre.tcl`` gives M6 and M7 every track: with 0.05, three
+gcells at the memory row's lower edge kept an overflow of 4 after 30
+iterations (T7d), and without it the route converged to none in 17 minutes
+(T9). The flow's own antenna repair runs after global and detailed routing,
+and fill follows.
 
 Timing ECO
 ----------
