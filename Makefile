@@ -41,9 +41,9 @@ flow-ci:
 
 # Views of the partition for the top, one session a corner, because with
 # several corners loaded every view gets the slow clock-to-output. They come
-# from the final database, from VIEW_SOURCE=4_cts to start the top early, or
-# from VIEW_VARIANT=eco once an ECO has run.
-VIEW_VARIANT ?= base
+# from the ECO's final database, or with VIEW_VARIANT=base VIEW_SOURCE=4_cts
+# from the tree, to start the top early.
+VIEW_VARIANT ?= eco
 VIEW_SOURCE  ?= 6_final
 VIEW_RESULTS  = build/rxb_port/results/asap7/rxb_port/$(VIEW_VARIANT)
 
@@ -84,23 +84,31 @@ cts-top:
 final-top:
 	$(TOP_FLOW) finish
 
-# Timing ECO on each routed level, as a flow variant of its own. Its
-# detailed route takes the whole block again, so it is run by hand, and the
-# sign-off then needs its files pointed at the eco variant.
-eco-port:
-	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
+# Timing ECO on each routed level, as a flow variant of its own. The
+# partition's runs in two sessions, shift mode first (eco_shift.tcl), then
+# the functional mode and the route (eco.tcl).
+ECO_RESULTS = build/rxb_port/results/asap7/rxb_port/eco
+
+eco-port: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_util.tcl
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS))
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(abspath $(PORT_RESULTS)) ECO_INPUT=$(abspath $(ECO_RESULTS))/6_eco_shift.odb
 	$(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-top:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
-	  ECO_SOURCE=$(abspath build/jesi_rxb/results/asap7/jesi_rxb/base)
+	  ECO_SOURCE=$(abspath build/jesi_rxb/results/asap7/jesi_rxb/base) \
+	  ECO_INPUT=$(abspath build/jesi_rxb/results/asap7/jesi_rxb/base)/6_final.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Both levels to GDS, the partition first
 .PHONY: gds eco-port eco-top
 gds:
 	$(MAKE) final-port
+	$(MAKE) eco-port
 	$(MAKE) abstract-port
 	$(MAKE) place-top
 	$(MAKE) final-top

@@ -2,7 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+source flow/scripts/eco_util.tcl
+source flow/scripts/scan_util.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
 
 # Time the routed layout as sign-off does: the committed SDC with the tree
 # built, extracted parasitics and propagated clocks. Scan enable and test
@@ -10,63 +13,81 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
 source $::env(RXB_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ECO_SOURCE)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_eco_electrical_before.rpt
 
-# Repair hold and setup on the routed wires. Only the new and resized cells
-# may move: every other cell is locked while they are legalised.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
+set snapshot [eco_snapshot $block]
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Buffer each scan port that meets logic directly
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if { ![string match scan_* $port] || $net == "NULL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set stem [string map {[ _ ] {}} $port]
+  if { [$bterm getIoType] == "INPUT" } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [scan_port_location $bterm] \
+      -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+  } else {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::get_port_pin [get_ports $port]] -location [scan_port_location $bterm] \
+      -buffer_name ${stem}_buffer -net_name ${stem}_unbuffered
+  }
+  incr port_buffers
+}
+utl::info FLW 982 "Buffered $port_buffers scan ports."
+
+# Repair slew on the routed wires, with a margin against the final extraction
+repair_design -slew_margin 20 -verbose
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# Repair hold and then setup at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-set changed_count [llength $changed]
-utl::info FLW 980 "ECO changed or added $changed_count cells."
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Route the touched nets again, from scratch where a pin moved
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 16 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# Fill and hand the result to the final report and stream-out
-filler_placement $::env(FILL_CELLS)
-global_connect
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-file mkdir $::env(RESULTS_DIR)
+
+# Legalise, free the touched nets and give them guides
+eco_legalise_and_strip $block $snapshot
+global_route -end_incremental
+
+# Route the freed nets. The router keeps every net that still has its
+# wires, but its first iteration walks every region of the block.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Check that no signal net was left without wires
+set open_nets 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] == "NULL" } {
+    incr open_nets
+  }
+}
+utl::info FLW 983 "$open_nets signal nets have no wires after the ECO route."
+
+# Fill and hand the result to the final report and stream-out, with the
+# functional case analysis back in place
+filler_placement $::env(FILL_CELLS)
+global_connect
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,55 @@
+# Timing ECO, shift mode
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/scripts/eco_util.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+set block [ord::get_db_block]
+
+# Time the layout in shift mode. The reset synchronisers' removal checks
+# exist only here, where the resets are inputs against the test clock, and
+# the functional SDC cuts them. A port delay with a reference pin can't be
+# replaced within a session, so this mode gets a session of its own, ahead
+# of the functional one in eco.tcl.
+set ::clock_tree_built 1
+source flow/constraints/rxb_port_shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -to [get_pins {u_core_reset/*/RESETN u_rx_path/u_rx_reset_sync/*/RESETN}] -format end -digits 1
+
+# Repair hold and removal
+set snapshot [eco_snapshot $block]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Give each reset synchroniser's release 30 ps of removal slack. With both
+# corners loaded, the port delays count from another reference register
+# than in sign-off's one-corner sessions, which read these checks about
+# 10 ps worse (S2 against this session's first report).
+foreach sync {u_core_reset u_rx_path/u_rx_reset_sync} {
+  set pins [get_pins $sync/*/RESETN]
+  set added 0
+  while { [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_min }]] < 30 && $added < 6 } {
+    set stem [string map {/ _} $sync]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_name ${stem}_release_delay -net_name ${stem}_release
+    incr added
+  }
+  utl::info FLW 984 "Added $added release delay buffers ahead of $sync."
+}
+report_checks -path_delay min -to [get_pins {u_core_reset/*/RESETN u_rx_path/u_rx_reset_sync/*/RESETN}] -format end -digits 1
+report_worst_slack -min -digits 1
+
+# Legalise, free the touched nets and give them guides
+eco_legalise_and_strip $block $snapshot
+global_route -end_incremental
+
+write_db $::env(RESULTS_DIR)/6_eco_shift.odb
