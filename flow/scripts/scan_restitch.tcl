@@ -30,6 +30,8 @@ dict for {first second} $stages {
 
 # Group each chain's units by the net on their clock pin
 set leaf_count 0
+set port_buffers 0
+set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 # Write the new list beside the old one, and replace it only at the end, so
 # that a run that stops halfway leaves the old list (an empty list after a
 # failed run left the top's chains unordered in T7c)
@@ -74,22 +76,27 @@ foreach index [lsort -integer [array names scan_chain]] {
   set members [concat {*}$order]
 
   # Find the chain's present ends from its wiring, not from the list, which
-  # an earlier run of this script may have written: the entry is the one SI
-  # net that no member drives, and the last register is the one whose QN
-  # feeds no member's SI
+  # an earlier run of this script may have written: the entry is the net
+  # that scan_in reaches through its buffers, and the last register is the
+  # one whose QN feeds no member's SI. An SI net that no member drives is
+  # no guide to the entry, because placement buffers long SI nets.
   set member_set [dict create]
   foreach name $names {
     dict set member_set $name 1
   }
   set entry_net NULL
+  set next [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while { $next != "NULL" } {
+    set entry_net $next
+    set next NULL
+    set load [lindex [$entry_net getITerms] 0]
+    if { [$entry_net getITermCount] == 1 && [$load isInputSignal] && [scan_is_buffer [$load getInst]] } {
+      set next [[scan_data_output_any [$load getInst]] getNet]
+    }
+  }
   set old_last ""
   foreach name $names {
     set inst [$block findInst $name]
-    set si_net [[$inst findITerm SI] getNet]
-    set driver [$si_net getFirstOutput]
-    if { $driver == "NULL" || ![dict exists $member_set [[$driver getInst] getName]] } {
-      set entry_net $si_net
-    }
     set feeds 0
     foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
       if { [[$iterm getMTerm] getName] == "SI" && [dict exists $member_set [[$iterm getInst] getName]] } {
@@ -146,11 +153,25 @@ foreach index [lsort -integer [array names scan_chain]] {
     $out_bterm connect $previous
   }
 
+  # Buffer an end that now meets its port directly
+  if { [$entry_net getBTermCount] > 0 } {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$entry_net getName]] \
+      -location [scan_port_location [lindex [$entry_net getBTerms] 0]] \
+      -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
+    incr port_buffers
+  }
+  if { $out_sink == "NULL" } {
+    insert_buffer -buffer_cell $port_buffer -load_pins [sta::get_port_pin [get_ports "scan_out\[$index\]"]] \
+      -location [scan_port_location $out_bterm] \
+      -buffer_name scan_out_${index}_buffer -net_name scan_out_${index}_unbuffered
+    incr port_buffers
+  }
+
   puts $chain_list "set scan_chain($index) {$members}"
 }
 close $chain_list
 file rename -force $::env(RESULTS_DIR)/scan_chains.tcl.new $::env(RESULTS_DIR)/scan_chains.tcl
-utl::info FLW 951 "Ordered [array size scan_chain] chains by clock leaf, $leaf_count leaf groups in all."
+utl::info FLW 951 "Ordered [array size scan_chain] chains by clock leaf, $leaf_count leaf groups in all, $port_buffers new port buffers."
 
 # Remove the buffers that only carried the old shift paths
 set removed 1

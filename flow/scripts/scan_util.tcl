@@ -155,3 +155,14 @@ proc scan_synchroniser_stages { registers domains } {
   }
   return $stages
 }
+
+# A place just inside the core, next to a port
+proc scan_port_location { bterm } {
+  set block [$bterm getBlock]
+  set core [$block getCoreArea]
+  set microns [$block getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $microns), [$core xMax] - $microns) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $microns), [$core yMax] - $microns) }]
+  return [list [expr { $x / double($microns) }] [expr { $y / double($microns) }]]
+}
