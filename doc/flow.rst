@@ -340,6 +340,14 @@ location only, nearly every shift path of the partition missed hold, and
 hold repair stopped at its buffer limit after 6,354 buffers (run P3). By
 leaf, 872 endpoints needed 1,419 buffers on the same placement.
 
+The script finds a chain's entry by following ``scan_in[i]`` through its
+buffers, and it puts a buffer (``MIN_BUF_CELL_AND_PORTS``) between a port
+and the chain wherever the new order would tie them directly. The RTL
+leaves ``scan_in`` unread and ``scan_out`` tied, so the flow's port buffering
+gives those ports none, and P5 reached sign-off with nine scan ports
+meeting a register directly. Note that this change has been tried only on
+P5's placed database, not in a full run.
+
 The partition uses the stock tree builder from its ``core_clk`` and
 ``rx_clk`` pins. At the top, ``cts_top_pre.tcl`` builds the planned trunk of
 ``core_clk`` by hand:
@@ -401,29 +409,47 @@ runs after global and detailed routing, and fill follows.
 Timing ECO
 ----------
 
-``make eco-port`` and ``make eco-top`` run ``eco.tcl`` on a level's routed
-database, as a flow variant of its own (``eco``). The script times the
-layout with the committed SDC, the extracted parasitics and propagated
-clocks, repairs hold and then setup, and legalises only new and resized
-cells (every other cell is locked meanwhile). It then destroys the wires of
-the nets whose pins changed, routes incrementally, checks antennas, fills,
-and hands the result to the flow's final report and stream-out
-(``do-6_report do-gds``).
+``make eco-port`` repairs the routed partition as a flow variant of its
+own (``eco``), in two OpenROAD sessions on the base variant's
+``6_final.odb`` and ``6_final.spef``. Both time the layout with the committed
+SDC of their mode, the extracted parasitics at both corners and propagated
+clocks.
 
-On its first use (E1, on the routed partition of P5) it found setup met
-(+32.8 ps) and hold at -11.6 ps, and added 25 hold buffers (124 cells
-changed). Its detailed route then took the whole block again: 30% of the
-first iteration after 9 minutes on 6 threads, against 2 h 18 min for the
-partition's full route. E1 was stopped, and the sign-off reads the routed
-database itself (the ``base`` variant). The ECO needs its detailed route
-held to the touched nets before it can close the last misses.
+1. ``eco_shift.tcl`` times shift mode, where the resets are inputs against
+   the test clock and the reset synchronisers have removal checks. It
+   repairs hold and removal, and then adds buffers ahead of each
+   synchroniser's ``RESETN`` pins until their removal slack is at least
+   30 ps. With both corners loaded, the port delays count from another
+   reference register than in sign-off's sessions, which read these checks
+   about 10 ps worse. It writes ``6_eco_shift.odb``.
+2. ``eco.tcl`` times the functional SDC with ``scan_en`` and ``test_mode``
+   free. It buffers every scan port that meets logic directly
+   (``insert_buffer``, because ``buffer_ports`` skips inputs under case
+   analysis), repairs slew with a 20% margin, repairs hold and then setup,
+   and routes.
+
+A port delay with a reference pin can't be replaced within a session, so
+each mode needs its own. In each session only new, resized and moved cells
+are legalised (every other cell is locked meanwhile), the nets whose pins
+changed or moved lose their wires, and ``global_route -end_incremental``
+gives them guides. The resizer already removes the wires of every net that
+it reconnects. ``detailed_route`` then routes the nets without wires and
+keeps the others, but its first iteration takes every region of the block
+in turn, routed or not, and checks it, so even a small ECO costs most of an
+iteration over the whole block. The flow's final report and stream-out
+follow (``do-6_report do-gds``).
+
+``make gds``, ``make abstract-port`` and the sign-off read the ``eco``
+variant. ``make eco-top`` runs ``eco.tcl`` alone on the top, in the
+functional mode only.
 
 Views of the partition
 ----------------------
 
 ``make abstract-port`` writes the partition's LEF and its slow, fast and
-typical Liberty with ``write_views.tcl`` from the final database
-(``VIEW_VARIANT=eco`` once an ECO has run), one OpenROAD session a corner, and copies them with the GDS to
+typical Liberty with ``write_views.tcl`` from the ECO's final database
+(``VIEW_VARIANT=eco``, the default), one OpenROAD session a corner, and
+copies them with the GDS to
 ``build/rxb_port/views/``. With several corners loaded, every view gets the
 slow clock-to-output. Each session reads the committed SDC with
 ``RXB_NO_DRIVERS`` set, which leaves out the driving cells, because
