@@ -69,6 +69,7 @@ report_worst_slack -min -digits 1
 # Legalise, free the touched nets and give them guides
 eco_legalise_and_strip $block $snapshot
 global_route -end_incremental
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 # Route the freed nets. The router keeps every net that still has its
 # wires, but its first iteration walks every region of the block.
