@@ -468,3 +468,101 @@ from its placement for the early checks, scan simulation on the placed
 partition): 11 passed, 0 failed. The later commits change records,
 documents and the top's clock-tree scripts, which the landing checks do not
 run.
+
+E2: the ECO in both modes
+-------------------------
+
+E1's route had not lost the block's wires. The router reads a net that
+still has its wires as routed and leaves it alone in its first three
+iterations, and E1 had stripped only the nets of its changed cells. But the
+first iteration builds a worker on every region of the block and checks it,
+routed or not, and only the later iterations skip the regions without
+violations. On the partition that first iteration costs about as much as in
+a full route: 48 min 46 s on 4 threads in E2, against 27 min 36 s on 8
+threads in P5's own route, after 10 min 16 s of pin access.
+
+E2 therefore runs in two sessions on P5's database and SPEF, each with the
+committed SDC of its mode at both corners (``eco_shift.tcl``, then
+``eco.tcl``). Shift mode comes first, because the resets' removal checks
+exist only there:
+
+.. code-block:: text
+
+    worst slack min -47.1
+    u_rx_path/u_rx_reset_sync/stage2$_DFF_PN0_/RESETN  263.1  215.9  -47.1 (VIOLATED)
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    [INFO FLW-0984] Added 3 release delay buffers ahead of u_core_reset.
+    [INFO FLW-0984] Added 3 release delay buffers ahead of u_rx_path/u_rx_reset_sync.
+    u_rx_path/u_rx_reset_sync/stage2$_DFF_PN0_/RESETN  180.6  218.7   38.2 (MET)
+
+The functional session, with ``scan_en`` and ``test_mode`` free:
+
+.. code-block:: text
+
+    worst slack max 32.8
+    worst slack min -30.8
+    [INFO FLW-0982] Buffered 8 scan ports.
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 62 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    worst slack max 32.8
+    worst slack min 10.0
+    [INFO FLW-0981] ECO changed, added or moved 73 cells and made 73 nets; 161 nets are left to route, ...
+
+The ninth bare port, ``scan_in[4]``, got its buffer from the shift-mode hold
+repair. The -30.8 ps is the ``scan_in[4]`` path after that session, timed
+with no parasitics on its new nets. Both sessions together add 88 buffers
+and leave 161 nets to route, all others keeping their wires. The six reset
+buffers give the removal checks 30 ps or more in the session, because with
+both corners loaded the port delays count from another reference register
+than in sign-off's one-corner sessions, which read them about 10 ps worse
+(S2's -56.4 ps against the session's -46.4 ps on ``u_core_reset``).
+
+The route did not converge in the time it had:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 1062.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4
+    Metal Spacing      260    511      0     13      0      6      0
+    Short                0     83      1     26      0     10      0
+    eolKeepOut           0     57      0     22      0      3      0
+
+Iteration 1 stood at 997 violations after 30% (13 min), and the run was
+stopped. The first three iterations may reroute only the nets without
+wires, so they can't clear a violation against a neighbour's wires. Nothing
+is routed on M1, so its markers are pins against vias. E1 had 397
+violations at 30% of its first iteration and E2 390, with other cells
+changed, so the count may not come from the ECO's own nets at all; the
+markers were not listed, because the router writes its report only at the
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S2 (P5)
+     - E2 sessions, before routing
+   * - Slew over 320 ps
+     - 87 pins, up to 405 ps at FF
+     - 3 nets buffered, none over 256 ps on the session's parasitics
+   * - Scan ports without a buffer
+     - 9
+     - 0
+   * - Hold, functional (``scan_in[4]``)
+     - -12.7 ps
+     - +10.0 ps, every endpoint
+   * - Removal, shift mode
+     - -56.4 ps (4 endpoints)
+     - +38.2 ps at worst
+   * - Setup
+     - +32.8 ps
+     - +32.8 ps
+   * - Cells, cell area
+     - 32,065, 5,525.6 um2
+     - 32,153, 5,532.8 um2
+
+The session figures take the new nets without parasitics, which flatters
+slew and setup and makes hold look worse than it is, and no sign-off has
+judged them.
