@@ -439,9 +439,11 @@ in turn, routed or not, and checks it, so even a small ECO costs most of an
 iteration over the whole block. The flow's final report and stream-out
 follow (``do-6_report do-gds``).
 
-``make gds``, ``make abstract-port`` and the sign-off read the ``eco``
-variant. ``make eco-top`` runs ``eco.tcl`` alone on the top, in the
-functional mode only.
+``make gds`` and ``make abstract-port`` take the ``eco`` variant. The
+sign-off configuration still reads the ``base`` variant, because the ECO's
+route has not yet converged (E2), and ``make gds`` waits on that route.
+``make eco-top`` runs ``eco.tcl`` alone on the top, in the functional mode
+only.
 
 Views of the partition
 ----------------------
