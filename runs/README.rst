@@ -530,39 +530,61 @@ The route did not converge in the time it had:
     eolKeepOut           0     57      0     22      0      3      0
 
 Iteration 1 stood at 997 violations after 30% (13 min), and the run was
-stopped. The first three iterations may reroute only the nets without
-wires, so they can't clear a violation against a neighbour's wires. Nothing
-is routed on M1, so its markers are pins against vias. E1 had 397
-violations at 30% of its first iteration and E2 390, with other cells
-changed, so the count may not come from the ECO's own nets at all; the
-markers were not listed, because the router writes its report only at the
-end.
+stopped. The saved placed database was then routed for one iteration only
+(``-droute_end_iter 0``, 11 min 50 s of pin access and 47 min), which
+gave the same 1,062 violations, no net without wires, and the router's
+marker list. 697 of the markers touch no ECO net and lie more than 2 um
+from every new or moved cell, and they are all signal wires against VDD:
+458 on M2 and 239 on M1. So the route can't converge by working on the
+ECO's own nets, and the first three iterations may reroute only the nets
+without wires. E1 had 397 violations at 30% of its first iteration and E2
+390, with other cells changed, which fits the same cause. Why the router
+reads P5's own wiring against the supply rails as too close, although
+sign-off's routing and DRC checks passed P5, was not found.
+
+``signoff run --only placement,slack,electrical`` on that one-iteration
+database (``eco_iter0``, with ``[files]`` pointed at it for the run only)
+passed all four items, and failed only because the four pending rows then
+cover nothing:
+
+.. code-block:: text
+
+    slew/func/FF     0 pins over; worst u_rx_path/u_cdc_fifo/_08723_/C 0.311 ns (at most 0.32)
+    port_buffers     0 ports meet logic with no buffer or pad between
+    hold/func/FF     0.009482 ns, llr_ack_seq[1] to tx_ack_seq[1]$_SDFF_PN0_/D
+    removal/shift/FF 0.027522 ns, core_rst_n to u_core_reset/stage2$_DFF_PN0_/RESETN
+    hold/shift/FF    0.004496 ns, u_rx_path/u_cdc_fifo/flush_need$_SDFFE_PN1P_/QN to .../u_flush_ack_sync/stage1[1]$_SDFF_PN0_/D
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - S2 (P5)
-     - E2 sessions, before routing
+     - E2, one-iteration route
    * - Slew over 320 ps
      - 87 pins, up to 405 ps at FF
-     - 3 nets buffered, none over 256 ps on the session's parasitics
+     - none; worst 302.1 ps at SS, 311.0 ps at FF
    * - Scan ports without a buffer
      - 9
      - 0
-   * - Hold, functional (``scan_in[4]``)
-     - -12.7 ps
-     - +10.0 ps, every endpoint
+   * - Hold, worst of both modes
+     - -12.7 ps at SS
+     - +4.5 ps at FF
    * - Removal, shift mode
-     - -56.4 ps (4 endpoints)
-     - +38.2 ps at worst
+     - -56.4 ps at SS (4 endpoints)
+     - +27.5 ps at FF, +83.1 ps at SS
    * - Setup
      - +32.8 ps
      - +32.8 ps
+   * - Router violations
+     - 0
+     - 1,062
    * - Cells, cell area
      - 32,065, 5,525.6 um2
      - 32,153, 5,532.8 um2
 
-The session figures take the new nets without parasitics, which flatters
-slew and setup and makes hold look worse than it is, and no sign-off has
-judged them.
+Unchecked: the other sign-off checks (DRC, LVS, routing, power and the
+rest) were not run on the ECO, no GDS was written for it, and the pending
+rows stay until a clean route of the ``eco`` variant is signed off. The
+slew margin is thin (9 ps at FF). ``signoff/rxb_port.toml`` still reads
+the ``base`` variant.

@@ -28,4 +28,4 @@ S1,rxb_port,sign-off,b14bfee,32.8,,,-56.4,,,32065,5526,54.8,full signoff run on 
 T8,jesi_rxb,clock tree trial,55c39bb,,,,,,,,,,balance ahead of gates: 767 buffers; registers at SS 352.6-474.0 ps before repair
 S2,rxb_port,sign-off,55c39bb,32.8,,,-56.4,,,32065,5526,54.8,recorded full run: 22 pass; gatesim and rtl fail; slack and electrical open
 C4,both,landing checks,0584323,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
-E2,rxb_port,eco,8b94079,32.8,,,10.0,,1062,32153,5533,54.9,ECO in both modes (sessions' own timing): 88 buffers and 161 nets to route; detailed route stopped in iteration 1 (1062 violations after iteration 0); no variant written
+E2,rxb_port,eco,8b94079,32.8,,,4.5,,1062,32153,5533,54.9,ECO in both modes: 88 buffers and 161 nets; one-iteration route with 1062 router violations passes sign-off slack and electrical; full route did not converge; no variant written
