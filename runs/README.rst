@@ -481,10 +481,11 @@ violations. On the partition that first iteration costs about as much as in
 a full route: 48 min 46 s on 4 threads in E2, against 27 min 36 s on 8
 threads in P5's own route, after 10 min 16 s of pin access.
 
-E2 therefore runs in two sessions on P5's database and SPEF, each with the
-committed SDC of its mode at both corners (``eco_shift.tcl``, then
-``eco.tcl``). Shift mode comes first, because the resets' removal checks
-exist only there:
+E2 (the scripts of commit 8b94079) therefore runs in two sessions on P5's
+database and SPEF, each with the committed SDC of its mode at both corners
+(``eco_shift.tcl``, 1.5 min, then ``eco.tcl``, 5 min up to its route).
+Shift mode comes first, because the resets' removal checks exist only
+there:
 
 .. code-block:: text
 
@@ -530,8 +531,9 @@ The route did not converge in the time it had:
     eolKeepOut           0     57      0     22      0      3      0
 
 Iteration 1 stood at 997 violations after 30% (13 min), and the run was
-stopped. The saved placed database was then routed for one iteration only
-(``-droute_end_iter 0``, 11 min 50 s of pin access and 47 min), which
+stopped. The same steps were run again up to ``6_eco_placed.odb``, which
+was then routed by hand for one iteration only (``-droute_end_iter 0``,
+11 min 50 s of pin access and 47 min) and filled, which
 gave the same 1,062 violations, no net without wires, and the router's
 marker list. 697 of the markers touch no ECO net and lie more than 2 um
 from every new or moved cell, and they are all signal wires against VDD:
