@@ -436,8 +436,10 @@ gives them guides. The resizer already removes the wires of every net that
 it reconnects. ``detailed_route`` then routes the nets without wires and
 keeps the others, but its first iteration takes every region of the block
 in turn, routed or not, and checks it, so even a small ECO costs most of an
-iteration over the whole block. The flow's final report and stream-out
-follow (``do-6_report do-gds``).
+iteration over the whole block. On the partition it also reports about 700
+violations between P5's own signal wires and VDD, away from every ECO net,
+and does not converge (E2). The flow's final report and stream-out follow
+(``do-6_report do-gds``).
 
 ``make gds`` and ``make abstract-port`` take the ``eco`` variant. The
 sign-off configuration still reads the ``base`` variant, because the ECO's
