@@ -654,3 +654,125 @@ design) also gave the RTL's names, but changed the CDC FIFO's logic
 layout of the routed partition, it is not committed. The next full run of
 the partition must take it, and then remove the pending row of the rtl
 check.
+
+E2: the ECO in both modes
+-------------------------
+
+E1's route had not lost the block's wires. The router reads a net that
+still has its wires as routed and leaves it alone in its first three
+iterations, and E1 had stripped only the nets of its changed cells. But the
+first iteration builds a worker on every region of the block and checks it,
+routed or not, and only the later iterations skip the regions without
+violations. On the partition that first iteration costs about as much as in
+a full route: 48 min 46 s on 4 threads in E2, against 27 min 36 s on 8
+threads in P5's own route, after 10 min 16 s of pin access.
+
+E2 (the scripts of commit 8b94079) therefore runs in two sessions on P5's
+database and SPEF, each with the committed SDC of its mode at both corners
+(``eco_shift.tcl``, 1.5 min, then ``eco.tcl``, 5 min up to its route).
+Shift mode comes first, because the resets' removal checks exist only
+there:
+
+.. code-block:: text
+
+    worst slack min -47.1
+    u_rx_path/u_rx_reset_sync/stage2$_DFF_PN0_/RESETN  263.1  215.9  -47.1 (VIOLATED)
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    [INFO FLW-0984] Added 3 release delay buffers ahead of u_core_reset.
+    [INFO FLW-0984] Added 3 release delay buffers ahead of u_rx_path/u_rx_reset_sync.
+    u_rx_path/u_rx_reset_sync/stage2$_DFF_PN0_/RESETN  180.6  218.7   38.2 (MET)
+
+The functional session, with ``scan_en`` and ``test_mode`` free:
+
+.. code-block:: text
+
+    worst slack max 32.8
+    worst slack min -30.8
+    [INFO FLW-0982] Buffered 8 scan ports.
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 62 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    worst slack max 32.8
+    worst slack min 10.0
+    [INFO FLW-0981] ECO changed, added or moved 73 cells and made 73 nets; 161 nets are left to route, ...
+
+The ninth bare port, ``scan_in[4]``, got its buffer from the shift-mode hold
+repair. The -30.8 ps is the ``scan_in[4]`` path after that session, timed
+with no parasitics on its new nets. Both sessions together add 88 buffers
+and leave 161 nets to route, all others keeping their wires. The six reset
+buffers give the removal checks 30 ps or more in the session, because with
+both corners loaded the port delays count from another reference register
+than in sign-off's one-corner sessions, which read them about 10 ps worse
+(S2's -56.4 ps against the session's -46.4 ps on ``u_core_reset``).
+
+The route did not converge in the time it had:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 1062.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4
+    Metal Spacing      260    511      0     13      0      6      0
+    Short                0     83      1     26      0     10      0
+    eolKeepOut           0     57      0     22      0      3      0
+
+Iteration 1 stood at 997 violations after 30% (13 min), and the run was
+stopped. The same steps were run again up to ``6_eco_placed.odb``, which
+was then routed by hand for one iteration only (``-droute_end_iter 0``,
+11 min 50 s of pin access and 47 min) and filled, which
+gave the same 1,062 violations, no net without wires, and the router's
+marker list. 697 of the markers touch no ECO net and lie more than 2 um
+from every new or moved cell, and they are all signal wires against VDD:
+458 on M2 and 239 on M1. So the route can't converge by working on the
+ECO's own nets, and the first three iterations may reroute only the nets
+without wires. E1 had 397 violations at 30% of its first iteration and E2
+390, with other cells changed, which fits the same cause. Why the router
+reads P5's own wiring against the supply rails as too close, although
+sign-off's routing and DRC checks passed P5, was not found.
+
+``signoff run --only placement,slack,electrical`` on that one-iteration
+database (``eco_iter0``, with ``[files]`` pointed at it for the run only)
+passed all four items, and failed only because the four pending rows then
+cover nothing:
+
+.. code-block:: text
+
+    slew/func/FF     0 pins over; worst u_rx_path/u_cdc_fifo/_08723_/C 0.311 ns (at most 0.32)
+    port_buffers     0 ports meet logic with no buffer or pad between
+    hold/func/FF     0.009482 ns, llr_ack_seq[1] to tx_ack_seq[1]$_SDFF_PN0_/D
+    removal/shift/FF 0.027522 ns, core_rst_n to u_core_reset/stage2$_DFF_PN0_/RESETN
+    hold/shift/FF    0.004496 ns, u_rx_path/u_cdc_fifo/flush_need$_SDFFE_PN1P_/QN to .../u_flush_ack_sync/stage1[1]$_SDFF_PN0_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S2 (P5)
+     - E2, one-iteration route
+   * - Slew over 320 ps
+     - 87 pins, up to 405 ps at FF
+     - none; worst 302.1 ps at SS, 311.0 ps at FF
+   * - Scan ports without a buffer
+     - 9
+     - 0
+   * - Hold, worst of both modes
+     - -12.7 ps at SS
+     - +4.5 ps at FF
+   * - Removal, shift mode
+     - -56.4 ps at SS (4 endpoints)
+     - +27.5 ps at FF, +83.1 ps at SS
+   * - Setup
+     - +32.8 ps
+     - +32.8 ps
+   * - Router violations
+     - 0
+     - 1,062
+   * - Cells, cell area
+     - 32,065, 5,525.6 um2
+     - 32,153, 5,532.8 um2
+
+Unchecked: the other sign-off checks (DRC, LVS, routing, power and the
+rest) were not run on the ECO, no GDS was written for it, and the pending
+rows stay until a clean route of the ``eco`` variant is signed off. The
+slew margin is thin (9 ps at FF). ``signoff/rxb_port.toml`` still reads
+the ``base`` variant.

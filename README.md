@@ -65,7 +65,7 @@ The test command is `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The landing checks: model tests, reset simulation, unit benches of the rx path and the partition, `signoff run --only lock,design,bench,mutants` at both levels, coverage, the partition through global placement with its floorplan and scan checks, `signoff run --early` at both levels, and the scan shift simulation of the placed partition. About 30 minutes on 15 cores |
-| `make signoff` | Both levels to GDS (`make gds`: partition, its ECO and views, then the top and its ECO), `signoff run` of each level, and the project's measures below |
+| `make signoff` | Both levels to GDS (`make gds`: partition and its views, then the top), `signoff run` of each level, and the project's measures below |
 | `make final-port`, `make eco-port`, `make abstract-port` | The partition to GDS, its timing ECO, and its LEF, Liberty (one session a corner) and GDS for the top |
 | `make cts-top`, `make final-top`, `make eco-top` | The top's clock trees, the top to GDS, and its timing ECO |
 | `make flat-timing`, `make trunk-report` | Flat timing across the hierarchy in sta, and the core_clk trunk against its targets, on the routed levels |
