@@ -776,3 +776,111 @@ rest) were not run on the ECO, no GDS was written for it, and the pending
 rows stay until a clean route of the ``eco`` variant is signed off. The
 slew margin is thin (9 ps at FF). ``signoff/rxb_port.toml`` still reads
 the ``base`` variant.
+
+T9: the top with routed partition views, the balance ahead of each gate
+-----------------------------------------------------------------------
+
+T9 rebuilt the top from synthesis at a73bdeb, because the partition's views
+had been written again from the routed P5 since T7c. The tree stage is
+that of T8 (balance delays ahead of each clock gate) with each partition
+gate on its own tap. A first attempt showed that the scan re-order had cut
+four of the top's chains from their ``scan_in`` ports: it took as the entry
+every SI net that no member drove directly, and placement had put buffers
+into some shift paths. The re-order now traces each SI net back through
+buffers, and stops (FLW-0955) when a chain does not start at its own
+``scan_in``; it was seen to stop on the cut database (8db0dd7).
+
+.. code-block:: text
+
+    [INFO FLW-0971] Inserted 683 balance buffers; core_clk registers at SS from 353.8 to 509.3 ps.
+    [INFO FLW-0951] Ordered 16 chains by clock leaf, 2179 leaf groups in all.
+    [INFO RSZ-0032] Inserted 1405 hold buffers.
+    worst slack max 0.9
+    worst slack min 10.0
+
+Global route after the tree, with every track of M6 and M7 given to it
+(``grt_top_pre.tcl``), converged in 16 min 36 s:
+
+.. code-block:: text
+
+    M6             1480841        350293           23.66%             0 /  0 /  0
+    Total          6322939       1238587           19.59%             0 /  0 /  0
+
+Its repair found 25 setup endpoints (-99.4 ps, clock-gate enables again,
+now on global-route parasitics) and mended them to +1.7 ps by sizing.
+Hold repair found 699 endpoints and added 80 buffers in 26 minutes, but
+stopped at -35.6 ps (RSZ-0064) on a few scan inputs of the reader FIFOs
+(TNS -71.2 ps), left for the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T7c / T7d
+     - T9
+   * - Setup after the tree
+     - -98.9 ps on 63 endpoints
+     - +0.9 ps
+   * - Hold buffers at the tree
+     - about 5,300
+     - 1,405
+   * - Global-route overflow
+     - 4 on M6 after 30 iterations (48 min)
+     - 0 (17 min)
+   * - Setup / hold after global route
+     - not reached
+     - +1.7 ps / -35.6 ps
+
+All 48 chains of the top's global-route netlist, with the routed partition,
+shift their pattern (``run_scan.py --stage 5_1_grt --levels jesi_rxb``,
+48 passed).
+
+The trunk report on this database (global-route parasitics written by
+``estimate_parasitics -global_routing -spef_file``, the routed P5 inside)
+gives the taps at 153.3 to 157.2 ps and a spread of 3.9 ps, but the
+registers lie between 399.7 and 598.3 ps at SS, a domain skew of 198.5 ps
+(286 ps in T7c), and the ungated registers of columns 1 and 2 spread by
+107.4 and 143.9 ps:
+
+.. code-block:: text
+
+    tap  region               sinks     min_ps     max_ps    skew_ps
+    0    column 0 top           912      409.6      482.1       72.5
+    1    column 1 top          4583      403.3      510.7      107.4
+    2    column 2 top          4579      408.8      552.7      143.9
+    3    column 3 top           934      402.5      469.2       66.7
+    0    partition gate 0      3626      545.6      584.6       39.0
+    core_clk domain: 25528 sinks, 399.7 to 598.3 ps, skew 198.5 ps (limit 100)
+
+The partitions' registers sit about 390 ps behind their pin: the tap, the
+gate and the partition's own tree of 194 to 233 ps. The window of 250 to
+350 ps needs both a shorter trunk and a partition tree of about 150 ps.
+
+T10s: the top's synthesis with register arrays kept word by word
+----------------------------------------------------------------
+
+The RTL comparison of the top, run on T7c's tree database
+(``--only rtl,equiv,structure,gatesim``), passed structure, equiv and
+gatesim and failed rtl: 2,067 of 10,512 registers and 32 outputs differ,
+831 registers of the RTL and 645 of the netlist have no partner. As in the
+partition (N1), synthesis widens register arrays (the readers' FIFOs, the
+groups' command entries and the fabric byte counts) into fewer, wider rows
+whose registers no longer carry the RTL's names. Equiv, which compares the
+layout with the synthesised netlist, passes.
+
+T10s synthesised the top alone in its own folder with the arrays mapped
+word by word ahead of ``synth`` (``memory -nowiden`` on every module, a
+setting ``RXB_WORD_ARRAYS`` in ``synth.tcl``; not committed) and ran the
+comparison on that netlist:
+
+.. code-block:: text
+
+    FAIL  rtl          4 of 6 items passed, 1665 s
+        fail registers: 94 of 11322 registers' next states differ from the RTL: g_group[0].u_group.command_entry[0][10], ...
+        fail macros: 17 of 2038 macro inputs differ from the RTL: g_group[1].u_group.u_link.u_ram/wd_in[1], ...
+        note: 9 registers of the RTL have no partner: g_group[1].u_group.command_entry[1][24], ...
+
+The outputs now match, and the misses shrink to the groups' command
+entries and link write data, with nine RTL registers unmatched. Their
+cause was not found in this pass. The cell area of the synthesised top is
+within 0.3% of T9's.

@@ -32,3 +32,5 @@ B2,both,bench,4ed8b71,,,,,,,,,,make bench at both levels: 12 runs pass; XOFF at 
 S2g,rxb_port,gate-level simulation,a85ab31,,,,,,,32065,5526,54.8,signoff --only gatesim on the netlists of S2 with the resets asserted at 0.05 ns: 96 of 96 runs and 24 of 24 items pass; bench passes at both levels
 N1,rxb_port,synthesis trial,a85ab31+,,,,,,,29595,4254,,pause timers mapped per word ahead of synth (not committed): timer registers keep the RTL's names and the rtl check on the synthesised netlist passes every item; control synthesis reproduces P5's exactly
 E2,rxb_port,eco,8b94079,32.8,,,4.5,,1062,32153,5533,54.9,ECO in both modes: 88 buffers and 161 nets; one-iteration route with 1062 router violations passes sign-off slack and electrical; full route did not converge; no variant written
+T9,jesi_rxb,global route,a73bdeb,1.7,,,-35.6,0,,,,,routed partition views; balance ahead of gates; scan re-order traced through buffers; trunk report at global route: taps 153.3-157.2 ps and registers 399.7-598.3 ps at SS
+T10s,jesi_rxb,synthesis trial,a73bdeb+,,,,,,,,,,register arrays mapped word by word (not committed): rtl check 94 of 11322 registers differ against 2067 on T7c
