@@ -340,13 +340,20 @@ location only, nearly every shift path of the partition missed hold, and
 hold repair stopped at its buffer limit after 6,354 buffers (run P3). By
 leaf, 872 endpoints needed 1,419 buffers on the same placement.
 
-The script finds a chain's entry by following ``scan_in[i]`` through its
-buffers, and it puts a buffer (``MIN_BUF_CELL_AND_PORTS``) between a port
-and the chain wherever the new order would tie them directly. The RTL
-leaves ``scan_in`` unread and ``scan_out`` tied, so the flow's port buffering
-gives those ports none, and P5 reached sign-off with nine scan ports
-meeting a register directly. Note that this change has been tried only on
-P5's placed database, not in a full run.
+The script finds a chain's ends from its wiring. It traces each SI net
+back through buffers: the entry is the one that no member drives, and the
+end is the one member that drives no SI. It stops (FLW-0955) when the entry
+does not come from the chain's own ``scan_in[i]``. Without the tracing,
+buffers that placement had put into shift paths were taken for entries,
+and four of the top's chains lost their ``scan_in`` (first attempt of T9).
+
+With ``RXB_SCAN_PORT_BUFFERS = 1`` (the partition) the script also puts a
+buffer (``MIN_BUF_CELL_AND_PORTS``) between a port and the chain wherever
+the new order would tie them directly. The RTL leaves ``scan_in`` unread
+and ``scan_out`` tied, so the flow's port buffering gives those ports none,
+and P5 reached sign-off with nine scan ports meeting a register directly.
+Note that this setting has been tried only on P5's databases, not in a
+full run. The top's scan inputs get hold buffers from repair.
 
 The partition uses the stock tree builder from its ``core_clk`` and
 ``rx_clk`` pins. At the top, ``cts_top_pre.tcl`` builds the planned trunk of
@@ -734,9 +741,10 @@ exist.
 Results
 -------
 
-The partition is routed to GDS (run P5) and signed off with misses (S1).
-The top has its trunk and trees (T7c), but its global route stopped with 4
-overflow on M6 (T7d), so it has no routing yet. The records are in runs/.
+The partition is routed to GDS (run P5) and signed off with misses (S1,
+S2). The top was built again on the routed partition's views (T9): its tree
+meets setup, and its global route has no overflow. The records are in
+runs/.
 
 .. list-table:: After the clock trees and routing
    :header-rows: 1
@@ -754,6 +762,16 @@ overflow on M6 (T7d), so it has no routing yet. The records are in runs/.
        625 ps at SS (placement estimates)
    * - ``jesi_rxb``, T7d global route
      - 4 overflow on M6 after 30 iterations in 48 minutes
+   * - ``jesi_rxb``, T9 after the tree
+     - setup +0.9 ps, hold +10.0 ps (placement estimates); 683 balance
+       buffers and 1,405 hold buffers
+   * - ``jesi_rxb``, T9 global route
+     - no overflow in 17 minutes; setup +1.7 ps, hold -35.6 ps on a few
+       scan inputs of the reader FIFOs
+   * - Both levels, F1 flat timing at global route
+     - setup -63.2 ps (slow, func) on the fabric ready inputs into the
+       readers' clock gates; hold -30.5 ps (fast, func) and -48.9 ps
+       (slow, shift)
 
 The tables below are from placement, with ideal clocks and estimated
 parasitics (setup at the slow corner, hold at the fast corner, the

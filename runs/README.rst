@@ -884,3 +884,49 @@ The outputs now match, and the misses shrink to the groups' command
 entries and link write data, with nine RTL registers unmatched. Their
 cause was not found in this pass. The cell area of the synthesised top is
 within 0.3% of T9's.
+
+F1: flat timing of T9 at global route
+-------------------------------------
+
+``make flat-timing`` read the top's T9 netlist with its global-route
+parasitics (as for the trunk report) and the routed P5 with its SPEF in
+each copy, at every corner in both modes (``build/flat/summary.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup (ps)
+     - Hold (ps)
+     - Across partition pins, setup / hold (ps)
+   * - slow, func
+     - -63.2 (66 endpoints)
+     - +3.6
+     - -0.4 / +58.7
+   * - fast, func
+     - +141.8
+     - -30.5 (89 endpoints)
+     - +258.1 / -1.0
+   * - typical, func
+     - +75.5
+     - -4.3
+     - +169.3 / +23.2
+   * - slow, shift
+     - +5,064.0
+     - -48.9
+     - +5,064.0 / +165.1
+   * - fast, shift
+     - +5,393.1
+     - -41.3
+     - +5,434.8 / +114.5
+   * - typical, shift
+     - +5,288.9
+     - -42.6
+     - +5,301.0 / +131.8
+
+The setup misses are the fabric ready inputs into the readers' cloned
+clock gates: the input budget of 445 ps counts from the registers' mean
+arrival of 536 ps, while the gates' clock pins arrive at 350 ps. The hold
+misses are shift paths between leaves and the reader FIFOs' scan inputs
+that the flow's repair left at -35.6 ps. Every figure is from global-route
+estimates of the top, not from extraction.

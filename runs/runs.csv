@@ -34,3 +34,5 @@ N1,rxb_port,synthesis trial,a85ab31+,,,,,,,29595,4254,,pause timers mapped per w
 E2,rxb_port,eco,8b94079,32.8,,,4.5,,1062,32153,5533,54.9,ECO in both modes: 88 buffers and 161 nets; one-iteration route with 1062 router violations passes sign-off slack and electrical; full route did not converge; no variant written
 T9,jesi_rxb,global route,a73bdeb,1.7,,,-35.6,0,,,,,routed partition views; balance ahead of gates; scan re-order traced through buffers; trunk report at global route: taps 153.3-157.2 ps and registers 399.7-598.3 ps at SS
 T10s,jesi_rxb,synthesis trial,a73bdeb+,,,,,,,,,,register arrays mapped word by word (not committed): rtl check 94 of 11322 registers differ against 2067 on T7c
+F1,both,flat timing,7523202,-63.2,,,-48.9,,,,,,T9 top netlist with global-route parasitics and routed P5 in sta; setup miss on fabric ready into reader clock gates; hold on shift paths
+W8,rxb_port,power,7523202,,,,,,,,,,routed P5 with its SPEF and the current bench: idle 4.751 mW against 15.232 mW full load (31.2%); clock tree 4.034 mW of the idle figure
