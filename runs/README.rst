@@ -881,9 +881,18 @@ comparison on that netlist:
         note: 9 registers of the RTL have no partner: g_group[1].u_group.command_entry[1][24], ...
 
 The outputs now match, and the misses shrink to the groups' command
-entries and link write data, with nine RTL registers unmatched. Their
-cause was not found in this pass. The cell area of the synthesised top is
-within 0.3% of T9's.
+entries and link write data, with nine RTL registers unmatched. The
+netlist holds 19 registers ``command_entry[0][0]`` to ``[18]`` where the
+RTL has 32 bits, 13 of them constant (bit 31, bits 28 to 24 and bits 7 to
+1 of each entry). Synthesis drops the constant bits from the 32-bit
+register and then names the remaining bits by their place in the shorter
+register, so the netlist's ``[k]`` is the k-th bit that is not constant,
+not the RTL's bit k. A second trial with ``splitnets`` ahead of
+``rename -wire`` gave the same 94 registers, because ``rename -wire`` leaves
+registers that already carry a public name alone. The registers must be
+named after the bit of the wire that they drive before the constant bits go,
+or renamed from their Q nets after mapping. The cell area of the
+synthesised top is within 0.3% of T9's.
 
 F1: flat timing of T9 at global route
 -------------------------------------
