@@ -175,6 +175,16 @@ messages (397 under load, none in idle).
      - 15.312
      - 4.034 / 7.496
      - 31.0%
+   * - W8
+     - 4.751
+     - 15.232
+     - 4.034 / 7.434
+     - 31.2%
+   * - W9 (block)
+     - 49.004
+     - 130.923
+     - top 16.729 / 18.030
+     - 37.4%
 
 W1 found 1.24 mW of its idle figure in registers that loaded every cycle
 although the plan lets only the rx input registers, the FIFO pointers and
@@ -190,7 +200,10 @@ holds 99 ``BUFx24`` buffers, and the part of it above the clock gates toggles
 whether or not the gates are open. The routed partition (W7), with its
 extracted SPEF, confirms it: the clock group draws 4.03 mW of the 4.75 mW
 idle, its tree holds 100 ``BUFx24_ASAP7_75t_SL`` buffers, and idle is 31.0%
-of full load.
+of full load (31.2% with the current bench, W8). At the top after global
+route (W9), the trunk, the column trees and the balance buffers draw
+16.729 mW of the top's own 29.999 mW idle, and the whole block idles at
+37.4% of full load.
 
 .. list-table:: Idle power of the partition by kind of cell, mW
    :header-rows: 1

@@ -939,3 +939,24 @@ arrival of 536 ps, while the gates' clock pins arrive at 350 ps. The hold
 misses are shift paths between leaves and the reader FIFOs' scan inputs
 that the flow's repair left at -35.6 ps. Every figure is from global-route
 estimates of the top, not from extraction.
+
+W8 and W9: idle power on the routed partition and the top at global route
+------------------------------------------------------------------------
+
+``tests/power/run_power.sh`` ran on P5 with its SPEF and the current bench
+(W8), then on T9's global-route database (``POWER_SPEF`` from
+``estimate_parasitics -global_routing``) with W8's four partitions (W9):
+
+.. code-block:: text
+
+    power: rxb_port  idle Total 4.751 mW, load Total 15.232 mW, idle 31.2%
+    power: jesi_rxb  idle  Clock 16.729 mW, Macro 8.373 mW, Total 29.999 mW
+    power: idle: top standard cells 21.626 mW, memories 8.373 mW, 4 partitions 19.005 mW, block 49.004 mW
+    power: load: top standard cells 35.901 mW, memories 34.094 mW, 4 partitions 60.928 mW, block 130.923 mW
+    FIGURE power_idle_ratio_pct 37.4
+
+The clock trees lead the idle figure at both levels: 4.034 mW of the
+partition's 4.751 mW, and 16.729 mW of the top's own 29.999 mW, where the
+trunk, the column trees and the balance buffers above the gates toggle
+whatever the gates do. The memories draw 8.373 mW idle in their Liberty's
+internal power. Both runs fail the 20% limit, as the measure should.

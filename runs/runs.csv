@@ -36,3 +36,4 @@ T9,jesi_rxb,global route,a73bdeb,1.7,,,-35.6,0,,,,,routed partition views; balan
 T10s,jesi_rxb,synthesis trial,a73bdeb+,,,,,,,,,,register arrays mapped word by word (not committed): rtl check 94 of 11322 registers differ against 2067 on T7c
 F1,both,flat timing,7523202,-63.2,,,-48.9,,,,,,T9 top netlist with global-route parasitics and routed P5 in sta; setup miss on fabric ready into reader clock gates; hold on shift paths
 W8,rxb_port,power,7523202,,,,,,,,,,routed P5 with its SPEF and the current bench: idle 4.751 mW against 15.232 mW full load (31.2%); clock tree 4.034 mW of the idle figure
+W9,both,power,c8cbc75,,,,,,,,,,T9 top at global route with four W8 partitions: idle 49.004 mW against 130.923 mW full load (37.4%); top clock 16.729 mW idle
