@@ -440,10 +440,14 @@ gives them guides. The resizer already removes the wires of every net that
 it reconnects. ``detailed_route`` then routes the nets without wires and
 keeps the others, but its first iteration takes every region of the block
 in turn, routed or not, and checks it, so even a small ECO costs most of an
-iteration over the whole block. On the partition it also reports about 700
-violations between P5's own signal wires and VDD, away from every ECO net,
-and does not converge (E2). The flow's final report and stream-out follow
-(``do-6_report do-gds``).
+iteration over the whole block. The router reads the kept wires back
+without their tapers, so the clock tree's spacing rule (twice the layer's
+spacing) would apply to every via at a clock pin, and P5's own clock wires
+would fail it against the rails and the cells' pins (about 700 violations
+in E2). ``eco.tcl`` therefore takes the rule off each clock net that keeps
+its wires for the route and puts it back afterwards (E3). The rule changes
+only spacing, so no kept wire changes. The flow's final report and
+stream-out follow (``do-6_report do-gds``).
 
 ``make gds``, ``make abstract-port`` and the sign-off configuration take
 the ``base`` variant until the ECO's route converges (E2). Then

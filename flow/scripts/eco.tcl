@@ -71,9 +71,28 @@ eco_legalise_and_strip $block $snapshot
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
+# Take the clock tree's spacing rules off the nets that keep their wires.
+# The router reads their wires back without the tapers at the pins and
+# would check each pin via at twice the spacing, against the rails and the
+# cells' own pins. The rules change only spacing, so no wire changes shape.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" && [$net getWire] != "NULL" } {
+    lappend ruled_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 985 "Took the spacing rules off [expr {[llength $ruled_nets] / 2}] routed clock nets for the route."
+
 # Route the freed nets. The router keeps every net that still has its
 # wires, but its first iteration walks every region of the block.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+# Put the spacing rules back
+foreach {net rule} $ruled_nets {
+  $net setNonDefaultRule $rule
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Check that no signal net was left without wires
