@@ -776,3 +776,94 @@ rest) were not run on the ECO, no GDS was written for it, and the pending
 rows stay until a clean route of the ``eco`` variant is signed off. The
 slew margin is thin (9 ps at FF). ``signoff/rxb_port.toml`` still reads
 the ``base`` variant.
+
+E3: the router's check of P5's clock wires
+------------------------------------------
+
+E2's unexplained markers come from the clock tree's spacing rules, not
+from the supply. Every one of the 621 markers against a rail in E2's report
+(Metal Spacing, 346 against VDD and 275 against VSS) lies on a clock net
+that carries one of the tree's rules (``CTS_NDR_0`` to ``CTS_NDR_149``, on
+311 nets of P5). Those rules keep the layer's width and double its spacing,
+to 36 nm on M1 to M3. The gaps are 18 nm on M1 (212 markers) and 27 nm on
+M2 (409), so each meets the layer's own 18 nm and fails only the rule.
+Another 143 Metal Spacing markers pair such a clock net with another
+net's wire or a cell, so 764 of the 1,062 come from the rules. P5's router
+had drawn the pin end of each clock wire with the default rule
+(``TAPER``):
+
+.. code-block:: text
+
+    - u_counters/_08157_ ( clkbuf_0_u_counters\/_08157_ A ) ( u_counters/_15097_ GCLK ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_50
+      NEW M1 TAPER ( 2097 64575 ) VIA12
+      NEW M2 TAPER ( 2097 64575 ) VIA23
+    violation type: Metal Spacing
+        srcs: net:u_counters/_08157_ net:VDD
+        bbox = (2.0740, 64.5390) - (2.1110, 64.5660) on Layer M2
+
+When the router reads a routed net back from the database, it skips the
+per-path rule and marks no shape as tapered (``io::Parser::updateNetRouting``
+in the OpenROAD source), so its check applies the net's rule to the whole
+wire, including the vias at the clock pins. The rails, straps and cells around
+the first marker are the same in ``5_2_route.odb`` and ``6_eco_placed.odb``.
+
+To show this without an ECO, the router's first iteration
+(``-droute_end_iter 0``, 2 threads) was run on copies of P5's databases
+cropped to x 75 to 105 um and y 60 to 75 um. Fillers and every cell
+outside the window were removed, with the nets left without a pin. The 376
+pins that the cropped guides no longer reach were disconnected, because the
+router stops on them (DRT-0222). The cropping itself leaves nearly the
+same Min Area, Short and eolKeepOut markers at the cut wire ends in every
+run (about 4,000), so only Metal Spacing inside x 76 to 104 um and y 61 to
+74 um is compared.
+The crop script was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock rules
+     - Metal Spacing in the window
+     - Against a rail
+   * - E2, first iteration of the ECO route
+     - kept
+     - 126
+     - 101
+   * - ``6_final.odb``, no ECO
+     - kept
+     - 126 (the same 126 markers)
+     - 101
+   * - ``5_2_route.odb``, no ECO
+     - kept
+     - 157 (those 126, and 31 on M1 between the same clock nets and shapes without a net)
+     - 101
+   * - ``6_final.odb``, no ECO
+     - taken off
+     - 0
+     - 0
+   * - ``6_eco_placed.odb`` with the new step of ``eco.tcl``
+     - taken off the nets with wires
+     - 0
+     - 0
+
+The markers are already there on the route stage's own output, so no later
+step (fill cells, the final ``global_connect``, density fill or the ECO's
+``remove_fillers``) adds them. ``eco.tcl`` now takes the rule off every
+clock net that keeps its wires before ``detailed_route`` and puts it back
+afterwards. Each rule has the layer's own width, so no kept wire changes
+shape. None of E2's stripped nets has a rule, so on its placed database
+the step takes the rules off all 311 clock nets and restores them after
+the route, as a session that read that database showed:
+
+.. code-block:: text
+
+    [INFO FLW-0985] Took the spacing rules off 311 routed clock nets for the route.
+
+A clock net that an ECO strips keeps its rule and is routed with it.
+
+Unchecked: the full ECO route with this step was not run (its first
+iteration alone takes about an hour on 4 threads), so convergence and
+sign-off of the ``eco`` variant stay open. New ECO wires may now pass a
+kept clock wire at the layer's spacing rather than twice it, and the
+extracted coupling at sign-off has to cover that. The remaining markers of
+E2, on the ECO's own nets and near its cells, were not examined.

@@ -32,3 +32,4 @@ B2,both,bench,4ed8b71,,,,,,,,,,make bench at both levels: 12 runs pass; XOFF at 
 S2g,rxb_port,gate-level simulation,a85ab31,,,,,,,32065,5526,54.8,signoff --only gatesim on the netlists of S2 with the resets asserted at 0.05 ns: 96 of 96 runs and 24 of 24 items pass; bench passes at both levels
 N1,rxb_port,synthesis trial,a85ab31+,,,,,,,29595,4254,,pause timers mapped per word ahead of synth (not committed): timer registers keep the RTL's names and the rtl check on the synthesised netlist passes every item; control synthesis reproduces P5's exactly
 E2,rxb_port,eco,8b94079,32.8,,,4.5,,1062,32153,5533,54.9,ECO in both modes: 88 buffers and 161 nets; one-iteration route with 1062 router violations passes sign-off slack and electrical; full route did not converge; no variant written
+E3,rxb_port,eco route check,840f7f1,,,,,,,,,,router's first iteration on a 30 x 15 um window: P5's 6_final.odb gives E2's 126 Metal Spacing markers there (101 against rails) with the clock tree's spacing rules and 0 without; 5_2_route.odb has them too; eco.tcl now takes the rules off kept clock nets for the route; full ECO route not run
