@@ -841,10 +841,19 @@ The crop script was not committed.
      - taken off
      - 0
      - 0
+   * - ``6_eco_placed.odb``, as E2 routed it
+     - kept
+     - 126 (E2's 126 markers)
+     - 101
    * - ``6_eco_placed.odb`` with the new step of ``eco.tcl``
      - taken off the nets with wires
      - 0
      - 0
+
+With the rules off, the windowed iteration also took 3.7 to 4.0 min
+instead of 12.6 to 12.9 min (2 threads, beside other runs), with the ECO
+and without it. Whether the full iteration speeds up as much was not
+measured.
 
 The markers are already there on the route stage's own output, so no later
 step (fill cells, the final ``global_connect``, density fill or the ECO's
