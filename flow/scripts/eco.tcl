@@ -93,6 +93,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20
 foreach {net rule} $ruled_nets {
   $net setNonDefaultRule $rule
 }
+
+# Check antennas
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Check that no signal net was left without wires
