@@ -37,3 +37,4 @@ T10s,jesi_rxb,synthesis trial,a73bdeb+,,,,,,,,,,register arrays mapped word by w
 F1,both,flat timing,7523202,-63.2,,,-48.9,,,,,,T9 top netlist with global-route parasitics and routed P5 in sta; setup miss on fabric ready into reader clock gates; hold on shift paths
 W8,rxb_port,power,7523202,,,,,,,,,,routed P5 with its SPEF and the current bench: idle 4.751 mW against 15.232 mW full load (31.2%); clock tree 4.034 mW of the idle figure
 W9,both,power,c8cbc75,,,,,,,,,,T9 top at global route with four W8 partitions: idle 49.004 mW against 130.923 mW full load (37.4%); top clock 16.729 mW idle
+E3,rxb_port,eco route check,840f7f1,,,,,,,,,,router's first iteration on a 30 x 15 um window: P5's 6_final.odb gives E2's 126 Metal Spacing markers there (101 against rails) with the clock tree's spacing rules and 0 without; 5_2_route.odb has them too; eco.tcl now takes the rules off kept clock nets for the route; full ECO route not run
