@@ -41,9 +41,9 @@ flow-ci:
 
 # Views of the partition for the top, one session a corner, because with
 # several corners loaded every view gets the slow clock-to-output. They come
-# from the final database, from VIEW_SOURCE=4_cts to start the top early, or
-# from VIEW_VARIANT=eco once the ECO routes clean.
-VIEW_VARIANT ?= base
+# from the ECO's final database, or with VIEW_VARIANT=base VIEW_SOURCE=4_cts
+# from the tree, to start the top early.
+VIEW_VARIANT ?= eco
 VIEW_SOURCE  ?= 6_final
 VIEW_RESULTS  = build/rxb_port/results/asap7/rxb_port/$(VIEW_VARIANT)
 
@@ -108,6 +108,7 @@ eco-top:
 .PHONY: gds eco-port eco-top
 gds:
 	$(MAKE) final-port
+	$(MAKE) eco-port
 	$(MAKE) abstract-port
 	$(MAKE) place-top
 	$(MAKE) final-top

@@ -457,16 +457,16 @@ only spacing, so no kept wire changes. The flow's final report and
 stream-out follow (``do-6_report do-gds``).
 
 ``make gds``, ``make abstract-port`` and the sign-off configuration take
-the ``base`` variant until the ECO's route converges (E2). Then
-``VIEW_VARIANT=eco`` writes the views from it. ``make eco-top`` runs ``eco.tcl`` alone on the top, in the functional mode
+the ``eco`` variant, whose route converged to no violation once the clock
+spacing rules were lifted for it (E4). ``make eco-top`` runs ``eco.tcl`` alone on the top, in the functional mode
 only.
 
 Views of the partition
 ----------------------
 
 ``make abstract-port`` writes the partition's LEF and its slow, fast and
-typical Liberty with ``write_views.tcl`` from the final database
-(``VIEW_VARIANT=base``, the default), one OpenROAD session a corner, and
+typical Liberty with ``write_views.tcl`` from the ECO's final database
+(``VIEW_VARIANT=eco``, the default), one OpenROAD session a corner, and
 copies them with the GDS to
 ``build/rxb_port/views/``. With several corners loaded, every view gets the
 slow clock-to-output. Each session reads the committed SDC with

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/rxb_port/results/asap7/rxb_port/base/1_2_yosys.v"
-odb = "build/rxb_port/results/asap7/rxb_port/base/6_final.odb"
-gds = "build/rxb_port/results/asap7/rxb_port/base/6_final.gds"
+odb = "build/rxb_port/results/asap7/rxb_port/eco/6_final.odb"
+gds = "build/rxb_port/results/asap7/rxb_port/eco/6_final.gds"
 
 # Pin budgets of the partition, from the top's
 [[timing.port]]
