@@ -42,3 +42,4 @@ E4,rxb_port,eco,176bd56,32.8,,,10.0,,0,32153,5533,55.3,two-mode ECO with the clo
 S3,rxb_port,sign-off,176bd56,32.8,,,4.5,,0,32153,5533,55.3,recorded full run on E4: 23 pass; slack and electrical failed only on the cleared pending rows; rtl open
 T9r,jesi_rxb,detailed route,a73bdeb,,,,,,120,,,,detailed route of T9 on 8 threads: 26654 violations after iteration 0 and 120 after iteration 9 (3 h 15 min); stopped when the pass ended
 S3b,rxb_port,sign-off,176bd56,32.8,,,4.5,,,32153,5533,55.3,signoff --only slack,electrical on E4 with the cleared pending rows removed: both pass
+C5,both,landing checks,c8cbc75,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 27 min 49 s
