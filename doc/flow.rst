@@ -745,9 +745,11 @@ exist.
 Results
 -------
 
-The partition is routed to GDS (run P5) and signed off with misses (S1,
-S2). The top was built again on the routed partition's views (T9): its tree
-meets setup, and its global route has no overflow. The records are in
+The partition is routed to GDS (run P5), repaired by the ECO (E4) and
+signed off with the RTL comparison open (S3, S3b). The top was built again
+on the routed partition's views (T9): its tree meets setup and its global
+route has no overflow, but its detailed route had not converged when this
+pass ended (120 violations after ten iterations). The records are in
 runs/.
 
 .. list-table:: After the clock trees and routing
@@ -761,6 +763,10 @@ runs/.
    * - ``rxb_port``, S1 sign-off
      - slack, electrical and crossings fail (the last passes with the
        entries it drafted); the rest that has finished passes
+   * - ``rxb_port``, E4 ECO and S3 sign-off
+     - 0 router violations after the ECO's route; setup +32.8 ps, hold
+       +4.5 ps; 32,153 cells, 5,532.8 um2, 55.3% of the core; 23 checks
+       pass and the RTL comparison stays open
    * - ``jesi_rxb``, T7c after the tree
      - setup -98.9 ps on 63 endpoints, hold -7.8 ps; registers 396 to
        625 ps at SS (placement estimates)
