@@ -749,7 +749,7 @@ The partition is routed to GDS (run P5), repaired by the ECO (E4) and
 signed off with the RTL comparison open (S3, S3b). The top was built again
 on the routed partition's views (T9): its tree meets setup and its global
 route has no overflow, but its detailed route had not converged when this
-pass ended (120 violations after ten iterations). The records are in
+pass ended (38 violations after 14 iterations). The records are in
 runs/.
 
 .. list-table:: After the clock trees and routing

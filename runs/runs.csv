@@ -40,6 +40,7 @@ W9,both,power,c8cbc75,,,,,,,,,,T9 top at global route with four W8 partitions: i
 E3,rxb_port,eco route check,840f7f1,,,,,,,,,,router's first iteration on a 30 x 15 um window: P5's 6_final.odb gives E2's 126 Metal Spacing markers there (101 against rails) with the clock tree's spacing rules and 0 without; 5_2_route.odb has them too; eco.tcl now takes the rules off kept clock nets for the route; full ECO route not run
 E4,rxb_port,eco,176bd56,32.8,,,10.0,,0,32153,5533,55.3,two-mode ECO with the clock spacing rules lifted for the route: 294 then 0 router violations in 15 min 41 s on 6 threads
 S3,rxb_port,sign-off,176bd56,32.8,,,4.5,,0,32153,5533,55.3,recorded full run on E4: 23 pass; slack and electrical failed only on the cleared pending rows; rtl open
-T9r,jesi_rxb,detailed route,a73bdeb,,,,,,120,,,,detailed route of T9 on 8 threads: 26654 violations after iteration 0 and 120 after iteration 9 (3 h 15 min); stopped when the pass ended
-S3b,rxb_port,sign-off,176bd56,32.8,,,4.5,,,32153,5533,55.3,signoff --only slack,electrical on E4 with the cleared pending rows removed: both pass
+T9r,jesi_rxb,detailed route,a73bdeb,,,,,,38,,,,detailed route of T9 on 8 threads: 26654 violations after iteration 0 and 38 after iteration 13 (3 h 45 min); stopped with the session
+S3b,rxb_port,sign-off,176bd56,32.8,,,4.5,,,32153,5533,55.3,signoff --only slack and electrical on E4 with the cleared pending rows removed: both pass
 C5,both,landing checks,c8cbc75,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 27 min 49 s
+C6,both,landing checks,f890fba,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 24 min 57 s

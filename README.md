@@ -22,7 +22,7 @@ pass once their cleared pending rows are removed (S3b). The RTL comparison
 stays open in `signoff/pending`, as does the partition's idle power. The
 top `jesi_rxb` is built again on the routed partition's views (T9): its tree
 meets setup, its global route has no overflow, and its 48 scan chains shift,
-but its detailed route from that global route stood at 120 violations (M2 to M5) after ten iterations in 3 h 15 min on 8 threads when this pass ended, so no top GDS or top sign-off exists yet.
+but its detailed route from that global route stood at 38 violations after 14 iterations in 3 h 45 min on 8 threads when this pass ended, so no top GDS or top sign-off exists yet.
 
 ## RTL freeze
 
@@ -90,7 +90,7 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top is not routed: its detailed route from that global route stood at 120 violations (M2 to M5) after ten iterations in 3 h 15 min on 8 threads when this pass ended. Its tree misses the clock targets: the
+- The top is not routed: its detailed route from that global route stood at 38 violations after 14 iterations in 3 h 45 min on 8 threads when this pass ended. Its tree misses the clock targets: the
   registers arrive 399.7 to 598.3 ps after the clock pin at SS against the
   window of 250 to 350 ps, with 198.5 ps of domain skew, because the trunk
   takes about 155 ps to the taps and the partition's own tree 194 to
