@@ -84,9 +84,9 @@ cts-top:
 final-top:
 	$(TOP_FLOW) finish
 
-# Timing ECO on each routed level, as a flow variant of its own. The
-# partition's runs in two sessions, shift mode first (eco_shift.tcl), then
-# the functional mode and the route (eco.tcl).
+# Timing ECO on each routed level, as a flow variant of its own, in two
+# sessions: shift mode first (eco_shift.tcl), then the functional mode and
+# the route (eco.tcl).
 ECO_RESULTS = build/rxb_port/results/asap7/rxb_port/eco
 
 eco-port: $(ECO_RESULTS)/6_final.odb
@@ -98,10 +98,16 @@ $(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flo
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS)) ECO_INPUT=$(abspath $(ECO_RESULTS))/6_eco_shift.odb
 	$(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
-eco-top:
+TOP_RESULTS     = build/jesi_rxb/results/asap7/jesi_rxb/base
+TOP_ECO_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/eco
+
+eco-top: $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_util.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(abspath $(TOP_RESULTS))
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
-	  ECO_SOURCE=$(abspath build/jesi_rxb/results/asap7/jesi_rxb/base) \
-	  ECO_INPUT=$(abspath build/jesi_rxb/results/asap7/jesi_rxb/base)/6_final.odb
+	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_INPUT=$(abspath $(TOP_ECO_RESULTS))/6_eco_shift.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Both levels to GDS, the partition first
@@ -112,6 +118,7 @@ gds:
 	$(MAKE) abstract-port
 	$(MAKE) place-top
 	$(MAKE) final-top
+	$(MAKE) eco-top
 
 clean-port:
 	rm -rf build/rxb_port

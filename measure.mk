@@ -2,8 +2,10 @@
 
 PYTHON           ?= python3
 MEASURE_STAGE    ?= 6_final
-MEASURE_PORT_ODB ?= build/rxb_port/results/asap7/rxb_port/base/$(MEASURE_STAGE).odb
-MEASURE_TOP_ODB  ?= build/jesi_rxb/results/asap7/jesi_rxb/base/$(MEASURE_STAGE).odb
+# The final databases come from each level's ECO variant
+MEASURE_VARIANT  ?= $(if $(filter 6_final,$(MEASURE_STAGE)),eco,base)
+MEASURE_PORT_ODB ?= build/rxb_port/results/asap7/rxb_port/$(MEASURE_VARIANT)/$(MEASURE_STAGE).odb
+MEASURE_TOP_ODB  ?= build/jesi_rxb/results/asap7/jesi_rxb/$(MEASURE_VARIANT)/$(MEASURE_STAGE).odb
 
 .PHONY: measure measure-fault
 

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/jesi_rxb/results/asap7/jesi_rxb/base/1_2_yosys.v"
-odb = "build/jesi_rxb/results/asap7/jesi_rxb/base/6_final.odb"
-gds = "build/jesi_rxb/results/asap7/jesi_rxb/base/6_final.gds"
+odb = "build/jesi_rxb/results/asap7/jesi_rxb/eco/6_final.odb"
+gds = "build/jesi_rxb/results/asap7/jesi_rxb/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = flow/scripts/fastroute_top.tcl
 export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/grt_top_pre.tcl
+export PRE_DETAIL_ROUTE_TCL  = flow/scripts/drt_top_pre.tcl
 export PRE_FINAL_REPORT_TCL  = flow/scripts/layer_rc.tcl
 
 # Scan
@@ -77,6 +78,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # at SS (238 to 214 ps in trials on P2), which the domain's skew needs.
 export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RXB_FLOW_SDC           = flow/constraints/jesi_rxb.sdc
+export RXB_SHIFT_SDC          = flow/constraints/jesi_rxb_shift.sdc
+export RXB_RESET_SYNCS        = u_core_reset u_ring_reset
 export RXB_CLOCK_BALANCE      = 1
 export RXB_HOLD_DELAY_CELLS   = 1
 

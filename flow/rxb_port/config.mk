@@ -56,6 +56,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # at SS (238 to 214 ps in trials on P2), which the domain's skew needs.
 export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RXB_FLOW_SDC           = flow/constraints/rxb_port.sdc
+export RXB_SHIFT_SDC          = flow/constraints/rxb_port_shift.sdc
+export RXB_RESET_SYNCS        = u_core_reset u_rx_path/u_rx_reset_sync
 # Buffer each scan port once the chains are ordered by clock leaf, because
 # the order can leave a port on a register (S1, port buffers)
 export RXB_SCAN_PORT_BUFFERS  = 1

@@ -1,4 +1,5 @@
-# Timing ECO, shift mode
+# Timing ECO, shift mode. The level's config names its shift SDC
+# (RXB_SHIFT_SDC) and its reset synchronisers (RXB_RESET_SYNCS).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,7 +13,7 @@ set block [ord::get_db_block]
 # replaced within a session, so this mode gets a session of its own, ahead
 # of the functional one in eco.tcl.
 set ::clock_tree_built 1
-source flow/constraints/rxb_port_shift.sdc
+source $::env(RXB_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
@@ -20,7 +21,8 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay min -to [get_pins {u_core_reset/*/RESETN u_rx_path/u_rx_reset_sync/*/RESETN}] -format end -digits 1
+set release_pins [lmap sync $::env(RXB_RESET_SYNCS) { get_pins $sync/*/RESETN }]
+report_checks -path_delay min -to [concat {*}$release_pins] -format end -digits 1
 
 # Repair hold and removal
 set snapshot [eco_snapshot $block]
@@ -34,7 +36,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # corners loaded, the port delays count from another reference register
 # than in sign-off's one-corner sessions, which read these checks about
 # 10 ps worse (S2 against this session's first report).
-foreach sync {u_core_reset u_rx_path/u_rx_reset_sync} {
+foreach sync $::env(RXB_RESET_SYNCS) {
   set pins [get_pins $sync/*/RESETN]
   set added 0
   while { [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_min }]] < 30 && $added < 6 } {
@@ -45,7 +47,7 @@ foreach sync {u_core_reset u_rx_path/u_rx_reset_sync} {
   }
   utl::info FLW 984 "Added $added release delay buffers ahead of $sync."
 }
-report_checks -path_delay min -to [get_pins {u_core_reset/*/RESETN u_rx_path/u_rx_reset_sync/*/RESETN}] -format end -digits 1
+report_checks -path_delay min -to [concat {*}$release_pins] -format end -digits 1
 report_worst_slack -min -digits 1
 
 # Legalise, free the touched nets and give them guides

@@ -34,10 +34,15 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-results=$port_results
-[ "$level" = jesi_rxb ] && results=$top_results
+# The routed databases come from each level's ECO variant
+results=$root/build/rxb_port/results/asap7/rxb_port/${RXB_PORT_VARIANT:-eco}
+[ "$level" = jesi_rxb ] && results=$root/build/jesi_rxb/results/asap7/jesi_rxb/${RXB_TOP_VARIANT:-eco}
 stage=6_final
-[ "$mode" = placed ] && stage=3_place
+if [ "$mode" = placed ]; then
+  results=$port_results
+  [ "$level" = jesi_rxb ] && results=$top_results
+  stage=3_place
+fi
 odb=$(realpath -m "${1:-$results/$stage.odb}")
 sdc=$(realpath -m "${POWER_SDC:-${odb%.odb}.sdc}")
 spef=
@@ -61,7 +66,9 @@ done
 extra_models=
 partition_odb=
 if [ "$level" = jesi_rxb ]; then
-  partition_odb=$(realpath -m "${POWER_PARTITION_ODB:-$port_results/$(basename "$odb")}")
+  partition_results=$root/build/rxb_port/results/asap7/rxb_port/${RXB_PORT_VARIANT:-eco}
+  [ "$mode" = placed ] && partition_results=$port_results
+  partition_odb=$(realpath -m "${POWER_PARTITION_ODB:-$partition_results/$(basename "$odb")}")
   partition_build=$(realpath -m "${POWER_PARTITION_BUILD:-$root/build/power/rxb_port}")
   partition_view=$(realpath -m "${POWER_PARTITION_VIEW:-$root/build/rxb_port/views/rxb_port_typical.lib}")
   for file in "$partition_odb" "$partition_view" "$partition_build/mode"; do

@@ -8,6 +8,14 @@ levels=${SCAN_LEVELS:-rxb_port jesi_rxb}
 build=${SCAN_BUILD:-build/scan}/fault
 port_results=build/rxb_port/results/asap7/rxb_port/base
 top_results=build/jesi_rxb/results/asap7/jesi_rxb/base
+# The final databases come from each level's ECO variant; the chain records
+# stay with the base flow
+port_final=$port_results
+top_final=$top_results
+if [ "$stage" = 6_final ]; then
+  port_final=build/rxb_port/results/asap7/rxb_port/${RXB_PORT_VARIANT:-eco}
+  top_final=build/jesi_rxb/results/asap7/jesi_rxb/${RXB_TOP_VARIANT:-eco}
+fi
 passed=0
 failed=0
 mkdir -p "$build"
@@ -46,7 +54,7 @@ expect_failures() {
 
 # Partition: register 300 of chain 2 bypassed
 if [[ " $levels " == *" rxb_port "* ]]; then
-  write_netlist "$port_results/$stage.odb" "$build/rxb_port_good.v"
+  write_netlist "$port_final/$stage.odb" "$build/rxb_port_good.v"
   python3 tests/scan/break_netlist.py --chains "$port_results/scan_chains.tcl" --bypass 2:300 \
     "$build/rxb_port_good.v" "$build/rxb_port_broken.v" || fail "cannot edit the partition's netlist"
   expect_failures partition rxb_port "2" "7 passed, 1 failed" --netlist "$build/rxb_port_broken.v"
@@ -54,8 +62,8 @@ fi
 
 # Top: register 300 of the top's chain 3 bypassed, and u_port1's scan_in[2] and [3] crossed
 if [[ " $levels " == *" jesi_rxb "* ]]; then
-  write_netlist "$top_results/$stage.odb" "$build/jesi_rxb_good.v"
-  write_netlist "$port_results/$stage.odb" "$build/rxb_port_good.v"
+  write_netlist "$top_final/$stage.odb" "$build/jesi_rxb_good.v"
+  write_netlist "$port_final/$stage.odb" "$build/rxb_port_good.v"
   python3 tests/scan/break_netlist.py --chains "$top_results/scan_chains.tcl" --bypass 3:300 \
     --cross u_port1:scan_in:2:3 "$build/jesi_rxb_good.v" "$build/jesi_rxb_broken.v" \
     || fail "cannot edit the top's netlist"

@@ -17,6 +17,10 @@ PORT_RESULTS = "build/rxb_port/results/asap7/rxb_port/base"
 PORT_REPORTS = "build/rxb_port/reports/asap7/rxb_port/base"
 TOP_RESULTS = "build/jesi_rxb/results/asap7/jesi_rxb/base"
 TOP_REPORTS = "build/jesi_rxb/reports/asap7/jesi_rxb/base"
+# The final databases come from each level's ECO variant; the chain records
+# stay with the base flow, which stitched the chains
+FINAL_VARIANTS = {"rxb_port": os.environ.get("RXB_PORT_VARIANT", "eco"),
+                  "jesi_rxb": os.environ.get("RXB_TOP_VARIANT", "eco")}
 MAX_CHAIN_LENGTH = 1200
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 THRESHOLDS = ["LVT", "RVT", "SLVT"]
@@ -390,7 +394,10 @@ def default_netlists(level, stage, build):
     netlists = []
     for name in [level] + ([LEVELS[level]["partition"]] if "partition" in LEVELS[level] else []):
         netlist = os.path.join(build, f"{name}_{stage}.v")
-        write_netlist(os.path.join(LEVELS[name]["results"], f"{stage}.odb"), netlist, build)
+        results = LEVELS[name]["results"]
+        if stage == "6_final":
+            results = os.path.join(os.path.dirname(results), FINAL_VARIANTS[name])
+        write_netlist(os.path.join(results, f"{stage}.odb"), netlist, build)
         netlists.append(netlist)
     return netlists
 
