@@ -44,3 +44,4 @@ T9r,jesi_rxb,detailed route,a73bdeb,,,,,,38,,,,detailed route of T9 on 8 threads
 S3b,rxb_port,sign-off,176bd56,32.8,,,4.5,,,32153,5533,55.3,signoff --only slack and electrical on E4 with the cleared pending rows removed: both pass
 C5,both,landing checks,c8cbc75,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 27 min 49 s
 C6,both,landing checks,f890fba,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 24 min 57 s
+S4,rxb_port,sign-off,6fb43ea+,32.8,,,4.5,,0,32153,5533,55.3,full signoff run --record on E4 with the pause timers listed as moved by synthesis: SIGNOFF PASS (26 passed)

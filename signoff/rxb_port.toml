@@ -93,6 +93,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement and re-ordered by clock leaf after the tree"
 
+# Synthesis (Yosys opt_mem_widen) packs the pause timers' eight 16-bit
+# words into two 64-bit rows, so their registers carry the row's names and
+# not the RTL's; the comparison of these rests on the random runs
+[[retimed]]
+registers = ["u_pause_timers.timer*", "tx_pause*"]
+reason = "synthesis packs the pause timer array's eight 16-bit words into two 64-bit rows, which renames its registers by row"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rxb_port.sdc"]
