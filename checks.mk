@@ -37,8 +37,11 @@ reset-sim:
 	bash tests/reset/run_reset.sh
 	bash tests/reset/fault_lost_reset.sh
 
-# Layout pictures of the placed levels, for runs/images
+# Layout pictures of the placed and routed levels, for runs/images
 .PHONY: images
+
+IMAGE_PORT_ROUTED ?= build/rxb_port/results/asap7/rxb_port/eco/6_final.odb
+IMAGE_TOP_ROUTED  ?= build/jesi_rxb/results/asap7/jesi_rxb/eco/6_final.odb
 
 images:
 	mkdir -p build/images runs/images
@@ -46,8 +49,10 @@ images:
 	IMAGE_DEF=build/images/rxb_port.def IMAGE_PNG=runs/images/rxb_port_placed.png klayout -zz -r flow/scripts/layout_image.py
 	IMAGE_ODB=build/jesi_rxb/results/asap7/jesi_rxb/base/3_place.odb IMAGE_DEF=build/images/jesi_rxb.def openroad -no_init -exit flow/scripts/write_def.tcl
 	IMAGE_DEF=build/images/jesi_rxb.def IMAGE_LEFS=build/rxb_port/views/rxb_port.lef IMAGE_PNG=runs/images/jesi_rxb_placed.png klayout -zz -r flow/scripts/layout_image.py
-	IMAGE_ODB=build/rxb_port/results/asap7/rxb_port/base/6_final.odb IMAGE_DEF=build/images/rxb_port_routed.def openroad -no_init -exit flow/scripts/write_def.tcl
+	IMAGE_ODB=$(IMAGE_PORT_ROUTED) IMAGE_DEF=build/images/rxb_port_routed.def openroad -no_init -exit flow/scripts/write_def.tcl
 	IMAGE_DEF=build/images/rxb_port_routed.def IMAGE_PNG=runs/images/rxb_port_routed.png klayout -zz -r flow/scripts/layout_image.py
+	IMAGE_ODB=$(IMAGE_TOP_ROUTED) IMAGE_DEF=build/images/jesi_rxb_routed.def openroad -no_init -exit flow/scripts/write_def.tcl
+	IMAGE_DEF=build/images/jesi_rxb_routed.def IMAGE_LEFS=build/rxb_port/views/rxb_port.lef IMAGE_PNG=runs/images/jesi_rxb_routed.png klayout -zz -r flow/scripts/layout_image.py
 
 # Global-route congestion of the placed top (the crossbar routing plan)
 .PHONY: congestion-top

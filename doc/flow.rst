@@ -417,6 +417,16 @@ iterations (T7d), and without it the route converged to none in 17 minutes
 (T9). The flow's own antenna repair runs after global and detailed routing,
 and fill follows.
 
+The trunk's non-default rule (twice the width and spacing on M4 to M7) left
+a notch beside each via's enclosure where the trunk nets climb from the
+trunk buffers through M4 and M5, which breaks those layers' rule that every
+shape is a rectangle: T9's detailed route kept 24 Rect Only markers on
+``core_clk_trunk``, ``core_clk_l1_0`` and ``core_clk_tap1`` from its fifth
+iteration to its last. ``drt_top_pre.tcl`` (PRE_DETAIL_ROUTE_TCL) gives the
+rule the layers' own width on M4 and M5 before the detailed route, and keeps
+the double spacing there and the double width on M6 and M7, where the trunk
+runs along the strip; T11 had no Rect Only marker at its fifth iteration.
+
 Timing ECO
 ----------
 
@@ -458,8 +468,9 @@ stream-out follow (``do-6_report do-gds``).
 
 ``make gds``, ``make abstract-port`` and the sign-off configuration take
 the ``eco`` variant, whose route converged to no violation once the clock
-spacing rules were lifted for it (E4). ``make eco-top`` runs ``eco.tcl`` alone on the top, in the functional mode
-only.
+spacing rules were lifted for it (E4). ``make eco-top`` runs the same two
+sessions on the routed top; each level's configuration names its shift SDC
+and its reset synchronisers (``RXB_SHIFT_SDC``, ``RXB_RESET_SYNCS``).
 
 Views of the partition
 ----------------------

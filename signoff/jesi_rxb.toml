@@ -2,10 +2,15 @@ include = "signoff/jesi_rxb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final layout is the ECO's; -D variant=base reads the routed layout
+# before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/jesi_rxb/results/asap7/jesi_rxb/base/1_2_yosys.v"
-odb = "build/jesi_rxb/results/asap7/jesi_rxb/eco/6_final.odb"
-gds = "build/jesi_rxb/results/asap7/jesi_rxb/eco/6_final.gds"
+odb = "build/jesi_rxb/results/asap7/jesi_rxb/$variant/6_final.odb"
+gds = "build/jesi_rxb/results/asap7/jesi_rxb/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
