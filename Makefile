@@ -3,21 +3,25 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
+# The detailed router's result depends on its thread count, so each level
+# keeps its own. The records name the counts that they were run with.
+PORT_CORES ?= $(NUM_CORES)
+TOP_CORES  ?= $(NUM_CORES)
+
 # The platform sets DONT_USE_CELLS with '=', so it is given on the command
 # line. DFFHQx4 is added because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(DONT_USE)"
 
-PORT_FLOW = $(ORFS) DESIGN_CONFIG=flow/rxb_port/config.mk WORK_HOME=build/rxb_port
-TOP_FLOW  = $(ORFS) DESIGN_CONFIG=flow/jesi_rxb/config.mk WORK_HOME=build/jesi_rxb
+PORT_FLOW = $(ORFS) NUM_CORES=$(PORT_CORES) DESIGN_CONFIG=flow/rxb_port/config.mk WORK_HOME=build/rxb_port
+TOP_FLOW  = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/jesi_rxb/config.mk WORK_HOME=build/jesi_rxb
 
 PORT_RESULTS  = build/rxb_port/results/asap7/rxb_port/base
 PORT_VIEWS    = build/rxb_port/views
 PORT_BLACKBOX = build/jesi_rxb/rxb_port_blackbox.v
 
-.PHONY: synth-port place-port route-port final-port abstract-port flow-ci synth-top place-top cts-top final-top clean-port clean-top
+.PHONY: synth-port place-port cts-port route-port final-port abstract-port abstract-port-early port-views flow-ci synth-top place-top cts-top route-top final-top clean-port clean-top
 
 # Partition
 synth-port:
@@ -27,6 +31,9 @@ synth-port:
 place-port:
 	$(PORT_FLOW) place
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+cts-port: place-port
+	$(PORT_FLOW) cts
 
 route-port: place-port
 	$(PORT_FLOW) route
@@ -41,8 +48,7 @@ flow-ci:
 
 # Views of the partition for the top, one session a corner, because with
 # several corners loaded every view gets the slow clock-to-output. They come
-# from the ECO's final database, or with VIEW_VARIANT=base VIEW_SOURCE=4_cts
-# from the tree, to start the top early.
+# from the ECO's final database.
 VIEW_VARIANT ?= eco
 VIEW_SOURCE  ?= 6_final
 VIEW_RESULTS  = build/rxb_port/results/asap7/rxb_port/$(VIEW_VARIANT)
@@ -51,6 +57,9 @@ abstract-port: $(PORT_VIEWS)/rxb_port.lef
 
 $(PORT_RESULTS)/3_place.odb:
 	$(MAKE) place-port
+
+$(PORT_RESULTS)/4_cts.odb:
+	$(MAKE) cts-port
 
 $(PORT_RESULTS)/6_final.odb:
 	$(MAKE) final-port
@@ -62,27 +71,49 @@ $(PORT_VIEWS)/rxb_port.lef: $(VIEW_RESULTS)/$(VIEW_SOURCE).odb flow/scripts/writ
 	done
 	if [ -f $(VIEW_RESULTS)/$(VIEW_SOURCE).gds ]; then cp $(VIEW_RESULTS)/$(VIEW_SOURCE).gds $(PORT_VIEWS)/rxb_port.gds; fi
 
-# Port-only module of the partition for the top's synthesis
-$(PORT_BLACKBOX): | $(PORT_VIEWS)/rxb_port.lef
-	mkdir -p $(dir $@)
-	yosys -q -p "read_liberty -lib $(PORT_VIEWS)/rxb_port_slow.lib; write_verilog -noattr -blackboxes $@"
+# Early views of the partition, from its tree stage, so that the top can
+# be placed and routed while the partition routes. The top's final report,
+# GDS, ECO and sign-off read the routed views.
+EARLY_VIEW_SOURCE ?= 4_cts
+EARLY_VIEWS        = build/rxb_port/views_early
 
-# Top
+abstract-port-early: $(EARLY_VIEWS)/rxb_port.lef
+
+$(EARLY_VIEWS)/rxb_port.lef: $(PORT_RESULTS)/$(EARLY_VIEW_SOURCE).odb flow/scripts/write_views.tcl flow/constraints/rxb_port.sdc
+	for corner in slow fast typical; do \
+	  $(PORT_FLOW) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_early_$$corner \
+	    CORNERS=$$corner VIEW_SOURCE=$(EARLY_VIEW_SOURCE) VIEW_DIR=$(abspath $(EARLY_VIEWS)) RXB_NO_DRIVERS=1 || exit 1; \
+	done
+
+# Port-only module of the partition for the top's synthesis
+$(PORT_BLACKBOX): | $(EARLY_VIEWS)/rxb_port.lef
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -lib $(EARLY_VIEWS)/rxb_port_slow.lib; write_verilog -noattr -blackboxes $@"
+
+# Top, through detailed route on the early views
+TOP_EARLY_FLOW = $(TOP_FLOW) PORT_VIEWS=$(EARLY_VIEWS)
+
 synth-top: | $(PORT_BLACKBOX)
-	$(TOP_FLOW) synth
-	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
+	$(TOP_EARLY_FLOW) synth
+	$(TOP_EARLY_FLOW) run RUN_SCRIPT=flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report
 
 place-top: synth-top
-	$(TOP_FLOW) place
-	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
-	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	$(TOP_EARLY_FLOW) place
+	$(TOP_EARLY_FLOW) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	$(TOP_EARLY_FLOW) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 	  CHECK_STAGE=3_place
 
-cts-top:
-	$(TOP_FLOW) cts
+cts-top: place-top
+	$(TOP_EARLY_FLOW) cts
 
-final-top:
-	$(TOP_FLOW) finish
+route-top: cts-top
+	$(TOP_EARLY_FLOW) route
+
+# Fill, final report and GDS on the routed views. The do- steps keep ORFS
+# from starting again at synthesis, since the views are newer.
+final-top: | $(PORT_VIEWS)/rxb_port.lef
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
 
 # Timing ECO on each routed level, as a flow variant of its own, in two
 # sessions: shift mode first (eco_shift.tcl), then the functional mode and
@@ -110,15 +141,19 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl 
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_INPUT=$(abspath $(TOP_ECO_RESULTS))/6_eco_shift.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
-# Both levels to GDS, the partition first
+# Both levels to GDS. The partition's route, ECO and views run beside the
+# top's flow on the early views.
 .PHONY: gds eco-port eco-top
 gds:
+	$(MAKE) abstract-port-early
+	$(MAKE) -j2 port-views route-top
+	$(MAKE) final-top
+	$(MAKE) eco-top
+
+port-views:
 	$(MAKE) final-port
 	$(MAKE) eco-port
 	$(MAKE) abstract-port
-	$(MAKE) place-top
-	$(MAKE) final-top
-	$(MAKE) eco-top
 
 clean-port:
 	rm -rf build/rxb_port

@@ -61,6 +61,9 @@ export RXB_RESET_SYNCS        = u_core_reset u_rx_path/u_rx_reset_sync
 # Buffer each scan port once the chains are ordered by clock leaf, because
 # the order can leave a port on a register (S1, port buffers)
 export RXB_SCAN_PORT_BUFFERS  = 1
+# The flow erases MIN_BUF_CELL_AND_PORTS outside synthesis, so the clock
+# tree stage gets the cell under a name of its own
+export RXB_SCAN_PORT_BUFFER   = $(firstword $(MIN_BUF_CELL_AND_PORTS))
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -31,7 +31,9 @@ dict for {first second} $stages {
 # Group each chain's units by the net on their clock pin
 set leaf_count 0
 set port_buffers 0
-set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+if { [info exists ::env(RXB_SCAN_PORT_BUFFERS)] } {
+  set port_buffer $::env(RXB_SCAN_PORT_BUFFER)
+}
 # Write the new list beside the old one, and replace it only at the end, so
 # that a run that stops halfway leaves the old list (an empty list after a
 # failed run left the top's chains unordered in T7c)
@@ -159,8 +161,13 @@ foreach index [lsort -integer [array names scan_chain]] {
     $out_bterm connect $previous
   }
 
-  # Buffer an end that now meets its port directly
+  # Buffer an end that now meets its port directly. The rewiring above
+  # leaves the parasitics stale, and insert_buffer stops on that (EST-0104),
+  # so they are estimated again first.
   if { [env_var_equals RXB_SCAN_PORT_BUFFERS 1] } {
+    if { [$entry_net getBTermCount] > 0 || $out_sink == "NULL" } {
+      estimate_parasitics -placement
+    }
     if { [$entry_net getBTermCount] > 0 } {
       insert_buffer -buffer_cell $port_buffer -net [get_nets [$entry_net getName]] \
         -location [scan_port_location [lindex [$entry_net getBTerms] 0]] \
