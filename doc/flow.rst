@@ -352,8 +352,12 @@ buffer (``MIN_BUF_CELL_AND_PORTS``) between a port and the chain wherever
 the new order would tie them directly. The RTL leaves ``scan_in`` unread
 and ``scan_out`` tied, so the flow's port buffering gives those ports none,
 and P5 reached sign-off with nine scan ports meeting a register directly.
-Note that this setting has been tried only on P5's databases, not in a
-full run. The top's scan inputs get hold buffers from repair.
+The flow erases ``MIN_BUF_CELL_AND_PORTS`` outside synthesis, so the
+partition names the cell again as ``RXB_SCAN_PORT_BUFFER``, and the
+parasitics are estimated again after the rewiring, since ``insert_buffer``
+stops on stale ones (EST-0104). P6 was the first full run with this
+setting (16 port buffers). The top's scan inputs get hold buffers from
+repair.
 
 The partition uses the stock tree builder from its ``core_clk`` and
 ``rx_clk`` pins. At the top, ``cts_top_pre.tcl`` builds the planned trunk of
@@ -485,9 +489,19 @@ slow clock-to-output. Each session reads the committed SDC with
 ``write_timing_model`` would count the clock port's driver into every arc
 and give the top false hold margin. Each library is named after its corner
 (``rxb_port_slow`` and so on), because the timer keeps only the first
-library of a name. ``VIEW_VARIANT=base VIEW_SOURCE=4_cts`` writes views from
-the partition's clock-tree stage, so that the top can start early. The
-abstract obstructs M1 to M5 and has its supply pins on M5.
+library of a name. The abstract obstructs M1 to M5 and has its supply
+pins on M5.
+
+``make abstract-port-early`` writes the same views from the partition's
+clock-tree stage (``4_cts``, with placement parasitics) to
+``build/rxb_port/views_early/``. The top is synthesized, placed, given its
+trees and routed on these, while the partition routes, so ``make gds`` runs
+the two side by side. The top's fill, final report, GDS, ECO and sign-off
+then read the routed views. The pins and the abstract are the same in both,
+but the early views' clock latency and arcs come from estimates, so the
+top's ECO repairs what the routed views show across the partition pins.
+Each level keeps its own thread count (``PORT_CORES``, ``TOP_CORES``),
+because the detailed router's result depends on it.
 
 The top is synthesized against a port-only module written from the slow
 view (``build/jesi_rxb/rxb_port_blackbox.v``) in place of

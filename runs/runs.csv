@@ -45,3 +45,5 @@ S3b,rxb_port,sign-off,176bd56,32.8,,,4.5,,,32153,5533,55.3,signoff --only slack 
 C5,both,landing checks,c8cbc75,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 27 min 49 s
 C6,both,landing checks,f890fba,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 24 min 57 s
 S4,rxb_port,sign-off,6fb43ea+,32.8,,,4.5,,0,32153,5533,55.3,full signoff run --record on E4 with the pause timers listed as moved by synthesis: SIGNOFF PASS (26 passed)
+C7,both,landing checks,4d2620c,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 26 min 26 s
+T11,jesi_rxb,detailed route,6fb43ea,,,,,,20,,,,T9 global route on 12 threads with the trunk at its own width on M4/M5: no Rect Only markers; 20 violations after iteration 13 in one hotspot; lost when the machine was replaced

@@ -53,6 +53,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = flow/scripts/fastroute_top.tcl
 export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/grt_top_pre.tcl
 export PRE_DETAIL_ROUTE_TCL  = flow/scripts/drt_top_pre.tcl
+# Bound the detailed route: T11 was down to 20 violations in one hotspot by
+# its 13th iteration and gained little after. What is left goes to the ECO's
+# route.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL  = flow/scripts/layer_rc.tcl
 
 # Scan
