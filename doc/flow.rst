@@ -450,8 +450,10 @@ clocks.
 2. ``eco.tcl`` times the functional SDC with ``scan_en`` and ``test_mode``
    free. It buffers every scan port that meets logic directly
    (``insert_buffer``, because ``buffer_ports`` skips inputs under case
-   analysis), repairs slew with a 20% margin, repairs hold and then setup,
-   and routes.
+   analysis), repairs slew with a 40% margin, repairs hold and then setup,
+   and routes. The resizer sees the nets that it makes with no wire, so a
+   20% margin left a 75-load net of P6 at 328 ps against 320 ps at FF
+   (S5); with 40% the same net reads 214 ps at SS (E6).
 
 A port delay with a reference pin can't be replaced within a session, so
 each mode needs its own. In each session only new, resized and moved cells

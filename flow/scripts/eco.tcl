@@ -56,8 +56,11 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 982 "Buffered $port_buffers scan ports."
 
-# Repair slew on the routed wires, with a margin against the final extraction
-repair_design -slew_margin 20 -verbose
+# Repair slew on the routed wires, with a margin against the final
+# extraction. The resizer sees the nets that it makes through wire-load
+# models, with no wire, so a 20% margin left a 75-load net of P6 at 328 ps
+# against 320 ps at FF after the repair; 40% covers that error.
+repair_design -slew_margin 40 -verbose
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # Repair hold and then setup at both corners
