@@ -47,3 +47,8 @@ C6,both,landing checks,f890fba,,,,,,,,,,make ci on a clean clone: 11 passed 0 fa
 S4,rxb_port,sign-off,6fb43ea+,32.8,,,4.5,,0,32153,5533,55.3,full signoff run --record on E4 with the pause timers listed as moved by synthesis: SIGNOFF PASS (26 passed)
 C7,both,landing checks,4d2620c,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 26 min 26 s
 T11,jesi_rxb,detailed route,6fb43ea,,,,,,20,,,,T9 global route on 12 threads with the trunk at its own width on M4/M5: no Rect Only markers; 20 violations after iteration 13 in one hotspot; lost when the machine was replaced
+P6,rxb_port,routed,54ff0e1,6.5,,,10.0,0,0,,5565,55.0,rebuilt from the checkout on 12 threads: scan port buffers fixed for the tree stage; detailed route 53 min 37 s to 0 violations; slack from the tree stage
+E5,rxb_port,eco,54ff0e1,33.9,,,10.0,,0,,,,ECO of P6: 65 hold and 3 slew buffers; route to 0 violations
+S5,rxb_port,sign-off,54ff0e1,33.7,,,3.8,,0,,5533.3,,full signoff run --record on E5: 25 passed; electrical failed (one 75-load net at 328 ps against 320 ps at FF)
+E6,rxb_port,eco,e571ad3,33.9,,,10.0,,0,,,,ECO of P6 with a 40% slew margin: 80 slew buffers in 55 nets and 65 hold buffers; route to 0 violations
+S6,rxb_port,sign-off,e571ad3,33.3,,,3.5,,0,,5550.5,55.1,full signoff run --record on E6: SIGNOFF PASS (26 passed)
