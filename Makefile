@@ -128,6 +128,7 @@ $(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flo
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS)) ECO_INPUT=$(abspath $(ECO_RESULTS))/6_eco_shift.odb
 	$(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 TOP_RESULTS     = build/jesi_rxb/results/asap7/jesi_rxb/base
 TOP_ECO_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/eco
@@ -140,6 +141,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl 
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_INPUT=$(abspath $(TOP_ECO_RESULTS))/6_eco_shift.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
 # Both levels to GDS. The partition's route, ECO and views run beside the
 # top's flow on the early views.

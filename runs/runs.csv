@@ -52,3 +52,4 @@ E5,rxb_port,eco,54ff0e1,33.9,,,10.0,,0,,,,ECO of P6: 65 hold and 3 slew buffers;
 S5,rxb_port,sign-off,54ff0e1,33.7,,,3.8,,0,,5533.3,,full signoff run --record on E5: 25 passed; electrical failed (one 75-load net at 328 ps against 320 ps at FF)
 E6,rxb_port,eco,e571ad3,33.9,,,10.0,,0,,,,ECO of P6 with a 40% slew margin: 80 slew buffers in 55 nets and 65 hold buffers; route to 0 violations
 S6,rxb_port,sign-off,e571ad3,33.3,,,3.5,,0,,5550.5,55.1,full signoff run --record on E6: SIGNOFF PASS (26 passed)
+W10,rxb_port,power,48faca2,,,,,,,,,,E6 with its SPEF: idle 4.751 mW against 15.173 mW full load (31.3%); clock tree 4.033 mW of the idle figure
