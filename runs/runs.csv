@@ -53,3 +53,6 @@ S5,rxb_port,sign-off,54ff0e1,33.7,,,3.8,,0,,5533.3,,full signoff run --record on
 E6,rxb_port,eco,e571ad3,33.9,,,10.0,,0,,,,ECO of P6 with a 40% slew margin: 80 slew buffers in 55 nets and 65 hold buffers; route to 0 violations
 S6,rxb_port,sign-off,e571ad3,33.3,,,3.5,,0,,5550.5,55.1,full signoff run --record on E6: SIGNOFF PASS (26 passed)
 W10,rxb_port,power,48faca2,,,,,,,,,,E6 with its SPEF: idle 4.751 mW against 15.173 mW full load (31.3%); clock tree 4.033 mW of the idle figure
+T12,jesi_rxb,routed,037e8f2,-146.7,,,-13.2,0,0,50784,8204.3,37.2,early partition views; GRT 0 overflow; detailed route to 0 violations in 1 h 58 min on 12 threads; slack from flat timing F2 with extracted parasitics
+F2,both,flat timing,21504dd,-146.7,,,-49.4,,,,,,T12 and E6 extracted: setup miss on a slew-bound path into an occupancy clock gate; hold on shift paths
+S7,jesi_rxb,sign-off,21504dd,-146.7,,,-204.9,,0,50784,8204.3,,signoff on T12 (base) without bench coverage mutants gatesim rtl drc: 18 passed; electrical slack ir clocks fail; goals error (no bench)

@@ -11,18 +11,21 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Placed top jesi_rxb (run T4): memory row above, four partitions below](runs/images/jesi_rxb_placed.png)
+![Routed top jesi_rxb (run T12): memory row above, four partitions below](runs/images/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
-below). The partition `rxb_port` is routed to GDS (run P5) and repaired by a
-scripted ECO on its routed database (E4). Its full `signoff run` on the ECO
-(S3, figures in `runs/signoff.csv`) passes 23 checks, DRC, LVS, IR drop,
-gate-level simulation and mutants among them, and slack and electrical
-pass once their cleared pending rows are removed (S3b). The RTL comparison
-stays open in `signoff/pending`, as does the partition's idle power. The
-top `jesi_rxb` is built again on the routed partition's views (T9): its tree
-meets setup, its global route has no overflow, and its 48 scan chains shift,
-but its detailed route from that global route stood at 38 violations after 14 iterations in 3 h 45 min on 8 threads when this pass ended, so no top GDS or top sign-off exists yet.
+below). `make gds` was run from this checkout on a new machine. The
+partition `rxb_port` (P6, with its ECO E6) passes its full `signoff run`:
+SIGNOFF PASS, 26 checks, DRC, LVS, IR drop, gate-level simulation, the RTL
+comparison and mutants among them (S6). Its idle power (31.3% of full
+load, W10) stays open in `signoff/pending`, since the command does not
+judge it. The top `jesi_rxb` was built on the partition's tree-stage views
+while the partition routed, and is routed to GDS with no router violation
+(T12). Its sign-off before the ECO (S7, every check but bench, coverage,
+mutants, gatesim, rtl and drc) passes 18 checks and fails slack,
+electrical, IR drop and clocks; the trunk report and flat timing on the
+extracted top give the clock and timing misses below. The ECO of the routed
+top (E7) had not finished when this pass ended.
 
 ## RTL freeze
 
@@ -42,18 +45,18 @@ setup at SS and hold at FF unless the row says otherwise.
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup +32.8 ps, hold +4.5 ps (shift, FF), removal met; sign-off's slack and electrical pass after the ECO | S3, S3b |
-| Setup, top after its tree and global route | 0 | +0.9 ps after the tree, +1.7 ps after global route; flat, -63.2 ps on the fabric ready inputs into the readers' clock gates | T9, F1 |
-| Hold, top after global route | 0 | -35.6 ps on scan inputs of the reader FIFOs after 1,485 hold buffers; flat, -30.5 ps (func) and -48.9 ps (shift) | T9, F1 |
-| Global-route overflow of the top | 0 | 0 after the tree (17 min) | T9 |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | top and partition registers 399.7 to 598.3 ps at SS (partitions 545.5 to 591.7 ps); rx_clk 193.6 to 221.9 ps | T9 trunk report at global route |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | taps 153.3 to 157.2 ps (spread 3.9 ps); ungated regions of columns 1 and 2 have 107.4 and 143.9 ps; domain 198.5 ps. Flat trunk report with global-route parasitics, not on a routed top | T9 (`make trunk-report`) |
-| Idle standard-cell power | 20% of full load | 31.2% on the routed partition, led by its clock tree; 37.4% for the block with the top at global route | W8, W9 |
-| Partition utilisation | 56% | 55.3% after the ECO (5,532.8 um2 of cells in a 129.6 x 77.76 um core) | S3 |
-| Channels between partitions | at most 12 um | 8.64 um (met) | T5 (`make measure`) |
-| SLVT share of cells | 35% | 25.4% routed partition; 16.6% top after its tree | P5, T7c |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (sign-off `ir` passes); top not routed | S3 |
-| Cells | plan 24,000 and 19,000 | 32,153 routed partition after the ECO; 39,238 top after synthesis | S3, C1 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +33.3 ps, hold +3.5 ps; sign-off's slack and electrical pass | S6 |
+| Setup, routed top, every mode and corner | 0 | -146.7 ps at SS before the ECO (148 endpoints, led by a slew-bound path into an occupancy clock gate); flat timing gives the same figure | S7, F2 |
+| Hold and removal, routed top | 0 | before the ECO: -7.3 ps (func, FF, 6 endpoints); in shift mode -204.9 ps from the ring's request into the register block's synchroniser and -71.0 ps on scan outputs; removal -33.9 ps on the core reset synchroniser | S7 |
+| Global-route overflow / detailed-route violations | 0 / 0 | top: no overflow after 21 extra iterations; no router violation at either level (partition 53 min, top 1 h 58 min on 12 threads) | P6, T12 |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | top registers 390.4 to 571.5 ps and bank-pair gates 400.5 to 541.0 ps at SS (over 350); partition registers 542.1 to 587.3 ps (met); rx_clk 192.9 to 223.4 ps (met) | T12 trunk report, routed and extracted |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | columns 108.7 to 181.1 ps; domain 196.9 ps; taps 152.2 to 158.8 ps, spread 6.6 ps (met) | T12 (`make trunk-report`) |
+| Idle standard-cell power | 20% of full load | 31.3% on the routed partition, led by its clock tree; 37.4% for the block with the top at global route | W10, W9 |
+| Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, `make measure` |
+| Channels between partitions | at most 12 um | 8.64 um (met) | T12 (`make measure`) |
+| SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top | E6, T12 (`make measure`) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (sign-off `ir` passes); top VSS 4.66% and VDD 3.13% against 2% | S6, S7 |
+| Cells | plan 24,000 and 19,000 | 32,235 routed partition; 50,784 routed top (39,238 after synthesis) | S6, T12 |
 | Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
 | Scan shift through every chain | every chain | partition 8 of 8 on the routed netlist; top 48 of 48 on the global-route netlists | P5, T9 (`make scan-sim`) |
@@ -66,9 +69,10 @@ The test command is `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The landing checks: model tests, reset simulation, unit benches of the rx path and the partition, `signoff run --only lock,design,bench,mutants` at both levels, coverage, the partition through global placement with its floorplan and scan checks, `signoff run --early` at both levels, and the scan shift simulation of the placed partition. About 30 minutes on 15 cores |
-| `make signoff` | Both levels to GDS (`make gds`: partition, its ECO and views, then the top), `signoff run` of each level, and the project's measures below |
+| `make signoff` | Both levels to GDS (`make gds`: the partition's tree and early views, then its route, ECO and routed views beside the top's flow on the early views, then the top's GDS and ECO), `signoff run` of each level, and the project's measures below. Thread counts: `PORT_CORES`, `TOP_CORES` |
 | `make final-port`, `make eco-port`, `make abstract-port` | The partition to GDS, its timing ECO, and its LEF, Liberty (one session a corner) and GDS for the top |
-| `make cts-top`, `make final-top`, `make eco-top` | The top's clock trees, the top to GDS, and its timing ECO |
+| `make abstract-port-early` | The partition's views from its tree stage, for the top's flow |
+| `make cts-top`, `make route-top`, `make final-top`, `make eco-top` | The top's clock trees and route on the early views, its fill, final report and GDS on the routed views, and its timing ECO |
 | `make flat-timing`, `make trunk-report` | Flat timing across the hierarchy in sta, and the core_clk trunk against its targets, on the routed levels |
 | `make measure`, `make latency` | Utilisation, channels and SLVT share of the final databases; ACK and XOFF latencies from a bench run |
 | `make coverage` | Line and branch coverage of the bench at both levels |
@@ -90,23 +94,26 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top is not routed: its detailed route from that global route stood at 38 violations after 14 iterations in 3 h 45 min on 8 threads when this pass ended. Its tree misses the clock targets: the
-  registers arrive 399.7 to 598.3 ps after the clock pin at SS against the
-  window of 250 to 350 ps, with 198.5 ps of domain skew, because the trunk
-  takes about 155 ps to the taps and the partition's own tree 194 to
-  233 ps (the plan allows about 150 ps).
-- Flat timing at global route (F1) misses setup by 63.2 ps on the fabric
-  ready inputs into the readers' cloned clock gates and hold by up to
-  48.9 ps on shift paths.
-- The RTL comparison fails at both levels because synthesis widens register
-  arrays and names registers by their place in the mapped register. Mapping
-  arrays word by word clears the partition (N1) and leaves 94 registers of
-  the top's groups (T10s), whose constant bits shift the names of the rest.
-  The synthesis change needs a new layout of both levels.
-- Idle power is 31.2% of full load in the partition (W8) and 37.4% for the
-  block (W9), against 20%, led by the clock trees above the gates.
-- The top has had no full `signoff run`, and `make signoff` has not been
-  run from a clean checkout.
+- The top's ECO on its routed database (E7) had not finished when this
+  pass ended, so the top has no sign-off run after its ECO, and no run of
+  drc, gatesim or rtl at all.
+- The top's tree misses the clock targets: its registers arrive 390.4 to
+  571.5 ps after the clock pin at SS against the window of 250 to 350 ps,
+  the column regions spread by up to 181.1 ps and the domain by 196.9 ps,
+  because the trunk takes about 155 ps to the taps and the partition's own
+  tree about 170 to 225 ps in its routed view (the plan allows about 150 ps).
+- The top's static IR drop is 4.66% on VSS and 3.13% on VDD against 2%.
+- Before its ECO the routed top misses setup by 146.7 ps and shift-mode
+  hold by up to 204.9 ps (S7, F2); its clock slew reaches 201.5 ps at TT on
+  the reader FIFOs' clock pins against 60 ps.
+- The top's RTL comparison fails because synthesis widens register arrays
+  and names registers by their place in the mapped register (T7c, T10s).
+  The partition's passes (S6).
+- Idle power is 31.3% of full load in the partition (W10) and 37.4% for the
+  block (W9, top at global route), against 20%, led by the clock trees
+  above the gates.
+- `make signoff` has not been run as one command from a clean checkout;
+  its steps were run one by one on this checkout (P6 to S7).
 
 ## Documents
 
