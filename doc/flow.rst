@@ -772,18 +772,30 @@ exist.
 Results
 -------
 
-The partition is routed to GDS (run P5), repaired by the ECO (E4) and
-signed off with the RTL comparison open (S3, S3b). The top was built again
-on the routed partition's views (T9): its tree meets setup and its global
-route has no overflow, but its detailed route had not converged when this
-pass ended (38 violations after 14 iterations). The records are in
-runs/.
+The partition was rebuilt from the checkout (P6), repaired by the ECO (E6)
+and signed off with SIGNOFF PASS (S6). The top was built on the
+partition's early views while the partition routed, and routed to GDS with
+no router violation (T12). Its sign-off before the ECO (S7) fails slack,
+electrical, IR drop and clocks, and its ECO (E7) had not finished when this
+pass ended. The records are in runs/.
 
 .. list-table:: After the clock trees and routing
    :header-rows: 1
 
    * - Level and run
      - Result
+   * - ``rxb_port``, P6 routed, E6 ECO and S6 sign-off
+     - no router violation; setup +33.3 ps, hold +3.5 ps; 32,235 cells,
+       5,550.5 um2, 55.08% of the core; SIGNOFF PASS
+   * - ``jesi_rxb``, T12 after the tree
+     - setup -40.5 ps, hold +10.0 ps (placement estimates); 634 balance
+       buffers and 5,687 hold buffers
+   * - ``jesi_rxb``, T12 global and detailed route
+     - no overflow after 21 extra iterations; no router violation after
+       13 iterations (1 h 58 min on 12 threads)
+   * - ``jesi_rxb``, T12 extracted (S7, F2)
+     - setup -146.7 ps (slow, func), hold -13.2 ps (fast, func) and
+       -49.4 ps (slow, shift); IR drop 4.66% (VSS) and 3.13% (VDD)
    * - ``rxb_port``, P5 routed, timed by E1 with extracted parasitics
      - setup +32.8 ps, hold -11.6 ps; 0 router violations; 32,065 cells,
        5,525.6 um2, 54.8% of the core

@@ -56,3 +56,5 @@ W10,rxb_port,power,48faca2,,,,,,,,,,E6 with its SPEF: idle 4.751 mW against 15.1
 T12,jesi_rxb,routed,037e8f2,-146.7,,,-13.2,0,0,50784,8204.3,37.2,early partition views; GRT 0 overflow; detailed route to 0 violations in 1 h 58 min on 12 threads; slack from flat timing F2 with extracted parasitics
 F2,both,flat timing,21504dd,-146.7,,,-49.4,,,,,,T12 and E6 extracted: setup miss on a slew-bound path into an occupancy clock gate; hold on shift paths
 S7,jesi_rxb,sign-off,21504dd,-146.7,,,-204.9,,0,50784,8204.3,,signoff on T12 (base) without bench coverage mutants gatesim rtl drc: 18 passed; electrical slack ir clocks fail; goals error (no bench)
+X12,jesi_rxb,scan shift,b70f587,,,,,,,,,,make scan-sim on the routed T12 netlists with E6: 48 of 48 chains pass; planted breaks reported
+X6,rxb_port,scan shift,48faca2,,,,,,,,,,make scan-sim SCAN_LEVELS=rxb_port on E6: 8 of 8 chains pass; planted break reported

@@ -59,7 +59,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 50,784 routed top (39,238 after synthesis) | S6, T12 |
 | Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
-| Scan shift through every chain | every chain | partition 8 of 8 on the routed netlist; top 48 of 48 on the global-route netlists | P5, T9 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists; a planted break is caught at each level | X6, X12 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
