@@ -51,7 +51,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Global-route overflow / detailed-route violations | 0 / 0 | top: no overflow after 21 extra iterations; no router violation at either level (partition 53 min, top 1 h 58 min on 12 threads) | P6, T12 |
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | top registers 390.4 to 571.5 ps and bank-pair gates 400.5 to 541.0 ps at SS (over 350); partition registers 542.1 to 587.3 ps (met); rx_clk 192.9 to 223.4 ps (met) | T12 trunk report, routed and extracted |
 | Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | columns 108.7 to 181.1 ps; domain 196.9 ps; taps 152.2 to 158.8 ps, spread 6.6 ps (met) | T12 (`make trunk-report`) |
-| Idle standard-cell power | 20% of full load | 31.3% on the routed partition, led by its clock tree; 37.4% for the block with the top at global route | W10, W9 |
+| Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees | W10, W11 |
 | Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, `make measure` |
 | Channels between partitions | at most 12 um | 8.64 um (met) | T12 (`make measure`) |
 | SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top | E6, T12 (`make measure`) |
@@ -109,8 +109,8 @@ The rows of `signoff/pending` give the figures. In short:
 - The top's RTL comparison fails because synthesis widens register arrays
   and names registers by their place in the mapped register (T7c, T10s).
   The partition's passes (S6).
-- Idle power is 31.3% of full load in the partition (W10) and 37.4% for the
-  block (W9, top at global route), against 20%, led by the clock trees
+- Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
+  routed block (W11), against 20%, led by the clock trees
   above the gates.
 - `make signoff` has not been run as one command from a clean checkout;
   its steps were run one by one on this checkout (P6 to S7).
