@@ -60,3 +60,6 @@ X12,jesi_rxb,scan shift,b70f587,,,,,,,,,,make scan-sim on the routed T12 netlist
 X6,rxb_port,scan shift,48faca2,,,,,,,,,,make scan-sim SCAN_LEVELS=rxb_port on E6: 8 of 8 chains pass; planted break reported
 W11,both,power,e8d62f6,,,,,,,,,,routed T12 with four W10 partitions: idle 47.969 mW against 130.270 mW full load (36.8%); top clock 15.698 mW idle
 E7,jesi_rxb,eco,21504dd,8.3,,,10.0,,,,,,ECO of T12: 60 scan port buffers, 777 slew and 360 hold buffers (resizer's own slack); incremental global route of 3690 nets ran over 45 min; not finished
+C8,both,landing checks,037e8f2,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
+C9,both,landing checks,21504dd,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
+C10,both,landing checks,636265b,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 21 min 30 s
