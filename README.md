@@ -14,7 +14,8 @@ hardened partition `rxb_port`, placed four times.
 ![Routed top jesi_rxb (run T12): memory row above, four partitions below](runs/images/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
-below). `make gds` was run from this checkout on a new machine. The
+below). The steps of `make gds` were run one by one from this checkout on a
+new machine. The
 partition `rxb_port` (P6, with its ECO E6) passes its full `signoff run`:
 SIGNOFF PASS, 26 checks, DRC, LVS, IR drop, gate-level simulation, the RTL
 comparison and mutants among them (S6). Its idle power (31.3% of full
