@@ -478,6 +478,39 @@ spacing rules were lifted for it (E4). ``make eco-top`` runs the same two
 sessions on the routed top; each level's configuration names its shift SDC
 and its reset synchronisers (``RXB_SHIFT_SDC``, ``RXB_RESET_SYNCS``).
 
+At the top, ``RXB_ECO_CLOCK_FIXES`` adds two clock repairs to the shift
+session, ahead of any timing repair, since they move clock arrivals. The
+top's register-level clock gates (the synthesis gates and their clones,
+see Clock trees) drive their registers with no tree. On the routed T12,
+every gate whose registers lay within 50 um (width plus height of their
+box) gave at most 51 ps of clock slew at TT, while those spread over 60 um
+gave up to 201 ps against the limit of 60 ps. ``eco_split_gated_nets``
+halves each gate's registers along the longer side until each group lies
+within 40 um, and gives each group but the one nearest the gate a copy of
+the gate at the group's middle, on the gate's own clock, enable and test
+enable nets, so the logic is unchanged. ``eco_repeat_clock_nets`` gives
+each buffer-driven clock net whose loads exceed 256 ps of slew (80% of the
+limit of 320 ps) a repeater of the driver's size half way to each far
+group of loads; on T12 a BUFx16f drove six leaf buffers over 115 um
+(446 ps at SS). The partition's gates have their own trees, and its ECO
+leaves both repairs off.
+
+Both sessions set the global router's layers as the level's route stage
+had them: the stage sources its ``PRE_GLOBAL_ROUTE_TCL`` after
+``FASTROUTE_TCL``, which at the top gives M6 and M7 every track. E7 ran
+without it, so the routes of T12 that it loaded had less room on M6 and M7
+than they were routed in, and its incremental route of 3,690 nets had not
+ended after 45 minutes. With M6 and M7 set right (E8a), the incremental
+route of 5,018 nets was still in the global router's maze routing after 42
+minutes, while the shift session's 643 nets had taken about 5 minutes and
+left an overflow of 88. ``global_route -end_incremental`` runs with
+``-allow_congestion``, so overflow that remains goes to the detailed
+router, which reports what it can't mend, and with at most
+``RXB_ECO_GRT_ITERATIONS`` (5) overflow iterations against the command's
+50. In E8 the bound changed neither the shift session's result (overflow
+88, 54,466 um) nor its time, so it is not what makes this step slow; the
+cause was not found in this pass.
+
 Views of the partition
 ----------------------
 

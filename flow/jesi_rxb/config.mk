@@ -89,3 +89,8 @@ export RXB_HOLD_DELAY_CELLS   = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# The ECO's clock fixes (flow/scripts/eco_shift.tcl): copies of the
+# register-level gates beside compact groups of their registers, and
+# repeaters on clock nets with far loads
+export RXB_ECO_CLOCK_FIXES = 1

@@ -28,8 +28,25 @@ report_checks -path_delay min -to [concat {*}$release_pins] -format end -digits 
 set snapshot [eco_snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
+eco_route_layers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Clock fixes ahead of any timing repair, since they move clock arrivals.
+# A register-level gate drives its registers with no tree, so its registers
+# must lie close: on T12 a gate whose registers spread over more than 60 um
+# (width plus height) gave up to 201 ps of clock slew at TT against 60,
+# while every gate within 50 um stayed under 51 ps. Each gate gets a copy
+# beside each group of its registers within 40 um. Then clock nets whose
+# far loads exceed 80% of the slew limit get repeaters.
+# The level's config turns these on (RXB_ECO_CLOCK_FIXES); the partition,
+# whose gates have their own trees, leaves them off.
+if { [info exists ::env(RXB_ECO_CLOCK_FIXES)] && $::env(RXB_ECO_CLOCK_FIXES) } {
+  eco_split_gated_nets $block 40
+  eco_repeat_clock_nets $block 40 256
+  global_connect
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Give each reset synchroniser's release 30 ps of removal slack. With both
@@ -52,6 +69,6 @@ report_worst_slack -min -digits 1
 
 # Legalise, free the touched nets and give them guides
 eco_legalise_and_strip $block $snapshot
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(RXB_ECO_GRT_ITERATIONS) -verbose
 
 write_db $::env(RESULTS_DIR)/6_eco_shift.odb

@@ -104,3 +104,194 @@ proc eco_legalise_and_strip { block snapshot } {
   utl::info FLW 981 "ECO changed, added or moved [llength $changed] cells and made $new_nets nets; $unrouted nets are left to route, $stripped of them stripped here (the resizer strips the nets that it reconnects)."
   return [llength $changed]
 }
+
+# Split the sinks of a clock gate into groups whose bounding box (width
+# plus height) is at most limit, by halving along the longer side.
+proc eco_compact_groups { sinks limit } {
+  set xs [lmap entry $sinks { lindex $entry 1 }]
+  set ys [lmap entry $sinks { lindex $entry 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $width + $height <= $limit || [llength $sinks] <= 2 } {
+    return [list $sinks]
+  }
+  set index [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [eco_compact_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [eco_compact_groups [lrange $sorted $half end] $limit]]
+}
+
+# Give each register-level clock gate whose registers spread wider than
+# limit_um (width plus height of their box) a copy of itself beside each
+# compact group of them. The copy shares the gate's clock, enable and test
+# enable nets, so the logic is unchanged; the group nearest the gate stays
+# on it. The partition and bank-pair gates at the taps are left alone.
+# Returns the number of copies made.
+proc eco_split_gated_nets { block limit_um } {
+  set limit [expr { round($limit_um * [$block getDbUnitsPerMicron]) }]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && ![regexp {^g_(port|pair)\\?\[\d+\\?\]\.u_gate/} [$inst getName]] } {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  set split_gates 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if { $output == "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set groups [eco_compact_groups $sinks $limit]
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    incr split_gates
+    # The group whose middle lies nearest the gate stays on it
+    set box [$gate getBBox]
+    set gx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set gy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set middles {}
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach group $groups {
+      set x [expr { round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group])) }]
+      set y [expr { round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group])) }]
+      lappend middles [list $x $y]
+      set distance [expr { abs($x - $gx) + abs($y - $gy) }]
+      if { $best < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set master [$gate getMaster]
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      if { $index == $best } {
+        continue
+      }
+      set name "[$gate getName]_split$index"
+      set copy [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_split$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach entry [lindex $groups $index] {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $net
+      }
+      lassign [lindex $middles $index] x y
+      $copy setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  utl::info FLW 986 "Split $split_gates clock gates whose registers spread over $limit_um um, with $copies copies."
+  return $copies
+}
+
+# Clock nets driven by a buffer whose loads lie far from it: give each
+# compact group of loads beyond limit_um (width plus height of the box
+# from the driver) a buffer of the driver's master, half way between the
+# driver and the group, when a load's slew exceeds slew_ps. The clock tree
+# builder left one such net (T12: a BUFx16f driving six leaf buffers over
+# 115 um, 446 ps at SS against 320). Returns the number of buffers.
+proc eco_repeat_clock_nets { block limit_um slew_ps } {
+  set unit [$block getDbUnitsPerMicron]
+  set limit [expr { round($limit_um * $unit) }]
+  set candidates {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if { $slew > $worst } {
+          set worst $slew
+        }
+      }
+    }
+    if { $worst > $slew_ps } {
+      lappend candidates [list $net $driver $worst]
+    }
+  }
+  set buffers 0
+  foreach entry $candidates {
+    lassign $entry net driver worst
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        lassign [$iterm getAvgXY] ok x y
+        if { abs($x - $dx) + abs($y - $dy) > $limit } {
+          lappend far [list $iterm $x $y]
+        }
+      }
+    }
+    if { ![llength $far] } {
+      utl::warn FLW 988 "[$net getName] reaches [format %.1f $worst] ps with every load within $limit_um um of its driver."
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    foreach group [eco_compact_groups $far $limit] {
+      set x [expr { [tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]) }]
+      set y [expr { [tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]) }]
+      set pins [lmap item $group { get_pins [[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName] }]
+      set stem "[string map {/ _ [ _ ] _ \\ {}} [$net getName]]_repeat$buffers"
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr { ($x + $dx) / 2.0 / $unit }] [expr { ($y + $dy) / 2.0 / $unit }]] \
+        -buffer_name ${stem}_buffer -net_name $stem
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr buffers
+    }
+    utl::info FLW 989 "[$net getName]: [format %.1f $worst] ps at its farthest loads; [llength $far] loads moved behind repeaters."
+  }
+  utl::info FLW 987 "Added $buffers clock repeaters."
+  return $buffers
+}
+
+# The global router's layer settings as the level's route stage had them.
+# The stage applies its PRE_GLOBAL_ROUTE_TCL after FASTROUTE_TCL; at the top
+# that gives M6 and M7 every track. E7 ran without it, so the routes of T12
+# that it loaded had less room on M6 and M7 than they were routed in, and
+# its incremental route of 3,690 nets had not ended after 45 minutes.
+# Overflow left after the incremental route goes to the detailed router,
+# which reports what it cannot mend. The router's overflow iterations are
+# bounded (RXB_ECO_GRT_ITERATIONS, default 5, against the command's 50). In
+# E8a, with M6 and M7 set right, the incremental route of 5,018 nets was
+# still in its maze routing after 42 minutes, while 643 nets in the shift
+# session took about 5 minutes and left an overflow of 88; in E8 the bound
+# changed neither that result nor its time.
+if { ![info exists ::env(RXB_ECO_GRT_ITERATIONS)] } {
+  set ::env(RXB_ECO_GRT_ITERATIONS) 5
+}
+proc eco_route_layers {} {
+  if { [info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) != "" } {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+}
