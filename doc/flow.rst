@@ -509,7 +509,13 @@ router, which reports what it can't mend, and with at most
 ``RXB_ECO_GRT_ITERATIONS`` (5) overflow iterations against the command's
 50. In E8 the bound changed neither the shift session's result (overflow
 88, 54,466 um) nor its time, so it is not what makes this step slow; the
-cause was not found in this pass.
+cause was not found in this pass. E8's functional session was stopped in
+the same step after 33 minutes (E8b). With ``RXB_ECO_FULL_GRT`` (set at the
+top) the functional session takes no incremental route: it writes the
+repaired, legalised database (``6_eco_repaired.odb``) and routes every net
+again globally, as the route stage does, which took 14 minutes for T12's
+50,749 nets. The detailed router keeps the wires of every net that has
+them, so the new guides steer only the nets that lost theirs.
 
 Views of the partition
 ----------------------

@@ -63,3 +63,7 @@ E7,jesi_rxb,eco,21504dd,8.3,,,10.0,,,,,,ECO of T12: 60 scan port buffers, 777 sl
 C8,both,landing checks,037e8f2,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
 C9,both,landing checks,21504dd,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed
 C10,both,landing checks,636265b,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 21 min 30 s
+GS1,jesi_rxb,sign-off,c0eb99f,,,,,,,,,,signoff --only gatesim rtl on T12 (base): gatesim passes 24 of 24 (1692 s); rtl open: 2069 registers 32 outputs 19 macro inputs differ (2058 s)
+E8a,jesi_rxb,eco,6fde6c6,,,,,,,,,,first E8 attempt (its scripts without the overflow-iteration bound): shift session split 103 clock gates (206 copies) and added 3 clock repeaters; functional incremental global route of 5018 nets still in maze routing after 42 min; stopped
+C11,both,landing checks,6fde6c6,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 20 min 52 s
+E8b,jesi_rxb,eco,6fde6c6,,,,,,,,,,second E8 attempt: shift session as E8a (overflow 88 after its incremental route of 643 nets); functional incremental global route of 5018 nets stopped after 33 min; the functional session was then run with a full global route

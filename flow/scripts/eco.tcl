@@ -25,7 +25,9 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPO
 set snapshot [eco_snapshot $block]
 source $::env(FASTROUTE_TCL)
 eco_route_layers
-global_route -start_incremental
+if { ![eco_full_global_route] } {
+  global_route -start_incremental
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Buffer each scan port that meets logic directly
@@ -72,7 +74,12 @@ report_worst_slack -min -digits 1
 
 # Legalise, free the touched nets and give them guides
 eco_legalise_and_strip $block $snapshot
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(RXB_ECO_GRT_ITERATIONS) -verbose
+write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+if { [eco_full_global_route] } {
+  global_route -allow_congestion -congestion_iterations 30 -verbose
+} else {
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(RXB_ECO_GRT_ITERATIONS) -verbose
+}
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 # Take the clock tree's spacing rules off the nets that keep their wires.
