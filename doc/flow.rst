@@ -512,10 +512,11 @@ router, which reports what it can't mend, and with at most
 cause was not found in this pass. E8's functional session was stopped in
 the same step after 33 minutes (E8b). With ``RXB_ECO_FULL_GRT`` (set at the
 top) the functional session takes no incremental route: it writes the
-repaired, legalised database (``6_eco_repaired.odb``) and routes every net
-again globally, as the route stage does, which took 14 minutes for T12's
-50,749 nets. The detailed router keeps the wires of every net that has
-them, so the new guides steer only the nets that lost theirs.
+repaired, legalised database (``6_eco_repaired.odb``) and runs the plain
+``global_route``, which routes only the nets that have no wires, around
+the wires of the others. In E8 that was 6,353 nets in 8.5 minutes, with
+22 of its extra iterations and an overflow of 25 left (3 on M7, 12 on M6,
+10 on M4), which goes to the detailed router.
 
 Views of the partition
 ----------------------

@@ -66,4 +66,4 @@ C10,both,landing checks,636265b,,,,,,,,,,make ci on a clean clone: 11 passed 0 f
 GS1,jesi_rxb,sign-off,c0eb99f,,,,,,,,,,signoff --only gatesim rtl on T12 (base): gatesim passes 24 of 24 (1692 s); rtl open: 2069 registers 32 outputs 19 macro inputs differ (2058 s)
 E8a,jesi_rxb,eco,6fde6c6,,,,,,,,,,first E8 attempt (its scripts without the overflow-iteration bound): shift session split 103 clock gates (206 copies) and added 3 clock repeaters; functional incremental global route of 5018 nets still in maze routing after 42 min; stopped
 C11,both,landing checks,6fde6c6,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 20 min 52 s
-E8b,jesi_rxb,eco,6fde6c6,,,,,,,,,,second E8 attempt: shift session as E8a (overflow 88 after its incremental route of 643 nets); functional incremental global route of 5018 nets stopped after 33 min; the functional session was then run with a full global route
+E8b,jesi_rxb,eco,6fde6c6,,,,,,,,,,second E8 attempt: shift session as E8a (overflow 88 after its incremental route of 643 nets); functional incremental global route of 5018 nets stopped after 33 min; the functional session was then run with the plain global route (E8)

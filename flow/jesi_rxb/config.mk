@@ -94,5 +94,6 @@ export SKIP_REPORT_METRICS = 1
 # register-level gates beside compact groups of their registers, and
 # repeaters on clock nets with far loads
 export RXB_ECO_CLOCK_FIXES = 1
-# The functional ECO session's global route covers every net (eco.tcl)
+# The functional ECO session runs the plain global route, not the
+# incremental one (eco.tcl)
 export RXB_ECO_FULL_GRT = 1

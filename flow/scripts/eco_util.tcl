@@ -296,14 +296,13 @@ proc eco_route_layers {} {
   }
 }
 
-# Whether the functional session routes every net again globally in place
-# of an incremental route of the changed ones (RXB_ECO_FULL_GRT). At the top
+# Whether the functional session runs the plain global route in place of
+# an incremental route of the changed nets (RXB_ECO_FULL_GRT). At the top
 # the incremental route of E8's 5,018 changed nets was still in its maze
-# routing when it was stopped, after 42 minutes in E8a and 33 in E8b, while
-# the route stage's
-# global route of all 50,749 nets took 14 minutes (T12). The detailed
-# router keeps the wires of every net that has them, so the new guides
-# steer only the nets that lost theirs.
+# routing when it was stopped, after 42 minutes in E8a and 33 in E8b. The
+# plain global route routes only the nets that have no wires, around the
+# wires of the others: 6,353 nets in 8.5 minutes in E8, with an overflow of
+# 25 left for the detailed router.
 proc eco_full_global_route {} {
   return [expr { [info exists ::env(RXB_ECO_FULL_GRT)] && $::env(RXB_ECO_FULL_GRT) }]
 }
