@@ -115,18 +115,20 @@ final-top: | $(PORT_VIEWS)/rxb_port.lef
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
-# Timing ECO on each routed level, as a flow variant of its own, in two
+# Timing ECO on each routed level, as a flow variant of its own, in three
 # sessions: shift mode first (eco_shift.tcl), then the functional mode and
-# the route (eco.tcl).
+# the global route (eco.tcl), then the detailed route and fill
+# (eco_route.tcl).
 ECO_RESULTS = build/rxb_port/results/asap7/rxb_port/eco
 
 eco-port: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_util.tcl
+$(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS))
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS)) ECO_INPUT=$(abspath $(ECO_RESULTS))/6_eco_shift.odb
+	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route FLOW_VARIANT=eco
 	$(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
@@ -135,11 +137,12 @@ TOP_ECO_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/eco
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_util.tcl
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS))
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_INPUT=$(abspath $(TOP_ECO_RESULTS))/6_eco_shift.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route FLOW_VARIANT=eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

@@ -306,3 +306,41 @@ proc eco_route_layers {} {
 proc eco_full_global_route {} {
   return [expr { [info exists ::env(RXB_ECO_FULL_GRT)] && $::env(RXB_ECO_FULL_GRT) }]
 }
+
+# Detailed route of the nets without wires, in rounds. On a routed database
+# the router can stop with DRT-1231 (a pin without an access point) on a net
+# that the ECO did not touch but whose wires it rips up near a change; E8's
+# first route stopped so on the scan enable pin of a reader FIFO register
+# whose clock pin had moved to a new gate copy. Each round takes the wires
+# off the named pins' nets, which keep their guides, and routes again, up
+# to max_rounds times; any other error, or a round that names no pin,
+# fails the stage.
+proc eco_detailed_route { block max_rounds } {
+  for { set round 1 } { 1 } { incr round } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      utl::info FLW 990 "Detailed route finished in round $round."
+      return $round
+    }
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]]
+    if { ![string match *DRT-1231* $message] || ![llength $pins] || $round >= $max_rounds } {
+      error "ECO detailed route failed in round $round: $message"
+    }
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        error "ECO detailed route: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 991 "Round $round: $pin has no access point; took the wires off [$net getName] ([llength [$net getGuides]] guides kept)."
+    }
+  }
+}
