@@ -118,7 +118,8 @@ final-top: | $(PORT_VIEWS)/rxb_port.lef
 # Timing ECO on each routed level, as a flow variant of its own, in three
 # sessions: shift mode first (eco_shift.tcl), then the functional mode and
 # the global route (eco.tcl), then the detailed route and fill
-# (eco_route.tcl).
+# (eco_route.tcl), which is repeated, up to six attempts, while it names
+# pins without access points (eco_util.tcl).
 ECO_RESULTS = build/rxb_port/results/asap7/rxb_port/eco
 
 eco-port: $(ECO_RESULTS)/6_final.odb
@@ -128,7 +129,12 @@ $(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flo
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS))
 	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(PORT_RESULTS)) ECO_INPUT=$(abspath $(ECO_RESULTS))/6_eco_shift.odb
-	$(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route FLOW_VARIANT=eco
+	rm -f $(ECO_RESULTS)/6_eco_route_free.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  named=$$(cat $(ECO_RESULTS)/6_eco_route_free.txt 2>/dev/null | wc -l); \
+	  $(PORT_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt FLOW_VARIANT=eco && break; \
+	  [ $$attempt -lt 6 ] && [ $$(cat $(ECO_RESULTS)/6_eco_route_free.txt 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	done
 	$(PORT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
@@ -142,7 +148,12 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl 
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS))
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_INPUT=$(abspath $(TOP_ECO_RESULTS))/6_eco_shift.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route FLOW_VARIANT=eco
+	rm -f $(TOP_ECO_RESULTS)/6_eco_route_free.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  named=$$(cat $(TOP_ECO_RESULTS)/6_eco_route_free.txt 2>/dev/null | wc -l); \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt FLOW_VARIANT=eco && break; \
+	  [ $$attempt -lt 6 ] && [ $$(cat $(TOP_ECO_RESULTS)/6_eco_route_free.txt 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	done
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

@@ -25,7 +25,7 @@ utl::info FLW 985 "Took the spacing rules off [expr {[llength $ruled_nets] / 2}]
 
 # Route the freed nets. The router keeps every net that still has its
 # wires, but its first iteration walks every region of the block.
-eco_detailed_route $block 8
+eco_detailed_route $block $::env(RESULTS_DIR)/6_eco_route_free.txt
 
 # Put the spacing rules back
 foreach {net rule} $ruled_nets {

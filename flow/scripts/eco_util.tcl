@@ -307,40 +307,74 @@ proc eco_full_global_route {} {
   return [expr { [info exists ::env(RXB_ECO_FULL_GRT)] && $::env(RXB_ECO_FULL_GRT) }]
 }
 
-# Detailed route of the nets without wires, in rounds. On a routed database
-# the router can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO did not touch but whose wires it rips up near a change; E8's
-# first route stopped so on the scan enable pin of a reader FIFO register
-# whose clock pin had moved to a new gate copy. Each round takes the wires
-# off the named pins' nets, which keep their guides, and routes again, up
-# to max_rounds times; any other error, or a round that names no pin,
-# fails the stage.
-proc eco_detailed_route { block max_rounds } {
-  for { set round 1 } { 1 } { incr round } {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      utl::info FLW 990 "Detailed route finished in round $round."
-      return $round
-    }
-    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]]
-    if { ![string match *DRT-1231* $message] || ![llength $pins] || $round >= $max_rounds } {
-      error "ECO detailed route failed in round $round: $message"
-    }
-    foreach pin $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-      if { $inst == "NULL" } {
-        error "ECO detailed route: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::info FLW 991 "Round $round: $pin has no access point; took the wires off [$net getName] ([llength [$net getGuides]] guides kept)."
+# Detailed route of the nets without wires. On a routed database the router
+# can stop with DRT-1231 (a pin without an access point) on a net that the
+# ECO did not touch but whose wires it rips up near a change; E8's first
+# route stopped so on the scan enable pin of a reader FIFO register whose
+# clock pin had moved to a new gate copy. A second detailed_route in the
+# same session starts from the first one's partial result (E8c: 44,700
+# violations after its first iteration), so each attempt is a session of
+# its own (the eco-top recipe repeats eco_route.tcl). Before routing, the
+# session takes the wires off the nets of every pin that an earlier attempt
+# named (free_file), and off the scan nets (SE, SI) of every register whose
+# clock net has no wires yet. Their guides stay. On DRT-1231 it adds the
+# named pins to free_file and fails; any other error fails as it is.
+proc eco_free_pin_net { block pin } {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+  if { $inst == "NULL" } {
+    error "ECO detailed route: no instance for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+proc eco_detailed_route { block free_file } {
+  set freed 0
+  set named {}
+  if { [file exists $free_file] } {
+    set stream [open $free_file]
+    set named [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach pin $named {
+      incr freed [eco_free_pin_net $block $pin]
     }
   }
+  set scan_freed 0
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if { $clock == "NULL" || [$clock getNet] == "NULL" || [[$clock getNet] getWire] != "NULL" } {
+      continue
+    }
+    foreach pin {SE SI} {
+      set iterm [$inst findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr scan_freed
+      }
+    }
+  }
+  utl::info FLW 991 "Freed the nets of [llength $named] pins named by earlier attempts ($freed with wires) and $scan_freed scan nets of registers on new clock nets."
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    return
+  }
+  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]]
+  if { [string match *DRT-1231* $message] && [llength $pins] } {
+    set stream [open $free_file a]
+    foreach pin $pins {
+      puts $stream $pin
+    }
+    close $stream
+    utl::warn FLW 992 "[llength $pins] pins without access points, added to $free_file: $pins"
+  }
+  error "ECO detailed route failed: $message"
 }
