@@ -518,6 +518,22 @@ the wires of the others. In E8 that was 6,353 nets in 8.5 minutes, with
 22 of its extra iterations and an overflow of 25 left (3 on M7, 12 on M6,
 10 on M4), which goes to the detailed router.
 
+The detailed route, the antenna check and fill run in a third session,
+``eco_route.tcl``, on the functional session's ``6_eco_placed.odb``. On a
+routed database the router can stop with DRT-1231, a pin without an access
+point, on a net that the ECO did not touch but whose wires it rips up near
+a change: E8's first route stopped so on the scan enable pin of a reader
+FIFO register whose clock had moved to a new gate copy, and its second, on
+the scan input of another, in the router's second iteration. A second
+``detailed_route`` in the same session starts from the failed one's partial
+result (E8c: 9,877 violations at once, 44,700 after its first iteration),
+so each attempt is a session of its own. Before routing, an attempt takes
+the wires off the nets of the pins that earlier attempts named
+(``6_eco_route_free.txt``) and off the scan nets (SE, SI) of every register
+whose clock net is new (1,745 nets in E8); those nets keep their guides.
+The recipe repeats the session, up to six attempts, while an attempt names
+new pins; any other failure stops it.
+
 Views of the partition
 ----------------------
 

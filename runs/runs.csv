@@ -67,3 +67,6 @@ GS1,jesi_rxb,sign-off,c0eb99f,,,,,,,,,,signoff --only gatesim rtl on T12 (base):
 E8a,jesi_rxb,eco,6fde6c6,,,,,,,,,,first E8 attempt (its scripts without the overflow-iteration bound): shift session split 103 clock gates (206 copies) and added 3 clock repeaters; functional incremental global route of 5018 nets still in maze routing after 42 min; stopped
 C11,both,landing checks,6fde6c6,,,,,,,,,,make ci on a clean clone: 11 passed 0 failed in 20 min 52 s
 E8b,jesi_rxb,eco,6fde6c6,,,,,,,,,,second E8 attempt: shift session as E8a (overflow 88 after its incremental route of 643 nets); functional incremental global route of 5018 nets stopped after 33 min; the functional session was then run with the plain global route (E8)
+E8c,jesi_rxb,eco,2a4838a,,,,,,,,,,E8's first detailed route stopped with DRT-1231 on an SE pin of an untouched net; a second detailed_route in the same session started from the partial result: 44700 violations after its first iteration; stopped
+E8,jesi_rxb,eco,42ce9e5,,,,,25,0,,,,E8 with one session for each route attempt: attempt 1 stopped on DRT-1231 (an SI pin) in iteration 2; attempt 2 routed to 0 violations in 26 min 58 s (37855 after iteration 0; 3304 after 1); 0 antenna violations
+S8,jesi_rxb,sign-off,42ce9e5,-809.3,,,-517.8,,0,,8445.9,,signoff of E8 without bench coverage mutants gatesim rtl drc: 17 passed; slack electrical clocks ir open; the gate copies overloaded the enable nets (108 fF) and stretched clock leaf nets (1.43 ns slew at FF)

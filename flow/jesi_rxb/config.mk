@@ -92,8 +92,12 @@ export SKIP_REPORT_METRICS = 1
 
 # The ECO's clock fixes (flow/scripts/eco_shift.tcl): copies of the
 # register-level gates beside compact groups of their registers, and
-# repeaters on clock nets with far loads
-export RXB_ECO_CLOCK_FIXES = 1
+# repeaters on clock nets with far loads. Off: in E8 the copies loaded the
+# gates' enable nets (108 fF against 46) and stretched the clock leaf nets
+# (1.43 ns of slew at FF on a copy's clock pin), and the ECO's timing did
+# not see it, since those nets kept the routed top's extracted parasitics
+# after their pins changed.
+export RXB_ECO_CLOCK_FIXES = 0
 # The functional ECO session runs the plain global route, not the
 # incremental one (eco.tcl)
 export RXB_ECO_FULL_GRT = 1

@@ -24,9 +24,11 @@ judge it. The top `jesi_rxb` was built on the partition's tree-stage views
 while the partition routed, and is routed to GDS with no router violation
 (T12). Its sign-off before the ECO (S7, every check but bench, coverage,
 mutants, gatesim, rtl and drc) passes 18 checks and fails slack,
-electrical, IR drop and clocks; the trunk report and flat timing on the
-extracted top give the clock and timing misses below. The ECO of the routed
-top (E7) had not finished when this pass ended.
+electrical, IR drop and clocks; on the same layout gate-level simulation
+passes and the RTL comparison fails (GS1). The top's ECO (E8) now splits
+the register-level clock gates whose registers lie far apart and repairs
+slew, hold and setup, but its detailed route had not converged when this
+pass ended (see Open items), so the top has no sign-off after its ECO.
 
 ## RTL freeze
 
@@ -60,6 +62,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 50,784 routed top (39,238 after synthesis) | S6, T12 |
 | Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
+| Gate-level simulation, routed top | every bench run | passes on the synthesised and the routed T12 netlists, three random starts and all ones (24 of 24) | GS1 |
 | Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists; a planted break is caught at each level | X6, X12 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
@@ -95,21 +98,33 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top's ECO on its routed database (E7) had not finished when this
-  pass ended, so the top has no sign-off run after its ECO, and no run of
-  drc, gatesim or rtl at all.
+- The top's ECO on its routed database has no result. E7's incremental
+  global route had not ended after 45 minutes. E8 split 103 far-spread
+  clock gates into 206 copies and made its repairs; its functional
+  session's incremental global route was stopped twice (E8a, E8b), and the
+  plain global route then routed the 6,353 nets without wires in 8.5
+  minutes. Its detailed route stopped twice on pins without access points
+  (DRT-1231) on nets that the ECO had not touched, and a retry in the same
+  session started from the failed attempt's partial result (E8c). Each
+  attempt is now a session of its own; the attempt that this pass ended
+  with is recorded in runs/.
 - The top's tree misses the clock targets: its registers arrive 390.4 to
   571.5 ps after the clock pin at SS against the window of 250 to 350 ps,
   the column regions spread by up to 181.1 ps and the domain by 196.9 ps,
   because the trunk takes about 155 ps to the taps and the partition's own
   tree about 170 to 225 ps in its routed view (the plan allows about 150 ps).
 - The top's static IR drop is 4.66% on VSS and 3.13% on VDD against 2%.
+  The worst rail is the boundary strip's top row, which lies in the SRAM
+  grid's halo, so the top's M5 straps stop short of it; a new grid and
+  layout of the top are needed.
 - Before its ECO the routed top misses setup by 146.7 ps and shift-mode
   hold by up to 204.9 ps (S7, F2); its clock slew reaches 201.5 ps at TT on
   the reader FIFOs' clock pins against 60 ps.
 - The top's RTL comparison fails because synthesis widens register arrays
-  and names registers by their place in the mapped register (T7c, T10s).
-  The partition's passes (S6).
+  and names registers by their place in the mapped register (T7c, T10s,
+  GS1: 2,069 registers differ). A trial synthesis of one reader showed
+  `memory -nomap -nowiden` keeping its FIFO's rows as in the RTL; the top
+  was not synthesised again. The partition's comparison passes (S6).
 - Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
   routed block (W11), against 20%, led by the clock trees
   above the gates.
