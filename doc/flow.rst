@@ -832,8 +832,10 @@ The partition was rebuilt from the checkout (P6), repaired by the ECO (E6)
 and signed off with SIGNOFF PASS (S6). The top was built on the
 partition's early views while the partition routed, and routed to GDS with
 no router violation (T12). Its sign-off before the ECO (S7) fails slack,
-electrical, IR drop and clocks, and its ECO (E7) had not finished when this
-pass ended. The records are in runs/.
+electrical, IR drop and clocks. Its ECO runs to GDS (E9), but the ECO's
+sign-off (S9) finds an open trunk net that the router did not report, and
+worse setup and slew than before the ECO, since the resizer repaired
+against stale parasitics. The records are in runs/.
 
 .. list-table:: After the clock trees and routing
    :header-rows: 1
@@ -852,6 +854,12 @@ pass ended. The records are in runs/.
    * - ``jesi_rxb``, T12 extracted (S7, F2)
      - setup -146.7 ps (slow, func), hold -13.2 ps (fast, func) and
        -49.4 ps (slow, shift); IR drop 4.66% (VSS) and 3.13% (VDD)
+   * - ``jesi_rxb``, E9 ECO and S9 sign-off (every check but bench,
+       coverage, mutants, gatesim, rtl and drc)
+     - no router violation in 22 min; trunk net ``core_clk_l1_1`` open
+       (routing, lvs, parasitics fail); setup -447.2 ps (slow, func), hold
+       -22.5 ps (fast, func) and -211.6 ps (slow, shift); 502 slew pins; IR
+       drop 5.68% (VSS)
    * - ``rxb_port``, P5 routed, timed by E1 with extracted parasitics
      - setup +32.8 ps, hold -11.6 ps; 0 router violations; 32,065 cells,
        5,525.6 um2, 54.8% of the core

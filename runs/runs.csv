@@ -70,3 +70,10 @@ E8b,jesi_rxb,eco,6fde6c6,,,,,,,,,,second E8 attempt: shift session as E8a (overf
 E8c,jesi_rxb,eco,2a4838a,,,,,,,,,,E8's first detailed route stopped with DRT-1231 on an SE pin of an untouched net; a second detailed_route in the same session started from the partial result: 44700 violations after its first iteration; stopped
 E8,jesi_rxb,eco,42ce9e5,,,,,25,0,,,,E8 with one session for each route attempt: attempt 1 stopped on DRT-1231 (an SI pin) in iteration 2; attempt 2 routed to 0 violations in 26 min 58 s (37855 after iteration 0; 3304 after 1); 0 antenna violations
 S8,jesi_rxb,sign-off,42ce9e5,-809.3,,,-517.8,,0,,8445.9,,signoff of E8 without bench coverage mutants gatesim rtl drc: 17 passed; slack electrical clocks ir open; the gate copies overloaded the enable nets (108 fF) and stretched clock leaf nets (1.43 ns slew at FF)
+E9,jesi_rxb,eco,f0feb0a,,,,,7,0,,,,ECO of T12 without the clock fixes: 60 scan port and 777 slew and 360 hold buffers; plain global route of 3686 nets in 5 min 53 s (overflow 7); route attempt 1 stopped on DRT-1231 (the same SE pin as E8); attempt 2 routed to 0 violations in 22 min 14 s; 45 min in all
+S9,jesi_rxb,sign-off,f0feb0a,-447.2,,,-211.6,,0,,8289.2,,signoff of E9 without bench coverage mutants gatesim rtl drc: FAIL with 14 passed; routing lvs parasitics fail on an open in the trunk net core_clk_l1_1; slack electrical clocks ir open
+X13,jesi_rxb,scan shift,f0feb0a,,,,,,,,,,make scan-sim SCAN_LEVELS=jesi_rxb on the E9 netlists with E6: 48 of 48 chains pass; planted breaks reported
+F3,both,flat timing,f0feb0a,-447.2,,,-30.8,,,,,,E9 and E6 extracted (one trunk net partly annotated): setup -447.2 at SS func; hold -30.8 at FF func and -1.7 at FF shift
+K9,jesi_rxb,trunk report,f0feb0a,,,,,,,,,,E9 extracted: taps 147.2 to 175.1 ps (spread 27.9 met); domain 395.1 to 606.5 ps (skew 211.4); columns 109.7 to 198.3 ps; all 25528 sinks outside 250 to 350 ps
+M9,both,measure,f0feb0a,,,,,,,,,,make measure on E6 and E9: 6 passed; top SLVT 14.82% of 51983 cells
+C12,both,landing checks,f0feb0a,,,,,,,,,,make ci on a clean clone beside E9: 11 passed 0 failed in 26 min 31 s

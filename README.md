@@ -22,13 +22,13 @@ comparison and mutants among them (S6). Its idle power (31.3% of full
 load, W10) stays open in `signoff/pending`, since the command does not
 judge it. The top `jesi_rxb` was built on the partition's tree-stage views
 while the partition routed, and is routed to GDS with no router violation
-(T12). Its sign-off before the ECO (S7, every check but bench, coverage,
-mutants, gatesim, rtl and drc) passes 18 checks and fails slack,
-electrical, IR drop and clocks; on the same layout gate-level simulation
-passes and the RTL comparison fails (GS1). The top's ECO (E8) now splits
-the register-level clock gates whose registers lie far apart and repairs
-slew, hold and setup, but its detailed route had not converged when this
-pass ended (see Open items), so the top has no sign-off after its ECO.
+(T12); on that layout gate-level simulation passes and the RTL comparison
+fails (GS1). Its ECO now runs to GDS (E9, 45 minutes): the router reports
+no violation, but sign-off of the result (S9, every check but bench,
+coverage, mutants, gatesim, rtl and drc) fails routing, LVS and parasitics
+on one open clock trunk net that the ECO did not touch, and leaves slack
+(setup -447.2 ps), electrical, clocks and IR drop open. The top's DRC has
+never finished (D1).
 
 ## RTL freeze
 
@@ -49,21 +49,21 @@ setup at SS and hold at FF unless the row says otherwise.
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup +33.3 ps, hold +3.5 ps; sign-off's slack and electrical pass | S6 |
-| Setup, routed top, every mode and corner | 0 | -146.7 ps at SS before the ECO (148 endpoints, led by a slew-bound path into an occupancy clock gate); flat timing gives the same figure | S7, F2 |
-| Hold and removal, routed top | 0 | before the ECO: -7.3 ps (func, FF, 6 endpoints); in shift mode -204.9 ps from the ring's request into the register block's synchroniser and -71.0 ps on scan outputs; removal -33.9 ps on the core reset synchroniser | S7 |
-| Global-route overflow / detailed-route violations | 0 / 0 | top: no overflow after 21 extra iterations; no router violation at either level (partition 53 min, top 1 h 58 min on 12 threads) | P6, T12 |
+| Setup, routed top, every mode and corner | 0 | -146.7 ps at SS before the ECO (148 endpoints, led by a slew-bound path into an occupancy clock gate); -447.2 ps after it (1,566 endpoints), since the ECO repaired against stale parasitics; flat timing gives the same figures | S7, F2, S9, F3 |
+| Hold and removal, routed top | 0 | before the ECO: -7.3 ps (func, FF, 6 endpoints); in shift mode -204.9 ps from the ring's request into the register block's synchroniser and -71.0 ps on scan outputs; removal -33.9 ps on the core reset synchroniser. After it: -22.5 ps (func, FF), -211.6 ps on the same shift path, output hold down to -34.2 ps on 15 scan outputs at FF, removal met | S7, S9 |
+| Global-route overflow / detailed-route violations | 0 / 0 | top: no overflow after 21 extra iterations; no router violation at either level (partition 53 min, top 1 h 58 min on 12 threads); the top's ECO routes to no router violation in 22 min, but leaves one trunk net open, which sign-off's trace finds | P6, T12, E9, S9 |
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | top registers 390.4 to 571.5 ps and bank-pair gates 400.5 to 541.0 ps at SS (over 350); partition registers 542.1 to 587.3 ps (met); rx_clk 192.9 to 223.4 ps (met) | T12 trunk report, routed and extracted |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | columns 108.7 to 181.1 ps; domain 196.9 ps; taps 152.2 to 158.8 ps, spread 6.6 ps (met) | T12 (`make trunk-report`) |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | columns 108.7 to 181.1 ps; domain 196.9 ps; taps 152.2 to 158.8 ps, spread 6.6 ps (met). After the ECO: columns 109.7 to 198.3 ps, domain 211.4 ps, tap spread 27.9 ps (met) | T12, K9 (`make trunk-report`) |
 | Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees | W10, W11 |
 | Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, `make measure` |
 | Channels between partitions | at most 12 um | 8.64 um (met) | T12 (`make measure`) |
-| SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top | E6, T12 (`make measure`) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (sign-off `ir` passes); top VSS 4.66% and VDD 3.13% against 2% | S6, S7 |
+| SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO | E6, T12, M9 (`make measure`) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (sign-off `ir` passes); top VSS 4.66% and VDD 3.13% against 2%, VSS 5.68% after the ECO | S6, S7, S9 |
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 50,784 routed top (39,238 after synthesis) | S6, T12 |
 | Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
 | Gate-level simulation, routed top | every bench run | passes on the synthesised and the routed T12 netlists, three random starts and all ones (24 of 24) | GS1 |
-| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists; a planted break is caught at each level | X6, X12 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; a planted break is caught at each level | X6, X12, X13 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -98,16 +98,15 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top's ECO on its routed database has no result. E7's incremental
-  global route had not ended after 45 minutes. E8 split 103 far-spread
-  clock gates into 206 copies and made its repairs; its functional
-  session's incremental global route was stopped twice (E8a, E8b), and the
-  plain global route then routed the 6,353 nets without wires in 8.5
-  minutes. Its detailed route stopped twice on pins without access points
-  (DRT-1231) on nets that the ECO had not touched, and a retry in the same
-  session started from the failed attempt's partial result (E8c). Each
-  attempt is now a session of its own; the attempt that this pass ended
-  with is recorded in runs/.
+- The top's ECO (E9) routes to GDS, but its sign-off (S9) finds the trunk
+  net `core_clk_l1_1` open, which the router did not report, and setup
+  -447.2 ps, 502 slew pins and hold -211.6 ps in shift mode: the ECO's
+  resizer times the nets it changes through the routed top's stale
+  extracted parasitics. The gate copies that the ECO can make for the
+  readers' far-spread clock gates (E8) cut the clock pins over 60 ps from
+  325 to 82 but overloaded the gates' enable and clock leaf nets, so they
+  are off. No full sign-off run of the top was made after its ECO, and its
+  DRC has never finished (D1 had run for two hours when this pass ended).
 - The top's tree misses the clock targets: its registers arrive 390.4 to
   571.5 ps after the clock pin at SS against the window of 250 to 350 ps,
   the column regions spread by up to 181.1 ps and the domain by 196.9 ps,
@@ -119,7 +118,7 @@ The rows of `signoff/pending` give the figures. In short:
   layout of the top are needed.
 - Before its ECO the routed top misses setup by 146.7 ps and shift-mode
   hold by up to 204.9 ps (S7, F2); its clock slew reaches 201.5 ps at TT on
-  the reader FIFOs' clock pins against 60 ps.
+  the reader FIFOs' clock pins against 60 ps (200.5 ps after the ECO).
 - The top's RTL comparison fails because synthesis widens register arrays
   and names registers by their place in the mapped register (T7c, T10s,
   GS1: 2,069 registers differ). A trial synthesis of one reader showed
@@ -129,7 +128,7 @@ The rows of `signoff/pending` give the figures. In short:
   routed block (W11), against 20%, led by the clock trees
   above the gates.
 - `make signoff` has not been run as one command from a clean checkout;
-  its steps were run one by one on this checkout (P6 to S7).
+  its steps were run one by one on this checkout (P6 to S9).
 
 ## Documents
 
