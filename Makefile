@@ -200,14 +200,17 @@ include checks.mk
 include measure.mk
 include flat.mk
 
-# Every level to GDS, then the sign-off of each level and the project's own
-# measures of what it does not judge
+# Every level to GDS, then the sign-off of each level, with its figures
+# written to runs/signoff.csv, and the project's own measures of what it
+# does not judge. The top's sign-off holds several routed databases in
+# memory at once, so its cores are set apart from the flow's.
+SIGNOFF_CORES ?= $(NUM_CORES)
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	$(MAKE) abstract-port
-	signoff run signoff/rxb_port.toml --out build/signoff/rxb_port -j $(NUM_CORES); \
-	signoff run signoff/jesi_rxb.toml --out build/signoff/jesi_rxb -j $(NUM_CORES); \
+	signoff run signoff/rxb_port.toml --out build/signoff/rxb_port -j $(SIGNOFF_CORES) --record; \
+	signoff run signoff/jesi_rxb.toml --out build/signoff/jesi_rxb -j $(SIGNOFF_CORES) --record; \
 	status=0; \
 	for check in flat-timing trunk-report measure scan-sim reset-sim; do \
 	  $(MAKE) $$check || status=1; \
