@@ -139,6 +139,7 @@ module jesi_rxb_tb;
   bit clocks_ready = 0;
   bit rx_stop [PORTS] = '{default: 1'b0};
   longint core_cycles = 0;
+  longint rx_edges [PORTS] = '{default: 0};
 
   // models
   rxb_partner partner [PORTS];
@@ -165,6 +166,7 @@ module jesi_rxb_tb;
   realtime xoff_rise [PORTS][PRIOS];
   realtime pause_rise [PORTS][PRIOS];
   realtime pause_fall [PORTS][PRIOS];
+  bit mirror_on = 0;
 
   // ring master
   typedef struct {
@@ -229,6 +231,7 @@ module jesi_rxb_tb;
     always @(posedge rx_clk[p]) begin
       bit [131:0] data;
       bit lock;
+      rx_edges[p]++;
       if (partner[p] != null) begin
         partner[p].cycle($realtime, data, lock);
         #(DRIVE_DELAY);
@@ -237,6 +240,19 @@ module jesi_rxb_tb;
       end
     end
   end
+
+  // Outputs that the mirrored ports must share, cycle by cycle
+  function automatic bit [29:0] mirror_state(int p);
+    bit [11:0] beat;
+    beat = fab_valid[p] ? {1'b1, fab_sop[p], fab_eop[p], fab_err[p], fab_err[p] ? 5'd0 : fab_bytes[p], fab_prio[p]} : '0;
+    return {tx_ack_valid[p], tx_ack_valid[p] && tx_ack_nack[p], tx_xoff[p], tx_pause[p], beat};
+  endfunction
+
+  function automatic string mirror_text(int p);
+    return $sformatf("ack %0d nack %0d xoff %02h pause %02h fab valid %0d sop %0d eop %0d err %0d bytes %0d prio %0d",
+                     tx_ack_valid[p], tx_ack_nack[p], tx_xoff[p], tx_pause[p], fab_valid[p], fab_sop[p], fab_eop[p],
+                     fab_err[p], fab_bytes[p], fab_prio[p]);
+  endfunction
 
   // Core-side monitors and fabric control
 
@@ -264,6 +280,16 @@ module jesi_rxb_tb;
         if ((core_in_reset || port_down[p]) && (tx_ack_valid[p] || tx_xoff[p] != 0 || tx_pause[p] != 0))
           bench_fail($sformatf("tx%0d outputs not idle (%s)", p, core_in_reset ? "core reset" : "port down"));
         if (core_in_reset && fab_valid[p]) bench_fail($sformatf("fab%0d_valid high in core reset", p));
+      end
+
+      // Ports 0 and 2, and 1 and 3, hold the same place in their groups. With the same
+      // blocks on the same edges they must answer and deliver in the same cycles.
+      if (mirror_on) begin
+        for (int p = 0; p < 2; p++) begin
+          if (mirror_state(p) != mirror_state(p + 2))
+            bench_fail($sformatf("port %0d and port %0d differ with the same traffic: %s against %s", p, p + 2,
+                                 mirror_text(p), mirror_text(p + 2)));
+        end
       end
 
       // edges of xoff and pause
@@ -1332,8 +1358,84 @@ module jesi_rxb_tb;
     check_counters(3, 5, 1);
   endtask
 
+  // Give ports 2 and 3 the frames of ports 0 and 1
+  task automatic mirror_frames(int count, int min_length, int max_length);
+    for (int p = 0; p < 2; p++) begin
+      for (int n = 0; n < count; n++) begin
+        int length;
+        int pcp;
+        length = $urandom_range(max_length, min_length);
+        pcp = ($urandom_range(1, 0) == 1) ? int'($urandom_range(7, 0)) : -1;
+        void'(add_frame(p, length, pcp));
+        void'(add_frame(p + 2, length, pcp));
+      end
+    end
+  endtask
+
+  // Release every rx reset at once and start one frame on edge e3 + shift of
+  // each port, so that over the sweep a start block falls on every edge of the
+  // flush, which ends at most 16 rx_clk and 16 core_clk cycles after e3.
+  int sweep_started = 0;
+
+  task automatic rx_reset_sweep(int last_shift);
+    for (int shift = 0; shift <= last_shift; shift++) begin
+
+      // A dropped frame may stay unanswered, so wait only for its replay to be acknowledged
+      for (int p = 0; p < PORTS; p++) while (!partner[p].idle()) #10;
+
+      // Reset every rx side between edges. A frame that the flush drops is
+      // sent again after a short timeout.
+      @(negedge rx_clk[0]);
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].hold = 1;
+        partner[p].uncertain_sends = 1;
+        partner[p].timeout = 100.0;
+        void'(add_frame(p, 64 + 16 * (shift % 4), -1));
+      end
+      rx_rst_n = '{default: 1'b0};
+      #20.0;
+      @(negedge rx_clk[0]);
+      rx_rst_n = '{default: 1'b1};
+
+      // The partner drives a block after the edge, so the block sent after
+      // edge e2 + shift is taken at e3 + shift.
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          begin
+            longint target;
+
+            // Count edges in the lane's own process, because an event on an element picked by an
+            // automatic index can fire on the edges of the other rx clocks.
+            target = rx_edges[port] + 2 + shift;
+            while (rx_edges[port] < target) #0.1;
+            #0.2;
+            partner[port].resume($realtime);
+            sweep_started++;
+          end
+        join_none
+      end
+      while (sweep_started < PORTS) #1;
+      sweep_started = 0;
+    end
+    for (int p = 0; p < PORTS; p++) wait_settled(p, 4000.0, "after the rx reset sweep");
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].uncertain_sends = 0;
+      partner[p].timeout = 300.0;
+    end
+    say($sformatf("rx resets with a start block at e3 to e%0d on every port, groups alike", 3 + last_shift));
+  endtask
+
   task automatic run_resets();
     bit [15:0] value;
+
+    // mirrored traffic, then every rx side reset at once
+    say("same frames on ports 0 and 2, and on ports 1 and 3");
+    mirror_on = 1;
+    mirror_frames(40, 64, 600);
+    drain("mirrored frames", 30000.0);
+    rx_reset_sweep(28);
+    mirror_on = 0;
 
     // cut a MAC control frame with an rx reset
     say("rx reset inside a MAC control frame on every port");
@@ -2703,6 +2805,12 @@ module jesi_rxb_tb;
     end
     // run rx_clk1 in phase with rx_clk0, so that ports 0 and 1 can start frames on one edge
     if (test_name == "cases" || test_name == "corrupt") rx_phase[1] = rx_phase[0];
+
+    // run rx_clk2 and rx_clk3 in phase with rx_clk0 and rx_clk1, so that each group mirrors the other
+    if (test_name == "resets") begin
+      rx_phase[2] = rx_phase[0];
+      rx_phase[3] = rx_phase[1];
+    end
     say($sformatf("core_clk period %0.6f ns", core_period));
     clocks_ready = 1;
 
