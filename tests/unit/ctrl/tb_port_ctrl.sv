@@ -87,6 +87,24 @@ module tb_port_ctrl;
     expect_outputs(2, 1'b1, 1'b0, 1'b0, "stays down while disabled");
     check(starts_seen == 1, "one start pulse");
 
+    $display("port_ctrl: second start holds the stop as long as the first");
+    enable = 1'b1;
+    tick();
+    expect_outputs(3, 1'b1, 1'b1, 1'b0, "second start: gate open, stop held");
+    tick();
+    expect_outputs(3, 1'b1, 1'b1, 1'b0, "second start: second cycle with stop held");
+    tick();
+    expect_outputs(3, 1'b0, 1'b1, 1'b1, "second start: stop dropped with the start pulse");
+    stopped = 1'b0;
+    tick();
+    expect_outputs(0, 1'b0, 1'b1, 1'b0, "up after the second start");
+    check(starts_seen == 2, "two start pulses");
+    enable = 1'b0;
+    tick();
+    stopped = 1'b1;
+    tick();
+    expect_outputs(2, 1'b1, 1'b0, 1'b0, "down for the reset below");
+
     $display("port_ctrl: reset while down opens the gate");
     rst_n = 1'b0;
     tick();
