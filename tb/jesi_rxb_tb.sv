@@ -140,6 +140,7 @@ module jesi_rxb_tb;
   bit rx_stop [PORTS] = '{default: 1'b0};
   longint core_cycles = 0;
   longint rx_edges [PORTS] = '{default: 0};
+  longint ring_cycles = 0;
 
   // models
   rxb_partner partner [PORTS];
@@ -337,6 +338,7 @@ module jesi_rxb_tb;
   // Ring monitor
 
   always @(posedge ring_clk) begin
+    ring_cycles++;
     if (ring_in_reset && ring_monitor_on && ring_out_valid) bench_fail("ring_out_valid high in ring reset");
     if (trace && (ring_out_valid || ring_in_valid))
       $display("[%0.1f ns] trace ring in %0d %04h out %0d %04h rst %0d", $realtime, ring_in_valid, ring_in_data,
@@ -1372,11 +1374,12 @@ module jesi_rxb_tb;
     end
   endtask
 
+  // ports that have sent their frame in a sweep step
+  int sweep_started = 0;
+
   // Release every rx reset at once and start one frame on edge e3 + shift of
   // each port, so that over the sweep a start block falls on every edge of the
   // flush, which ends at most 16 rx_clk and 16 core_clk cycles after e3.
-  int sweep_started = 0;
-
   task automatic rx_reset_sweep(int last_shift);
     for (int shift = 0; shift <= last_shift; shift++) begin
 
@@ -1530,6 +1533,34 @@ module jesi_rxb_tb;
     longint count;
     bit [15:0] value;
 
+    // Restart every port with a frame at each edge around the end of the flush. The
+    // ports of each pair must drop the same frames in the hold-off.
+    say("restart every port with a frame at each edge around the end of the flush");
+    mirror_on = 1;
+    restart_sweep(RESTART_SHIFT_FIRST, RESTART_SHIFT_LAST);
+    ports_stop(4'hF);
+    ports_restart(4'hF);
+    drain("restart sweep", 20000.0);
+    begin
+      longint dropped [PORTS];
+      int restart_frames;
+      restart_frames = RESTART_ROUNDS * (RESTART_SHIFT_LAST - RESTART_SHIFT_FIRST + 1);
+      for (int p = 0; p < PORTS; p++) read_counter(p, 0, 3, 1, dropped[p]);
+      for (int p = 0; p < 2; p++) begin
+        if (dropped[p] != dropped[p + 2])
+          bench_fail($sformatf("port %0d dropped %0d frames in the hold-off and port %0d dropped %0d", p, dropped[p],
+                               p + 2, dropped[p + 2]));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (dropped[p] == 0 || dropped[p] >= restart_frames)
+          bench_fail($sformatf("port %0d took %0d of %0d frames, so the sweep missed the end of the flush", p,
+                               dropped[p], restart_frames));
+      end
+      say($sformatf("ports took %0d, %0d, %0d and %0d of %0d frames in the hold-off", dropped[0], dropped[1],
+                    dropped[2], dropped[3], restart_frames));
+    end
+    mirror_on = 0;
+
     // stop port 1 in mid-frame, read its buffer while it is down
     say("stop port 1 in mid-frame");
     pri_en_value[1] = 8'h00;
@@ -1602,6 +1633,73 @@ module jesi_rxb_tb;
     for (int p = 0; p < PORTS; p++) check_retry_registers(p);
     check_errored();
     for (int p = 0; p < PORTS; p++) check_counters(p, 0, 2);
+  endtask
+
+  // Stop every port in the mask between frames
+  task automatic ports_stop(bit [3:0] ports);
+    realtime seen;
+    for (int p = 0; p < PORTS; p++) if (ports[p]) partner[p].hold = 1;
+    for (int p = 0; p < PORTS; p++) while (ports[p] && partner[p].current != null) #5;
+    enable_value[3:0] &= ~ports;
+    reg_write(REG_PORT_ENABLE, enable_value);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      wait_status(p, 0, 3000.0, seen);
+      port_down[p] = 1;
+    end
+  endtask
+
+  // Frames of the restart sweep start this many rx_clk edges after the write to PORT_ENABLE begins.
+  // With the present ring and stop path the end of the flush falls at edge 25 or 26, and the
+  // run fails if it leaves this window.
+  localparam int RESTART_SHIFT_FIRST = 23;
+  localparam int RESTART_SHIFT_LAST = 28;
+  localparam int RESTART_ROUNDS = 8;
+
+  // Start every port again and again, with one frame whose start block falls
+  // on edge shift after the write to PORT_ENABLE begins. Over the sweep a
+  // start block meets the end of the flush on every port.
+  task automatic restart_sweep(int first_shift, int last_shift);
+    for (int step = 0; step < RESTART_ROUNDS * (last_shift - first_shift + 1); step++) begin
+      int round;
+      int shift;
+      round = step / (last_shift - first_shift + 1);
+      shift = first_shift + step % (last_shift - first_shift + 1);
+      ports_stop(4'hF);
+
+      // The ring and the rx clocks come back into step every eight ring_clk cycles,
+      // so move the write by one ring_clk cycle a round.
+      repeat (round + 8 - (ring_cycles % 8)) @(posedge ring_clk);
+
+      // queue one frame a port, to start on edge shift of the write
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].uncertain_sends = 1;
+        void'(add_frame(p, 64, -1));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          begin
+            longint target;
+            target = rx_edges[port] + shift;
+            while (rx_edges[port] < target) #0.1;
+            #0.2;
+            partner[port].resume($realtime);
+            while (partner[port].current == null) #0.5;
+            partner[port].hold = 1;
+            sweep_started++;
+          end
+        join_none
+      end
+
+      // start every port
+      enable_value[3:0] = 4'hF;
+      reg_write(REG_PORT_ENABLE, enable_value);
+      for (int p = 0; p < PORTS; p++) port_down[p] = 0;
+      while (sweep_started < PORTS) #1;
+      sweep_started = 0;
+      if (shift == last_shift) say($sformatf("restart round %0d of %0d done", round + 1, RESTART_ROUNDS));
+    end
   endtask
 
   // Stop port p some time into a frame, feed it while down, then restart it
@@ -2807,7 +2905,7 @@ module jesi_rxb_tb;
     if (test_name == "cases" || test_name == "corrupt") rx_phase[1] = rx_phase[0];
 
     // run rx_clk2 and rx_clk3 in phase with rx_clk0 and rx_clk1, so that each group mirrors the other
-    if (test_name == "resets") begin
+    if (test_name == "resets" || test_name == "stop") begin
       rx_phase[2] = rx_phase[0];
       rx_phase[3] = rx_phase[1];
     end
