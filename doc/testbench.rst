@@ -92,11 +92,16 @@ Every reset is asserted at time zero for 60 ns, more than eight cycles of
 ``ring_clk``, and released at its own moment. ``rx_clk0`` to ``rx_clk3`` run at
 1.28 ns with phases of 0.17, 0.53, 0.91 and 1.13 ns, ``ring_clk`` at 4.0 ns.
 In the ``cases`` run ``rx_clk1`` takes the phase of ``rx_clk0`` (see `Model
-counterexamples`_).
+counterexamples`_). In the ``resets`` and ``stop`` runs ``rx_clk2`` and
+``rx_clk3`` take the phases of ``rx_clk0`` and ``rx_clk1`` (see `Mirrored
+ports`_).
 A watchdog ends each run at 150 us of simulated time. The twelve runs take
 about 21 s together (``rtl_simulation_s`` of 21.1 s in the sign-off bench
 run of the top at commit 4528d1c), of which the ``errors`` run takes about
-7 s (98 us simulated) because of its flood of empty frames.
+7 s (98 us simulated) because of its flood of empty frames. The mirrored
+sections add 5 us to the ``resets`` run and 22 us to the ``stop`` run, about
+8% of the simulated time of all runs. The sign-off bench run of the top at
+commit ff99886 gave ``rtl_simulation_s`` of 8.9 s on a quieter machine.
 
 Hold-off after a core reset or a port start
 -------------------------------------------
@@ -238,7 +243,10 @@ Runs
        inside a replay window act within 24 cycles and add no NACK.
      - Pause, Admission and flow control, DR-4
    * - ``resets``
-     - ``rx_rst_n<p>`` on every port inside a 1,500-byte MAC control frame,
+     - First the mirrored sections (see `Mirrored ports`_): 40 frames of 64 to
+       600 bytes on each pair of ports, then 29 releases of every rx reset at
+       once with a start block on edge e3 to e31 in turn.
+       Then ``rx_rst_n<p>`` on every port inside a 1,500-byte MAC control frame,
        which must leave no message and no count. Then ``rx_rst_n<p>`` on
        every port in mid-frame (20 to 95 ns into it) with the other ports
        running, each with a start block in the first cycle after its flush
@@ -251,7 +259,10 @@ Runs
        cycle the ring domain takes (edge e3), registers kept.
      - Resets, Clocks and resets, DR-6, DR-12
    * - ``stop``
-     - Port 1 stopped in mid-frame through ``PORT_ENABLE``: ``PORT_STATUS``
+     - First the mirrored restart sweep (see `Mirrored ports`_): 48 starts of
+       every port, each with one frame inside the hold-off, and the dropped
+       counters of each pair compared.
+       Then port 1 stopped in mid-frame through ``PORT_ENABLE``: ``PORT_STATUS``
        shows it down, its counter reads zero, its buffered frames are read,
        and after the restart ``RETRY_STATE`` is clear and the first frame
        resyncs. Port 2 stopped with ``rx_clk2`` halted: down within 256 core
@@ -416,6 +427,68 @@ commit 4528d1c). The other eleven runs pass. When the specification gives
 the hold-off, set ``restart_holdoff_cycles`` in tb/rxb_tb_pkg.sv to its
 length.
 
+Mirrored ports
+--------------
+
+Ports 0 and 2 are writer 0 and reader 0 of their groups, and ports 1 and 3
+are writer 1 and reader 1. The two groups share the rotation counter, so each
+agent owns the same pair in the same cycle in both groups (Jesi-RXB
+specification, Buffer). The four partitions are identical (Jesi-RXB
+requirements, Function), one hardened block instanced four times (Jesi-RXB
+architecture, Levels, clocks, modes and resets). Two ports in the same place
+of their groups that get the same blocks on the same ``rx_clk`` edges must
+therefore answer and deliver in the same cycles. The ``resets`` and ``stop``
+runs run ``rx_clk2`` and ``rx_clk3`` in phase with ``rx_clk0`` and
+``rx_clk1`` and send the same frames on both ports of a pair. While the
+mirror is on, the bench compares in every core cycle ``tx<p>_ack_valid``,
+``tx<p>_ack_nack``, ``tx<p>_xoff``, ``tx<p>_pause`` and the fabric beat
+(``valid``, ``sop``, ``eop``, ``err``, ``bytes`` and ``prio``) of port p with
+those of port p + 2. Sequence numbers and data differ between the ports and
+are left to the other checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Section
+     - Stimulus and checks
+     - Rule
+   * - Mirrored traffic (``resets``)
+     - 40 frames of 64 to 600 bytes on each port, the same lengths and
+       priorities on both ports of a pair, fabric ready. Every cell handover
+       shows as a beat on the fabric, so a cell held back for a slot on one
+       port moves its frame's beats against the mirror.
+     - Jesi-RXB interface, Cell handover: an admitted complete cell leaves
+       in the next slot.
+   * - rx reset sweep (``resets``)
+     - Every ``rx_rst_n<p>`` is asserted for 20 ns and released at once, 29
+       times. After release number n (0 to 28) each partner starts one frame
+       on edge e3 + n of its own clock. A frame that the flush drops is sent
+       again after a 100 ns timeout, and every answer is optional. The start
+       blocks thus fall on every edge of the flush, which ends at most 16
+       ``rx_clk`` and 16 ``core_clk`` cycles after e3. With the present RTL
+       port 0 first takes the frame that starts on e7.
+     - Jesi-RXB interface, Clocks and resets: the domain leaves reset at
+       edge e3. Resets: the flush bound.
+   * - Restart sweep (``stop``)
+     - Every port is stopped and started 48 times, in eight rounds that move
+       the ``PORT_ENABLE`` write by one ``ring_clk`` cycle against the rx
+       clocks, because the two come back into step every eight ``ring_clk``
+       cycles. One 64-byte frame a port starts on edge 23 to 28 after the
+       write begins, inside the hold-off, so it is dropped if the flush has
+       ended and ignored if not. After a last start the dropped counters of
+       each pair must be equal. The run fails if any port drops none or all
+       of the 48 frames, because the end of the flush (edge 25 or 26 with the
+       present ring and stop path) has then left the window. With the
+       present RTL each port drops 29 or 30.
+     - Jesi-RXB interface, Stop handshake: the top opens the gate, waits two
+       cycles and drops ``ctl_stop``, at every start.
+
+These checks compare one port with another, so they catch a fault confined
+to one partition or one port's control, and not one that all four share. A
+fault inside the top that breaks the symmetry of the groups would fail them
+as well.
+
 XOFF latency
 ------------
 
@@ -476,7 +549,9 @@ Decisions the specification leaves open
   0x07 there and in idle blocks.
 * Two instances of the partition that get the same blocks on the same
   ``rx_clk`` edge, both idle before, are taken to ask admission in the same
-  core cycle. The ``model_same_cycle_admission`` case depends on this.
+  core cycle. The ``model_same_cycle_admission`` case depends on this, and
+  the checks of `Mirrored ports`_ extend it to every output of two ports in
+  the same place of their groups.
 * A frame refused at its first cell counts as dropped and one closed after
   stored cells as errored, so the bench checks the errored counter exactly and
   the dropped counter through the total of every frame counted once.
@@ -495,10 +570,14 @@ Not covered
   byte counters of the ``lengths`` run.
 * A change of ``PORT_ENABLE`` while a stop or start is in progress.
 * The restart handshake at the partition pins (``ctl_stop`` held for two
-  cycles after the gate opens) cannot be seen from the top. A restart that
-  drops ``ctl_stop`` one cycle early behaves the same at the pins.
+  cycles after the gate opens) is not seen from the top. A restart that drops
+  ``ctl_stop`` one cycle early on one port shows only against its mirror in
+  the restart sweep, and one on all four ports passes. The unit test of
+  ``rxb_port_ctrl`` (tests/unit/ctrl) checks the two cycles at the first and
+  at a second start.
 * The edge at which an rx domain leaves reset is hidden behind the FIFO flush
-  that follows it, so only the first start block after the flush is checked.
+  that follows it. The rx reset sweep compares it between mirrored ports, so
+  an early exit on every port at once passes.
 * The edge at which a partition's core domain leaves reset cannot be seen.
   Every core-side input of the partition comes from the top's own core
   domain, which leaves reset at the same edge e3 and holds those inputs idle
@@ -513,14 +592,45 @@ Not covered
 * The handover of a cell to the buffer, and the end of a flush inside the
   partition, can move by a cycle or a slot without any change at the pins
   beyond latency, which the specification bounds only for messages, XOFF and
-  pause.
+  pause. A handover moved by a slot on one port shows against its mirror.
 
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw leaves the survivors below. No test catches any
-of them yet. The reasons are argued from the RTL and have not been checked
-by simulating each mutant against a changed testbench.
+The sign-off's mutant draw leaves the survivors below. Three earlier
+survivors are now caught by the checks of `Mirrored ports`_: the first stage
+of the rx reset synchroniser of ``u_port0`` stuck at 1 (top 22) by the rx
+reset sweep, a restart of one port that drops ``ctl_stop`` one edge early
+(top 106) by the restart sweep, and a tail cell held back for a slot on one
+port (top 109) by the mirrored traffic. Each was also built by hand in one
+partition and seen to fail its run.
+
+The sign-off mutants runs at commit ff99886 gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+     - Time (3 jobs)
+   * - top
+     - 30 of 30 (one more proved equivalent)
+     - 18 of 20
+     - 90, 98
+     - 528 s
+   * - partition
+     - 28 of 30
+     - 20 of 20
+     - 10, 26
+     - 164 s
+
+Before these checks the top caught 29 of 30 and 16 of 20. No pin check
+catches the survivors below. A white-box assertion on the
+synchroniser or the cell stage is not a way out, because the sign-off bench
+must not reach inside the design (item ``bench/inside`` of the design check)
+and the mutants are simulated on a flattened copy of the design.
 
 .. list-table::
    :header-rows: 1
@@ -539,19 +649,26 @@ by simulating each mutant against a changed testbench.
      - Byte 7 matters only in a word of seven bytes or fewer, where the PCS
        decoder always shifts in a zero. The exception is an abort word with
        no bytes, whose CRC result is forced bad. No legal input reaches it.
-   * - first stage of a reset synchroniser stuck at 1 (top 22, partition 10)
-     - the domain leaves reset one edge early
-     - The rx FIFO flush and the hold-off are bounded, not fixed, in the
-       specification, so one cycle earlier is within what the pins allow.
-   * - port control, enable case stuck at 0 (top 106)
-     - ``ctl_stop`` drops one edge early from the second restart on
-     - This is the restart handshake listed under "Not covered". Port start
-       moves by one cycle, within the specification's bound.
-   * - cell stage, ``!inject`` stuck at 1 (top 90), ``is_marker`` stuck at 1
-       in the tail hand-over (top 109)
-     - a flush or a tail cell ends one slot late
-     - The change is latency inside the partition, which the specification
-       bounds only for messages, XOFF and pause.
+   * - first stage of the partition's core reset synchroniser stuck at 1
+       (partition 10)
+     - the partition's core domain leaves reset at e2, one edge before the
+       top's
+     - Every core-side input of the partition comes from the top, which
+       leaves reset at e3 and holds it idle until then. What the early edge
+       moves is the end of the FIFO flush and of the hold-off, both by one
+       cycle, and the specification gives the first as a bound and the
+       second only through a start-to-check latency of about 14 cycles. The
+       mutant is in all four partitions, so the mirrored ports move
+       together. The unit test of ``rxb_reset_sync`` (tests/unit/rx) checks
+       the release on the second edge.
+   * - cell stage, ``!inject`` stuck at 1 in the flush hold (top 90, port 1)
+     - the flush hold of port 1 ends one cycle late, so the partition takes
+       its next FIFO word and becomes idle one cycle later
+     - After a flush the FIFO stays empty until the rx side restarts, which
+       takes many cycles, so no word waits for the extra cycle. The only
+       effect is a stop answered one cycle later, which shows in
+       ``PORT_STATUS`` only if a ring read falls in that cycle. The mutant
+       was built by hand and passes the ``resets`` and ``stop`` runs.
 
 Code coverage
 -------------

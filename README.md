@@ -61,7 +61,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO | E6, T12, M9 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 (39,378 after synthesis) | S6, S13 |
-| Mutants caught | 85% of 30, 70% of 20 | top 29/30 and 16/20, partition 28/30 and 20/20, on the hold-off RTL and its bench | C3 (`make ci`) |
+| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 28/30 and 20/20, on the hold-off RTL with the mirrored-port checks of the bench | `signoff run --only mutants` at ff99886 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
 | Gate-level simulation, routed top | every bench run | passes on the synthesised and routed netlists of T12 and of T13, three random starts and all ones (24 of 24 each) | GS1, S13 |
 | RTL comparison, top | every register, output and macro input | T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S13, GS1 |
@@ -120,15 +120,13 @@ The rows of `signoff/pending` give the figures. In short:
   170 to 225 ps (the plan allows about 150 ps).
 - The top's drc checks 157 of 784 windows, drawn by its seed (D2, D3, S14);
   the rest of the die is not checked.
-- Mutants that survive the sign-off's draw have no test that catches them.
-  The testbench document gives the reason each escapes, argued from the RTL
-  and not simulated. At the top: the first stage of port 0's rx
-  reset synchroniser stuck at 1, '!inject' stuck at 1 in port 1's cell
-  stage flush, bit 0 of the pause timers' phase reset value, the enable
-  case of port 2's control, and is_marker stuck at 1 in port 0's cell stage.
-  In the partition: the core reset synchroniser's first stage stuck at 1,
-  and the CRC-32 byte mask of the last word stuck at 1. The bars pass
-  (S14, S15).
+- Four mutants survive the sign-off's draw, and the testbench document gives
+  the reason each escapes the pin checks. Two change no output (bit 0 of the
+  pause timers' phase reset value, and a CRC byte mask that no legal input
+  reaches). The other two move a partition's timing by one cycle where the
+  pins cannot tell: the partition's core reset synchroniser in all four
+  partitions, and '!inject' stuck at 1 in port 1's cell stage flush. The
+  bars pass.
 - Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
   routed block (W11), against 20%, led by the clock trees above the gates.
 - `make signoff` has not been run as one command from a clean checkout;
