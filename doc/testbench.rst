@@ -467,19 +467,20 @@ are left to the other checks.
        again after a 100 ns timeout, and every answer is optional. The start
        blocks thus fall on every edge of the flush, which ends at most 16
        ``rx_clk`` and 16 ``core_clk`` cycles after e3. With the present RTL
-       port 0 first takes the frame that starts on e7.
+       port 0 first takes the frame whose start block is taken on e8.
      - Jesi-RXB interface, Clocks and resets: the domain leaves reset at
        edge e3. Resets: the flush bound.
    * - Restart sweep (``stop``)
      - Every port is stopped and started 48 times, in eight rounds that move
        the ``PORT_ENABLE`` write by one ``ring_clk`` cycle against the rx
        clocks, because the two come back into step every eight ``ring_clk``
-       cycles. One 64-byte frame a port starts on edge 23 to 28 after the
-       write begins, inside the hold-off, so it is dropped if the flush has
-       ended and ignored if not. After a last start the dropped counters of
+       cycles. The partner of each port is released on edge 23 to 28 after
+       the write begins and sends one 64-byte frame inside the hold-off,
+       which is dropped if the flush has ended and ignored if not. After a last start the dropped counters of
        each pair must be equal. The run fails if any port drops none or all
-       of the 48 frames, because the end of the flush (edge 25 or 26 with the
-       present ring and stop path) has then left the window. With the
+       of the 48 frames, because the end of the flush (between releases on
+       edges 25 and 26 with the present ring and stop path) has then left
+       the window. With the
        present RTL each port drops 29 or 30.
      - Jesi-RXB interface, Stop handshake: the top opens the gate, waits two
        cycles and drops ``ctl_stop``, at every start.

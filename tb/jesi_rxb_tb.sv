@@ -1400,8 +1400,8 @@ module jesi_rxb_tb;
       @(negedge rx_clk[0]);
       rx_rst_n = '{default: 1'b1};
 
-      // The partner drives a block after the edge, so the block sent after
-      // edge e2 + shift is taken at e3 + shift.
+      // Release the partner after edge e1 + shift. It drives its start block
+      // after edge e2 + shift, and the block is taken at e3 + shift.
       for (int p = 0; p < PORTS; p++) begin
         fork
           automatic int port = p;
@@ -1410,7 +1410,7 @@ module jesi_rxb_tb;
 
             // Count edges in the lane's own process, because an event on an element picked by an
             // automatic index can fire on the edges of the other rx clocks.
-            target = rx_edges[port] + 2 + shift;
+            target = rx_edges[port] + 1 + shift;
             while (rx_edges[port] < target) #0.1;
             #0.2;
             partner[port].resume($realtime);
@@ -1649,16 +1649,16 @@ module jesi_rxb_tb;
     end
   endtask
 
-  // Frames of the restart sweep start this many rx_clk edges after the write to PORT_ENABLE begins.
-  // With the present ring and stop path the end of the flush falls at edge 25 or 26, and the
-  // run fails if it leaves this window.
+  // The partners of the restart sweep are released this many rx_clk edges after the write to
+  // PORT_ENABLE begins. With the present ring and stop path the end of the flush falls between
+  // 25 and 26, and the run fails if it leaves this window.
   localparam int RESTART_SHIFT_FIRST = 23;
   localparam int RESTART_SHIFT_LAST = 28;
   localparam int RESTART_ROUNDS = 8;
 
-  // Start every port again and again, with one frame whose start block falls
-  // on edge shift after the write to PORT_ENABLE begins. Over the sweep a
-  // start block meets the end of the flush on every port.
+  // Start every port again and again, with one frame whose partner is released
+  // shift edges after the write to PORT_ENABLE begins. Over the sweep a start
+  // block meets the end of the flush on every port.
   task automatic restart_sweep(int first_shift, int last_shift);
     for (int step = 0; step < RESTART_ROUNDS * (last_shift - first_shift + 1); step++) begin
       int round;
@@ -1671,7 +1671,7 @@ module jesi_rxb_tb;
       // so move the write by one ring_clk cycle a round.
       repeat (round + 8 - (ring_cycles % 8)) @(posedge ring_clk);
 
-      // queue one frame a port, to start on edge shift of the write
+      // queue one frame a port, released on edge shift of the write
       for (int p = 0; p < PORTS; p++) begin
         partner[p].uncertain_sends = 1;
         void'(add_frame(p, 64, -1));
