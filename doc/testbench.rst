@@ -101,7 +101,7 @@ run of the top at commit 4528d1c), of which the ``errors`` run takes about
 7 s (98 us simulated) because of its flood of empty frames. The mirrored
 sections add 5 us to the ``resets`` run and 22 us to the ``stop`` run, about
 8% of the simulated time of all runs. The sign-off bench run of the top at
-commit ff99886 gave ``rtl_simulation_s`` of 8.9 s on a quieter machine.
+commit 67e1ce8 gave ``rtl_simulation_s`` of 8.6 s on a quieter machine.
 
 Hold-off after a core reset or a port start
 -------------------------------------------
@@ -606,7 +606,7 @@ reset sweep, a restart of one port that drops ``ctl_stop`` one edge early
 port (top 109) by the mirrored traffic. Each was also built by hand in one
 partition and seen to fail its run.
 
-The sign-off mutants runs at commit ff99886 gave these results.
+The sign-off mutants runs at commit 67e1ce8 gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -620,12 +620,12 @@ The sign-off mutants runs at commit ff99886 gave these results.
      - 30 of 30 (one more proved equivalent)
      - 18 of 20
      - 90, 98
-     - 528 s
+     - 540 s
    * - partition
      - 28 of 30
      - 20 of 20
      - 10, 26
-     - 164 s
+     - 170 s
 
 Before these checks the top caught 29 of 30 and 16 of 20. No pin check
 catches the survivors below. A white-box assertion on the

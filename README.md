@@ -61,7 +61,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO | E6, T12, M9 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 (39,378 after synthesis) | S6, S13 |
-| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 28/30 and 20/20, on the hold-off RTL with the mirrored-port checks of the bench | `signoff run --only mutants` at ff99886 |
+| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 28/30 and 20/20, on the hold-off RTL with the mirrored-port checks of the bench | `signoff run --only mutants` at 67e1ce8 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
 | Gate-level simulation, routed top | every bench run | passes on the synthesised and routed netlists of T12 and of T13, three random starts and all ones (24 of 24 each) | GS1, S13 |
 | RTL comparison, top | every register, output and macro input | T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S13, GS1 |
