@@ -105,3 +105,8 @@ E14,rxb_port,eco,8f18830,33.9,,,10.0,,0,,,,ECO of P7: the same slack as E6
 S15,rxb_port,signoff,5d7c3bf,33.3,,,3.5,,0,,5550.5,55.08,full signoff run --record on E14: SIGNOFF PASS 26 passed; every figure equals S6's
 T15,jesi_rxb,tree stage,0d4d1da,-46.1,,,10.0,,,39378,,,rebuilt with the Q2 tree bounds in the config: 609 clones; 7 register clock pins over 60 ps at TT (worst 97.9 ps); equals Q2
 C16,both,landing checks,a0fe155,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in about 21 min
+P8,rxb_port,routed,1d594ca,,,,,0,0,,5550.5,55.08,built a third time on a replaced machine by make signoff on 12 threads: GRT 2 min no overflow; detailed route 35 min 46 s to 0 violations
+E15,rxb_port,eco,1d594ca,33.9,,,10.0,,0,,,,ECO of P8: the same slack as E6 and E14
+S16,rxb_port,signoff,1d594ca,33.3,,,3.5,,0,,5550.5,55.08,full signoff run --record on E15: SIGNOFF PASS 26 passed; every figure equals S6's; gatesim 24/24 again with the B3 bench
+B3,both,mutants,67e1ce8,,,,,,,,,,mirrored-port checks in the resets and stop runs: top mutants 30/30 and 18/20 (survivors 90 98); partition 28/30 and 20/20 (survivors 10 26)
+C17,both,landing checks,1076a47,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in about 25 min
