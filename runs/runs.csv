@@ -110,3 +110,11 @@ E15,rxb_port,eco,1d594ca,33.9,,,10.0,,0,,,,ECO of P8: the same slack as E6 and E
 S16,rxb_port,signoff,1d594ca,33.3,,,3.5,,0,,5550.5,55.08,full signoff run --record on E15: SIGNOFF PASS 26 passed; every figure equals S6's; gatesim 24/24 again with the B3 bench
 B3,both,mutants,67e1ce8,,,,,,,,,,mirrored-port checks in the resets and stop runs: top mutants 30/30 and 18/20 (survivors 90 98); partition 28/30 and 20/20 (survivors 10 26)
 C17,both,landing checks,1076a47,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in about 25 min
+T16,jesi_rxb,routed,1d594ca,,,,,0,6,39378,,,first route with the tree-stage bounds (make signoff on 12 threads): GRT 2 h 10 min (incremental route 1 h 26 min on one thread) no overflow; detailed route 1 h 27 min left 6 violations in 3 places (an M4 short to VDD)
+S17,jesi_rxb,signoff,1d594ca,-440.7,,,-327.4,,6,52337,8440.2,,full signoff -D variant=base --record on T16: FAIL 23 passed; routing drc lvs fail on the router's violations; slack electrical (1393 slew pins) clocks (port skew 207.3 ps) open; bench gatesim mutants rtl ir pass
+E16,jesi_rxb,eco,1d594ca,,,,-327.4,,,,,,ECO of T16: shift session found 1750 hold endpoints and stopped on DPL-0036 after 27 hold buffers; no result
+F4,both,flat timing,1d594ca,-440.7,,,-327.4,,,,,,T16 and E15 extracted: setup -440.7 at SS func; hold -327.4 at FF func and -276.6 at FF shift
+K14,jesi_rxb,trunk report,1d594ca,,,,,,,,,,T16 extracted: taps 151.1 to 158.2 ps (spread 7.1 met); domain 389.4 to 806.0 ps (skew 416.5); middle columns 292.4 and 416.5 ps; all 25528 sinks outside 250 to 350
+X16,both,scan shift,1d594ca,,,,,,,,,,make scan-sim on T16 and E15: 48 of 48 top and 8 of 8 partition chains pass; planted breaks reported
+M10,both,measure,1d594ca,,,,,,,,,,make measure on E15 and T16: 6 passed; partition 55.08%; channels 8.64 um; SLVT 25.27% partition and 16.73% top
+R16,jesi_rxb,reset simulation,1d594ca,,,,,,,,,,make reset-sim: passes; the lost reset is caught
