@@ -11,25 +11,29 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Routed top jesi_rxb (run T13): memory row above, four partitions below](runs/T13/jesi_rxb_routed.png)
+![Routed top jesi_rxb (run T16): memory row above, four partitions below](runs/T16/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
-below). The partition `rxb_port` (P6, with its ECO E6) passes its full
+below). The partition `rxb_port` (P8, with its ECO E15) passes its full
 `signoff run`: SIGNOFF PASS, 26 checks, DRC, LVS, IR drop, gate-level
-simulation, the RTL comparison and mutants among them (S6). Its idle power
+simulation, the RTL comparison and mutants among them (S16, with S6's
+figures). Its idle power
 (31.3% of full load, W10) stays open in `signoff/pending`, since the
 command does not judge it.
 
-The top `jesi_rxb` from the current flow (T13: register arrays mapped word
-by word, the G5 grid) runs through its ECO (E12) and a threshold-voltage
-swap stage (V12) to GDS. Its full `signoff run` (S14) passes 24 checks,
-among them bench, coverage, mutants, gate-level simulation, LVS, routing,
-DRC on the windows it draws, equivalence and crossings, and it fails
-slack (setup -101.2 ps at SS), electrical (132 slew pins) and clocks
-(clock slew at TT, port skew). Each miss is a row in `signoff/pending`.
-The committed config bounds the reach of the tree stage's clock drivers
-(Q2). A new layout with it (T15) has reached the tree stage, with 7 clock
-pins over 60 ps at TT against T13's 282, and is not yet routed.
+The top `jesi_rxb` from the committed files (T16, the first routed layout
+with the tree stage's 40 um bounds) is routed and has GDS, and its ECO
+(E16) stopped in placement. Its full `signoff run` before the ECO (S17)
+passes 23 checks, among them bench, coverage, mutants, gate-level
+simulation, the RTL comparison, IR drop, equivalence and crossings. It
+fails routing, lvs and drc on six violations that the detailed route left
+(one a short to VDD), and slack (setup -440.7 ps, hold -327.4 ps),
+electrical and clocks, because the middle columns of the core_clk tree
+spread by up to 416.5 ps (K14). The best top layouts so far, T13 and its
+ECO V12 (S13, S14: setup -69.0 and -101.2 ps), were built on a machine
+that has since been replaced. Each miss is a row in `signoff/pending`.
+`make signoff` ran as one command from an empty build folder for the
+first time, and stopped with an error at the top's ECO (E16).
 
 ## RTL freeze
 
@@ -49,23 +53,23 @@ setup at SS and hold at FF unless the row says otherwise.
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup +33.3 ps, hold +3.5 ps; sign-off's slack and electrical pass | S6 |
-| Setup, routed top, every mode and corner | 0 | T13 before its ECO: -69.0 ps (39 endpoints); after its ECO and Vt swap: -101.2 ps (12 endpoints, nets whose ECO routes detour). T12: -382.7 ps after its ECO | S13, S14, S10 |
-| Hold and removal, routed top | 0 | T13 after its ECO and Vt swap: func met, shift -6.0 ps on 2 registers and -2.8 ps on an output. Before its ECO: -51.2 ps (func), -199.4 ps (shift), removal -32.0 ps | S14, S13 |
-| Global-route overflow / detailed-route violations | 0 / 0 | no router violation at either level; T13: no overflow in 16 min 41 s, detailed route 1 h 04 min on 12 threads (T12: 1 h 58 min). Sign-off finds one M6 spacing marker beside a trunk wire in the second ECO round E11 that the router did not report; E10 and T13 pass routing | P6, T13, E10, S11 |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T13: top registers 394.2 to 483.1 ps at SS (over 350, column 1 to 578.2 ps); partition registers 541.3 to 589.1 ps (met); rx_clk 192.9 to 223.3 ps (met) | K13 (`make trunk-report`), routed and extracted |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T13: columns 55.8 to 179.4 ps, partition gates 38.4 ps; domain 195.0 ps; taps 151.9 to 161.0 ps, spread 9.2 ps (met) | K13 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +33.3 ps, hold +3.5 ps; sign-off's slack and electrical pass | S6, S16 |
+| Setup, routed top, every mode and corner | 0 | T16 before its ECO: -440.7 ps (2,335 endpoints). T13 before its ECO: -69.0 ps (39 endpoints); after its ECO and Vt swap: -101.2 ps (12 endpoints, nets whose ECO routes detour). T12: -382.7 ps after its ECO | S17, S13, S14, S10 |
+| Hold and removal, routed top | 0 | T16 before its ECO: -327.4 ps (func), -293.0 ps (shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps on 2 registers and -2.8 ps on an output. Before its ECO: -51.2 ps (func), -199.4 ps (shift), removal -32.0 ps | S17, S14, S13 |
+| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P8). T16: no overflow in 2 h 10 min, 6 violations left after the 20th detailed-route iteration (1 h 27 min). T13: no overflow in 16 min 41 s, detailed route 1 h 04 min on 12 threads (T12: 1 h 58 min). Sign-off finds one M6 spacing marker beside a trunk wire in the second ECO round E11 that the router did not report; E10 and T13 pass routing | P8, T16, P6, T13, E10, S11 |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T16: top registers 389.4 to 806.0 ps at SS; partition registers 542.8 to 586.5 ps (met); rx_clk 192.9 to 223.4 ps (met). T13: top registers 394.2 to 483.1 ps at SS (over 350, column 1 to 578.2 ps); partition registers 541.3 to 589.1 ps (met); rx_clk 192.9 to 223.3 ps (met) | K14, K13 (`make trunk-report`), routed and extracted |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T16: columns 62.0 to 416.5 ps, partition gates 38.4 ps; domain 416.5 ps; tap spread 7.1 ps (met). T13: columns 55.8 to 179.4 ps, partition gates 38.4 ps; domain 195.0 ps; taps 151.9 to 161.0 ps, spread 9.2 ps (met) | K14, K13 |
 | Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees | W10, W11 |
-| Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, `make measure` |
-| Channels between partitions | at most 12 um | 8.64 um (met) | T12 (`make measure`) |
-| SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO | E6, T12, M9 (`make measure`) |
+| Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, M10 (`make measure`) |
+| Channels between partitions | at most 12 um | 8.64 um (met) | T12, M10 (`make measure`) |
+| SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO, 16.73% on T16 | E6, T12, M9, M10 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
-| Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 (39,378 after synthesis) | S6, S13 |
-| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 28/30 and 20/20, on the hold-off RTL with the mirrored-port checks of the bench | `signoff run --only mutants` at 67e1ce8 |
-| No control output unknown after reset | 0 | 29 passed, 0 failed | `make reset-sim` |
-| Gate-level simulation, routed top | every bench run | passes on the synthesised and routed netlists of T12 and of T13, three random starts and all ones (24 of 24 each) | GS1, S13 |
-| RTL comparison, top | every register, output and macro input | T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S13, GS1 |
-| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; a planted break is caught at each level | X6, X12, X13 (`make scan-sim`) |
+| Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis) | S6, S13, M10 |
+| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 28/30 and 20/20, on the hold-off RTL with the mirrored-port checks of the bench | B3 (`signoff run --only mutants` at 67e1ce8), S17 |
+| No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
+| Gate-level simulation, routed top | every bench run | passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
+| RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
+| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15; a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -75,7 +79,7 @@ The test command is `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The landing checks: model tests, reset simulation, unit benches of the rx path and the partition, `signoff run --only lock,design,bench,mutants` at both levels, coverage, the partition through global placement with its floorplan and scan checks, `signoff run --early` at both levels, and the scan shift simulation of the placed partition. About 30 minutes on 15 cores |
-| `make signoff` | Both levels to GDS (`make gds`: the partition's tree and early views, then its route, ECO and routed views beside the top's flow on the early views, then the top's GDS and ECO), `signoff run` of each level, and the project's measures below. Thread counts: `PORT_CORES`, `TOP_CORES` |
+| `make signoff` | Both levels to GDS (`make gds`: the partition's tree and early views, then its route, ECO and routed views beside the top's flow on the early views, then the top's GDS and ECO), `signoff run` of each level, and the project's measures below. Thread counts: `PORT_CORES`, `TOP_CORES`, and `SIGNOFF_CORES` for the sign-off runs, which write `runs/signoff.csv` |
 | `make final-port`, `make eco-port`, `make abstract-port` | The partition to GDS, its timing ECO, and its LEF, Liberty (one session a corner) and GDS for the top |
 | `make abstract-port-early` | The partition's views from its tree stage, for the top's flow |
 | `make cts-top`, `make route-top`, `make final-top`, `make eco-top`, `make eco2-top` | The top's clock trees and route on the early views, its fill, final report and GDS on the routed views, its timing ECO, and a second ECO round on the first one's routed result (variant `eco2`; sign-off with `-D variant=eco2`) |
@@ -100,39 +104,39 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- Setup and slew at the top after its ECO (S14: -101.2 ps, 132 slew pins).
-  The ECO routes the nets it changes around the routed wires of all the
-  others, and those detours are longer than the estimates that its repairs
-  saw. The ECO now routes every signal net again and repairs by those
-  global routes (E13, which read -33.5 ps by them), but no such ECO has
-  finished its detailed route yet.
-- Hold in shift mode at the top: -6.0 ps on two registers and -2.8 ps on
-  an output (S14).
-- Clock slew at TT reaches 223 ps against 60 ps (S14) on the registers of
-  clock gate clones and balance buffers that spread over more than about
-  55 um. The committed config bounds both at 40 um (Q2, 7 pins over 60 ps
-  at the tree stage), and the layout with it (T15) is not yet signed off.
-  Port skew reaches 93.9 ps against 44.4 ps on one register.
-- The top's tree misses the DR-9 clock targets: its registers arrive 394 to
-  589 ps after the clock pin at SS against 250 to 350 ps, the column
-  regions spread by up to 179 ps and the domain by 195 ps (K13), because the
-  trunk takes about 155 ps to the taps and the partition's own tree about
-  170 to 225 ps (the plan allows about 150 ps).
-- The top's drc checks 157 of 784 windows, drawn by its seed (D2, D3, S14);
-  the rest of the die is not checked.
-- Four mutants survive the sign-off's draw, and the testbench document gives
-  the reason each escapes the pin checks. Two change no output (bit 0 of the
-  pause timers' phase reset value, and a CRC byte mask that no legal input
-  reaches). The other two move a partition's timing by one cycle where the
-  pins cannot tell: the partition's core reset synchroniser in all four
-  partitions, and '!inject' stuck at 1 in port 1's cell stage flush. The
-  bars pass.
+- The core_clk tree of the top. On T16 its registers arrive 389.4 to
+  806.0 ps after the clock pin at SS against 250 to 350 ps, the two middle
+  columns spread by 292.4 and 416.5 ps and the domain by 416.5 ps (K14).
+  On T13, built without the tree stage's 40 um bounds, the figures were
+  394.2 to 589.1 ps and 195.0 ps (K13). The bounds cut the clock pins over
+  60 ps at TT from 282 to 7 at the tree stage, and T16 is the first routed
+  layout with them. Whether they cause the longer columns has not been
+  tested with a routed layout built without them on the same machine.
+- Timing of the top follows from the tree. S17 on T16 before its ECO:
+  setup -440.7 ps, hold -327.4 ps (func) and -293.0 ps (shift), port skew
+  207.3 ps, 1,393 slew pins. The ECO (E16) stopped when detailed placement
+  could not place its hold buffers, so T16 has no ECO result. The best
+  figures are T13's and V12's (S13, S14: setup -69.0 and -101.2 ps), on
+  layouts that were lost with a replaced machine.
+- T16's detailed route left six violations in three places, among them an
+  M4 short to VDD, so routing, lvs and drc fail in S17. T13 routed clean.
+- The top's drc checks 157 of 784 windows, drawn by its seed (D2, D3, S14,
+  S17); the rest of the die is not checked.
+- Flat timing across the hierarchy fails (F4 on T16: setup -440.7 ps,
+  hold -327.4 ps).
+- Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
+  flush) and 98, in the partition 10 (core reset synchroniser) and 26
+  survive the sign-off's draw, and the bars pass (B3, S16, S17). The
+  testbench document gives the reason each escapes. 98 and 26 change no
+  output. 10 is shared by all four partitions, so the mirrored-port checks
+  cannot see it, and 90 has no test that catches it.
 - Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
   routed block (W11), against 20%, led by the clock trees above the gates.
-- `make signoff` has not been run as one command from a clean checkout;
-  its steps were run one by one (P6 to S15). Run from an empty build, its
-parallel step stopped on a race in the flow's make, which `-j1` now avoids
-(P7).
+- `make signoff` ran as one command from an empty build folder for the
+  first time at 1d594ca (P8, T16). It built the partition, its ECO and
+  views and the routed top, and stopped with an error at the top's ECO
+  (E16). The sign-off of each level (S16, S17) and the project's scripts
+  (F4, K14, X16, M10, R16) were then run by hand on its results.
 
 ## Documents
 
