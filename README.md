@@ -107,11 +107,12 @@ The rows of `signoff/pending` give the figures. In short:
 - The core_clk tree of the top. On T16 its registers arrive 389.4 to
   806.0 ps after the clock pin at SS against 250 to 350 ps, the two middle
   columns spread by 292.4 and 416.5 ps and the domain by 416.5 ps (K14).
-  On T13, built without the tree stage's 40 um bounds, the figures were
-  394.2 to 589.1 ps and 195.0 ps (K13). The bounds cut the clock pins over
-  60 ps at TT from 282 to 7 at the tree stage, and T16 is the first routed
-  layout with them. Whether they cause the longer columns has not been
-  tested with a routed layout built without them on the same machine.
+  The worst of it is one clock net of column 2 that the global router took
+  to the die's south edge and back on M7 (497.5 um of wire for pins about
+  80 um apart, 292.8 ps on one stage). On T13 the figures were 394.2 to
+  589.1 ps and 195.0 ps (K13). The window of 250 to 350 ps is missed even
+  without the detour, because the trunk takes about 155 ps to the taps and
+  the partition's own tree about 170 to 225 ps.
 - Timing of the top follows from the tree. S17 on T16 before its ECO:
   setup -440.7 ps, hold -327.4 ps (func) and -293.0 ps (shift), port skew
   207.3 ps, 1,393 slew pins. The ECO (E16) stopped when detailed placement
