@@ -109,7 +109,11 @@ The rows of `signoff/pending` give the figures. In short:
   columns spread by 292.4 and 416.5 ps and the domain by 416.5 ps (K14).
   The worst of it is one clock net of column 2 that the global router took
   to the die's south edge and back on M7 (497.5 um of wire for pins about
-  80 um apart, 292.8 ps on one stage). On T13 the figures were 394.2 to
+  80 um apart, 292.8 ps on one stage). Four of the six detoured clock nets
+  were sent there by the incremental reroute after the global route's hold
+  repair and two by the first route's overflow iterations, so the next run
+  should route the clock nets first and keep them out of later reroutes.
+  On T13 the figures were 394.2 to
   589.1 ps and 195.0 ps (K13). The window of 250 to 350 ps is missed even
   without the detour, because the trunk takes about 155 ps to the taps and
   the partition's own tree about 170 to 225 ps.
