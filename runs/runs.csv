@@ -119,3 +119,4 @@ X16,both,scan shift,1d594ca,,,,,,,,,,make scan-sim on T16 and E15: 48 of 48 top 
 M10,both,measure,1d594ca,,,,,,,,,,make measure on E15 and T16: 6 passed; partition 55.08%; channels 8.64 um; SLVT 25.27% partition and 16.73% top
 R16,jesi_rxb,reset simulation,1d594ca,,,,,,,,,,make reset-sim: passes; the lost reset is caught
 T16g,jesi_rxb,global route,1d594ca,,,,,0,,,,,T16's tree stage routed globally without the timing repair (4 threads 14 min): four of the six detoured clock nets of T16 take no detour here; two have the same detour
+C18,both,landing checks,5d4bf4c,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in about 20 min
