@@ -443,6 +443,52 @@ iterations (T7d), and without it the route converged to none in 17 minutes
 (T9). The flow's own antenna repair runs after global and detailed routing,
 and fill follows.
 
+The top's clock nets are kept out of the global router's detours. In T16
+the router sent six core_clk column nets far out of their way, the worst
+(``clknet_2_3_0_core_clk_col2``) 497.5 um to the die's south edge and back
+on M7 for pins about 80 um apart, which cost 292.8 ps on one tree stage.
+Two of the detours came from the first route's overflow iterations and four
+from the incremental reroute after the stage's repair (T16g), and that
+repair timed the detours and asked for hold buffers on 816 endpoints. The
+top's global route stage (``grt_clock_routes.tcl``, from the PRE and POST
+hooks, with SKIP_INCREMENTAL_REPAIR) therefore runs in this order:
+
+#. Route every net with unbounded capacity (``global_route -infinite_cap``,
+   16 s), so that each net takes its shortest route.
+#. Repair slew, then setup and hold, on those routes' parasitics, with a
+   route of the same kind after each legalisation.
+#. Keep the guides of every clock net from a last unbounded route.
+#. Route the design with its capacities, as the stage does.
+#. Give back its kept guides to each clock net whose route came out more
+   than 25% and 10 um longer, and list those nets in
+   ``reports/.../5_1_grt_clock_routes.rpt``.
+
+The repair then misses the detours that the signal nets take through
+congestion, which the ECO on the routed database repairs. The ECO keeps the
+clock nets' wires when it routes the level again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - T16 (stage repair)
+     - T17 (repair on unbounded routes)
+   * - hold repair at FF (10 ps margin), worst slack before it
+     - 816 endpoints, -160.8 ps
+     - 140 endpoints, -3.9 ps
+   * - after repair, setup / hold
+     - -34.9 ps / -79.4 ps
+     - -47.0 ps / +1.6 ps
+   * - hold buffers
+     - 1 (RSZ-0064)
+     - 148
+   * - overflow, stage time
+     - none, 2 h 10 min
+     - none, 14 min 36 s
+   * - clock nets given back their shortest route
+     - none
+     - 27 of 2,179
+
 The trunk's non-default rule (twice the width and spacing on M4 to M7) left
 a notch beside each via's enclosure where the trunk nets climb from the
 trunk buffers through M4 and M5, which breaks those layers' rule that every

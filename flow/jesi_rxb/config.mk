@@ -57,6 +57,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = flow/scripts/fastroute_top.tcl
 export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/grt_top_pre.tcl
 export PRE_DETAIL_ROUTE_TCL  = flow/scripts/drt_top_pre.tcl
+# Global route stage: repair on unbounded routes, route, then give the
+# clock nets that the route detoured their unbounded routes back
+# (flow/scripts/grt_clock_routes.tcl). T16's stage repair timed six
+# detoured core_clk column nets, found 816 hold endpoints and took 2 h 10 min.
+export POST_GLOBAL_ROUTE_TCL   = flow/scripts/grt_top_post.tcl
+export RXB_GRT_CLOCK_ROUTES    = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 # Bound the detailed route: T11 was down to 20 violations in one hotspot by
 # its 13th iteration and gained little after. What is left goes to the ECO's
 # route.

@@ -563,6 +563,11 @@ proc eco_estimate_nets { nets } {
 proc eco_reroute_all { block } {
   set stripped 0
   foreach net [$block getNets] {
+    # Keep the clock nets' wires. A global route of the whole level sent
+    # clock nets on detours of up to 497.5 um in T16.
+    if { [$net getSigType] == "CLOCK" } {
+      continue
+    }
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr stripped
