@@ -617,8 +617,11 @@ module jesi_rxb_tb;
   endtask
 
   // Frames delivered before a core reset are not replayed, frames acknowledged
-  // and not yet read are lost with the buffer.
-  task automatic core_reset_pulse(realtime length, bit ring_probe);
+  // and not yet read are lost with the buffer. In test mode the reset reaches
+  // every domain straight from the pin, which leaves reset at edge e1.
+  realtime core_release_time;
+
+  task automatic core_reset_pulse(realtime length, bit ring_probe, int leave_edge = 3);
     realtime now;
 
     // assert between edges, so that no edge of the same time step sees it
@@ -659,7 +662,8 @@ module jesi_rxb_tb;
     while ($realtime - now < length) #1;
     #0.21;
     core_rst_n = 1;
-    repeat (3) @(posedge core_clk);
+    core_release_time = $realtime;
+    repeat (leave_edge) @(posedge core_clk);
     core_in_reset = 0;
     for (int p = 0; p < PORTS; p++) model[p].start_holdoff($realtime);
   endtask
@@ -1932,6 +1936,129 @@ module jesi_rxb_tb;
       check_counters(p, 0, 1);
     end
     check_errored();
+
+    // compare the end of the hold-off after a functional and a test-mode core reset
+    say("end of the hold-off after a core reset, functional and in test mode");
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      int functional [PORTS];
+      int bypassed [PORTS];
+      holdoff_edge_flood(round, 0, functional);
+      holdoff_edge_flood(round, 1, bypassed);
+      for (int p = 0; p < PORTS; p++) begin
+        if (functional[p] - bypassed[p] < 1 || functional[p] - bypassed[p] > 2)
+          bench_fail($sformatf("port %0d checked flood frame %0d first after a functional reset, %0d in test mode (round %0d)",
+                               p, functional[p], bypassed[p], round));
+      end
+      say($sformatf("hold-off round %0d: first frame checked %0d/%0d, %0d/%0d, %0d/%0d and %0d/%0d, functional/test mode",
+                    round, functional[0], bypassed[0], functional[1], bypassed[1], functional[2], bypassed[2],
+                    functional[3], bypassed[3]));
+    end
+    test_mode = 0;
+
+    // end each port's wait with frame N
+    for (int p = 0; p < PORTS; p++) begin
+      rxb_frame frame;
+      rxb_send send;
+      frame = new_data_frame(p, 64, -1, default_prio[p]);
+      frame.seq = model[p].nacked;
+      send = new();
+      send.frame = frame;
+      send.seq = frame.seq;
+      send.expect_kind = EXPECT_ACK;
+      send.expect_seq = frame.seq;
+      board[p].expect_frame(frame);
+      partner[p].scripted.push_back(send);
+      partner[p].resume($realtime);
+    end
+    drain("after the hold-off rounds", 10000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      check_retry_registers(p);
+      check_counters(p, 0, 1);
+      partner[p].empty_numbered = 0;
+      board[p].errored_allowed.delete();
+    end
+    check_errored();
+  endtask
+
+  // Test mode hands the core reset straight to every flip-flop, so the hold-off
+  // ends two core cycles earlier than after a functional reset. The rx clocks
+  // return to the same phase against core_clk every 36 core cycles, so both
+  // resets of a round are released at the same phase.
+  localparam int EDGE_ROUNDS = 3;
+  localparam int EDGE_FLOOD_CYCLES = 985;
+  localparam int EDGE_FLOOD_FRAMES = 40;
+
+  // Flood every port with numbered empty frames, one an rx cycle, across the
+  // end of the hold-off. The first frame checked is in order with a CRC
+  // error, so the number in its NACK tells which start block got through.
+  task automatic holdoff_edge_flood(int round, bit test, output int first_checked [PORTS]);
+    realtime leave_time;
+    realtime flood_time;
+    int base;
+
+    for (int p = 0; p < PORTS; p++)
+      if (!port_settled(p)) bench_fail($sformatf("port %0d busy before hold-off round %0d", p, round));
+
+    // release at the phase of the round
+    @(negedge core_clk);
+    while (core_cycles % 36 != 7 * round) @(negedge core_clk);
+    test_mode = test;
+    core_reset_pulse(60.0, 0, test ? 1 : 3);
+    leave_time = model[0].holdoff_begin;
+
+    // queue the flood
+    base = 2000 * (round + 1) + (test ? 1000 : 0);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].empty_frame = new_data_frame(p, 0, -1, default_prio[p]);
+      board[p].errored_allowed.push_back(partner[p].empty_frame);
+      partner[p].empty_seq = base;
+      partner[p].empty_numbered = 1;
+      partner[p].empty_sent.delete();
+      partner[p].empty_count = EDGE_FLOOD_FRAMES;
+    end
+
+    // start it on each lane's first edge a fixed time after the release
+    flood_time = core_release_time + EDGE_FLOOD_CYCLES * core_period;
+    #(flood_time - $realtime);
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          longint target;
+          target = rx_edges[port] + 1;
+          while (rx_edges[port] < target) #0.1;
+          #0.2;
+          partner[port].resume($realtime);
+          sweep_started++;
+        end
+      join_none
+    end
+    while (sweep_started < PORTS) #1;
+    sweep_started = 0;
+    for (int p = 0; p < PORTS; p++) while (!partner[p].idle()) #5;
+    repeat (ACK_LIMIT + 8) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) partner[p].hold = 1;
+
+    // bound the first start block checked by edges 997 and 1024 after leaving reset
+    for (int p = 0; p < PORTS; p++) begin
+      int k;
+      real first_on;
+      real last_dropped_on;
+      if (!model[p].synced)
+        bench_fail($sformatf("port %0d checked none of %0d frames across the end of the hold-off", p, EDGE_FLOOD_FRAMES));
+      k = seq_distance(model[p].nacked, base);
+      if (k == 0 || k >= partner[p].empty_sent.size())
+        bench_fail($sformatf("port %0d checked flood frame %0d, so the flood missed the end of the hold-off", p, k));
+      first_on = (partner[p].empty_sent[k].t_start + DRIVE_DELAY - leave_time) / core_period;
+      last_dropped_on = (partner[p].empty_sent[k - 1].t_start + DRIVE_DELAY - leave_time) / core_period;
+      if (first_on < 997.0 || last_dropped_on >= 1024.0)
+        bench_fail($sformatf("port %0d dropped a start block %0.1f and checked one %0.1f core cycles after leaving reset",
+                             p, last_dropped_on, first_on));
+      first_checked[p] = k;
+    end
+    say($sformatf("%s core reset, round %0d: flood %0.3f ns after the release, frames %0d, %0d, %0d and %0d checked first",
+                  test ? "test-mode" : "functional", round, partner[0].empty_sent[0].t_start - core_release_time,
+                  first_checked[0], first_checked[1], first_checked[2], first_checked[3]));
   endtask
 
   // Directed retry cases

@@ -74,11 +74,10 @@ package rxb_tb_pkg;
   bit trace = 0;
   int frame_tag = 1;
 
-  // Hold-off after a core reset or a port start, in which every data frame
-  // is dropped with no message. Its length is not specified yet, so the bench
-  // takes 1,024 core cycles and sends no data frame until a margin after it.
-  // Both can be set with +restart_holdoff_cycles=N and
-  // +restart_holdoff_margin_cycles=N.
+  // Hold-off of 1,024 core cycles after a core reset or a port start, in
+  // which every data frame is dropped with no message. The partners send no
+  // data frame until a margin after it. Both can be set with
+  // +restart_holdoff_cycles=N and +restart_holdoff_margin_cycles=N.
   int restart_holdoff_cycles = 1024;
   int restart_holdoff_margin_cycles = 128;
 
@@ -342,6 +341,8 @@ package rxb_tb_pkg;
     rxb_frame empty_frame;
     int empty_count;
     int empty_seq;
+    bit empty_numbered;
+    rxb_send empty_sent[$];
     int deficit;
     int extra_idle;
     byte unsigned filler = 8'h07;
@@ -554,6 +555,10 @@ package rxb_tb_pkg;
         empty_count--;
         sent_frames++;
         encode_empty(send);
+        if (empty_numbered) begin
+          empty_sent.push_back(send);
+          empty_seq = (empty_seq + 1) & 16'hFFFF;
+        end
         return;
       end
       if (pointer < replay.size()) begin
