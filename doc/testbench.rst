@@ -101,15 +101,18 @@ run of the top at commit 4528d1c), of which the ``errors`` run takes about
 7 s (98 us simulated) because of its flood of empty frames. The mirrored
 sections add 5 us to the ``resets`` run and 22 us to the ``stop`` run, about
 8% of the simulated time of all runs. The sign-off bench run of the top at
-commit 67e1ce8 gave ``rtl_simulation_s`` of 8.6 s on a quieter machine.
+commit 67e1ce8 gave ``rtl_simulation_s`` of 8.6 s on a quieter machine. The
+hold-off rounds (see `End of the hold-off`_) add 7 us to the ``resync`` run,
+which takes 17 us. The sign-off bench run of the top at commit 9536104 gave
+``rtl_simulation_s`` of 10.2 s with a layout run sharing the machine.
 
 Hold-off after a core reset or a port start
 -------------------------------------------
 
-After a core reset or a port start, the block is to drop every data frame
-for a hold-off longer than the link's round trip and send no ACK or NACK in
-that time (DR-17). The specification does not give its length yet, so the
-bench takes it as 1,024 core cycles. You can change it, and the margin of 128
+After a core reset or a port start, the block drops every data frame for a
+hold-off of 1,024 core cycles, longer than the link's round trip, and sends
+no ACK or NACK in that time (DR-17). After a core reset it covers the edges
+e3 to e1026. You can change its length in the bench, and the margin of 128
 cycles after it, with the plusargs above.
 
 The hold-off of a core reset starts at edge e3, when the core domain leaves
@@ -118,8 +121,9 @@ shows the port up, which comes after the start itself. The power-up reset is
 a core reset like any other. After each of them the partners send no data
 frame until the hold-off and its margin have passed (1,152 core cycles, about
 1.02 us), so every run pays this wait once at start-up and again at each
-reset or start. Only the ``model_core_reset_stale_frame`` case of the
-``cases`` run sends frames inside the hold-off.
+reset or start. Frames inside the hold-off are sent only by the
+``model_core_reset_stale_frame`` case of the ``cases`` run, the restart sweep
+of the ``stop`` run and the hold-off rounds of the ``resync`` run.
 
 Checks in every run
 -------------------
@@ -157,7 +161,7 @@ Checks in every run
    * - No ACK or NACK leaves inside the hold-off after a core reset or a port
        start. A data frame whose start block falls inside it is neither
        answered nor stored.
-     - rule R5 of doc/models.rst (DR-17), not yet in the specification
+     - Retry, Resets, Port stop and start (DR-17)
    * - Counters of the ports and priorities in use match the model: good
        frames and their bytes (L, with the FCS), errored frames, and every data
        frame counted once.
@@ -293,8 +297,11 @@ Runs
    * - ``resync``
      - ``core_rst_n`` in traffic with the partners near sequence 1,000, then
        again near 40,000 after renumbering in a reset: the first data frame
-       after the hold-off resyncs and traffic resumes without loss.
-     - Retry, Resets, DR-14
+       after the hold-off resyncs and traffic resumes without loss. Then
+       three rounds of a functional and a test-mode core reset, each with a
+       flood of numbered empty frames across the end of the hold-off (see
+       `End of the hold-off`_), and frame N on every port to end its wait.
+     - Retry, Resets, Clocks and resets, DR-14, DR-17
    * - ``cases``
      - A failed sequence check while port 0 is unsynced (no answer, still
        unsynced), once with the start block in each block of the cycle. Then
@@ -418,14 +425,12 @@ E + 3 end errored. The specification refuses every cell of a frame other
 than N while the port waits, and the engine handles the end of E before the
 first cell of E + 1, so the bench requires that they store nothing.
 
-``model_core_reset_stale_frame`` fails on the present RTL, which has no
-hold-off yet, and is a listed miss under DR-17 until it has one. The RTL
-syncs on the copy of round 0 and NACKs it, and the run ends with ``BENCH
-FAIL tx0: NACK 199 62 core cycles into the hold-off after a core reset or
-port start, frame seq 199 waiting`` (sign-off bench runs of both levels at
-commit 4528d1c). The other eleven runs pass. When the specification gives
-the hold-off, set ``restart_holdoff_cycles`` in tb/rxb_tb_pkg.sv to its
-length.
+``model_core_reset_stale_frame`` passes on the present RTL, whose hold-off
+lasts 1,024 core cycles, and all twelve runs pass (sign-off bench runs of
+both levels at commit 9536104). Before the RTL had a hold-off, it synced on
+the copy of round 0 and NACKed it, and the run ended with ``BENCH FAIL tx0:
+NACK 199 62 core cycles into the hold-off after a core reset or port start,
+frame seq 199 waiting`` (commit 4528d1c).
 
 Mirrored ports
 --------------
@@ -476,19 +481,99 @@ are left to the other checks.
        clocks, because the two come back into step every eight ``ring_clk``
        cycles. The partner of each port is released on edge 23 to 28 after
        the write begins and sends one 64-byte frame inside the hold-off,
-       which is dropped if the flush has ended and ignored if not. After a last start the dropped counters of
-       each pair must be equal. The run fails if any port drops none or all
-       of the 48 frames, because the end of the flush (between releases on
-       edges 25 and 26 with the present ring and stop path) has then left
-       the window. With the
-       present RTL each port drops 29 or 30.
+       which is dropped if the flush has ended and ignored if not. After a
+       last start the dropped counters of each pair must be equal. The run
+       fails if any port drops none or all of the 48 frames, because the end
+       of the flush (between releases on edges 25 and 26 with the present
+       ring and stop path) has then left the window. With the present RTL
+       each port drops 29 or 30.
      - Jesi-RXB interface, Stop handshake: the top opens the gate, waits two
        cycles and drops ``ctl_stop``, at every start.
 
 These checks compare one port with another, so they catch a fault confined
 to one partition or one port's control, and not one that all four share. A
 fault inside the top that breaks the symmetry of the groups would fail them
-as well.
+as well. A fault of all four partitions in the exit from core reset shows
+against test mode instead (see `End of the hold-off`_).
+
+End of the hold-off
+-------------------
+
+After a core reset the hold-off covers the edges e3 to e1026 at the sequence
+check. At the pins, a data frame whose start block comes before e1000 is
+dropped and one whose start block comes at e1027 or later is checked
+(Jesi-RXB interface, Resets). Between the two lies the time from the start
+block to the check, which the specification gives only as about 14 core
+cycles, so the pins do not fix the last edge of the hold-off exactly. The
+bench therefore compares it with a reset whose exit differs by a known
+amount. Test mode hands each reset straight to its pin (Jesi-RXB interface,
+Clocks and resets), so a core reset released between e0 and e1 leaves reset
+at e1, two core cycles before a functional one, and the hold-off ends two
+core cycles earlier.
+
+The ``resync`` run ends with three rounds. Each round releases a functional
+core reset and then a test-mode core reset at the same phase against the rx
+clocks. The rx clocks and ``core_clk`` come back into step every 36 core
+cycles (32 ns), so the bench asserts both resets of a round at the same count
+of core cycles modulo 36, another one in each round, and holds each for 60
+ns. From its first rx edge 985 core cycles after the release, each partner
+sends 40 empty frames, one an rx cycle, with numbers one apart. The frames
+inside the hold-off are dropped with no message. The first frame checked
+after it is in order with a CRC error, so it draws a NACK whose number names
+it. Every later frame is a gap while the port waits and draws nothing. After
+the last round each port gets frame N, which ends its wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - The first frame checked has a dropped frame before it. Its start
+       block comes 997 core cycles or more after the edge at which the
+       domain leaves reset, and that of the last frame dropped comes less
+       than 1,024 cycles after it.
+     - Jesi-RXB interface, Resets: e1000 and e1027 after a core reset
+   * - On each port, the first frame checked after the test-mode reset
+       comes one or two frames before the one after the functional reset of
+       the same round. The hold-off ends 1.78 ns earlier and the frames are
+       1.28 ns apart.
+     - Jesi-RXB interface, Clocks and resets: the domain leaves reset at
+       e3, and ``test_mode`` hands each reset straight to its pin.
+
+With the present RTL the first frame checked has its start block 1,010.0 to
+1,011.3 core cycles after the domain leaves reset, in either mode. The frame
+numbers in the flood are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Port 0
+     - Port 1
+     - Port 2
+     - Port 3
+   * - 0
+     - 18 and 16
+     - 18 and 17
+     - 18 and 17
+     - 18 and 17
+   * - 1
+     - 18 and 16
+     - 18 and 17
+     - 18 and 17
+     - 18 and 16
+   * - 2
+     - 18 and 17
+     - 18 and 17
+     - 18 and 16
+     - 18 and 16
+
+Each cell gives the first frame checked after the functional reset and
+after the test-mode reset. If the partitions' core domain left reset one
+edge early, the hold-off after the functional reset would end one cycle
+closer to the one in test mode. Whether that changes the frame number
+depends on where the rx edges fall, which is why there are three rounds on
+four ports with their own rx phases.
 
 XOFF latency
 ------------
@@ -556,13 +641,17 @@ Decisions the specification leaves open
 * A frame refused at its first cell counts as dropped and one closed after
   stored cells as errored, so the bench checks the errored counter exactly and
   the dropped counter through the total of every frame counted once.
+* Test mode is taken to change nothing but the exit from reset and the clock
+  gates, so the hold-off rounds run frames through the block in it. A start
+  block's time is the moment it is driven on ``pcs<p>_data``.
 
 Not covered
 -----------
 
 * ``ERROR_STATUS`` bit 0 cannot be set from the pins (it needs a link entry
   with bad parity), so only its reset value and a write of ones are checked.
-* Scan shift and ``test_mode`` are left to the scan simulation.
+* Scan shift is left to the scan simulation. The bench drives ``test_mode``
+  high only in the hold-off rounds of the ``resync`` run.
 * The fabric beat "in the first cycle after a reset" can only be checked as
   ``ready`` held high through the reset, because the buffer is empty after a
   core reset and the other resets do not touch the fabric domain.
@@ -579,10 +668,12 @@ Not covered
 * The edge at which an rx domain leaves reset is hidden behind the FIFO flush
   that follows it. The rx reset sweep compares it between mirrored ports, so
   an early exit on every port at once passes.
-* The edge at which a partition's core domain leaves reset cannot be seen.
-  Every core-side input of the partition comes from the top's own core
-  domain, which leaves reset at the same edge e3 and holds those inputs idle
-  until then.
+* The edge at which a partition's core domain leaves reset shows only
+  through the end of the hold-off (see `End of the hold-off`_). Every
+  core-side input of the partition comes from the top's own core domain,
+  which leaves reset at the same edge e3 and holds those inputs idle until
+  then, and the end of the FIFO flush after a core reset is given only as a
+  bound.
 * The internal rules behind the model cases are seen only through their
   effect at the pins: the held cells of each writer, the relation between
   the group count and the allocated cells, and the order of a rewind and
@@ -598,40 +689,53 @@ Not covered
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw leaves the survivors below. Three earlier
-survivors are now caught by the checks of `Mirrored ports`_: the first stage
-of the rx reset synchroniser of ``u_port0`` stuck at 1 (top 22) by the rx
-reset sweep, a restart of one port that drops ``ctl_stop`` one edge early
-(top 106) by the restart sweep, and a tail cell held back for a slot on one
-port (top 109) by the mirrored traffic. Each was also built by hand in one
-partition and seen to fail its run.
+The sign-off's mutant draw leaves the survivors below. Four earlier
+survivors are now caught. The checks of `Mirrored ports`_ catch three of
+them: the first stage of the rx reset synchroniser of ``u_port0`` stuck at 1
+(top 22) by the rx reset sweep, a restart of one port that drops
+``ctl_stop`` one edge early (top 106) by the restart sweep, and a tail cell
+held back for a slot on one port (top 109) by the mirrored traffic. The
+hold-off rounds of `End of the hold-off`_ catch the first stage of the
+partition's core reset synchroniser stuck at 1 (partition 10), which moves
+the end of the hold-off by one cycle in all four partitions at once.
 
-The sign-off mutants runs at commit 67e1ce8 gave these results.
+Each of the first three was also built by hand in one partition and seen to
+fail its run. Partition 10 was built by hand in a copy of the RTL, with the
+stage stuck in the ``u_core_reset`` of ``rxb_port`` and so in all four
+partitions. The ``resync`` run fails on it in round 0, where ports 2 and 3
+check frame 17 first after both resets, and the other eleven runs pass. Of
+the twelve rounds and ports, four show no move (round 0 on ports 2 and 3,
+round 1 on port 2, round 2 on port 1), so each round alone would catch it.
+The unchanged RTL passes all twelve runs.
+
+The sign-off mutants runs (``signoff run CONFIG --only
+lock,design,bench,mutants -j 3``) at commit 9536104 gave these results. Both
+levels shared the machine with a 12-thread layout run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - All modules
-     - Control logic
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
      - Survivors
-     - Time (3 jobs)
+     - Time of the mutants check
    * - top
      - 30 of 30 (one more proved equivalent)
      - 18 of 20
      - 90, 98
-     - 540 s
+     - 741 s
    * - partition
-     - 28 of 30
-     - 20 of 20
-     - 10, 26
-     - 170 s
+     - 29 of 30
+     - 20 of 20 (93 by a hang of the ``pause`` run)
+     - 26
+     - 276 s
 
-Before these checks the top caught 29 of 30 and 16 of 20. No pin check
-catches the survivors below. A white-box assertion on the
-synchroniser or the cell stage is not a way out, because the sign-off bench
-must not reach inside the design (item ``bench/inside`` of the design check)
-and the mutants are simulated on a flattened copy of the design.
+At commit 67e1ce8 the partition caught 28 of 30, with 10 and 26 surviving,
+and the top the same as now. No pin check catches the survivors below. A
+white-box assertion on the cell stage is not a way out, because the sign-off
+bench must not reach inside the design (item ``bench/inside`` of the design
+check) and the mutants are simulated on a flattened copy of the design.
 
 .. list-table::
    :header-rows: 1
@@ -650,26 +754,31 @@ and the mutants are simulated on a flattened copy of the design.
      - Byte 7 matters only in a word of seven bytes or fewer, where the PCS
        decoder always shifts in a zero. The exception is an abort word with
        no bytes, whose CRC result is forced bad. No legal input reaches it.
-   * - first stage of the partition's core reset synchroniser stuck at 1
-       (partition 10)
-     - the partition's core domain leaves reset at e2, one edge before the
-       top's
-     - Every core-side input of the partition comes from the top, which
-       leaves reset at e3 and holds it idle until then. What the early edge
-       moves is the end of the FIFO flush and of the hold-off, both by one
-       cycle, and the specification gives the first as a bound and the
-       second only through a start-to-check latency of about 14 cycles. The
-       mutant is in all four partitions, so the mirrored ports move
-       together. The unit test of ``rxb_reset_sync`` (tests/unit/rx) checks
-       the release on the second edge.
    * - cell stage, ``!inject`` stuck at 1 in the flush hold (top 90, port 1)
-     - the flush hold of port 1 ends one cycle late, so the partition takes
-       its next FIFO word and becomes idle one cycle later
-     - After a flush the FIFO stays empty until the rx side restarts, which
-       takes many cycles, so no word waits for the extra cycle. The only
-       effect is a stop answered one cycle later, which shows in
-       ``PORT_STATUS`` only if a ring read falls in that cycle. The mutant
-       was built by hand and passes the ``resets`` and ``stop`` runs.
+     - after a flush that cuts an open frame, the flush hold of port 1 lasts
+       one cycle past the abort marker, so ``rd_ready`` and ``idle`` stay
+       low for that cycle
+     - For a data frame the marker itself keeps the cell stage busy in the
+       extra cycle, so only a MAC control frame, which gets no marker, sees
+       ``idle`` move, and its hold ends two or three cycles into the flush.
+       A stop is answered only after the rx side has seen it or the
+       256-cycle timeout has run, which comes later. The FIFO is still
+       flushing in the extra cycle, until the rx side has answered through
+       two synchronisers each way, so no word waits for ``rd_ready``
+       either. The mutant changes no output under any input the
+       specification allows. The sign-off's proof does not settle it in its
+       time.
+
+The mutant of top 90 was built by hand in ``u_port1`` alone. It passes all
+twelve runs. A trial run, kept out of the bench, stopped ports 1 and 3
+together 48 times with the mirror on, 16 times each with a MAC control frame
+or a data frame in flight and with both rx clocks halted in mid-frame, and
+read ``PORT_STATUS`` back to back, 112 reads in all. No read showed the two
+ports apart, and the mirror saw no difference. In a copy of that RTL that
+prints its flush hold, the extra cycle came in 30 of the stops, always 4 to
+6 cycles before the rx side had answered (254 with the rx clocks halted) and
+never with a FIFO word waiting, and ``ctl_stopped`` of ports 1 and 3 rose in
+the same cycle in all 48.
 
 Code coverage
 -------------
@@ -727,11 +836,9 @@ It was seen to fail on these inputs:
 Results
 ~~~~~~~
 
-The figures below come from ``make coverage`` at commit 4528d1c, with
-Verilator 5.046. That run exits 1, because the ``corrupt`` run fails at the
-stale frame case on the present RTL. Both levels are above 90% all the same.
-The ``corrupt`` run stops at the start of that case, so only the case
-itself is missing from the figures.
+The figures below come from ``make coverage`` at commit 9536104, with
+Verilator 5.046. Every run passes and the script exits 0. The test-mode arm
+of ``rxb_reset_sync`` counts now that the ``resync`` run reaches it.
 
 .. list-table:: Top level ``jesi_rxb``
    :header-rows: 1
@@ -758,11 +865,11 @@ itself is missing from the figures.
      - 73 of 76 (96.1%)
      - 27 of 28 (96.4%)
    * - the other 15 modules
-     - 1,117 of 1,117 (100%)
-     - 363 of 363 (100%)
+     - 1,128 of 1,128 (100%)
+     - 368 of 368 (100%)
    * - total
-     - 1,778 of 1,797 (98.9%)
-     - 509 of 515 (98.8%)
+     - 1,789 of 1,808 (98.9%)
+     - 514 of 520 (98.8%)
 
 .. list-table:: Partition ``rxb_port``
    :header-rows: 1
@@ -777,11 +884,11 @@ itself is missing from the figures.
      - 193 of 195 (99.0%)
      - 28 of 28 (100%)
    * - the other 10 modules
-     - 653 of 653 (100%)
-     - 217 of 217 (100%)
+     - 664 of 664 (100%)
+     - 222 of 222 (100%)
    * - total
-     - 896 of 903 (99.2%)
-     - 263 of 265 (99.2%)
+     - 907 of 914 (99.2%)
+     - 268 of 270 (99.3%)
 
 The sign-off coverage check cannot judge the bench while a run fails. At
 commit 9b840df, before the stale frame case, it gave the top 98.9% of lines
@@ -803,9 +910,9 @@ line. Each removes one point that no input can reach.
    * - ``rxb_crc32``, ``default`` of ``residue``
      - The row is 16 less the byte count of a word, 0 to 16, so rows 17 to 31
        never occur.
-   * - ``rxb_reset_sync``, the ``test_mode`` arm of ``rst_n_out``
-     - The reset bypass serves scan, which the scan simulation covers. The
-       bench holds ``test_mode`` low.
+
+The ``test_mode`` arm of ``rst_n_out`` in ``rxb_reset_sync`` needs no
+exclusion, because the hold-off rounds of the ``resync`` run reach it.
 
 Points not reached
 ~~~~~~~~~~~~~~~~~~
