@@ -120,3 +120,4 @@ M10,both,measure,1d594ca,,,,,,,,,,make measure on E15 and T16: 6 passed; partiti
 R16,jesi_rxb,reset simulation,1d594ca,,,,,,,,,,make reset-sim: passes; the lost reset is caught
 T16g,jesi_rxb,global route,1d594ca,,,,,0,,,,,T16's tree stage routed globally without the timing repair (4 threads 14 min): four of the six detoured clock nets of T16 take no detour here; two have the same detour
 C18,both,landing checks,5d4bf4c,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in about 20 min
+B4,both,mutants,9536104,,,,,,,,,,hold-off rounds in the resync run: top mutants 30/30 and 18/20 (survivors 90 98); partition 29/30 and 20/20 (survivor 26)

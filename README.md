@@ -65,7 +65,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO, 16.73% on T16 | E6, T12, M9, M10 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis) | S6, S13, M10 |
-| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 28/30 and 20/20, on the hold-off RTL with the mirrored-port checks of the bench | B3 (`signoff run --only mutants` at 67e1ce8), S17 |
+| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
 | Gate-level simulation, routed top | every bench run | passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
 | RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
@@ -130,11 +130,10 @@ The rows of `signoff/pending` give the figures. In short:
 - Flat timing across the hierarchy fails (F4 on T16: setup -440.7 ps,
   hold -327.4 ps).
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
-  flush) and 98, in the partition 10 (core reset synchroniser) and 26
-  survive the sign-off's draw, and the bars pass (B3, S16, S17). The
-  testbench document gives the reason each escapes. 98 and 26 change no
-  output. 10 is shared by all four partitions, so the mirrored-port checks
-  cannot see it, and 90 has no test that catches it.
+  flush) and 98, and in the partition 26, survive the sign-off's draw, and
+  the bars pass (B4, S17). The testbench document gives the reason each
+  escapes. None of them changes an output under the inputs that the
+  specification allows, and the sign-off's proof leaves them undecided.
 - Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
   routed block (W11), against 20%, led by the clock trees above the gates.
 - `make signoff` ran as one command from an empty build folder for the
