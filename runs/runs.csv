@@ -121,3 +121,5 @@ R16,jesi_rxb,reset simulation,1d594ca,,,,,,,,,,make reset-sim: passes; the lost 
 T16g,jesi_rxb,global route,1d594ca,,,,,0,,,,,T16's tree stage routed globally without the timing repair (4 threads 14 min): four of the six detoured clock nets of T16 take no detour here; two have the same detour
 C18,both,landing checks,5d4bf4c,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in about 20 min
 B4,both,mutants,9536104,,,,,,,,,,hold-off rounds in the resync run: top mutants 30/30 and 18/20 (survivors 90 98); partition 29/30 and 20/20 (survivor 26)
+T17,jesi_rxb,global route,01694af,-47.0,-519.6,,1.6,0,,,,,route-top from T16 tree stage with the repair on unbounded routes: GRT stage 14 min 36 s no overflow; 27 of 2179 clock nets given back their unbounded guides; detailed route lost with the machine at iteration 0 (29751 violations)
+C19,both,landing checks,175e4d7,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in 24 min
