@@ -69,3 +69,13 @@ COVERAGE_BUILD ?= build/coverage
 
 coverage:
 	$(PYTHON) tests/coverage/run_coverage.py --build $(COVERAGE_BUILD)
+
+# Routed length of each clock net against its pins' span, on the routed top
+# (flow/scripts/clock_net_report.py)
+.PHONY: clock-net-report
+CLOCK_NET_ODB ?= build/jesi_rxb/results/asap7/jesi_rxb/base/6_final.odb
+CLOCK_NET_REPORT ?= build/jesi_rxb/reports/clock_net_report.txt
+
+clock-net-report:
+	mkdir -p $(dir $(CLOCK_NET_REPORT))
+	CLOCK_NET_ODB=$(CLOCK_NET_ODB) CLOCK_NET_REPORT=$(CLOCK_NET_REPORT) openroad -python -no_init flow/scripts/clock_net_report.py

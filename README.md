@@ -132,8 +132,9 @@ The rows of `signoff/pending` give the figures. In short:
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
   flush) and 98, and in the partition 26, survive the sign-off's draw, and
   the bars pass (B4, S17). The testbench document gives the reason each
-  escapes. None of them changes an output under the inputs that the
-  specification allows, and the sign-off's proof leaves them undecided.
+  escapes: each is argued there to change no output under the inputs that
+  the specification allows. That is reasoning, not a proof; the sign-off's
+  proof leaves all three undecided.
 - Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
   routed block (W11), against 20%, led by the clock trees above the gates.
 - `make signoff` ran as one command from an empty build folder for the
