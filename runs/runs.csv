@@ -123,3 +123,7 @@ C18,both,landing checks,5d4bf4c,,,,,,,,,,make ci on a clean clone with an empty 
 B4,both,mutants,9536104,,,,,,,,,,hold-off rounds in the resync run: top mutants 30/30 and 18/20 (survivors 90 98); partition 29/30 and 20/20 (survivor 26)
 T17,jesi_rxb,global route,01694af,-47.0,-519.6,,1.6,0,,,,,route-top from T16 tree stage with the repair on unbounded routes: GRT stage 14 min 36 s no overflow; 27 of 2179 clock nets given back their unbounded guides; detailed route lost with the machine at iteration 0 (29751 violations)
 C19,both,landing checks,175e4d7,,,,,,,,,,make ci on a clean clone with an empty home: 11 passed 0 failed in 24 min
+P9,rxb_port,routed,175e4d7,,,,,0,0,,5550.5,55.08,built a fourth time on a replaced machine on 12 threads beside the top: GRT no overflow; detailed route 1 h 17 min to 0 violations; figures equal P8
+E17,rxb_port,eco,175e4d7,33.9,,,10.0,,0,,,,ECO of P9: the same slack as E15
+S18,rxb_port,signoff,4eb762d,33.3,,,3.5,,0,,5550.5,55.08,full signoff run --record on E17 with the B4 bench: FAIL 25 passed; gatesim 23 of 24 (resync on the routed netlist from every start); every figure equals S16
+GS2,rxb_port,gatesim diagnosis,4eb762d,,,,,,,,,,S18's routed netlist with the SE of its 172 inferred clock gates moved from test_mode to scan_en: resync passes from the first random start; test-mode first frames 16 or 17 against 18
