@@ -117,8 +117,12 @@ ASAP7 has no working ``scan_replace``, so the flow uses its own two scripts.
 ``scan_swap.tcl`` runs after the floorplan (``POST_FLOORPLAN_TCL``). It
 replaces every ``DFFHQNx1`` to ``x3`` by ``SDFHx1`` to ``x3`` of the same
 threshold voltage and under the same name, and ties the ``SE`` pin of every
-inferred clock gate to the net that the RTL's ``rxb_clock_gate`` wrapper
-uses (``test_mode``), so that test mode opens every gate. Registers with an
+inferred clock gate to ``scan_en``, so that shift opens every gate. The
+RTL's ``rxb_clock_gate`` wrapper keeps ``test_mode``. An inferred gate
+stands for one register's enable, and with its ``SE`` on ``test_mode``, as
+up to T18 and P9, test mode outside shift made those registers load in
+every cycle: the routed partition failed the bench's test-mode hold-off
+rounds (S18, GS2 in the records). Registers with an
 asynchronous reset (the first two stages of ``rxb_reset_sync``) have no scan
 twin and stay out of scan.
 

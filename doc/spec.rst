@@ -298,11 +298,14 @@ ahead of each access and stays shut otherwise.
 ``rx_clk<p>`` goes straight from its south pin to partition p, whose tree
 gives 350 ps or less. The ring clock tree stays within the top. There is no
 clock mux in the block. In scan shift the test clock drives every clock port,
-and ``test_mode`` opens every gate.
+``test_mode`` opens the gates of the clock plan and ``scan_en`` the inferred
+ones.
 
 Synthesis gates every register that has an enable (Yosys ``clockgate`` with
 ``ICGx1``), so that idle power stays within 20% of full load. Only the rx input
-registers, the FIFO pointers and the timers run free.
+registers, the FIFO pointers and the timers run free. These inferred gates
+take ``scan_en`` as their test enable, so that they open in shift and keep
+their registers' enables in every other cycle, test mode included.
 
 Floorplan
 ---------

@@ -56,8 +56,13 @@ foreach inst $registers {
 }
 utl::info FLW 902 "Swapped $swapped registers for scan registers."
 
-# Find the test enable of the clock gate wrapper, or else test_mode
-set test_net NULL
+# The gates that synthesis inferred take scan_en on SE, so that shift opens
+# them. Each stands for a register's own enable, so opening them in test
+# mode outside shift would change what the registers load: with SE on
+# test_mode, the routed partition failed the bench's test-mode hold-off
+# rounds (S18, gate-level run 'resync'), and passed them with SE on scan_en.
+# The clock gate wrapper of the RTL keeps test_mode, which opens it in
+# every test cycle as the RTL says.
 set tied_gates {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
@@ -65,19 +70,16 @@ foreach inst [$block getInsts] {
   }
   set se_net [[$inst findITerm SE] getNet]
   set driver [expr { $se_net == "NULL" ? "NULL" : [$se_net getFirstOutput] }]
-  if { $driver != "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+  if { $se_net == "NULL" || ($driver != "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]) } {
     lappend tied_gates $inst
-  } elseif { $se_net == "NULL" } {
-    lappend tied_gates $inst
-  } elseif { $test_net == "NULL" } {
-    set test_net $se_net
   }
 }
-if { $test_net == "NULL" } {
-  set test_net [[$block findBTerm test_mode] getNet]
+set scan_en_term [$block findBTerm scan_en]
+if { $scan_en_term == "NULL" || [$scan_en_term getNet] == "NULL" } {
+  utl::error FLW 904 "The block has no scan_en port with a net for the inferred clock gates."
 }
+set scan_en_net [$scan_en_term getNet]
 
-# Tie the inferred gates' SE to it, so that test_mode opens them
 foreach inst $tied_gates {
   set iterm [$inst findITerm SE]
   set old_net [$iterm getNet]
@@ -89,6 +91,6 @@ foreach inst $tied_gates {
       odb::dbNet_destroy $old_net
     }
   }
-  $iterm connect $test_net
+  $iterm connect $scan_en_net
 }
-utl::info FLW 903 "Tied SE of [llength $tied_gates] clock gates to [$test_net getName]."
+utl::info FLW 903 "Tied SE of [llength $tied_gates] inferred clock gates to [$scan_en_net getName]."

@@ -53,7 +53,7 @@ opt_merge
 opt_clean
 
 # Gate every register that has an enable. SE is tied low here and
-# scan_swap.tcl ties it to test_mode after the floorplan.
+# scan_swap.tcl ties it to scan_en after the floorplan.
 set icg_cell ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 clockgate -pos $icg_cell ENA:CLK:GCLK -tie_lo SE
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$icg_cell
