@@ -493,6 +493,12 @@ clock nets' wires when it routes the level again.
      - none
      - 27 of 2,179
 
+T18 repeated T17's stage to the figure and was the first layout routed
+after it: the detailed route ended with 0 violations (T16: 6), no routed
+clock net is more than 2.5 times its pins' span and 60 um longer
+(``make clock-net-report``; T16: 6), and the core_clk columns spread by 45.5
+to 81.6 ps at SS (T16: up to 416.5 ps).
+
 The trunk's non-default rule (twice the width and spacing on M4 to M7) left
 a notch beside each via's enclosure where the trunk nets climb from the
 trunk buffers through M4 and M5, which breaks those layers' rule that every
