@@ -128,3 +128,4 @@ E17,rxb_port,eco,175e4d7,33.9,,,10.0,,0,,,,ECO of P9: the same slack as E15
 S18,rxb_port,signoff,4eb762d,33.3,,,3.5,,0,,5550.5,55.08,full signoff run --record on E17 with the B4 bench: FAIL 25 passed; gatesim 23 of 24 (resync on the routed netlist from every start); every figure equals S16
 GS2,rxb_port,gatesim diagnosis,4eb762d,,,,,,,,,,S18's routed netlist with the SE of its 172 inferred clock gates moved from test_mode to scan_en: resync passes from the first random start; test-mode first frames 16 or 17 against 18
 P10,rxb_port,global route,2f69b10,2.9,,,10.0,0,,,,,partition with the inferred clock gates tied to scan_en (172 gates): tree stage setup +2.9 ps hold +10.0 ps; GRT no overflow with 97 hold buffers; detailed route stopped in its first iteration to free the machine
+C20,both,landing checks,d9eca86,,,,,,,,,,make ci on a clean clone with an empty home (inferred gates on scan_en): 11 passed 0 failed in 37 min beside the top sign-off and flat timing
