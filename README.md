@@ -11,29 +11,30 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Routed top jesi_rxb (run T16): memory row above, four partitions below](runs/T16/jesi_rxb_routed.png)
+![Routed top jesi_rxb (run T18): memory row above, four partitions below](runs/T18/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
-below). The partition `rxb_port` (P8, with its ECO E15) passes its full
-`signoff run`: SIGNOFF PASS, 26 checks, DRC, LVS, IR drop, gate-level
-simulation, the RTL comparison and mutants among them (S16, with S6's
-figures). Its idle power
+below). The partition `rxb_port` passed its full `signoff run` with the
+earlier bench (S16: SIGNOFF PASS, 26 checks). With the bench's test-mode
+hold-off rounds (B4) its routed netlist fails one gate-level run, `resync`
+(S18, 25 checks passed): the flow tied the test enable of the clock gates
+that synthesis infers to `test_mode`, so test mode opened them and their
+registers lost their enables (GS2). The flow now ties them to `scan_en`;
+the partition built with that change (P10) was stopped at global route, so
+the change has no routed layout and no full sign-off run yet. Idle power
 (31.3% of full load, W10) stays open in `signoff/pending`, since the
 command does not judge it.
 
-The top `jesi_rxb` from the committed files (T16, the first routed layout
-with the tree stage's 40 um bounds) is routed and has GDS, and its ECO
-(E16) stopped in placement. Its full `signoff run` before the ECO (S17)
-passes 23 checks, among them bench, coverage, mutants, gate-level
-simulation, the RTL comparison, IR drop, equivalence and crossings. It
-fails routing, lvs and drc on six violations that the detailed route left
-(one a short to VDD), and slack (setup -440.7 ps, hold -327.4 ps),
-electrical and clocks, because the middle columns of the core_clk tree
-spread by up to 416.5 ps (K14). The best top layouts so far, T13 and its
-ECO V12 (S13, S14: setup -69.0 and -101.2 ps), were built on a machine
-that has since been replaced. Each miss is a row in `signoff/pending`.
-`make signoff` ran as one command from an empty build folder for the
-first time, and stopped with an error at the top's ECO (E16).
+The top `jesi_rxb` (T18) was routed from the committed files with its
+clock nets kept out of the global router's detours: the detailed route
+ended with 0 violations, no clock net is more than 2.5 times its pins'
+span, and the core_clk columns spread by 45.5 to 81.6 ps at SS (T16: up to
+416.5 ps). Flat timing across the hierarchy improved from setup -440.7 ps
+and hold -327.4 ps on T16 to -112.0 ps and -36.7 ps (F5). Its full
+`signoff run` before the ECO is S19; the figures that it had given by the
+end of the session are in the table below and in `runs/README.rst`. Its
+ECO (E18) was started and did not finish within the session. Each miss
+is a row in `signoff/pending`.
 
 ## RTL freeze
 
@@ -54,11 +55,11 @@ setup at SS and hold at FF unless the row says otherwise.
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup +33.3 ps, hold +3.5 ps; sign-off's slack and electrical pass | S6, S16 |
-| Setup, routed top, every mode and corner | 0 | T16 before its ECO: -440.7 ps (2,335 endpoints). T13 before its ECO: -69.0 ps (39 endpoints); after its ECO and Vt swap: -101.2 ps (12 endpoints, nets whose ECO routes detour). T12: -382.7 ps after its ECO | S17, S13, S14, S10 |
-| Hold and removal, routed top | 0 | T16 before its ECO: -327.4 ps (func), -293.0 ps (shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps on 2 registers and -2.8 ps on an output. Before its ECO: -51.2 ps (func), -199.4 ps (shift), removal -32.0 ps | S17, S14, S13 |
-| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P8). T16: no overflow in 2 h 10 min, 6 violations left after the 20th detailed-route iteration (1 h 27 min). T13: no overflow in 16 min 41 s, detailed route 1 h 04 min on 12 threads (T12: 1 h 58 min). Sign-off finds one M6 spacing marker beside a trunk wire in the second ECO round E11 that the router did not report; E10 and T13 pass routing | P8, T16, P6, T13, E10, S11 |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T16: top registers 389.4 to 806.0 ps at SS; partition registers 542.8 to 586.5 ps (met); rx_clk 192.9 to 223.4 ps (met). T13: top registers 394.2 to 483.1 ps at SS (over 350, column 1 to 578.2 ps); partition registers 541.3 to 589.1 ps (met); rx_clk 192.9 to 223.3 ps (met) | K14, K13 (`make trunk-report`), routed and extracted |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T16: columns 62.0 to 416.5 ps, partition gates 38.4 ps; domain 416.5 ps; tap spread 7.1 ps (met). T13: columns 55.8 to 179.4 ps, partition gates 38.4 ps; domain 195.0 ps; taps 151.9 to 161.0 ps, spread 9.2 ps (met) | K14, K13 |
+| Setup, routed top, every mode and corner | 0 | T18 before its ECO: -112.0 ps (16 endpoints), flat -112.0 ps (F5). T16 before its ECO: -440.7 ps (2,335 endpoints). T13 before its ECO: -69.0 ps (39 endpoints); after its ECO and Vt swap: -101.2 ps (12 endpoints, nets whose ECO routes detour). T12: -382.7 ps after its ECO | S19, F5, S17, S13, S14, S10 |
+| Hold and removal, routed top | 0 | T18 before its ECO: -6.1 ps (func, 23 endpoints), shift removal -23.2 ps on 2 reset synchroniser pins; flat -12.2 ps (FF func) and -36.7 ps (SS shift). T16 before its ECO: -327.4 ps (func), -293.0 ps (shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps on 2 registers and -2.8 ps on an output. Before its ECO: -51.2 ps (func), -199.4 ps (shift), removal -32.0 ps | S17, S14, S13 |
+| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P9). T18: no overflow (stage 31 min 51 s beside the partition's route), 0 violations after the 17th detailed-route iteration (2 h 44 min, beside other runs). T16: no overflow in 2 h 10 min, 6 violations left after the 20th detailed-route iteration (1 h 27 min). T13: no overflow in 16 min 41 s, detailed route 1 h 04 min on 12 threads (T12: 1 h 58 min). Sign-off finds one M6 spacing marker beside a trunk wire in the second ECO round E11 that the router did not report; E10 and T13 pass routing | P8, T16, P6, T13, E10, S11 |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T18: top registers 385.9 to 476.7 ps at SS; partition registers 540.2 to 588.5 ps (met); rx_clk 192.9 to 223.3 ps (met) (K15). T16: top registers 389.4 to 806.0 ps at SS; partition registers 542.8 to 586.5 ps (met); rx_clk 192.9 to 223.4 ps (met). T13: top registers 394.2 to 483.1 ps at SS (over 350, column 1 to 578.2 ps); partition registers 541.3 to 589.1 ps (met); rx_clk 192.9 to 223.3 ps (met) | K14, K13 (`make trunk-report`), routed and extracted |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T18: columns 45.5 to 81.6 ps, partition gates 38.4 ps; domain 202.6 ps; tap spread 10.0 ps (met) (K15). T16: columns 62.0 to 416.5 ps, partition gates 38.4 ps; domain 416.5 ps; tap spread 7.1 ps (met). T13: columns 55.8 to 179.4 ps, partition gates 38.4 ps; domain 195.0 ps; taps 151.9 to 161.0 ps, spread 9.2 ps (met) | K14, K13 |
 | Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees | W10, W11 |
 | Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, M10 (`make measure`) |
 | Channels between partitions | at most 12 um | 8.64 um (met) | T12, M10 (`make measure`) |
@@ -67,7 +68,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis) | S6, S13, M10 |
 | Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
-| Gate-level simulation, routed top | every bench run | passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
+| Gate-level simulation, routed top | every bench run | partition with the test-mode hold-off rounds (S18): 23 of 24, `resync` fails on the routed netlist (GS2). Top: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
 | RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
 | Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15; a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
@@ -104,31 +105,25 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The core_clk tree of the top. On T16 its registers arrive 389.4 to
-  806.0 ps after the clock pin at SS against 250 to 350 ps, the two middle
-  columns spread by 292.4 and 416.5 ps and the domain by 416.5 ps (K14).
-  The worst of it is one clock net of column 2 that the global router took
-  to the die's south edge and back on M7 (497.5 um of wire for pins about
-  80 um apart, 292.8 ps on one stage). Four of the six detoured clock nets
-  were sent there by the incremental reroute after the global route's hold
-  repair and two by the first route's overflow iterations, so the next run
-  should route the clock nets first and keep them out of later reroutes.
-  On T13 the figures were 394.2 to
-  589.1 ps and 195.0 ps (K13). The window of 250 to 350 ps is missed even
-  without the detour, because the trunk takes about 155 ps to the taps and
-  the partition's own tree about 170 to 225 ps.
-- Timing of the top follows from the tree. S17 on T16 before its ECO:
-  setup -440.7 ps, hold -327.4 ps (func) and -293.0 ps (shift), port skew
-  207.3 ps, 1,393 slew pins. The ECO (E16) stopped when detailed placement
-  could not place its hold buffers, so T16 has no ECO result. The best
-  figures are T13's and V12's (S13, S14: setup -69.0 and -101.2 ps), on
-  layouts that were lost with a replaced machine.
-- T16's detailed route left six violations in three places, among them an
-  M4 short to VDD, so routing, lvs and drc fail in S17. T13 routed clean.
+- The partition's gate-level `resync` run fails on its routed netlist
+  (S18), because the flow opened the inferred clock gates in test mode
+  (GS2). The flow now ties them to `scan_en`; the partition and the top
+  must be built again with it and signed off, and T18 has the old tie.
+- The core_clk tree of the top. On T18 its registers arrive 385.9 to
+  588.5 ps after the clock pin at SS against 250 to 350 ps (DR-9), and the
+  domain spreads by 202.6 ps against 100, because the partitions' sinks
+  (540.2 to 588.5 ps) sit about 100 ps behind the top's columns (385.9 to
+  476.7 ps); column 1 spreads by 81.6 ps against 80 (K15). The window is
+  missed even without detours, because the trunk takes about 155 ps to the
+  taps and the partition's own tree about 170 to 225 ps.
+- Timing of the top: S19 on T18 before its ECO gives setup -112.0 ps on 16
+  endpoints, hold -6.1 ps, shift removal -23.2 ps, and 489 slew pins at SS;
+  flat timing (F5) setup -112.0 ps and hold -36.7 ps in shift. The ECO
+  (E18) repaired its own estimates to setup -6.8 ps and hold +10.0 ps and
+  did not reach the end of its detailed route within the session, so T18
+  has no ECO result.
 - The top's drc checks 157 of 784 windows, drawn by its seed (D2, D3, S14,
   S17); the rest of the die is not checked.
-- Flat timing across the hierarchy fails (F4 on T16: setup -440.7 ps,
-  hold -327.4 ps).
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
   flush) and 98, and in the partition 26, survive the sign-off's draw, and
   the bars pass (B4, S17). The testbench document gives the reason each
@@ -137,11 +132,11 @@ The rows of `signoff/pending` give the figures. In short:
   proof leaves all three undecided.
 - Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
   routed block (W11), against 20%, led by the clock trees above the gates.
-- `make signoff` ran as one command from an empty build folder for the
-  first time at 1d594ca (P8, T16). It built the partition, its ECO and
-  views and the routed top, and stopped with an error at the top's ECO
-  (E16). The sign-off of each level (S16, S17) and the project's scripts
-  (F4, K14, X16, M10, R16) were then run by hand on its results.
+- `make signoff` ran as one command from an empty build folder at 1d594ca
+  (P8, T16) and stopped with an error at the top's ECO (E16). On this
+  machine the same steps ran as `make abstract-port-early`, `make -j2
+  port-views route-top` and `make final-top` (P9, T18), and the sign-off
+  and scripts by hand; the ECO of T18 did not finish.
 
 ## Documents
 
