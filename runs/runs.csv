@@ -129,3 +129,6 @@ S18,rxb_port,signoff,4eb762d,33.3,,,3.5,,0,,5550.5,55.08,full signoff run --reco
 GS2,rxb_port,gatesim diagnosis,4eb762d,,,,,,,,,,S18's routed netlist with the SE of its 172 inferred clock gates moved from test_mode to scan_en: resync passes from the first random start; test-mode first frames 16 or 17 against 18
 P10,rxb_port,global route,2f69b10,2.9,,,10.0,0,,,,,partition with the inferred clock gates tied to scan_en (172 gates): tree stage setup +2.9 ps hold +10.0 ps; GRT no overflow with 97 hold buffers; detailed route stopped in its first iteration to free the machine
 C20,both,landing checks,d9eca86,,,,,,,,,,make ci on a clean clone with an empty home (inferred gates on scan_en): 11 passed 0 failed in 37 min beside the top sign-off and flat timing
+T18,jesi_rxb,routed,175e4d7,,,,,0,0,,,,rebuilt from synthesis on P9's early views (12 threads beside other runs): GRT stage equals T17; detailed route 0 violations after 17 iterations in 2 h 44 min; no clock net over 2.5 times its span (make clock-net-report)
+K15,jesi_rxb,trunk report,175e4d7,,,,,,,,,,T18 extracted: taps 151.3 to 161.3 ps (spread 10.0 met); columns 45.5 to 81.6 ps; domain 385.9 to 588.5 ps (skew 202.6); all 25528 sinks outside 250 to 350
+F5,both,flat timing,175e4d7,-112.0,,,-36.7,,,,,,T18 and E17 extracted: setup -112.0 at SS func; hold -3.8 SS func -12.2 FF func -36.7 SS shift; every parasitic annotated
