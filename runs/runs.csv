@@ -132,3 +132,6 @@ C20,both,landing checks,d9eca86,,,,,,,,,,make ci on a clean clone with an empty 
 T18,jesi_rxb,routed,175e4d7,,,,,0,0,,,,rebuilt from synthesis on P9's early views (12 threads beside other runs): GRT stage equals T17; detailed route 0 violations after 17 iterations in 2 h 44 min; no clock net over 2.5 times its span (make clock-net-report)
 K15,jesi_rxb,trunk report,175e4d7,,,,,,,,,,T18 extracted: taps 151.3 to 161.3 ps (spread 10.0 met); columns 45.5 to 81.6 ps; domain 385.9 to 588.5 ps (skew 202.6); all 25528 sinks outside 250 to 350
 F5,both,flat timing,175e4d7,-112.0,,,-36.7,,,,,,T18 and E17 extracted: setup -112.0 at SS func; hold -3.8 SS func -12.2 FF func -36.7 SS shift; every parasitic annotated
+X17,both,scan shift,175e4d7,,,,,,,,,,make scan-sim on T18 and E17: 48 of 48 top and 8 of 8 partition chains pass; planted breaks reported
+M11,both,measure,175e4d7,,,,,,,49726,,,make measure on E17 and T18: 6 passed; partition 55.08%; channels 8.64 um; SLVT 25.27% partition and 17.81% top (49726 cells)
+R17,jesi_rxb,reset simulation,d9eca86,,,,,,,,,,make reset-sim: passes; the lost reset is caught
