@@ -63,14 +63,14 @@ setup at SS and hold at FF unless the row says otherwise.
 | Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees | W10, W11 |
 | Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, M10 (`make measure`) |
 | Channels between partitions | at most 12 um | 8.64 um (met) | T12, M10 (`make measure`) |
-| SLVT share of cells | 35% | 25.27% routed partition, 14.91% routed top, 14.82% after the top's ECO, 16.73% on T16 | E6, T12, M9, M10 (`make measure`) |
+| SLVT share of cells | 35% | 25.27% routed partition, 17.81% on T18 (M11), 14.91% routed top, 14.82% after the top's ECO, 16.73% on T16 | E6, T12, M9, M10 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
-| Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis) | S6, S13, M10 |
+| Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis); 49,726 routed T18 (M11) | S6, S13, M10 |
 | Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
 | Gate-level simulation, routed top | every bench run | partition with the test-mode hold-off rounds (S18): 23 of 24, `resync` fails on the routed netlist (GS2). Top: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
 | RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
-| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15; a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15 and on T18 with E17 (X17); a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
