@@ -136,4 +136,4 @@ X17,both,scan shift,175e4d7,,,,,,,,,,make scan-sim on T18 and E17: 48 of 48 top 
 M11,both,measure,175e4d7,,,,,,,49726,,,make measure on E17 and T18: 6 passed; partition 55.08%; channels 8.64 um; SLVT 25.27% partition and 17.81% top (49726 cells)
 R17,jesi_rxb,reset simulation,d9eca86,,,,,,,,,,make reset-sim: passes; the lost reset is caught
 S19,jesi_rxb,signoff,d9eca86,-112.0,,,-6.1,,,,,,signoff -D variant=base -j 4 on T18 (not finished): slack electrical clocks open; port skew 44.9 ps at SS on 1 of 619; routing and lvs fail only on stale pending rows (removed); gatesim 23 of 24 (resync as S18); rtl mutants drc not reported
-E18,jesi_rxb,eco,d9eca86,-6.8,,,10.0,,,,,,ECO of T18: shift 211 hold buffers from -161.9 ps to +10.0; func setup -112.0 to -6.8 ps on its estimates; detailed route not finished in the session
+E18,jesi_rxb,eco,3c69bb4,-6.8,,,10.0,,,,,,ECO of T18: shift 211 hold buffers from -161.9 ps to +10.0; func setup -112.0 to -6.8 ps on its estimates; detailed route not finished in the session

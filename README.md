@@ -31,10 +31,12 @@ ended with 0 violations, no clock net is more than 2.5 times its pins'
 span, and the core_clk columns spread by 45.5 to 81.6 ps at SS (T16: up to
 416.5 ps). Flat timing across the hierarchy improved from setup -440.7 ps
 and hold -327.4 ps on T16 to -112.0 ps and -36.7 ps (F5). Its full
-`signoff run` before the ECO is S19; the figures that it had given by the
-end of the session are in the table below and in `runs/README.rst`. Its
-ECO (E18) was started and did not finish within the session. Each miss
-is a row in `signoff/pending`.
+`signoff run` before the ECO (S19, unfinished: rtl, mutants and drc had
+not reported) gives setup -112.0 ps on 16 endpoints, hold -6.1 ps, port
+skew 44.9 ps against 44.4 ps on one register, and passes routing and lvs;
+its gate-level `resync` run fails as the partition's does. Its ECO (E18)
+placed its repairs this time and did not finish its detailed route within
+the session. Each miss is a row in `signoff/pending`.
 
 ## RTL freeze
 
