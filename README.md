@@ -33,7 +33,8 @@ span, and the core_clk columns spread by 45.5 to 81.6 ps at SS (T16: up to
 and hold -327.4 ps on T16 to -112.0 ps and -36.7 ps (F5). Its full
 `signoff run` before the ECO (S19, unfinished: rtl, mutants and drc had
 not reported) gives setup -112.0 ps on 16 endpoints, hold -6.1 ps, port
-skew 44.9 ps against 44.4 ps on one register, and passes routing and lvs;
+skew 44.9 ps against 44.4 ps on one register, and finds no routing or lvs
+violation (both failed only on their pending rows, now removed);
 its gate-level `resync` run fails as the partition's does. Its ECO (E18)
 placed its repairs this time and did not finish its detailed route within
 the session. Each miss is a row in `signoff/pending`.
