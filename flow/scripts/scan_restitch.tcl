@@ -28,6 +28,33 @@ dict for {first second} $stages {
   dict set first_stage [$first getName] $second
 }
 
+# True when net reaches bterm through buffers and inverters alone, whatever
+# else they drive
+proc scan_buffers_reach { net bterm } {
+  set seen [dict create]
+  set todo [list $net]
+  while { [llength $todo] > 0 } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if { [$bterm getNet] == $net } {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [scan_is_buffer [$iterm getInst]] } {
+        set output [scan_data_output_any [$iterm getInst]]
+        if { $output != "NULL" && [$output getNet] != "NULL" } {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Group each chain's units by the net on their clock pin
 set leaf_count 0
 set port_buffers 0
@@ -140,8 +167,15 @@ foreach index [lsort -integer [array names scan_chain]] {
         }
       }
     }
+    # Placement repair can buffer the old end's output together with
+    # functional loads, so that the way to the port is shared (T19's chain
+    # 15). The port then moves to the new last register, and the shared
+    # buffers keep only their functional loads.
     if { $out_sink == "NULL" } {
-      utl::error FLW 950 "No path from $old_last to scan_out\[$index\]."
+      if { ![scan_buffers_reach $old_net $out_bterm] } {
+        utl::error FLW 950 "No path from $old_last to scan_out\[$index\]."
+      }
+      utl::info FLW 956 "Chain $index reaches scan_out\[$index\] through shared buffers; the port moves to the new last register."
     }
   }
 
