@@ -358,6 +358,15 @@ does not come from the chain's own ``scan_in[i]``. Without the tracing,
 buffers that placement had put into shift paths were taken for entries,
 and four of the top's chains lost their ``scan_in`` (first attempt of T9).
 
+The chain's ``scan_out[i]`` is handed to the new last register. Where the
+old end reaches its port through buffers that drive nothing else, the first
+of them is moved; where placement repair has buffered the old end together
+with functional loads, as for the top's chain 15 in T19, the port itself is
+moved (FLW-0956), and the shared buffers keep only their functional loads.
+The script stops (FLW-0950) when no path of buffers and inverters joins the
+old end to its port. Before that change, the first tree stage of T19
+stopped there.
+
 With ``RXB_SCAN_PORT_BUFFERS = 1`` (the partition) the script also puts a
 buffer (``MIN_BUF_CELL_AND_PORTS``) between a port and the chain wherever
 the new order would tie them directly. The RTL leaves ``scan_in`` unread
