@@ -137,3 +137,6 @@ M11,both,measure,175e4d7,,,,,,,49726,,,make measure on E17 and T18: 6 passed; pa
 R17,jesi_rxb,reset simulation,d9eca86,,,,,,,,,,make reset-sim: passes; the lost reset is caught
 S19,jesi_rxb,signoff,d9eca86,-112.0,,,-6.1,,,,,,signoff -D variant=base -j 4 on T18 (not finished): slack electrical clocks open; port skew 44.9 ps at SS on 1 of 619; routing and lvs fail only on stale pending rows (removed); gatesim 23 of 24 (resync as S18); rtl mutants drc not reported
 E18,jesi_rxb,eco,3c69bb4,-6.8,,,10.0,,,,,,ECO of T18: shift 211 hold buffers from -161.9 ps to +10.0; func setup -112.0 to -6.8 ps on its estimates; detailed route not finished in the session
+P11,rxb_port,routed,be28cc5,2.9,,,10.0,0,0,,,,inferred clock gates on scan_en (172): tree stage +2.9/+10.0 ps; GRT no overflow with 97 hold buffers; detailed route 1 h 07 min on 12 threads to 0 violations
+E19,rxb_port,eco,be28cc5,23.3,,,10.0,,0,,,,ECO of P11: 15 shift hold buffers; func +23.3/+10.0 ps on its estimates; route attempt 2 to 0 violations after DRT-1231 on one scan pin
+S20,rxb_port,signoff,cf913cc,22.8,,,1.1,,0,,5546.6,,full signoff run --record on E19: FAIL 25 passed; gatesim 24 of 25 items: every bench run passes on the routed netlist and only the stale pending row rxb_port:gatesim fails (removed)
