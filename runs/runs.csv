@@ -140,3 +140,6 @@ E18,jesi_rxb,eco,3c69bb4,-6.8,,,10.0,,,,,,ECO of T18: shift 211 hold buffers fro
 P11,rxb_port,routed,be28cc5,2.9,,,10.0,0,0,,,,inferred clock gates on scan_en (172): tree stage +2.9/+10.0 ps; GRT no overflow with 97 hold buffers; detailed route 1 h 07 min on 12 threads to 0 violations
 E19,rxb_port,eco,be28cc5,23.3,,,10.0,,0,,,,ECO of P11: 15 shift hold buffers; func +23.3/+10.0 ps on its estimates; route attempt 2 to 0 violations after DRT-1231 on one scan pin
 S20,rxb_port,signoff,cf913cc,22.8,,,1.1,,0,,5546.6,,full signoff run --record on E19: FAIL 25 passed; gatesim 24 of 25 items: every bench run passes on the routed netlist and only the stale pending row rxb_port:gatesim fails (removed)
+S21,rxb_port,signoff,cea5565,22.8,,,1.1,,0,,5546.6,,full signoff run --record on E19 after the stale row was removed: SIGNOFF PASS 26 passed; figures equal S20
+C21,both,landing checks,cea5565,,,,,,,,,,make ci on a clean clone with an empty home at low priority beside T19's detailed route: 11 passed 0 failed in 59 min
+X18,rxb_port,scan shift,cea5565,,,,,,,,,,make scan-sim SCAN_LEVELS=rxb_port on E19: 8 of 8 chains pass; planted break in chain 2 reported

@@ -14,16 +14,13 @@ hardened partition `rxb_port`, placed four times.
 ![Routed top jesi_rxb (run T18): memory row above, four partitions below](runs/T18/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
-below). The partition `rxb_port` passed its full `signoff run` with the
-earlier bench (S16: SIGNOFF PASS, 26 checks). With the bench's test-mode
-hold-off rounds (B4) its routed netlist fails one gate-level run, `resync`
-(S18, 25 checks passed): the flow tied the test enable of the clock gates
-that synthesis infers to `test_mode`, so test mode opened them and their
-registers lost their enables (GS2). The flow now ties them to `scan_en`;
-the partition built with that change (P10) was stopped at global route, so
-the change has no routed layout and no full sign-off run yet. Idle power
-(31.3% of full load, W10) stays open in `signoff/pending`, since the
-command does not judge it.
+below). The partition `rxb_port` is signed off: its full `signoff run` on
+the layout built with the inferred clock gates' test enable on `scan_en`
+(P11 with its ECO E19) gives SIGNOFF PASS with 26 checks (S21, at
+cea5565), every gate-level run of the bench passing on the routed netlist,
+`resync` with its test-mode hold-off rounds among them (S18 had failed it,
+GS2). Idle power (31.3% of full load, W10) stays open in
+`signoff/pending`, since the command does not judge it.
 
 The top `jesi_rxb` (T18) was routed from the committed files with its
 clock nets kept out of the global router's detours: the detailed route
@@ -37,7 +34,10 @@ skew 44.9 ps against 44.4 ps on one register, and finds no routing or lvs
 violation (both failed only on their pending rows, now removed);
 its gate-level `resync` run fails as the partition's does. Its ECO (E18)
 placed its repairs this time and did not finish its detailed route within
-the session. Each miss is a row in `signoff/pending`.
+the session. T19, the top built with the new test enable tie on P11, was
+in its detailed route when this pass ended (see Open items), so the top
+has no routed result with the fix. Each miss is a row in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -57,7 +57,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup +33.3 ps, hold +3.5 ps; sign-off's slack and electrical pass | S6, S16 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +22.8 ps, hold +1.1 ps; sign-off's slack and electrical pass (S21 on P11/E19; S16: +33.3 ps, +3.5 ps) | S21, S16 |
 | Setup, routed top, every mode and corner | 0 | T18 before its ECO: -112.0 ps (16 endpoints), flat -112.0 ps (F5). T16 before its ECO: -440.7 ps (2,335 endpoints). T13 before its ECO: -69.0 ps (39 endpoints); after its ECO and Vt swap: -101.2 ps (12 endpoints, nets whose ECO routes detour). T12: -382.7 ps after its ECO | S19, F5, S17, S13, S14, S10 |
 | Hold and removal, routed top | 0 | T18 before its ECO: -6.1 ps (func, 23 endpoints), shift removal -23.2 ps on 2 reset synchroniser pins; flat -12.2 ps (FF func) and -36.7 ps (SS shift). T16 before its ECO: -327.4 ps (func), -293.0 ps (shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps on 2 registers and -2.8 ps on an output. Before its ECO: -51.2 ps (func), -199.4 ps (shift), removal -32.0 ps | S17, S14, S13 |
 | Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P9). T18: no overflow (stage 31 min 51 s beside the partition's route), 0 violations after the 17th detailed-route iteration (2 h 44 min, beside other runs). T16: no overflow in 2 h 10 min, 6 violations left after the 20th detailed-route iteration (1 h 27 min). T13: no overflow in 16 min 41 s, detailed route 1 h 04 min on 12 threads (T12: 1 h 58 min). Sign-off finds one M6 spacing marker beside a trunk wire in the second ECO round E11 that the router did not report; E10 and T13 pass routing | P8, T16, P6, T13, E10, S11 |
@@ -71,9 +71,9 @@ setup at SS and hold at FF unless the row says otherwise.
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis); 49,726 routed T18 (M11) | S6, S13, M10 |
 | Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
-| Gate-level simulation, routed top | every bench run | partition with the test-mode hold-off rounds (S18): 23 of 24, `resync` fails on the routed netlist (GS2). Top: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
+| Gate-level simulation, routed top | every bench run | partition with the test-mode hold-off rounds: passes on P11/E19 (S20, S21); on P9/E17, built with the old tie, `resync` failed (S18, GS2). Top on T18 (old tie): `resync` fails (S19). Top, earlier benches: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS1, S13, S17 |
 | RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
-| Scan shift through every chain | every chain | partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15 and on T18 with E17 (X17); a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 on the routed E19 netlist (X18); partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15 and on T18 with E17 (X17); a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -108,10 +108,12 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The partition's gate-level `resync` run fails on its routed netlist
-  (S18), because the flow opened the inferred clock gates in test mode
-  (GS2). The flow now ties them to `scan_en`; the partition and the top
-  must be built again with it and signed off, and T18 has the old tie.
+- The top with the inferred clock gates on `scan_en`: T19 (on P11's
+  views) passed its tree stage after a fix to the scan restitch (FLW-0956)
+  and global route with no overflow (setup -16.0 ps, hold +10.0 ps on its
+  estimates), and was still in detailed route when this pass ended, so it
+  has no fill, GDS, ECO or sign-off. T18, the last routed top, has the old
+  tie, and its gate-level `resync` run fails (S19, row jesi_rxb:gatesim).
 - The core_clk tree of the top. On T18 its registers arrive 385.9 to
   588.5 ps after the clock pin at SS against 250 to 350 ps (DR-9), and the
   domain spreads by 202.6 ps against 100, because the partitions' sinks
@@ -139,7 +141,9 @@ The rows of `signoff/pending` give the figures. In short:
   (P8, T16) and stopped with an error at the top's ECO (E16). On this
   machine the same steps ran as `make abstract-port-early`, `make -j2
   port-views route-top` and `make final-top` (P9, T18), and the sign-off
-  and scripts by hand; the ECO of T18 did not finish.
+  and scripts by hand; the ECO of T18 did not finish. In the latest pass
+  they ran again for P11 and T19, whose tree stage first stopped on
+  FLW-0950 and was restarted after the fix; T19 did not reach its end.
 
 ## Documents
 
