@@ -122,7 +122,9 @@ RTL's ``rxb_clock_gate`` wrapper keeps ``test_mode``. An inferred gate
 stands for one register's enable, and with its ``SE`` on ``test_mode``, as
 up to T18 and P9, test mode outside shift made those registers load in
 every cycle: the routed partition failed the bench's test-mode hold-off
-rounds (S18, GS2 in the records). Registers with an
+rounds (S18, GS2 in the records). Built with the tie on ``scan_en``
+(P11 with E19), the routed partition passes every gate-level run and its
+full sign-off (S21). Registers with an
 asynchronous reset (the first two stages of ``rxb_reset_sync``) have no scan
 twin and stay out of scan.
 
