@@ -143,3 +143,4 @@ S20,rxb_port,signoff,cf913cc,22.8,,,1.1,,0,,5546.6,,full signoff run --record on
 S21,rxb_port,signoff,cea5565,22.8,,,1.1,,0,,5546.6,,full signoff run --record on E19 after the stale row was removed: SIGNOFF PASS 26 passed; figures equal S20
 C21,both,landing checks,cea5565,,,,,,,,,,make ci on a clean clone with an empty home at low priority beside T19's detailed route: 11 passed 0 failed in 59 min
 X18,rxb_port,scan shift,cea5565,,,,,,,,,,make scan-sim SCAN_LEVELS=rxb_port on E19: 8 of 8 chains pass; planted break in chain 2 reported
+T19,jesi_rxb,routed,cf913cc,-16.0,,,10.0,0,2,,,,inferred gates on scan_en (227) with the restitch fix: GRT 37 min no overflow (-16.0/+10.0 ps on estimates); detailed route 2 h 44 min on 12 threads to 2 metal spacing violations; final stage not reached

@@ -35,8 +35,8 @@ violation (both failed only on their pending rows, now removed);
 its gate-level `resync` run fails as the partition's does. Its ECO (E18)
 placed its repairs this time and did not finish its detailed route within
 the session. T19, the top built with the new test enable tie on P11, was
-in its detailed route when this pass ended (see Open items), so the top
-has no routed result with the fix. Each miss is a row in
+routed with 2 spacing violations left and had not reached its fill, GDS,
+ECO or sign-off when this pass ended (see Open items). Each miss is a row in
 `signoff/pending`.
 
 ## RTL freeze
@@ -111,8 +111,9 @@ The rows of `signoff/pending` give the figures. In short:
 - The top with the inferred clock gates on `scan_en`: T19 (on P11's
   views) passed its tree stage after a fix to the scan restitch (FLW-0956)
   and global route with no overflow (setup -16.0 ps, hold +10.0 ps on its
-  estimates), and was still in detailed route when this pass ended, so it
-  has no fill, GDS, ECO or sign-off. T18, the last routed top, has the old
+  estimates), and its detailed route ended with 2 metal spacing
+  violations (M2, M4); its final stage was running when this pass ended,
+  so it has no fill, GDS, ECO or sign-off. T18, the last routed top, has the old
   tie, and its gate-level `resync` run fails (S19, row jesi_rxb:gatesim).
 - The core_clk tree of the top. On T18 its registers arrive 385.9 to
   588.5 ps after the clock pin at SS against 250 to 350 ps (DR-9), and the
