@@ -199,6 +199,7 @@ clean-top:
 include checks.mk
 include measure.mk
 include flat.mk
+include trials.mk
 
 # Every level to GDS, then the sign-off of each level, with its figures
 # written to runs/signoff.csv, and the project's own measures of what it
