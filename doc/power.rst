@@ -291,13 +291,82 @@ Reducing the ratio
 
 The clock trees are now the largest idle items at both levels (W4, W6).
 The partition's regional gate at the top closes only after a port stop
-(``rxb_port_ctrl``), so with every link up and no traffic the partition's
-whole tree, from its clock pin to its register-level gates, toggles in
-every cycle; this was read from the RTL, not measured apart. Closing that
-gate in idle would need a wake-up path from the rx domain and a change to
-the frozen RTL, with its reason from W10 and W11.
-Fewer and smaller tree buffers above the gates, and gates placed closer to
-the root so that less of each tree runs in idle, would reduce them. At the top, loading the allocator, queue and occupancy
+(``rxb_port_ctrl``), as the specification's clocking section plans, so with
+every link up and no traffic the partition's tree, from its clock pin to its
+register-level gates, toggles in every cycle; this was read from the RTL,
+not measured apart. The ratio has to be met with the gate open.
+
+The partition's tree above its gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A walk of the routed partition (E19) from each clock port down to the first
+clock gate or register finds 120 ``BUFx24_ASAP7_75t_SL`` above the 142
+gates and 138 registers of ``core_clk``, and 47 above the 30 gates and 369
+registers of ``rx_clk``. The tree builder takes the clock gates for macros:
+it clusters them four at a time within 50 um, builds them a tree of their
+own, and balances the registers' tree against it with chains of delay
+buffers, all of the largest cell in the list (``CTS_BUF_LIST``). Every one
+of them toggles in idle.
+
+``make tree-trial`` builds the tree alone on P11's placed database with the
+arguments in ``TRIAL_ARGS`` (``trials.mk``, ``flow/scripts/tree_trial.tcl``),
+and runs this estimate on the result with placement-estimated parasitics.
+The stock trial equals the routed figure (31.4% against W10's 31.3%), so
+the trials can be compared with each other; none of them is routed, and the
+arrivals and slack below are before any timing repair.
+
+.. list-table:: Tree trials on the partition (runs/W12/tree_trials.txt)
+   :header-rows: 1
+
+   * - Run
+     - Tree builder arguments besides the flow's
+     - Cells above the gates, core_clk / rx_clk
+     - core_clk registers at SS, ps
+     - Setup at SS before repair, ps
+     - Idle / load, mW
+     - Idle over load
+   * - W12
+     - the flow's list, ``BUFx24``, ``BUFx16f``, ``BUFx12f``
+     - 136 / 63
+     - 212.5 to 249.1 (36.6)
+     - -23.5
+     - 4.680 / 14.902
+     - 31.4%
+   * - W13
+     - list ``BUFx12f``, ``BUFx8``, ``BUFx6f``, ``BUFx4f``
+     - 153 / 68
+     - 190.5 to 233.5 (42.9)
+     - -8.8
+     - 3.158 / 11.855
+     - 26.6%
+   * - W14
+     - W13's list, gates clustered ten at a time within 60 um
+       (``-macro_clustering_size 10 -macro_clustering_max_diameter 60``)
+     - 110 / 63
+     - 188.9 to 236.0 (47.1)
+     - -5.8
+     - 2.712 / 11.409
+     - 23.8%
+   * - W15
+     - list ``BUFx8``, ``BUFx6f``, ``BUFx4f``, gates as W14
+     - 96 / 93
+     - 203.5 to 270.0 (66.5)
+     - -36.9
+     - 2.344 / 10.763
+     - 21.8%
+
+W14 takes the partition's idle figure from 4.680 to 2.712 mW and its tree
+from 602.6 to 361.5 um2 of cells, arrives about 20 ps earlier (which the
+top's core_clk window needs), and starts repair from better setup slack,
+at 10 ps more register spread. W15 goes further on power, but its
+registers spread by 66.5 ps and setup starts 37 ps short. No trial meets
+20%: in W14 the clock group still draws 1.996 mW of idle (1.447 mW in the
+cells at the partition's own level, mostly the tree's upper buffers), and
+the free-running registers 0.558 mW, which the plan lets run. The
+partition has not been rebuilt with W14's settings; that needs its route,
+ECO, views and sign-off again, and the top's timing on the new views.
+
+At the top, loading the allocator, queue and occupancy
 registers only with a valid signal lets synthesis gate them, as it did for the
 partition's CRC and deframer registers after W1, and gating the link RAMs'
 clock with their accesses would remove about 6 mW of idle if the memories

@@ -152,3 +152,7 @@ T20a,jesi_rxb,tree stage,b83d61b+,4.8,,,10.0,,,,,,T19's synthesis and floorplan 
 T20,jesi_rxb,global route,41384f8,0.6,0.0,,9.9,0,,,,,T20a with the bank-pair gates on the taps: tree stage +3.0/+10.0 ps with 496 balance and 1141 hold buffers; GRT stage 28 min 50 s (T19 37 min 54 s) no overflow 18.37% 246 hold buffers; 11 of 1777 clock nets given unbounded guides; trunk report by placement estimates: domain 351.5 to 421.5 ps skew 70.1 every column within 80 ps; not routed
 C22,both,landing checks,41384f8,,,,,,,,,,make ci on a clean clone with an empty home at low priority after the clock and scan-list changes: 11 passed 0 failed in about 27 min
 C23,both,landing checks,144e82f,,,,,,,,,,make ci on a clean clone with an empty home after the records and pending rows: 11 passed 0 failed in about 32 min
+W12,rxb_port,power,47a5745,-23.5,,,,,,,,,make tree-trial TRIAL=stock on P11's placed database (tree alone; placement estimates): the flow's tree; idle 4.680 mW against 14.902 mW (31.4%); 136 and 63 cells above the gates
+W13,rxb_port,power,47a5745,-8.8,,,,,,,,,tree trial with BUFx12f BUFx8 BUFx6f BUFx4f: idle 3.158 mW against 11.855 mW (26.6%); core_clk registers 190.5 to 233.5 ps
+W14,rxb_port,power,47a5745,-5.8,,,,,,,,,tree trial W13 with the gates clustered ten at a time within 60 um: idle 2.712 mW against 11.409 mW (23.8%); core_clk registers 188.9 to 236.0 ps; tree 361.5 um2 (W12 602.6)
+W15,rxb_port,power,47a5745,-36.9,,,,,,,,,tree trial with BUFx8 BUFx6f BUFx4f and W14's clustering: idle 2.344 mW against 10.763 mW (21.8%); core_clk registers spread 66.5 ps
