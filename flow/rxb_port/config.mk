@@ -54,7 +54,17 @@ export POST_CTS_TCL           = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT clock buffers take about 25 ps off the partition's insertion delay
 # at SS (238 to 214 ps in trials on P2), which the domain's skew needs.
+# RXB_PORT_TREE chooses the tree: 'stock' is the signed-off partition's
+# (P11); 'clustered' takes smaller buffers and clusters the clock gates ten
+# at a time within 60 um, which cuts the tree above the gates that toggles
+# in idle (tree trial W14: idle 23.8% of full load against 31.4%; P12).
+RXB_PORT_TREE ?= stock
+ifeq ($(RXB_PORT_TREE),clustered)
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -macro_clustering_size 10 -macro_clustering_max_diameter 60
+else
 export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+endif
 export RXB_FLOW_SDC           = flow/constraints/rxb_port.sdc
 export RXB_SHIFT_SDC          = flow/constraints/rxb_port_shift.sdc
 export RXB_RESET_SYNCS        = u_core_reset u_rx_path/u_rx_reset_sync
