@@ -346,6 +346,23 @@ registers' mean arrival. The clock buffers are SLVT (``BUFx24``,
 ``BUFx16f`` and ``BUFx12f``), which take about 25 ps off the partition's
 insertion delay at SS.
 
+The tree builder takes the partition's clock gates for macros, clusters
+them four at a time within 50 um, and balances the registers against their
+tree with delay buffers of the largest listed cell, so 120 ``BUFx24`` stand
+above core_clk's 142 gates in the signed-off partition, and all of them
+toggle in idle (doc/power.rst). ``RXB_PORT_TREE=clustered`` on make's command
+line gives the tree stage the list ``BUFx12f``, ``BUFx8``, ``BUFx6f``,
+``BUFx4f`` and clusters the gates ten at a time within 60 um
+(``CTS_ARGS``), as tree trial W14 chose (``make tree-trial``, trials.mk).
+P12 built it from P11's placement to global route: no overflow, setup
++35.3 ps and hold +10.0 ps on placement estimates (P11 +26.8 ps by the same
+script), 1,002 hold buffers at the tree stage (P11: 1,149), and idle at
+23.5% of full load on estimated parasitics. The default stays ``stock``,
+the signed-off partition's tree, until a partition built with it is routed
+and signed off. P12 read its chains from P11's ``scan_chains.tcl``, which
+P11's tree stage had already ordered by leaf, since P11 was placed before
+``scan_chains_place.tcl`` was kept.
+
 Before repair, ``scan_restitch.tcl`` orders each scan chain again by clock
 leaf. It reads the placement's order from ``scan_chains_place.tcl``, which
 ``scan_stitch.tcl`` writes beside ``scan_chains.tcl``, and writes its own
