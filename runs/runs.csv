@@ -157,3 +157,4 @@ W13,rxb_port,power,47a5745,-8.8,,,,,,,,,tree trial with BUFx12f BUFx8 BUFx6f BUF
 W14,rxb_port,power,47a5745,-5.8,,,,,,,,,tree trial W13 with the gates clustered ten at a time within 60 um: idle 2.712 mW against 11.409 mW (23.8%); core_clk registers 188.9 to 236.0 ps; tree 361.5 um2 (W12 602.6)
 W15,rxb_port,power,47a5745,-36.9,,,,,,,,,tree trial with BUFx8 BUFx6f BUFx4f and W14's clustering: idle 2.344 mW against 10.763 mW (21.8%); core_clk registers spread 66.5 ps
 P12,rxb_port,global route,1c903cd,35.3,0.0,,10.0,0,,,,,P11's placement with RXB_PORT_TREE=clustered (tree trial W14) from the tree stage on 3 threads: tree stage +0.2/+10.0 ps with 1002 hold buffers (P11 1149); global route no overflow (24.62%) in 13 min 11 s; slack on placement estimates +35.3/+10.0 ps (P11 by the same script +26.8/+10.0); idle 2.713 mW against 11.562 mW (23.5%) on estimated parasitics
+C24,both,landing checks,e70f89f,,,,,,,,,,make ci on a clean clone with an empty home at low priority beside T20's detailed route: 11 passed 0 failed in about 38 min (21:26 to 22:04)
