@@ -149,7 +149,7 @@ K16,jesi_rxb,trunk report,2f22092,,,,,,,,,,T19 base extracted with E19: taps 151
 E20,jesi_rxb,eco,2f22092,-44.9,,,7.2,,,,,,ECO of T19 with every signal net routed again: shift session 284 hold endpoints from -121.1 ps; func session read setup -393.8 ps on T19's extraction and ended at -44.9/+7.2 ps on its global routes (25 min 28 s); detailed route stopped at the landing time in iteration 5 (51499 then 15457 11012 8330 7025 violations) so no result
 S22a,jesi_rxb,signoff,b83d61b,,,,,,,,,,signoff --only lock design bench coverage mutants (-j 3): 5 passed; bench 20 of 20; mutants 2 of 2 with survivors 90 and 98; line rate 100% ACK 20 cycles XOFF 6 cycles
 T20a,jesi_rxb,tree stage,b83d61b+,4.8,,,10.0,,,,,,T19's synthesis and floorplan placed again with the clock balance leaving the partition pins out: 473 balance buffers; 1061 hold buffers (T19 5818); partitions 376 to 416 ps by placement estimates; bank pair 0's memories at 477 ps; global route stopped
-T20,jesi_rxb,global route,41384f8,0.6,0.0,,9.9,0,,,,,T20a with the bank-pair gates on the taps: tree stage +3.0/+10.0 ps with 496 balance and 1141 hold buffers; GRT stage 28 min 50 s (T19 37 min 54 s) no overflow 18.37% 246 hold buffers; 11 of 1777 clock nets given unbounded guides; trunk report by placement estimates: domain 351.5 to 421.5 ps skew 70.1 every column within 80 ps; not routed
+T20,jesi_rxb,routed,41384f8,0.6,0.0,,9.9,0,0,,,,"T20a with the bank-pair gates on the taps: tree stage +3.0/+10.0 ps with 496 balance and 1141 hold buffers; GRT stage 28 min 50 s (T19 37 min 54 s) no overflow 18.37% 246 hold buffers; 11 of 1777 clock nets given unbounded guides; trunk report by placement estimates: domain 351.5 to 421.5 ps skew 70.1 every column within 80 ps; not routed; detailed route from the global-route database (19:05 to 22:06, 12 threads): 0 violations after the 14th iteration in 3 h 00 min 58 s (24.6 GB), its guide-tile iterations on one thread; fill, final report and GDS on E19's routed views 8 min"
 C22,both,landing checks,41384f8,,,,,,,,,,make ci on a clean clone with an empty home at low priority after the clock and scan-list changes: 11 passed 0 failed in about 27 min
 C23,both,landing checks,144e82f,,,,,,,,,,make ci on a clean clone with an empty home after the records and pending rows: 11 passed 0 failed in about 32 min
 W12,rxb_port,power,47a5745,-23.5,,,,,,,,,make tree-trial TRIAL=stock on P11's placed database (tree alone; placement estimates): the flow's tree; idle 4.680 mW against 14.902 mW (31.4%); 136 and 63 cells above the gates
@@ -158,3 +158,4 @@ W14,rxb_port,power,47a5745,-5.8,,,,,,,,,tree trial W13 with the gates clustered 
 W15,rxb_port,power,47a5745,-36.9,,,,,,,,,tree trial with BUFx8 BUFx6f BUFx4f and W14's clustering: idle 2.344 mW against 10.763 mW (21.8%); core_clk registers spread 66.5 ps
 P12,rxb_port,global route,1c903cd,35.3,0.0,,10.0,0,,,,,P11's placement with RXB_PORT_TREE=clustered (tree trial W14) from the tree stage on 3 threads: tree stage +0.2/+10.0 ps with 1002 hold buffers (P11 1149); global route no overflow (24.62%) in 13 min 11 s; slack on placement estimates +35.3/+10.0 ps (P11 by the same script +26.8/+10.0); idle 2.713 mW against 11.562 mW (23.5%) on estimated parasitics
 C24,both,landing checks,e70f89f,,,,,,,,,,make ci on a clean clone with an empty home at low priority beside T20's detailed route: 11 passed 0 failed in about 38 min (21:26 to 22:04)
+K17,jesi_rxb,trunk report,04c5b1b,,,,,,,,,,T20 base extracted with E19: taps 150.5 to 158.1 ps (spread 7.7 met); columns 32.9 to 83.1 ps (column 2 over 80); partitions 369.4 to 413.9 ps; domain 337.1 to 425.1 ps skew 88.0 ps (met; T19 238.6); 25212 of 25528 sinks outside 250 to 350 ps; rx_clk 202.0 to 219.3 ps; 0 of 1777 clock nets over 2.5 times their span

@@ -11,7 +11,7 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Routed top jesi_rxb (run T19): memory row above, four partitions below](runs/T19/jesi_rxb_routed.png)
+![Routed top jesi_rxb (run T20): memory row above, four partitions below](runs/T20/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
 below). The partition `rxb_port` is signed off: its full `signoff run` on
@@ -22,23 +22,22 @@ cea5565), every gate-level run of the bench passing on the routed netlist,
 GS2). Idle power (31.3% of full load, W10) stays open in
 `signoff/pending`, since the command does not judge it.
 
-The top `jesi_rxb` was last routed as T19 (the inferred gates' test
-enable on `scan_en`, on P11's views) to fill and GDS, with 2 metal spacing
-violations left by the router. Every gate-level run of the bench passes on
-its routed netlist (GS3), so the row for the top's gatesim is removed, and
-the RTL-level checks pass (S22a: bench 20/20, coverage, mutants). Its own
-extraction reads setup -393.8 ps at SS, on a select register that fans out
-across a bank group's read multiplexer; its ECO (E20) repaired its
-estimates to -44.9 ps and was stopped in its detailed route, so no top
-after T18 has a sign-off slack figure (S19 on T18: setup -112.0 ps, hold
--6.1 ps). The trunk report on T19 (K16) traced the partitions' late clock
-(registers 100 to 200 ps behind the top's) to the flow's clock balance,
-which delayed each partition's clock pin as if it were a register. With
-that fixed and the bank-pair gates hung on their taps (41384f8), the next
-top, T20, reaches global route at setup +0.6 ps and hold +9.9 ps with a
-fifth of T19's hold buffers, and its core_clk domain spreads by 70.1 ps by
-placement estimates (limit 100); it has not been routed. Each miss is a
-row in `signoff/pending`.
+The top `jesi_rxb` was last routed as T20 (41384f8: the clock balance
+leaves the partitions' clock pins out, and the bank-pair gates hang on
+their taps), on P11's views, to fill and GDS with no router violation
+(detailed route 3 h 01 min on 12 threads). Before any ECO, its sign-off
+run of the layout and timing checks (S23) passes 16 checks, routing, LVS,
+IR drop and port skew among them, and meets setup at every corner
+(+19.6 ps at SS). It leaves hold misses of up to 11.6 ps in the functional
+mode and 141.0 ps in shift mode, 201 slew pins at SS, 16 unbuffered scan
+ports and 22 slow clock pins, which the ECO stage is for; T20 has had no
+ECO yet. Its trunk report (K17) meets the domain skew (88.0 ps against
+100; T19 had 238.6 ps) and the tap spread, misses column 2 by 3.1 ps, and
+leaves the window of 250 to 350 ps (DR-9) missed by nearly every sink.
+T19, the layout before the fix, had the whole sign-off run (S22): setup
+-393.8 ps at SS and 2 router spacing violations, with drc, LVS, gate-level
+runs (24 of 24), mutants, bench and coverage passing. Each miss is a row in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -59,12 +58,12 @@ setup at SS and hold at FF unless the row says otherwise.
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup +22.8 ps, hold +1.1 ps; sign-off's slack and electrical pass (S21 on P11/E19; S16: +33.3 ps, +3.5 ps) | S21, S16 |
-| Setup, routed top, every mode and corner | 0 | T19 by its ECO's reading of its extraction (not a sign-off figure): -393.8 ps; the ECO E20 was stopped in its detailed route. T18 before its ECO: -112.0 ps (16 endpoints), flat -112.0 ps (F5). T16 before its ECO: -440.7 ps (2,335 endpoints). T13 before its ECO: -69.0 ps (39 endpoints); after its ECO and Vt swap: -101.2 ps (12 endpoints, nets whose ECO routes detour). T12: -382.7 ps after its ECO | E20, S19, F5, S17, S13, S14, S10 |
-| Hold and removal, routed top | 0 | T18 before its ECO: -6.1 ps (func, 23 endpoints), shift removal -23.2 ps on 2 reset synchroniser pins; flat -12.2 ps (FF func) and -36.7 ps (SS shift). T16 before its ECO: -327.4 ps (func), -293.0 ps (shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps on 2 registers and -2.8 ps on an output. Before its ECO: -51.2 ps (func), -199.4 ps (shift), removal -32.0 ps | S17, S14, S13 |
-| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P9). T18: no overflow (stage 31 min 51 s beside the partition's route), 0 violations after the 17th detailed-route iteration (2 h 44 min, beside other runs). T16: no overflow in 2 h 10 min, 6 violations left after the 20th detailed-route iteration (1 h 27 min). T13: no overflow in 16 min 41 s, detailed route 1 h 04 min on 12 threads (T12: 1 h 58 min). Sign-off finds one M6 spacing marker beside a trunk wire in the second ECO round E11 that the router did not report; E10 and T13 pass routing | P8, T16, P6, T13, E10, S11 |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T20 at global route, placement estimates: top 351.5 to 421.4 ps, partitions 381.9 to 421.5 ps (met), rx_clk 203.3 to 220.0 ps (met). T19: top 340.2 to 433.4 ps, partitions 536.5 to 578.8 ps (met) (K16). T18: top registers 385.9 to 476.7 ps at SS; partition registers 540.2 to 588.5 ps (met); rx_clk 192.9 to 223.3 ps (met) (K15). T16: top registers 389.4 to 806.0 ps at SS; partition registers 542.8 to 586.5 ps (met); rx_clk 192.9 to 223.4 ps (met). T13: top registers 394.2 to 483.1 ps at SS (over 350, column 1 to 578.2 ps); partition registers 541.3 to 589.1 ps (met); rx_clk 192.9 to 223.3 ps (met) | T20, K16, K14, K13 (`make trunk-report`), routed and extracted except T20 |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T20 at global route, placement estimates: columns 32.2 to 55.6 ps, pair gates up to 41.4 ps, partition gates 36.1 ps; domain 70.1 ps (met); taps spread 1.9 ps. T19: columns 30.5 to 83.9 ps; domain 238.6 ps; taps 4.7 ps (K16). T18: columns 45.5 to 81.6 ps, partition gates 38.4 ps; domain 202.6 ps; tap spread 10.0 ps (met) (K15). T16: columns 62.0 to 416.5 ps, partition gates 38.4 ps; domain 416.5 ps; tap spread 7.1 ps (met). T13: columns 55.8 to 179.4 ps, partition gates 38.4 ps; domain 195.0 ps; taps 151.9 to 161.0 ps, spread 9.2 ps (met) | T20, K16, K14, K13 |
-| Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees | W10, W11 |
+| Setup, routed top, every mode and corner | 0 | T20 before its ECO: met at every corner, +19.6 ps at SS (S23). T19 before its ECO: -393.8 ps at SS on 1,604 endpoints (S22). T18 before its ECO: -112.0 ps (16 endpoints), flat -112.0 ps (F5). T16 before its ECO: -440.7 ps (2,335 endpoints). T13 after its ECO and Vt swap: -101.2 ps (12 endpoints) | S23, S22, S19, F5, S17, S14 |
+| Hold and removal, routed top | 0 | T20 before its ECO: -11.6 ps at SS (1 endpoint) and -8.5 ps at FF (32) in func; shift hold -141.0 ps (73 endpoints at SS, 138 at FF), removal -68.3 ps on 2 reset synchroniser pins, output hold -55.6 ps at FF on 16 scan outputs (S23). T19: -24.3 ps (func), -121.1 ps (shift) (S22). T18 before its ECO: -6.1 ps (func), shift removal -23.2 ps; flat -12.2 ps (FF func) and -36.7 ps (SS shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps | S23, S22, S19, S14 |
+| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P9, P11). T20: no overflow (28 min 50 s), 0 violations after the 14th detailed-route iteration (3 h 01 min on 12 threads), and sign-off's routing passes (S23). T19: 2 spacing violations (M2, M4) left by the router, which sign-off's routing reports (S22). T18: 0 violations after the 17th iteration | T20, S23, S22, T18 |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T20 routed and extracted: top 337.1 to 425.1 ps (over 350), partitions 369.4 to 413.9 ps (met), rx_clk 202.0 to 219.3 ps (met) (K17). T19: top 340.2 to 433.4 ps, partitions 536.5 to 578.8 ps (K16). T18: top registers 385.9 to 476.7 ps; partition registers 540.2 to 588.5 ps (K15) | K17, K16, K15 (`make trunk-report`) |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T20 routed and extracted: columns 32.9 to 83.1 ps (column 2 over 80), pair gates up to 34.5 ps, partition gates 36.1 ps; domain 88.0 ps (met); taps 150.5 to 158.1 ps, spread 7.7 ps (met) (K17). T19: columns 30.5 to 83.9 ps; domain 238.6 ps; taps 4.7 ps (K16). T18: domain 202.6 ps (K15) | K17, K16, K15 |
+| Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees. Tree trials on the partition: 23.8% with smaller buffers and wider clusters of gates (W14), 23.5% at global route (P12), not yet routed | W10, W11, W14, P12 |
 | Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, M10 (`make measure`) |
 | Channels between partitions | at most 12 um | 8.64 um (met) | T12, M10 (`make measure`) |
 | SLVT share of cells | 35% | 25.27% routed partition, 17.81% on T18 (M11), 14.91% routed top, 14.82% after the top's ECO, 16.73% on T16 | E6, T12, M9, M10 (`make measure`) |
@@ -98,6 +97,7 @@ The test command is `make ci`.
 | `make test-model` | The Python reference model's tests |
 | `make reset-sim`, `make scan-sim` | The four-state reset simulation, and the scan shift simulation through every chain of both levels (`SCAN_STAGE`, `SCAN_LEVELS`) |
 | `make unit` | The unit benches of the RTL units |
+| `make tree-trial` | The tree builder alone on the partition's placed database with `TRIAL_ARGS`, then the idle and load power of the result (doc/power.rst); `RXB_PORT_TREE=clustered` on make's command line builds the partition with the tree of trial W14 |
 | `make images` | The layout pictures in runs/images (needs KLayout) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
@@ -109,48 +109,44 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top with the inferred clock gates on `scan_en`: T19 (on P11's
-  views) is routed to GDS with 2 metal spacing violations (M2, M4) and
-  its gate-level runs pass (GS3), but its extraction reads setup -393.8 ps
-  and its ECO (E20) did not finish its detailed route, so T19 has no
-  sign-off of its layout.
-- The next top, T20 (41384f8), with the clock balance fixed and the
-  bank-pair gates on their taps, has reached global route only (setup
-  +0.6 ps, hold +9.9 ps on estimates); it needs its detailed route, ECO
-  and sign-off.
-- The core_clk tree of the top. On T19 the partitions' registers arrived
-  536.5 to 578.8 ps after the clock pin at SS and the top's 340.2 to
-  433.4 ps, a domain skew of 238.6 ps (K16), because the flow's clock
-  balance delayed each partition pin like a register. T20 reads 351.5 to
-  421.5 ps and 70.1 ps by placement estimates at global route, not yet
-  extracted. The window of 250 to 350 ps (DR-9) is still missed by every
-  sink: the trunk takes about 160 ps to the taps, and the column trees and
-  the partition's own tree about 200 to 260 ps more.
-- Timing of the top: T19's extraction reads setup -393.8 ps (E20's
-  session), on a select register of a bank group's read multiplexer. S19 on T18 before its ECO gives setup -112.0 ps on 16
-  endpoints, hold -6.1 ps, shift removal -23.2 ps, and 489 slew pins at SS;
-  flat timing (F5) setup -112.0 ps and hold -36.7 ps in shift. The ECO
-  (E18) repaired its own estimates to setup -6.8 ps and hold +10.0 ps and
-  did not reach the end of its detailed route within the session, so T18
-  has no ECO result.
-- The top's drc checks 157 of 784 windows, drawn by its seed (D2, D3, S14,
-  S17); the rest of the die is not checked.
+- The top's ECO on T20. T20 meets setup before any ECO, but its sign-off
+  (S23) leaves hold misses (func -11.6 ps, shift -141.0 ps, removal
+  -68.3 ps, scan output hold -55.6 ps), 201 slew pins at SS, 16 unbuffered
+  scan ports and 22 clock pins over the clock slew limit at TT. The ECO
+  stage (`make eco-top`) is written for these; on T19 (E20) and T18 (E18)
+  its detailed route did not finish within a session, and T20's own
+  detailed route took 3 h 01 min, most of it in one-thread iterations
+  over the guides.
+- T20's sign-off so far covers the layout and timing checks (S23) and, in
+  a run of its own, drc, gate-level runs and the RTL comparison (S23b,
+  see runs/README.rst); the RTL-level checks passed at this RTL (S22,
+  S22a).
+- The core_clk window of 250 to 350 ps (DR-9): 25,212 of T20's 25,528
+  sinks arrive later (337.1 to 425.1 ps, K17). The trunk takes about
+  155 ps to the taps and the column trees and the partition's own tree
+  190 to 270 ps more. Column 2 spreads 83.1 ps against 80.
+- Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
+  routed block (W11), against 20%. The partition's tree above its clock
+  gates is the largest item; a tree of smaller buffers with wider clusters
+  of gates (`RXB_PORT_TREE=clustered`, trial W14) gives 23.8% at the tree
+  stage and 23.5% at global route (P12), which still misses. The top's
+  free-running allocator, queue and occupancy registers and its link RAMs'
+  clocks are the block's other items (doc/power.rst).
+- Flat timing across the hierarchy was last run on T18 (F5); see
+  runs/README.rst for T20's.
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
   flush) and 98, and in the partition 26, survive the sign-off's draw, and
-  the bars pass (B4, S17). The testbench document gives the reason each
+  the bars pass (S22, B4). The testbench document gives the reason each
   escapes: each is argued there to change no output under the inputs that
   the specification allows. That is reasoning, not a proof; the sign-off's
   proof leaves all three undecided.
-- Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
-  routed block (W11), against 20%, led by the clock trees above the gates.
+- The top's drc checks 157 of 784 windows, drawn by its seed; the rest of
+  the die is not checked.
 - `make signoff` ran as one command from an empty build folder at 1d594ca
-  (P8, T16) and stopped with an error at the top's ECO (E16). On this
-  machine the same steps ran as `make abstract-port-early`, `make -j2
-  port-views route-top` and `make final-top` (P9, T18), and the sign-off
-  and scripts by hand; the ECO of T18 did not finish. In the latest pass
-  they ran again for P11 and T19, whose tree stage first stopped on
-  FLW-0950 and was restarted after the fix; T19 reached its GDS, and its
-  ECO (E20) was stopped in its detailed route at the landing time.
+  (P8, T16) and stopped with an error at the top's ECO (E16). Since then
+  the same steps have run as separate make targets and ORFS steps, as
+  runs/README.rst records for each run; T20's detailed route and final
+  stage ran as ORFS steps in a build folder of its own.
 
 ## Documents
 
