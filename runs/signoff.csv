@@ -3,19 +3,19 @@ jesi_rxb,bench_ack_latency_max_cycles,20
 jesi_rxb,bench_cycles,12429
 jesi_rxb,bench_line_rate_pct,100
 jesi_rxb,bench_xoff_latency_max_cycles,6
-jesi_rxb,cell_area_um2,8440.19
+jesi_rxb,cell_area_um2,8110.24
 jesi_rxb,core_area_um2,76140.3
 jesi_rxb,die_area_um2,77640.2
 jesi_rxb,excepted_endpoints,276
 jesi_rxb,exceptions,10
-jesi_rxb,hold_slack_ns,-0.327421
+jesi_rxb,hold_slack_ns,-0.121085
 jesi_rxb,max_delays_ns,0.888889
 jesi_rxb,period_ns,0.888889
-jesi_rxb,power_mw,178.664
-jesi_rxb,setup_slack_ns,-0.440721
+jesi_rxb,power_mw,174.134
+jesi_rxb,setup_slack_ns,-0.393818
 jesi_rxb,synth_cells,39378
-jesi_rxb,timed_endpoints,51528
-jesi_rxb,wire_length_um,855780
+jesi_rxb,timed_endpoints,51502
+jesi_rxb,wire_length_um,791721
 rxb_port,bench_ack_latency_max_cycles,20
 rxb_port,bench_cycles,12429
 rxb_port,bench_line_rate_pct,100
