@@ -159,6 +159,6 @@ W15,rxb_port,power,47a5745,-36.9,,,,,,,,,tree trial with BUFx8 BUFx6f BUFx4f and
 P12,rxb_port,global route,1c903cd,35.3,0.0,,10.0,0,,,,,P11's placement with RXB_PORT_TREE=clustered (tree trial W14) from the tree stage on 3 threads: tree stage +0.2/+10.0 ps with 1002 hold buffers (P11 1149); global route no overflow (24.62%) in 13 min 11 s; slack on placement estimates +35.3/+10.0 ps (P11 by the same script +26.8/+10.0); idle 2.713 mW against 11.562 mW (23.5%) on estimated parasitics
 C24,both,landing checks,e70f89f,,,,,,,,,,make ci on a clean clone with an empty home at low priority beside T20's detailed route: 11 passed 0 failed in about 38 min (21:26 to 22:04)
 K17,jesi_rxb,trunk report,04c5b1b,,,,,,,,,,T20 base extracted with E19: taps 150.5 to 158.1 ps (spread 7.7 met); columns 32.9 to 83.1 ps (column 2 over 80); partitions 369.4 to 413.9 ps; domain 337.1 to 425.1 ps skew 88.0 ps (met; T19 238.6); 25212 of 25528 sinks outside 250 to 350 ps; rx_clk 202.0 to 219.3 ps; 0 of 1777 clock nets over 2.5 times their span
-F6,both,flat timing,00308ba,19.1,,,-15.4,,,,,,T20 base with E19 in each partition: setup met at every corner; hold -1.9 (SS func) -15.4 (FF func) -1.2 (TT func) -70.2 (SS shift) -50.2 (FF shift) -56.5 (TT shift) ps; boundary hold -15.4 ps at FF func
+F6,both,flat timing,04c5b1b,19.1,,,-15.4,,,,,,T20 base with E19 in each partition: setup met at every corner; hold -1.9 (SS func) -15.4 (FF func) -1.2 (TT func) -70.2 (SS shift) -50.2 (FF shift) -56.5 (TT shift) ps; boundary hold -15.4 ps at FF func
 S22,jesi_rxb,signoff,04c5b1b,-393.8,,,-121.1,,2,,8110.2,,full signoff -D variant=base -j 8 --record on T19 (21:52 to about 23:09): FAIL 24 passed; routing fails on the router's 2 spacing violations; drc finds nothing in 157 of 784 windows and fails only on the stale pending row (removed); slack electrical (1635 slew pins) clocks (port skew 48.8 ps) open; gatesim 24 of 24 mutants (survivors 90 98) rtl bench coverage lvs ir pass
 S23,jesi_rxb,signoff,04c5b1b,19.6,,,-141.0,,0,,7973.6,,signoff --only layout and timing checks -D variant=base -j 6 on T20: PARTIAL 16 passed; routing lvs ir power pass; setup met at every corner; hold -11.6 ps func -141.0 ps shift; port skew 39.7 ps met; 22 clock pins over slew at TT; 201 slew pins at SS; 16 unbuffered scan ports
