@@ -442,7 +442,9 @@ tap itself. Up to T19 the bank-pair gates hung on the column net and were
 leaves of the column's tree, so their memories came after the column's
 registers by the gate and the pair's own tree: 440 to 480 ps at SS by
 placement estimates on the first tree stage of T20, against 354 to 418 ps
-for the column registers.
+for the column registers. Routed and extracted with the gates on the taps (T20,
+K17), the pair gates' sinks arrive at 337.1 to 390.6 ps and the column
+registers at 342.0 to 425.1 ps.
 
 The synthesis clock gates are cloned by location, one ``ICGx4`` for each
 group of at most 24 registers, and each clone drives its group with no
