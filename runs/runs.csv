@@ -162,3 +162,6 @@ K17,jesi_rxb,trunk report,04c5b1b,,,,,,,,,,T20 base extracted with E19: taps 150
 F6,both,flat timing,04c5b1b,19.1,,,-15.4,,,,,,T20 base with E19 in each partition: setup met at every corner; hold -1.9 (SS func) -15.4 (FF func) -1.2 (TT func) -70.2 (SS shift) -50.2 (FF shift) -56.5 (TT shift) ps; boundary hold -15.4 ps at FF func
 S22,jesi_rxb,signoff,04c5b1b,-393.8,,,-121.1,,2,,8110.2,,full signoff -D variant=base -j 8 --record on T19 (21:52 to about 23:09): FAIL 24 passed; routing fails on the router's 2 spacing violations; drc finds nothing in 157 of 784 windows and fails only on the stale pending row (removed); slack electrical (1635 slew pins) clocks (port skew 48.8 ps) open; gatesim 24 of 24 mutants (survivors 90 98) rtl bench coverage lvs ir pass
 S23,jesi_rxb,signoff,04c5b1b,19.6,,,-141.0,,0,,7973.6,,signoff --only layout and timing checks -D variant=base -j 6 on T20: PARTIAL 16 passed; routing lvs ir power pass; setup met at every corner; hold -11.6 ps func -141.0 ps shift; port skew 39.7 ps met; 22 clock pins over slew at TT; 201 slew pins at SS; 16 unbuffered scan ports
+S23b,jesi_rxb,signoff,04c5b1b,,,,,,2,,,,signoff --only drc gatesim rtl -D variant=base -j 8 on T20: gatesim 24 of 24 pass; rtl passes (7 of 7); drc open on 2 M6.W.3 markers at (436.02 and 436.27 84.69) um in 157 of 784 windows
+X19,both,scan sim,04c5b1b,,,,,,,,,,make scan-sim on T20 base with E19: partition 8 of 8 and top 48 of 48 chains return the pattern (56 passed); the planted breaks fail (partition 7 of 8; top 45 of 48)
+M12,both,measure,04c5b1b,,,,,,,,,,make measure on E19 and T20 base: partition 55.04% of its core (limit 56%); channels 8.64 um; SLVT 25.26% partition 17.65% top; 6 passed
