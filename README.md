@@ -28,7 +28,8 @@ their taps), on P11's views, to fill and GDS with no router violation
 (detailed route 3 h 01 min on 12 threads). Before any ECO, its sign-off
 run of the layout and timing checks (S23) passes 16 checks, routing, LVS,
 IR drop and port skew among them, and meets setup at every corner
-(+19.6 ps at SS). It leaves hold misses of up to 11.6 ps in the functional
+(+19.6 ps at SS); a second run (S23b) passes every gate-level run (24 of
+24) and the RTL comparison, and finds two M6 width markers in drc. It leaves hold misses of up to 11.6 ps in the functional
 mode and 141.0 ps in shift mode, 201 slew pins at SS, 16 unbuffered scan
 ports and 22 slow clock pins, which the ECO stage is for; T20 has had no
 ECO yet. Its trunk report (K17) meets the domain skew (88.0 ps against
@@ -64,16 +65,16 @@ setup at SS and hold at FF unless the row says otherwise.
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T20 routed and extracted: top 337.1 to 425.1 ps (over 350), partitions 369.4 to 413.9 ps (met), rx_clk 202.0 to 219.3 ps (met) (K17). T19: top 340.2 to 433.4 ps, partitions 536.5 to 578.8 ps (K16). T18: top registers 385.9 to 476.7 ps; partition registers 540.2 to 588.5 ps (K15) | K17, K16, K15 (`make trunk-report`) |
 | Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T20 routed and extracted: columns 32.9 to 83.1 ps (column 2 over 80), pair gates up to 34.5 ps, partition gates 36.1 ps; domain 88.0 ps (met); taps 150.5 to 158.1 ps, spread 7.7 ps (met) (K17). T19: columns 30.5 to 83.9 ps; domain 238.6 ps; taps 4.7 ps (K16). T18: domain 202.6 ps (K15) | K17, K16, K15 |
 | Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees. Tree trials on the partition: 23.8% with smaller buffers and wider clusters of gates (W14), 23.5% at global route (P12), not yet routed | W10, W11, W14, P12 |
-| Partition utilisation | 56% | 55.08% (5,550.5 um2 of cells in a 129.6 x 77.76 um core) | S6, M10 (`make measure`) |
-| Channels between partitions | at most 12 um | 8.64 um (met) | T12, M10 (`make measure`) |
-| SLVT share of cells | 35% | 25.27% routed partition, 17.81% on T18 (M11), 14.91% routed top, 14.82% after the top's ECO, 16.73% on T16 | E6, T12, M9, M10 (`make measure`) |
+| Partition utilisation | 56% | 55.04% (5,546.6 um2 of cells in a 129.6 x 77.76 um core, E19) | M12 (`make measure`) |
+| Channels between partitions | at most 12 um | 8.64 um (met) | M12 (`make measure`) |
+| SLVT share of cells | 35% | 25.26% routed partition (E19), 17.65% on T20 (M12); 17.81% on T18 (M11) | M12, M11 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis); 49,726 routed T18 (M11) | S6, S13, M10 |
 | Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
-| Gate-level simulation, routed top | every bench run | partition with the test-mode hold-off rounds: passes on P11/E19 (S20, S21); on P9/E17, built with the old tie, `resync` failed (S18, GS2). Top on T19 (scan_en tie): passes 24 of 24, synthesised and routed, `resync` among them (GS3). Top on T18 (old tie): `resync` fails (S19). Top, earlier benches: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS3, GS1, S13, S17 |
+| Gate-level simulation, routed top | every bench run | Top on T20: passes 24 of 24, synthesised and routed (S23b); on T19 the same (S22, GS3). partition with the test-mode hold-off rounds: passes on P11/E19 (S20, S21); on P9/E17, built with the old tie, `resync` failed (S18, GS2). Top on T19 (scan_en tie): passes 24 of 24, synthesised and routed, `resync` among them (GS3). Top on T18 (old tie): `resync` fails (S19). Top, earlier benches: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS3, GS1, S13, S17 |
 | RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
-| Scan shift through every chain | every chain | partition 8 of 8 on the routed E19 netlist (X18); partition 8 of 8 on the routed E6 netlist; top 48 of 48 on the routed T12 netlists and on the ECO's E9 netlists; top 48 and partition 8 on T16 with E15 and on T18 with E17 (X17); a planted break is caught at each level | X6, X12, X13, X16 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 (E19) and top 48 of 48 on T20's routed netlist (X19); partition 8 of 8 on E19 (X18); top 48 of 48 on T12, E9, T16 and T18; a planted break is caught at each level | X19, X18, X16, X13 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -117,10 +118,11 @@ The rows of `signoff/pending` give the figures. In short:
   its detailed route did not finish within a session, and T20's own
   detailed route took 3 h 01 min, most of it in one-thread iterations
   over the guides.
-- T20's sign-off so far covers the layout and timing checks (S23) and, in
-  a run of its own, drc, gate-level runs and the RTL comparison (S23b,
-  see runs/README.rst); the RTL-level checks passed at this RTL (S22,
-  S22a).
+- T20's sign-off ran in two parts, the layout and timing checks (S23)
+  and drc, gate-level runs and the RTL comparison (S23b); the RTL-level
+  checks (bench, coverage, mutants) passed at this RTL in S22 and S22a.
+  drc is open on two M6.W.3 markers at (436.02, 84.69) and (436.27,
+  84.69) um, not yet traced to their wires.
 - The core_clk window of 250 to 350 ps (DR-9): 25,212 of T20's 25,528
   sinks arrive later (337.1 to 425.1 ps, K17). The trunk takes about
   155 ps to the taps and the column trees and the partition's own tree
@@ -132,8 +134,8 @@ The rows of `signoff/pending` give the figures. In short:
   stage and 23.5% at global route (P12), which still misses. The top's
   free-running allocator, queue and occupancy registers and its link RAMs'
   clocks are the block's other items (doc/power.rst).
-- Flat timing across the hierarchy was last run on T18 (F5); see
-  runs/README.rst for T20's.
+- Flat timing of T20 with E19 (F6) meets setup at every corner and misses
+  hold by up to 15.4 ps in func (FF) and 70.2 ps in shift (SS).
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
   flush) and 98, and in the partition 26, survive the sign-off's draw, and
   the bars pass (S22, B4). The testbench document gives the reason each
