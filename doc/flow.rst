@@ -348,20 +348,19 @@ insertion delay at SS.
 
 The tree builder takes the partition's clock gates for macros, clusters
 them four at a time within 50 um, and balances the registers against their
-tree with delay buffers of the largest listed cell, so 120 ``BUFx24`` stand
-above core_clk's 142 gates in the signed-off partition, and all of them
-toggle in idle (doc/power.rst). ``RXB_PORT_TREE=clustered`` on make's command
-line gives the tree stage the list ``BUFx12f``, ``BUFx8``, ``BUFx6f``,
-``BUFx4f`` and clusters the gates ten at a time within 60 um
-(``CTS_ARGS``), as tree trial W14 chose (``make tree-trial``, trials.mk).
-P12 built it from P11's placement to global route: no overflow, setup
-+35.3 ps and hold +10.0 ps on placement estimates (P11 +26.8 ps by the same
-script), 1,002 hold buffers at the tree stage (P11: 1,149), and idle at
-23.5% of full load on estimated parasitics. The default stays ``stock``,
-the signed-off partition's tree, until a partition built with it is routed
-and signed off. P12 read its chains from P11's ``scan_chains.tcl``, which
-P11's tree stage had already ordered by leaf, since P11 was placed before
-``scan_chains_place.tcl`` was kept.
+tree with delay buffers of the largest listed cell, so with the flow's list
+(``BUFx24``, ``BUFx16f``, ``BUFx12f``) 120 ``BUFx24`` stood above
+core_clk's 142 gates in P11 and E19, and all of them toggle in idle
+(doc/power.rst). ``RXB_PORT_TREE`` in ``flow/rxb_port/config.mk`` chooses
+the partition's tree. Its default, ``clustered``, gives the tree stage the
+list ``BUFx12f``, ``BUFx8``, ``BUFx6f``, ``BUFx4f`` and clusters the gates
+ten at a time within 60 um (``CTS_ARGS``), as tree trial W14 chose
+(``make tree-trial``, trials.mk); ``stock`` gives P11's tree. P13, built
+with ``clustered`` from synthesis on 10 threads, placed exactly as P11 (its
+tree stage equals P12's: setup +0.2 ps, hold +10.0 ps, 1,002 hold buffers
+against P11's 1,149), routed globally with no overflow and in detail to no
+violation in 37 min; its ECO E21 passes the full sign-off (S24) and idles
+at 23.1% of full load (W16; E19 31.3%).
 
 Before repair, ``scan_restitch.tcl`` orders each scan chain again by clock
 leaf. It reads the placement's order from ``scan_chains_place.tcl``, which

@@ -362,9 +362,15 @@ at 10 ps more register spread. W15 goes further on power, but its
 registers spread by 66.5 ps and setup starts 37 ps short. No trial meets
 20%: in W14 the clock group still draws 1.996 mW of idle (1.447 mW in the
 cells at the partition's own level, mostly the tree's upper buffers), and
-the free-running registers 0.558 mW, which the plan lets run. The
-partition has not been rebuilt with W14's settings; that needs its route,
-ECO, views and sign-off again, and the top's timing on the new views.
+the free-running registers 0.558 mW, which the plan lets run.
+
+The partition is now built with W14's settings (``RXB_PORT_TREE``'s
+default, ``clustered``). Routed and extracted (E21), it idles at 2.669 mW
+against 11.571 mW at full load, 23.1% (W16, ``runs/W16/power_E21.txt``):
+the cells at the partition's own level draw 1.409 mW of the idle figure
+and the registers on a free clock 0.557 mW, 0.270 mW of that in the 275
+registers of ``rxb_pcs_decode``. It still misses 20% by 0.355 mW. The top's
+timing on E21's views is in the run record (T21).
 
 At the top, loading the allocator, queue and occupancy
 registers only with a valid signal lets synthesis gate them, as it did for the

@@ -165,3 +165,9 @@ S23,jesi_rxb,signoff,04c5b1b,19.6,,,-141.0,,0,,7973.6,,signoff --only layout and
 S23b,jesi_rxb,signoff,04c5b1b,,,,,,2,,,,signoff --only drc gatesim rtl -D variant=base -j 8 on T20: gatesim 24 of 24 pass; rtl passes (7 of 7); drc open on 2 M6.W.3 markers at (436.02 and 436.27 84.69) um in 157 of 784 windows
 X19,both,scan sim,04c5b1b,,,,,,,,,,make scan-sim on T20 base with E19: partition 8 of 8 and top 48 of 48 chains return the pattern (56 passed); the planted breaks fail (partition 7 of 8; top 45 of 48)
 M12,both,measure,04c5b1b,,,,,,,,,,make measure on E19 and T20 base: partition 55.04% of its core (limit 56%); channels 8.64 um; SLVT 25.26% partition 17.65% top; 6 passed
+C25,both,landing checks,571cf0b,,,,,,,,,,make ci through .ci/run on a clean clone with an empty home on a new machine (00:51 to 01:16): 11 passed 0 failed
+P13,rxb_port,routed,571cf0b+,,,,,0,0,,,,the partition from synthesis with RXB_PORT_TREE=clustered on 10 threads on a new machine (make abstract-port-early and port-views): tree stage +0.2/+10.0 ps with 1002 hold buffers (equal to P12); global route 2 min 22 s no overflow (24.62%); detailed route 37 min 8 s to 0 violations (14.5 GB)
+E21,rxb_port,eco,571cf0b+,37.8,,,10.0,,0,,,,ECO of P13: shift session 9 hold buffers and 4 reset release buffers; func +37.8/+10.0 ps on its extraction and estimates with 72 hold buffers and 1 scan port buffer; ECO route attempt 1 to 0 violations; views one session a corner
+S24,rxb_port,signoff,571cf0b+,36.8,,,3.4,,0,,5286.9,,full signoff run --record -j 4 on P13/E21 (02:02 to 02:38): SIGNOFF PASS 26 passed; gatesim 24 of 24; mutants 2 of 2 (survivor 26); drc on 36 of 112 windows; power 8.69 mW (E19 11.72)
+W16,rxb_port,power,571cf0b+,,,,,,,,,,tests/power/run_power.sh on routed E21 with its SPEF: idle 2.669 mW against 11.571 mW (23.1%; W10 on the stock tree 31.3%); free-clock registers 0.557 mW idle of which u_pcs_decode 0.270
+X20,rxb_port,scan sim,571cf0b+,,,,,,,,,,make scan-sim SCAN_LEVELS=rxb_port on E21: 8 of 8 chains return the pattern (longest 941); the planted break in chain 2 fails

@@ -54,11 +54,13 @@ export POST_CTS_TCL           = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT clock buffers take about 25 ps off the partition's insertion delay
 # at SS (238 to 214 ps in trials on P2), which the domain's skew needs.
-# RXB_PORT_TREE chooses the tree: 'stock' is the signed-off partition's
-# (P11); 'clustered' takes smaller buffers and clusters the clock gates ten
-# at a time within 60 um, which cuts the tree above the gates that toggles
-# in idle (tree trial W14: idle 23.8% of full load against 31.4%; P12).
-RXB_PORT_TREE ?= stock
+# RXB_PORT_TREE chooses the tree: 'clustered', the default since P13, takes
+# smaller buffers and clusters the clock gates ten at a time within 60 um,
+# which cuts the tree above the gates that toggles in idle (tree trial W14:
+# idle 23.8% of full load against 31.4%; routed E21: 23.1% against W10's
+# 31.3%); 'stock' is the tree of P11 and E19 (BUFx24, BUFx16f, BUFx12f and
+# the builder's own gate clustering).
+RXB_PORT_TREE ?= clustered
 ifeq ($(RXB_PORT_TREE),clustered)
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -macro_clustering_size 10 -macro_clustering_max_diameter 60
