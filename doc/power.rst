@@ -315,7 +315,7 @@ The stock trial equals the routed figure (31.4% against W10's 31.3%), so
 the trials can be compared with each other; none of them is routed, and the
 arrivals and slack below are before any timing repair.
 
-.. list-table:: Tree trials on the partition (runs/W12/tree_trials.txt)
+.. list-table:: Tree trials on the partition (runs/W12/tree_trials.txt, runs/W17/tree_trials.txt)
    :header-rows: 1
 
    * - Run
@@ -354,6 +354,34 @@ arrivals and slack below are before any timing repair.
      - -36.9
      - 2.344 / 10.763
      - 21.8%
+   * - W17
+     - W14 with ``-delay_buffer_derate 0.5``
+     - 110 / 63
+     - 188.9 to 236.0 (47.1)
+     - -5.8
+     - 2.712 / 11.409
+     - 23.8% (the option changed nothing)
+   * - W18
+     - W13's list, gates clustered twenty at a time within 80 um
+     - 92 / 63
+     - 187.0 to 245.2 (58.1)
+     - -23.4
+     - 2.553 / 11.250
+     - 22.7%
+   * - W19
+     - W14 with ``-no_insertion_delay``
+     - 62 / 43
+     - 117.7 to 238.3 (120.6)
+     - none
+     - 2.195 / 10.892
+     - 20.2%
+   * - W20
+     - W15's list with W18's clusters
+     - 78 / 92
+     - 205.6 to 278.5 (72.8)
+     - -37.0
+     - 2.238 / 10.657
+     - 21.0%
 
 W14 takes the partition's idle figure from 4.680 to 2.712 mW and its tree
 from 602.6 to 361.5 um2 of cells, arrives about 20 ps earlier (which the
@@ -371,6 +399,19 @@ the cells at the partition's own level draw 1.409 mW of the idle figure
 and the registers on a free clock 0.557 mW, 0.270 mW of that in the 275
 registers of ``rxb_pcs_decode``. It still misses 20% by 0.355 mW. The top's
 timing on E21's views is in the run record (T21).
+
+Trials W17 to W20 (``runs/W17/tree_trials.txt``, on P13's placement, which
+equals P11's) looked for the rest in the tree. Halving the delay buffers
+that balance the gates (``-delay_buffer_derate 0.5``) changed nothing.
+Wider clusters of gates give 22.7% (W18), and with the smallest buffers
+21.0% (W20), at 58.1 and 72.8 ps of register spread. Only a tree with no
+delay buffers at all (W19) reaches 20.2%, because its ungated registers
+then arrive at 117.7 ps and the gated ones at up to 238.3 ps: a spread of
+120.6 ps, over the 80 ps that a region of the core domain may spread
+(DR-9), and still over 20%. No tree setting alone meets the limit within
+the skew targets; the rest of the idle figure is the free-running
+registers and the tree above the gates, which need the gates placed
+higher in the tree or fewer free-running registers.
 
 At the top, loading the allocator, queue and occupancy
 registers only with a valid signal lets synthesis gate them, as it did for the

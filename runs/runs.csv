@@ -171,3 +171,7 @@ E21,rxb_port,eco,571cf0b+,37.8,,,10.0,,0,,,,ECO of P13: shift session 9 hold buf
 S24,rxb_port,signoff,571cf0b+,36.8,,,3.4,,0,,5286.9,,full signoff run --record -j 4 on P13/E21 (02:02 to 02:38): SIGNOFF PASS 26 passed; gatesim 24 of 24; mutants 2 of 2 (survivor 26); drc on 36 of 112 windows; power 8.69 mW (E19 11.72)
 W16,rxb_port,power,571cf0b+,,,,,,,,,,tests/power/run_power.sh on routed E21 with its SPEF: idle 2.669 mW against 11.571 mW (23.1%; W10 on the stock tree 31.3%); free-clock registers 0.557 mW idle of which u_pcs_decode 0.270
 X20,rxb_port,scan sim,571cf0b+,,,,,,,,,,make scan-sim SCAN_LEVELS=rxb_port on E21: 8 of 8 chains return the pattern (longest 941); the planted break in chain 2 fails
+W17,rxb_port,power,1ba176a,-5.8,,,,,,,,,tree trial W14 with -delay_buffer_derate 0.5 on P13's placement: equal to W14 (23.8%); the option changed nothing
+W18,rxb_port,power,1ba176a,-23.4,,,,,,,,,tree trial with W13's list and gates clustered twenty at a time within 80 um: idle 2.553 mW against 11.250 mW (22.7%); core_clk registers spread 58.1 ps
+W19,rxb_port,power,1ba176a,,,,,,,,,,tree trial W14 with -no_insertion_delay: idle 2.195 mW against 10.892 mW (20.2%); core_clk registers 117.7 to 238.3 ps (spread 120.6; over the region skew of 80 ps)
+W20,rxb_port,power,1ba176a,-37.0,,,,,,,,,tree trial with W15's list and W18's clusters: idle 2.238 mW against 10.657 mW (21.0%); core_clk registers spread 72.8 ps
