@@ -15,12 +15,13 @@ hardened partition `rxb_port`, placed four times.
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
 below). The partition `rxb_port` is signed off: its full `signoff run` on
-the layout built with the inferred clock gates' test enable on `scan_en`
-(P11 with its ECO E19) gives SIGNOFF PASS with 26 checks (S21, at
-cea5565), every gate-level run of the bench passing on the routed netlist,
-`resync` with its test-mode hold-off rounds among them (S18 had failed it,
-GS2). Idle power (31.3% of full load, W10) stays open in
-`signoff/pending`, since the command does not judge it.
+the layout built with the clustered clock tree (P13 with its ECO E21,
+`RXB_PORT_TREE=clustered`, now the default) gives SIGNOFF PASS with 26
+checks (S24, setup +36.8 ps, hold +3.4 ps), every gate-level run of the
+bench passing on the routed netlist. Its idle power (23.1% of full load,
+W16; 31.3% with the earlier tree, W10) stays open in `signoff/pending`,
+since the command does not judge it. The earlier partition P11/E19 passed
+in the same way (S21).
 
 The top `jesi_rxb` was last routed as T20 (41384f8: the clock balance
 leaves the partitions' clock pins out, and the bank-pair gates hang on
@@ -58,13 +59,13 @@ setup at SS and hold at FF unless the row says otherwise.
 | ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload, 23 over all runs | bench at b14bfee, `make latency` at aedbb99 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup +22.8 ps, hold +1.1 ps; sign-off's slack and electrical pass (S21 on P11/E19; S16: +33.3 ps, +3.5 ps) | S21, S16 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +36.8 ps, hold +3.4 ps; sign-off's slack and electrical pass (S24 on P13/E21; S21 on P11/E19: +22.8 ps, +1.1 ps) | S24, S21 |
 | Setup, routed top, every mode and corner | 0 | T20 before its ECO: met at every corner, +19.6 ps at SS (S23). T19 before its ECO: -393.8 ps at SS on 1,604 endpoints (S22). T18 before its ECO: -112.0 ps (16 endpoints), flat -112.0 ps (F5). T16 before its ECO: -440.7 ps (2,335 endpoints). T13 after its ECO and Vt swap: -101.2 ps (12 endpoints) | S23, S22, S19, F5, S17, S14 |
 | Hold and removal, routed top | 0 | T20 before its ECO: -11.6 ps at SS (1 endpoint) and -8.5 ps at FF (32) in func; shift hold -141.0 ps (73 endpoints at SS, 138 at FF), removal -68.3 ps on 2 reset synchroniser pins, output hold -55.6 ps at FF on 16 scan outputs (S23). T19: -24.3 ps (func), -121.1 ps (shift) (S22). T18 before its ECO: -6.1 ps (func), shift removal -23.2 ps; flat -12.2 ps (FF func) and -36.7 ps (SS shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps | S23, S22, S19, S14 |
 | Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P9, P11). T20: no overflow (28 min 50 s), 0 violations after the 14th detailed-route iteration (3 h 01 min on 12 threads), and sign-off's routing passes (S23). T19: 2 spacing violations (M2, M4) left by the router, which sign-off's routing reports (S22). T18: 0 violations after the 17th iteration | T20, S23, S22, T18 |
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T20 routed and extracted: top 337.1 to 425.1 ps (over 350), partitions 369.4 to 413.9 ps (met), rx_clk 202.0 to 219.3 ps (met) (K17). T19: top 340.2 to 433.4 ps, partitions 536.5 to 578.8 ps (K16). T18: top registers 385.9 to 476.7 ps; partition registers 540.2 to 588.5 ps (K15) | K17, K16, K15 (`make trunk-report`) |
 | Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T20 routed and extracted: columns 32.9 to 83.1 ps (column 2 over 80), pair gates up to 34.5 ps, partition gates 36.1 ps; domain 88.0 ps (met); taps 150.5 to 158.1 ps, spread 7.7 ps (met) (K17). T19: columns 30.5 to 83.9 ps; domain 238.6 ps; taps 4.7 ps (K16). T18: domain 202.6 ps (K15) | K17, K16, K15 |
-| Idle standard-cell power | 20% of full load | 31.3% on the routed partition and 36.8% for the routed block, led by the clock trees. Tree trials on the partition: 23.8% with smaller buffers and wider clusters of gates (W14), 23.5% at global route (P12), not yet routed | W10, W11, W14, P12 |
+| Idle standard-cell power | 20% of full load | 23.1% on the routed partition with the clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 36.8% for the routed block on the earlier partition (W11), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W16, W10, W11, W17 to W20 |
 | Partition utilisation | 56% | 55.04% (5,546.6 um2 of cells in a 129.6 x 77.76 um core, E19) | M12 (`make measure`) |
 | Channels between partitions | at most 12 um | 8.64 um (met) | M12 (`make measure`) |
 | SLVT share of cells | 35% | 25.26% routed partition (E19), 17.65% on T20 (M12); 17.81% on T18 (M11) | M12, M11 (`make measure`) |
@@ -98,7 +99,7 @@ The test command is `make ci`.
 | `make test-model` | The Python reference model's tests |
 | `make reset-sim`, `make scan-sim` | The four-state reset simulation, and the scan shift simulation through every chain of both levels (`SCAN_STAGE`, `SCAN_LEVELS`) |
 | `make unit` | The unit benches of the RTL units |
-| `make tree-trial` | The tree builder alone on the partition's placed database with `TRIAL_ARGS`, then the idle and load power of the result (doc/power.rst); `RXB_PORT_TREE=clustered` on make's command line builds the partition with the tree of trial W14 |
+| `make tree-trial` | The tree builder alone on the partition's placed database with `TRIAL_ARGS`, then the idle and load power of the result (doc/power.rst); `RXB_PORT_TREE` chooses the partition's tree: `clustered` (the default, trial W14) or `stock` (P11's) |
 | `make images` | The layout pictures in runs/images (needs KLayout) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
@@ -127,13 +128,14 @@ The rows of `signoff/pending` give the figures. In short:
   sinks arrive later (337.1 to 425.1 ps, K17). The trunk takes about
   155 ps to the taps and the column trees and the partition's own tree
   190 to 270 ps more. Column 2 spreads 83.1 ps against 80.
-- Idle power is 31.3% of full load in the partition (W10) and 36.8% for the
-  routed block (W11), against 20%. The partition's tree above its clock
-  gates is the largest item; a tree of smaller buffers with wider clusters
-  of gates (`RXB_PORT_TREE=clustered`, trial W14) gives 23.8% at the tree
-  stage and 23.5% at global route (P12), which still misses. The top's
-  free-running allocator, queue and occupancy registers and its link RAMs'
-  clocks are the block's other items (doc/power.rst).
+- Idle power is 23.1% of full load in the partition built with the
+  clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 36.8%
+  for the routed block on the earlier partition (W11), against 20%. Tree
+  trials (W12 to W20) find no tree setting that meets 20% within the skew
+  targets: the rest is the free-running registers and the tree above the
+  partition's clock gates. The top's free-running allocator, queue and
+  occupancy registers and its link RAMs' clocks are the block's other
+  items (doc/power.rst).
 - Flat timing of T20 with E19 (F6) meets setup at every corner and misses
   hold by up to 15.4 ps in func (FF) and 70.2 ps in shift (SS).
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
