@@ -175,3 +175,10 @@ W17,rxb_port,power,1ba176a,-5.8,,,,,,,,,tree trial W14 with -delay_buffer_derate
 W18,rxb_port,power,1ba176a,-23.4,,,,,,,,,tree trial with W13's list and gates clustered twenty at a time within 80 um: idle 2.553 mW against 11.250 mW (22.7%); core_clk registers spread 58.1 ps
 W19,rxb_port,power,1ba176a,,,,,,,,,,tree trial W14 with -no_insertion_delay: idle 2.195 mW against 10.892 mW (20.2%); core_clk registers 117.7 to 238.3 ps (spread 120.6; over the region skew of 80 ps)
 W20,rxb_port,power,1ba176a,-37.0,,,,,,,,,tree trial with W15's list and W18's clusters: idle 2.238 mW against 10.657 mW (21.0%); core_clk registers spread 72.8 ps
+K18,both,trunk report,5e86a46,,,,,,,,,,make trunk-report on T21's global-route database (placement-estimated SPEF) with E21 extracted: taps 162.0 to 163.5 ps (spread 1.5); partitions 356.7 to 400.8 ps (T20's estimate with E19 381.9 to 421.5); columns 36.7 to 61.2 ps; domain 356.7 to 436.1 ps skew 79.4 ps; all 25528 sinks above 350 ps; rx_clk 168.5 to 197.7 ps
+T21,jesi_rxb,routed,571cf0b+,-44.3,-312.0,,10.0,0,0,,,,"the top on E21's views: tree stage +0.4/+10.0 ps with 510 balance and 4627 hold buffers (T20 1141; nearly all on the partitions' pcs_data pins); GRT 17 min 53 s on 5 threads no overflow 18.22% (286 hold buffers; -44.3/+10.0 ps on its estimates); detailed route 1 h 06 min 58 s on 10 threads to 0 violations (23.8 GB); final and GDS 4 min"
+S25,jesi_rxb,signoff,5e86a46,-35.3,,,-158.7,,,,7984.1,,"signoff --only layout and timing checks -D variant=base -j 6 on T21 before its ECO: FAIL 17 passed; clocks pass (port skew 36.3 ps, clock slew 47.9 ps) and fail only on the stale row jesi_rxb:clocks (removed); setup -35.3 ps SS (11); hold -26.0 ps FF func (180), shift -158.7 ps; removal -51.3 ps; scan output hold -88.4 ps; 127 slew pins SS; 15 unbuffered scan ports; IR 1.67%; power 160.6 mW"
+K19,both,trunk report,5e86a46,,,,,,,,,,"make trunk-report on T21 base routed and extracted with E21: taps 159.4 to 162.9 ps (spread 3.5 met); columns 42.7 to 69.0 ps (all met); partitions 352.1 to 398.6 ps; domain 352.1 to 439.1 ps skew 87.0 ps (met); all 25528 sinks above 350 ps; rx_clk 167.3 to 197.1 ps"
+F7,both,flat timing,5e86a46,-35.3,,,-32.3,,,,,,"T21 base with E21 in each partition: setup -35.3 ps SS func, met elsewhere; hold +6.1 (SS func) -32.3 (FF func; across partition pins -32.3) -7.8 (TT func) -54.9 (SS shift) -40.2 (FF shift) -45.4 (TT shift) ps"
+M13,both,measure,5e86a46,,,,,,,,5286.9,52.46,"make measure on E21 and T21 base: partition 52.46% of its core (limit 56%); channels 8.64 um; SLVT 25.40% partition 17.73% top; 6 passed"
+X21,jesi_rxb,scan sim,5e86a46,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=base on T21: 48 of 48 chains return the pattern; the planted break fails (45 of 48)"
