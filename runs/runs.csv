@@ -182,3 +182,4 @@ K19,both,trunk report,5e86a46,,,,,,,,,,"make trunk-report on T21 base routed and
 F7,both,flat timing,5e86a46,-35.3,,,-32.3,,,,,,"T21 base with E21 in each partition: setup -35.3 ps SS func, met elsewhere; hold +6.1 (SS func) -32.3 (FF func; across partition pins -32.3) -7.8 (TT func) -54.9 (SS shift) -40.2 (FF shift) -45.4 (TT shift) ps"
 M13,both,measure,5e86a46,,,,,,,,5286.9,52.46,"make measure on E21 and T21 base: partition 52.46% of its core (limit 56%); channels 8.64 um; SLVT 25.40% partition 17.73% top; 6 passed"
 X21,jesi_rxb,scan sim,5e86a46,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=base on T21: 48 of 48 chains return the pattern; the planted break fails (45 of 48)"
+W21,both,power,f690826,,,,,,,,,,"RXB_TOP_VARIANT=base tests/power/run_power.sh --top on T21 before its ECO with four E21 partitions: idle 40.120 mW against 115.452 mW (34.8%; W11 36.8%); top clock 16.232 mW of the top's 29.444 mW idle; memories 8.373 mW; free-clock registers 3.210 mW"
