@@ -11,7 +11,7 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Routed top jesi_rxb (run T20): memory row above, four partitions below](runs/T20/jesi_rxb_routed.png)
+![Routed top jesi_rxb (run T21): memory row above, four partitions below](runs/T21/jesi_rxb_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 65e92cb (see
 below). The partition `rxb_port` is signed off: its full `signoff run` on
@@ -23,23 +23,20 @@ W16; 31.3% with the earlier tree, W10) stays open in `signoff/pending`,
 since the command does not judge it. The earlier partition P11/E19 passed
 in the same way (S21).
 
-The top `jesi_rxb` was last routed as T20 (41384f8: the clock balance
-leaves the partitions' clock pins out, and the bank-pair gates hang on
-their taps), on P11's views, to fill and GDS with no router violation
-(detailed route 3 h 01 min on 12 threads). Before any ECO, its sign-off
-run of the layout and timing checks (S23) passes 16 checks, routing, LVS,
-IR drop and port skew among them, and meets setup at every corner
-(+19.6 ps at SS); a second run (S23b) passes every gate-level run (24 of
-24) and the RTL comparison, and finds two M6 width markers in drc. It leaves hold misses of up to 11.6 ps in the functional
-mode and 141.0 ps in shift mode, 201 slew pins at SS, 16 unbuffered scan
-ports and 22 slow clock pins, which the ECO stage is for; T20 has had no
-ECO yet. Its trunk report (K17) meets the domain skew (88.0 ps against
-100; T19 had 238.6 ps) and the tap spread, misses column 2 by 3.1 ps, and
-leaves the window of 250 to 350 ps (DR-9) missed by nearly every sink.
-T19, the layout before the fix, had the whole sign-off run (S22): setup
--393.8 ps at SS and 2 router spacing violations, with drc, LVS, gate-level
-runs (24 of 24), mutants, bench and coverage passing. Each miss is a row in
-`signoff/pending`.
+The top `jesi_rxb` was last routed as T21 (the same flow as T20, on the
+clustered partition E21's views), to fill and GDS with no router violation
+(detailed route 1 h 07 min on 10 threads). Before its ECO, its sign-off
+run of the layout and timing checks (S25) passes 17 checks, clocks among
+them (port skew 36.3 ps, clock slew 47.9 ps at TT), with routing, LVS and
+IR drop (1.67%); it leaves setup -35.3 ps at SS on 11 endpoints, hold
+-26.0 ps at FF in func and -158.7 ps in shift, removal -51.3 ps, 127 slew
+pins at SS and 15 unbuffered scan ports, which the ECO stage is for. Its
+trunk report (K19) meets the tap spread, every region's skew (column 2
+now 69.0 ps) and the domain skew (87.0 ps), and leaves the window of 250
+to 350 ps (DR-9) missed by every sink (352.1 to 439.1 ps). The layout
+before it, T20 (on P11's views), had the same sign-off checks (S23) and
+drc, gate-level runs and the RTL comparison (S23b); T19 had the whole
+sign-off run (S22). Each miss is a row in `signoff/pending`.
 
 ## RTL freeze
 
@@ -60,22 +57,22 @@ setup at SS and hold at FF unless the row says otherwise.
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup +36.8 ps, hold +3.4 ps; sign-off's slack and electrical pass (S24 on P13/E21; S21 on P11/E19: +22.8 ps, +1.1 ps) | S24, S21 |
-| Setup, routed top, every mode and corner | 0 | T20 before its ECO: met at every corner, +19.6 ps at SS (S23). T19 before its ECO: -393.8 ps at SS on 1,604 endpoints (S22). T18 before its ECO: -112.0 ps (16 endpoints), flat -112.0 ps (F5). T16 before its ECO: -440.7 ps (2,335 endpoints). T13 after its ECO and Vt swap: -101.2 ps (12 endpoints) | S23, S22, S19, F5, S17, S14 |
-| Hold and removal, routed top | 0 | T20 before its ECO: -11.6 ps at SS (1 endpoint) and -8.5 ps at FF (32) in func; shift hold -141.0 ps (73 endpoints at SS, 138 at FF), removal -68.3 ps on 2 reset synchroniser pins, output hold -55.6 ps at FF on 16 scan outputs (S23). T19: -24.3 ps (func), -121.1 ps (shift) (S22). T18 before its ECO: -6.1 ps (func), shift removal -23.2 ps; flat -12.2 ps (FF func) and -36.7 ps (SS shift). T13 after its ECO and Vt swap: func met, shift -6.0 ps | S23, S22, S19, S14 |
-| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P9, P11). T20: no overflow (28 min 50 s), 0 violations after the 14th detailed-route iteration (3 h 01 min on 12 threads), and sign-off's routing passes (S23). T19: 2 spacing violations (M2, M4) left by the router, which sign-off's routing reports (S22). T18: 0 violations after the 17th iteration | T20, S23, S22, T18 |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T20 routed and extracted: top 337.1 to 425.1 ps (over 350), partitions 369.4 to 413.9 ps (met), rx_clk 202.0 to 219.3 ps (met) (K17). T19: top 340.2 to 433.4 ps, partitions 536.5 to 578.8 ps (K16). T18: top registers 385.9 to 476.7 ps; partition registers 540.2 to 588.5 ps (K15) | K17, K16, K15 (`make trunk-report`) |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T20 routed and extracted: columns 32.9 to 83.1 ps (column 2 over 80), pair gates up to 34.5 ps, partition gates 36.1 ps; domain 88.0 ps (met); taps 150.5 to 158.1 ps, spread 7.7 ps (met) (K17). T19: columns 30.5 to 83.9 ps; domain 238.6 ps; taps 4.7 ps (K16). T18: domain 202.6 ps (K15) | K17, K16, K15 |
-| Idle standard-cell power | 20% of full load | 23.1% on the routed partition with the clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 36.8% for the routed block on the earlier partition (W11), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W16, W10, W11, W17 to W20 |
-| Partition utilisation | 56% | 55.04% (5,546.6 um2 of cells in a 129.6 x 77.76 um core, E19) | M12 (`make measure`) |
-| Channels between partitions | at most 12 um | 8.64 um (met) | M12 (`make measure`) |
-| SLVT share of cells | 35% | 25.26% routed partition (E19), 17.65% on T20 (M12); 17.81% on T18 (M11) | M12, M11 (`make measure`) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition within its 1% (S6); T13 with the G5 grid: VSS 1.67%, VDD 1.98% (met, each partition at its own run's power); T12's grid: VSS 5.75%, VDD 3.13% after its ECO | S6, S13b, S10 |
+| Setup, routed top, every mode and corner | 0 | T21 before its ECO: -35.3 ps at SS on 11 endpoints (S25; flat -35.3 ps, F7). T20 before its ECO: met at every corner, +19.6 ps at SS (S23). T19 before its ECO: -393.8 ps at SS on 1,604 endpoints (S22). T13 after its ECO and Vt swap: -101.2 ps (12 endpoints) | S25, F7, S23, S22, S14 |
+| Hold and removal, routed top | 0 | T21 before its ECO: func -26.0 ps at FF (180 endpoints), shift hold -158.7 ps at SS (74), removal -51.3 ps on 2 reset synchroniser pins, scan output hold -88.4 ps at FF (S25); flat -32.3 ps (FF func) and -54.9 ps (SS shift) (F7). T20 before its ECO: -11.6 ps (func), -141.0 ps (shift) (S23). T13 after its ECO and Vt swap: func met, shift -6.0 ps | S25, F7, S23, S14 |
+| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P11, P13). T21: no overflow (17 min 53 s), 0 violations (1 h 07 min on 10 threads), sign-off's routing passes (S25). T20: no overflow, 0 violations after the 14th iteration (3 h 01 min on 12 threads) (S23). T19: 2 spacing violations left by the router (S22) | T21, S25, T20, S23, S22 |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T21 routed and extracted: top 357.2 to 439.1 ps (over 350), partitions 352.1 to 398.6 ps (met), rx_clk 167.3 to 197.1 ps (met) (K19). T20: top 337.1 to 425.1 ps, partitions 369.4 to 413.9 ps (K17). T19: partitions 536.5 to 578.8 ps (K16) | K19, K17, K16 (`make trunk-report`) |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T21 routed and extracted: columns 42.7 to 69.0 ps, pair gates up to 40.0 ps, partition gates 41.6 ps (all met); domain 87.0 ps (met); taps 159.4 to 162.9 ps, spread 3.5 ps (met) (K19). T20: column 2 83.1 ps (over 80), domain 88.0 ps (K17). T19: domain 238.6 ps (K16) | K19, K17, K16 |
+| Idle standard-cell power | 20% of full load | 23.1% on the routed partition with the clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 34.8% for the block (W21, T21 with E21 partitions; 36.8% in W11), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W16, W21, W10, W11, W17 to W20 |
+| Partition utilisation | 56% | 52.46% (5,286.9 um2 of cells in a 129.6 x 77.76 um core, E21); E19 55.04% (M12) | M13 (`make measure`) |
+| Channels between partitions | at most 12 um | 8.64 um (met) | M13 (`make measure`) |
+| SLVT share of cells | 35% | 25.40% routed partition (E21), 17.73% on T21 before its ECO (M13); 25.26% and 17.65% on E19 and T20 (M12) | M13, M12 (`make measure`) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | T21 before its ECO: 1.67% (S25, met); partition within its 1% (S6, S24); T13 with the G5 grid: VSS 1.67%, VDD 1.98% | S25, S13b, S24 |
 | Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis); 49,726 routed T18 (M11) | S6, S13, M10 |
 | Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
 | Gate-level simulation, routed top | every bench run | Top on T20: passes 24 of 24, synthesised and routed (S23b); on T19 the same (S22, GS3). partition with the test-mode hold-off rounds: passes on P11/E19 (S20, S21); on P9/E17, built with the old tie, `resync` failed (S18, GS2). Top on T19 (scan_en tie): passes 24 of 24, synthesised and routed, `resync` among them (GS3). Top on T18 (old tie): `resync` fails (S19). Top, earlier benches: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS3, GS1, S13, S17 |
 | RTL comparison, top | every register, output and macro input | T16: passes 7 of 7 (8 of 36,343 points on random cycles). T13: passes every item (713 of 713 outputs, 11,200 of 11,208 registers proved, the rest on random cycles); T12 and its ECOs: 2,069 registers differ | S17, S13, GS1 |
-| Scan shift through every chain | every chain | partition 8 of 8 (E19) and top 48 of 48 on T20's routed netlist (X19); partition 8 of 8 on E19 (X18); top 48 of 48 on T12, E9, T16 and T18; a planted break is caught at each level | X19, X18, X16, X13 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 on E21 (X20) and top 48 of 48 on T21 before its ECO (X21); on E19 and T20 the same (X19); a planted break is caught at each level | X20, X21, X19 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -111,33 +108,37 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top's ECO on T20. T20 meets setup before any ECO, but its sign-off
-  (S23) leaves hold misses (func -11.6 ps, shift -141.0 ps, removal
-  -68.3 ps, scan output hold -55.6 ps), 201 slew pins at SS, 16 unbuffered
-  scan ports and 22 clock pins over the clock slew limit at TT. The ECO
-  stage (`make eco-top`) is written for these; on T19 (E20) and T18 (E18)
-  its detailed route did not finish within a session, and T20's own
-  detailed route took 3 h 01 min, most of it in one-thread iterations
-  over the guides.
-- T20's sign-off ran in two parts, the layout and timing checks (S23)
-  and drc, gate-level runs and the RTL comparison (S23b); the RTL-level
-  checks (bench, coverage, mutants) passed at this RTL in S22 and S22a.
-  drc is open on two M6.W.3 markers at (436.02, 84.69) and (436.27,
-  84.69) um, not yet traced to their wires.
-- The core_clk window of 250 to 350 ps (DR-9): 25,212 of T20's 25,528
-  sinks arrive later (337.1 to 425.1 ps, K17). The trunk takes about
-  155 ps to the taps and the column trees and the partition's own tree
-  190 to 270 ps more. Column 2 spreads 83.1 ps against 80.
+- The top's ECO on T21 (E22) is running as this is written; T21 before
+  it (S25) misses setup by 35.3 ps on 11 endpoints and hold in both modes
+  (func -26.0 ps, shift -158.7 ps, removal -51.3 ps, scan output hold
+  -88.4 ps), with 127 slew pins at SS and 15 unbuffered scan ports. On
+  T19 (E20) and T18 (E18) the ECO's detailed route did not finish within
+  a session.
+- T21's tree stage needed 4,627 hold buffers (T20: 1,141), nearly all on
+  the partitions' `pcs_data` pins: the partition's view asks for 60 to
+  86 ps of hold after its `rx_clk` pin there, and at the top no register
+  is on `rx_clk0` to `rx_clk3`, so the PCS inputs count from the clock
+  port's edge while the partition counts them from its registers. The two
+  levels' budgets for those inputs do not match (runs/README.rst, T21).
+- T20's drc (S23b) was open on two M6.W.3 markers at (436.02, 84.69) and
+  (436.27, 84.69) um, never traced to their wires; T20 is gone with the
+  earlier machine.
+- The core_clk window of 250 to 350 ps (DR-9): every one of T21's 25,528
+  sinks arrives later (352.1 to 439.1 ps, K19). The trunk takes about
+  160 ps to the taps and the column trees and the partition's own tree
+  190 to 280 ps more; the plan holds the partition's own tree to about
+  150 ps, and E21's takes about 190 to 240 ps.
 - Idle power is 23.1% of full load in the partition built with the
-  clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 36.8%
-  for the routed block on the earlier partition (W11), against 20%. Tree
+  clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 34.8%
+  for the block (W21, T21 with E21 partitions), against 20%. Tree
   trials (W12 to W20) find no tree setting that meets 20% within the skew
   targets: the rest is the free-running registers and the tree above the
   partition's clock gates. The top's free-running allocator, queue and
   occupancy registers and its link RAMs' clocks are the block's other
   items (doc/power.rst).
-- Flat timing of T20 with E19 (F6) meets setup at every corner and misses
-  hold by up to 15.4 ps in func (FF) and 70.2 ps in shift (SS).
+- Flat timing of T21 before its ECO with E21 (F7) misses setup by 35.3 ps
+  at SS and hold by up to 32.3 ps in func (FF, across the partition pins)
+  and 54.9 ps in shift (SS).
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
   flush) and 98, and in the partition 26, survive the sign-off's draw, and
   the bars pass (S22, B4). The testbench document gives the reason each
