@@ -127,7 +127,8 @@ The rows of `signoff/pending` give the figures. In short:
   sinks arrives later (352.1 to 439.1 ps, K19). The trunk takes about
   160 ps to the taps and the column trees and the partition's own tree
   190 to 280 ps more; the plan holds the partition's own tree to about
-  150 ps, and E21's takes about 190 to 240 ps.
+  150 ps, and the clustered tree takes about 190 to 240 ps (tree trial
+  W14, placement estimates).
 - Idle power is 23.1% of full load in the partition built with the
   clustered tree (W16 on E21; 31.3% with the earlier tree, W10) and 34.8%
   for the block (W21, T21 with E21 partitions), against 20%. Tree
