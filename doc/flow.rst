@@ -362,6 +362,20 @@ against P11's 1,149), routed globally with no overflow and in detail to no
 violation in 37 min; its ECO E21 passes the full sign-off (S24) and idles
 at 23.1% of full load (W16; E19 31.3%).
 
+The PCS inputs pay the partition's insertion delay at the top. The
+partition's SDC counts ``pcs_*`` from the mean arrival of its own
+registers, so its view asks for 60 to 86 ps of hold after its ``rx_clk``
+pin on ``pcs_data`` (E21's routed and early views). At the top no register
+is on ``rx_clk0`` to ``rx_clk3``, and the sign-off's ``at_mean_arrival``
+leaves the partitions' registers out, so the top's ``pcs<p>_*`` inputs
+count from the clock port's edge, and its hold repair delays every
+``pcs_data`` pin: T21's tree stage inserted 4,627 hold buffers for 3,597
+endpoints (T20: 1,141). In flat timing the same inputs count from the
+partitions' registers and need no delay. The sign-off does not judge
+whether the levels' budgets match; making them match (the partition's
+``pcs_*`` budget against its pin, or the delay placed inside the
+partition) is open.
+
 Before repair, ``scan_restitch.tcl`` orders each scan chain again by clock
 leaf. It reads the placement's order from ``scan_chains_place.tcl``, which
 ``scan_stitch.tcl`` writes beside ``scan_chains.tcl``, and writes its own
