@@ -370,8 +370,9 @@ is on ``rx_clk0`` to ``rx_clk3``, and the sign-off's ``at_mean_arrival``
 leaves the partitions' registers out, so the top's ``pcs<p>_*`` inputs
 count from the clock port's edge, and its hold repair delays every
 ``pcs_data`` pin: T21's tree stage inserted 4,627 hold buffers for 3,597
-endpoints (T20: 1,141). In flat timing the same inputs count from the
-partitions' registers and need no delay. The sign-off does not judge
+endpoints (T20: 1,141). In flat timing the partitions' registers are
+leaf cells of the netlist, so the top's SDC counts the same inputs from
+them. The sign-off does not judge
 whether the levels' budgets match; making them match (the partition's
 ``pcs_*`` budget against its pin, or the delay placed inside the
 partition) is open.
