@@ -183,3 +183,4 @@ F7,both,flat timing,5e86a46,-35.3,,,-32.3,,,,,,"T21 base with E21 in each partit
 M13,both,measure,5e86a46,,,,,,,,5286.9,52.46,"make measure on E21 and T21 base: partition 52.46% of its core (limit 56%); channels 8.64 um; SLVT 25.40% partition 17.73% top; 6 passed"
 X21,jesi_rxb,scan sim,5e86a46,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=base on T21: 48 of 48 chains return the pattern; the planted break fails (45 of 48)"
 W21,both,power,f690826,,,,,,,,,,"RXB_TOP_VARIANT=base tests/power/run_power.sh --top on T21 before its ECO with four E21 partitions: idle 40.120 mW against 115.452 mW (34.8%; W11 36.8%); top clock 16.232 mW of the top's 29.444 mW idle; memories 8.373 mW; free-clock registers 3.210 mW"
+C26,both,landing checks,7a72d0d,,,,,,,,,,make ci through .ci/run on a clean clone with an empty home at low priority beside E22's detailed route (03:46 to 04:08): 11 passed 0 failed
