@@ -163,6 +163,25 @@ eco2-top: $(TOP_ECO2_RESULTS)/6_final.odb
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
 	$(call eco_recipe,$(TOP_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),eco2)
 
+# Nets that the ECO's route leaves open, routed again on its filled
+# database (flow/scripts/eco_open.tcl) as the variant 'fix', then its final
+# report and GDS. E22 left core_clk_tap3 open with no router violation
+# (S26a); sign-off with -D variant=fix.
+TOP_FIX_RESULTS   = build/jesi_rxb/results/asap7/jesi_rxb/fix
+RXB_ECO_OPEN_NETS ?= core_clk_tap3
+
+eco-open-top: $(TOP_FIX_RESULTS)/6_final.odb
+
+$(TOP_FIX_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco_open.tcl flow/scripts/eco_util.tcl
+	for attempt in 1 2 3; do \
+	  named=$$(cat $(TOP_FIX_RESULTS)/6_eco_open_free.txt 2>/dev/null | wc -l); \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_open.tcl RUN_LOG_NAME_STEM=6_eco_open_$$attempt FLOW_VARIANT=fix \
+	    ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS)) RXB_ECO_OPEN_NETS="$(RXB_ECO_OPEN_NETS)" && break; \
+	  [ $$attempt -lt 3 ] && [ $$(cat $(TOP_FIX_RESULTS)/6_eco_open_free.txt 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	done
+	$(TOP_FLOW) FLOW_VARIANT=fix do-6_report do-gds
+	cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
+
 # Threshold-voltage swap on the top's routed and extracted ECO result,
 # with no change to wires (flow/scripts/eco_vt.tcl), then its final report
 # and GDS
@@ -178,7 +197,7 @@ $(TOP_VT_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco_v
 
 # Both levels to GDS. The partition's route, ECO and views run beside the
 # top's flow on the early views.
-.PHONY: gds eco-port eco-top eco2-top vt-top
+.PHONY: gds eco-port eco-top eco2-top eco-open-top vt-top
 gds:
 	$(MAKE) abstract-port-early
 	$(MAKE) -j2 port-views route-top

@@ -184,3 +184,7 @@ M13,both,measure,5e86a46,,,,,,,,5286.9,52.46,"make measure on E21 and T21 base: 
 X21,jesi_rxb,scan sim,5e86a46,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=base on T21: 48 of 48 chains return the pattern; the planted break fails (45 of 48)"
 W21,both,power,f690826,,,,,,,,,,"RXB_TOP_VARIANT=base tests/power/run_power.sh --top on T21 before its ECO with four E21 partitions: idle 40.120 mW against 115.452 mW (34.8%; W11 36.8%); top clock 16.232 mW of the top's 29.444 mW idle; memories 8.373 mW; free-clock registers 3.210 mW"
 C26,both,landing checks,7a72d0d,,,,,,,,,,make ci through .ci/run on a clean clone with an empty home at low priority beside E22's detailed route (03:46 to 04:08): 11 passed 0 failed
+E22,jesi_rxb,eco,f690826,0.3,,,6.0,,0,,,,"make eco-top TOP_CORES=10 on T21 (03:23 to 05:09): shift session 262 hold buffers from -158.7 ps and 2 reset release buffers; func session 41 scan port buffers, 59 slew buffers, 28 hold buffers, +0.7/+10.0 ps on the extraction; every signal net routed globally again (no overflow), then -34.5/-42.0 ps repaired to +0.3/+6.0 ps with 49 buffers and 273 hold buffers; ECO route attempt 1 to 0 violations (about 80 min); core_clk_tap3 left open with no router violation"
+S26a,jesi_rxb,signoff,f690826,-11.3,,,-14.7,,,,8111.1,,"signoff --only layout and timing checks -D variant=eco -j 6 on E22: FAIL 15 passed; routing and lvs fail on core_clk_tap3 open at g_pair[6].u_gate/u_icg/CLK (with 3 M6 spacing and 2 M6 min-area markers on it), parasitics on the same net; setup -11.3 ps SS (2); hold -2.4 ps FF func (4), shift -7.4 ps (5), scan output hold -14.7 ps (12); 11 slew pins SS (worst 356.2 ps), 2 at TT and FF; clocks pass; power 160.8 mW"
+X22,jesi_rxb,scan sim,f690826,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=eco on E22: 48 of 48 chains return the pattern; the planted break fails (45 of 48)"
+M14,both,measure,f690826,,,,,,,,8111.1,36.73,"make measure on E21 and E22: partition 52.46%; channels 8.64 um; SLVT 25.40% partition 17.17% top; 6 passed"

@@ -25,18 +25,21 @@ in the same way (S21).
 
 The top `jesi_rxb` was last routed as T21 (the same flow as T20, on the
 clustered partition E21's views), to fill and GDS with no router violation
-(detailed route 1 h 07 min on 10 threads). Before its ECO, its sign-off
-run of the layout and timing checks (S25) passes 17 checks, clocks among
-them (port skew 36.3 ps, clock slew 47.9 ps at TT), with routing, LVS and
-IR drop (1.67%); it leaves setup -35.3 ps at SS on 11 endpoints, hold
--26.0 ps at FF in func and -158.7 ps in shift, removal -51.3 ps, 127 slew
-pins at SS and 15 unbuffered scan ports, which the ECO stage is for. Its
-trunk report (K19) meets the tap spread, every region's skew (column 2
-now 69.0 ps) and the domain skew (87.0 ps), and leaves the window of 250
-to 350 ps (DR-9) missed by every sink (352.1 to 439.1 ps). The layout
-before it, T20 (on P11's views), had the same sign-off checks (S23) and
-drc, gate-level runs and the RTL comparison (S23b); T19 had the whole
-sign-off run (S22). Each miss is a row in `signoff/pending`.
+(detailed route 1 h 07 min on 10 threads), and its ECO E22 was routed to
+no router violation as well. Before the ECO, the sign-off run of the
+layout and timing checks (S25) passes 17 checks, clocks among them (port
+skew 36.3 ps, clock slew 47.9 ps at TT). After it (S26a), setup misses by
+11.3 ps on 2 endpoints, hold by 2.4 ps in func (4 endpoints) and 7.4 ps
+in shift, scan output hold by 14.7 ps, with 11 slew pins at SS; but E22's
+route left the trunk's tap net `core_clk_tap3` open at one bank-pair
+gate, so routing, LVS and parasitics fail. A scripted repair stage for
+such nets (`make eco-open-top`, variant `fix`) is written; see Open items
+for where it stands. The RTL-level and gate-level checks on E22 (S26b):
+design, bench (20 of 20), coverage and gatesim (24 of 24) pass. The trunk
+report on T21 (K19) meets the tap spread, every region's skew and the
+domain skew (87.0 ps), and leaves the window of 250 to 350 ps (DR-9)
+missed by every sink (352.1 to 439.1 ps). Each miss is a row in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -57,8 +60,8 @@ setup at SS and hold at FF unless the row says otherwise.
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup +36.8 ps, hold +3.4 ps; sign-off's slack and electrical pass (S24 on P13/E21; S21 on P11/E19: +22.8 ps, +1.1 ps) | S24, S21 |
-| Setup, routed top, every mode and corner | 0 | T21 before its ECO: -35.3 ps at SS on 11 endpoints (S25; flat -35.3 ps, F7). T20 before its ECO: met at every corner, +19.6 ps at SS (S23). T19 before its ECO: -393.8 ps at SS on 1,604 endpoints (S22). T13 after its ECO and Vt swap: -101.2 ps (12 endpoints) | S25, F7, S23, S22, S14 |
-| Hold and removal, routed top | 0 | T21 before its ECO: func -26.0 ps at FF (180 endpoints), shift hold -158.7 ps at SS (74), removal -51.3 ps on 2 reset synchroniser pins, scan output hold -88.4 ps at FF (S25); flat -32.3 ps (FF func) and -54.9 ps (SS shift) (F7). T20 before its ECO: -11.6 ps (func), -141.0 ps (shift) (S23). T13 after its ECO and Vt swap: func met, shift -6.0 ps | S25, F7, S23, S14 |
+| Setup, routed top, every mode and corner | 0 | E22, T21 after its ECO: -11.3 ps at SS on 2 endpoints (S26a). T21 before its ECO: -35.3 ps at SS on 11 endpoints (S25; flat -35.3 ps, F7). T20 before its ECO: met at every corner, +19.6 ps at SS (S23). T19 before its ECO: -393.8 ps at SS on 1,604 endpoints (S22). T13 after its ECO and Vt swap: -101.2 ps (12 endpoints) | S26a, S25, F7, S23, S22, S14 |
+| Hold and removal, routed top | 0 | E22 after the ECO: func -2.4 ps at FF (4 endpoints), shift -7.4 ps (5), scan output hold -14.7 ps (12), removal met (S26a). T21 before its ECO: func -26.0 ps at FF (180 endpoints), shift hold -158.7 ps at SS (74), removal -51.3 ps on 2 reset synchroniser pins, scan output hold -88.4 ps at FF (S25); flat -32.3 ps (FF func) and -54.9 ps (SS shift) (F7). T20 before its ECO: -11.6 ps (func), -141.0 ps (shift) (S23). T13 after its ECO and Vt swap: func met, shift -6.0 ps | S26a, S25, F7, S23, S14 |
 | Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P11, P13). T21: no overflow (17 min 53 s), 0 violations (1 h 07 min on 10 threads), sign-off's routing passes (S25). T20: no overflow, 0 violations after the 14th iteration (3 h 01 min on 12 threads) (S23). T19: 2 spacing violations left by the router (S22) | T21, S25, T20, S23, S22 |
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T21 routed and extracted: top 357.2 to 439.1 ps (over 350), partitions 352.1 to 398.6 ps (met), rx_clk 167.3 to 197.1 ps (met) (K19). T20: top 337.1 to 425.1 ps, partitions 369.4 to 413.9 ps (K17). T19: partitions 536.5 to 578.8 ps (K16) | K19, K17, K16 (`make trunk-report`) |
 | Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T21 routed and extracted: columns 42.7 to 69.0 ps, pair gates up to 40.0 ps, partition gates 41.6 ps (all met); domain 87.0 ps (met); taps 159.4 to 162.9 ps, spread 3.5 ps (met) (K19). T20: column 2 83.1 ps (over 80), domain 88.0 ps (K17). T19: domain 238.6 ps (K16) | K19, K17, K16 |
@@ -86,6 +89,7 @@ The test command is `make ci`.
 | `make final-port`, `make eco-port`, `make abstract-port` | The partition to GDS, its timing ECO, and its LEF, Liberty (one session a corner) and GDS for the top |
 | `make abstract-port-early` | The partition's views from its tree stage, for the top's flow |
 | `make cts-top`, `make route-top`, `make final-top`, `make eco-top`, `make eco2-top` | The top's clock trees and route on the early views, its fill, final report and GDS on the routed views, its timing ECO, and a second ECO round on the first one's routed result (variant `eco2`; sign-off with `-D variant=eco2`) |
+| `make eco-open-top` | Routes again the nets named in `RXB_ECO_OPEN_NETS` on the top ECO's filled database, as the variant `fix` (sign-off with `-D variant=fix`) |
 | `make flat-timing`, `make trunk-report` | Flat timing across the hierarchy in sta, and the core_clk trunk against its targets, on the routed levels |
 | `make measure`, `make latency` | Utilisation, channels and SLVT share of the final databases; ACK and XOFF latencies from a bench run |
 | `make coverage` | Line and branch coverage of the bench at both levels |
@@ -108,12 +112,13 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- The top's ECO on T21 (E22) is running as this is written; T21 before
-  it (S25) misses setup by 35.3 ps on 11 endpoints and hold in both modes
-  (func -26.0 ps, shift -158.7 ps, removal -51.3 ps, scan output hold
-  -88.4 ps), with 127 slew pins at SS and 15 unbuffered scan ports. On
-  T19 (E20) and T18 (E18) the ECO's detailed route did not finish within
-  a session.
+- The top's ECO E22 left `core_clk_tap3` open (S26a). `make eco-open-top`
+  routes the named nets again on E22's filled database (variant `fix`);
+  its first run stopped on a pin without access point (DRT-1231) on an
+  untouched scan-enable net, and the stage now frees such nets and tries
+  again. After the ECO, setup misses by 11.3 ps, hold by 2.4 ps (func) and
+  7.4 ps (shift), scan output hold by 14.7 ps, and 11 pins miss the slew
+  limit at SS (S26a).
 - T21's tree stage needed 4,627 hold buffers (T20: 1,141), nearly all on
   the partitions' `pcs_data` pins: the partition's view asks for 60 to
   86 ps of hold after its `rx_clk` pin there, and at the top no register
