@@ -188,3 +188,4 @@ E22,jesi_rxb,eco,f690826,0.3,,,6.0,,0,,,,"make eco-top TOP_CORES=10 on T21 (03:2
 S26a,jesi_rxb,signoff,f690826,-11.3,,,-14.7,,,,8111.1,,"signoff --only layout and timing checks -D variant=eco -j 6 on E22: FAIL 15 passed; routing and lvs fail on core_clk_tap3 open at g_pair[6].u_gate/u_icg/CLK (with 3 M6 spacing and 2 M6 min-area markers on it), parasitics on the same net; setup -11.3 ps SS (2); hold -2.4 ps FF func (4), shift -7.4 ps (5), scan output hold -14.7 ps (12); 11 slew pins SS (worst 356.2 ps), 2 at TT and FF; clocks pass; power 160.8 mW"
 X22,jesi_rxb,scan sim,f690826,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=eco on E22: 48 of 48 chains return the pattern; the planted break fails (45 of 48)"
 M14,both,measure,f690826,,,,,,,,8111.1,36.73,"make measure on E21 and E22: partition 52.46%; channels 8.64 um; SLVT 25.40% partition 17.17% top; 6 passed"
+S26b,jesi_rxb,signoff,e0c6d03,,,,,,0,,,,"signoff --only drc,gatesim,rtl,design,bench,coverage,mutants -D variant=eco -j 5 on E22 (05:10 to 06:00): design, bench 20 of 20, coverage, gatesim 24 of 24, mutants 2 of 2 (survivors 90 and 98) and rtl 7 of 7 pass; drc finds nothing in 157 of 784 windows and fails only on the stale row jesi_rxb:drc (removed)"
