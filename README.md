@@ -35,7 +35,8 @@ route left the trunk's tap net `core_clk_tap3` open at one bank-pair
 gate, so routing, LVS and parasitics fail. A scripted repair stage for
 such nets (`make eco-open-top`, variant `fix`) is written; see Open items
 for where it stands. The RTL-level and gate-level checks on E22 (S26b):
-design, bench (20 of 20), coverage and gatesim (24 of 24) pass. The trunk
+design, bench (20 of 20), coverage, gatesim (24 of 24), mutants and the
+RTL comparison pass, and drc finds nothing in the windows that it runs. The trunk
 report on T21 (K19) meets the tap spread, every region's skew and the
 domain skew (87.0 ps), and leaves the window of 250 to 350 ps (DR-9)
 missed by every sink (352.1 to 439.1 ps). Each miss is a row in
@@ -125,9 +126,9 @@ The rows of `signoff/pending` give the figures. In short:
   is on `rx_clk0` to `rx_clk3`, so the PCS inputs count from the clock
   port's edge while the partition counts them from its registers. The two
   levels' budgets for those inputs do not match (runs/README.rst, T21).
-- T20's drc (S23b) was open on two M6.W.3 markers at (436.02, 84.69) and
-  (436.27, 84.69) um, never traced to their wires; T20 is gone with the
-  earlier machine.
+- E22's drc finds nothing in the 157 of 784 windows that it runs (S26b);
+  T20's two M6.W.3 markers (S23b) were never traced, and T20 is gone with
+  the earlier machine.
 - The core_clk window of 250 to 350 ps (DR-9): every one of T21's 25,528
   sinks arrives later (352.1 to 439.1 ps, K19). The trunk takes about
   160 ps to the taps and the column trees and the partition's own tree
