@@ -157,8 +157,13 @@ The rows of `signoff/pending` give the figures. In short:
 - `make signoff` ran as one command from an empty build folder at 1d594ca
   (P8, T16) and stopped with an error at the top's ECO (E16). Since then
   the same steps have run as separate make targets and ORFS steps, as
-  runs/README.rst records for each run; T20's detailed route and final
-  stage ran as ORFS steps in a build folder of its own.
+  runs/README.rst records for each run. T21's detailed route ran as ORFS
+  steps from its global-route database on 10 threads (its global route
+  had started on 5), and E22 was not given the Vt swap (`make vt-top`),
+  so its sign-off runs name `-D variant=eco`.
+- Flat timing and the trunk report of E22 were not taken: the flat run was
+  stopped to free memory for the repair stage, and the trunk report on E22
+  read the open tap net only partly extracted (K20, not used).
 
 ## Documents
 
