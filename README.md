@@ -71,7 +71,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | Channels between partitions | at most 12 um | 8.64 um (met) | M13 (`make measure`) |
 | SLVT share of cells | 35% | 25.40% routed partition (E21), 17.73% on T21 before its ECO (M13); 25.26% and 17.65% on E19 and T20 (M12) | M13, M12 (`make measure`) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | T21 before its ECO: 1.67% (S25, met); partition within its 1% (S6, S24); T13 with the G5 grid: VSS 1.67%, VDD 1.98% | S25, S13b, S24 |
-| Cells | plan 24,000 and 19,000 | 32,235 routed partition; 49,448 routed top T13 and 52,337 T16 (39,378 after synthesis); 49,726 routed T18 (M11) | S6, S13, M10 |
+| Cells | plan 24,000 and 19,000 | 31,895 routed partition (E21, M13; 32,235 on E6); top 47,554 standard cells on T21 before its ECO (M13), 39,378 after synthesis | M13, S6 |
 | Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20, partition 29/30 and 20/20, with the mirrored-port checks and the hold-off rounds of the bench | B4 (`signoff run --only lock,design,bench,mutants` at 9536104), B3, S17 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
 | Gate-level simulation, routed top | every bench run | Top on T20: passes 24 of 24, synthesised and routed (S23b); on T19 the same (S22, GS3). partition with the test-mode hold-off rounds: passes on P11/E19 (S20, S21); on P9/E17, built with the old tie, `resync` failed (S18, GS2). Top on T19 (scan_en tie): passes 24 of 24, synthesised and routed, `resync` among them (GS3). Top on T18 (old tie): `resync` fails (S19). Top, earlier benches: passes on the synthesised and routed netlists of T12, T13 and T16, three random starts and all ones (24 of 24 each; T16 with the mirrored-port bench) | GS3, GS1, S13, S17 |
