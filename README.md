@@ -115,9 +115,11 @@ The rows of `signoff/pending` give the figures. In short:
 
 - The top's ECO E22 left `core_clk_tap3` open (S26a). `make eco-open-top`
   routes the named nets again on E22's filled database (variant `fix`);
-  its first run stopped on a pin without access point (DRT-1231) on an
+  its runs stopped twice on a pin without access point (DRT-1231) on an
   untouched scan-enable net, and the stage now frees such nets and tries
-  again. After the ECO, setup misses by 11.3 ps, hold by 2.4 ps (func) and
+  again; the third attempt was down from 866 to 717 router violations
+  after two iterations (about 15 minutes each) when it was stopped for the
+  landing time (E23), so E22 stays the top's latest layout. After the ECO, setup misses by 11.3 ps, hold by 2.4 ps (func) and
   7.4 ps (shift), scan output hold by 14.7 ps, and 11 pins miss the slew
   limit at SS (S26a).
 - T21's tree stage needed 4,627 hold buffers (T20: 1,141), nearly all on
