@@ -190,3 +190,4 @@ X22,jesi_rxb,scan sim,f690826,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with 
 M14,both,measure,f690826,,,,,,,,8111.1,36.73,"make measure on E21 and E22: partition 52.46%; channels 8.64 um; SLVT 25.40% partition 17.17% top; 6 passed"
 S26b,jesi_rxb,signoff,e0c6d03,,,,,,0,,,,"signoff --only drc,gatesim,rtl,design,bench,coverage,mutants -D variant=eco -j 5 on E22 (05:10 to 06:00): design, bench 20 of 20, coverage, gatesim 24 of 24, mutants 2 of 2 (survivors 90 and 98) and rtl 7 of 7 pass; drc finds nothing in 157 of 784 windows and fails only on the stale row jesi_rxb:drc (removed)"
 E23,jesi_rxb,eco repair,e0c6d03,,,,,,,,,,"make eco-open-top TOP_CORES=10 on E22 (RXB_ECO_OPEN_NETS=core_clk_tap3): run 1 (05:20 to 05:37) stopped on DRT-1231 at g_reader[3].u_reader/fifo[7][65] SE; attempt 1 of the next run on pin_end_seq[33] SE; attempt 2 (05:52) passed pin access with 866 violations after iteration 0 and 717 after the first, and was stopped at 06:19 in its second iteration for the landing time; no result"
+C27,both,landing checks,0d0a8a1,,,,,,,,,,make ci through .ci/run on a clean clone with an empty home (06:19 to 06:41): 11 passed 0 failed
