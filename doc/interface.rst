@@ -201,6 +201,8 @@ FCS. A legal frame has 64 <= L <= 9,216. The FCS is CRC-32 (IEEE 802.3) and is
 checked and then dropped, so a frame stores L - 4 bytes in ceil((L - 4) / 64)
 cells and reaches the fabric in ceil((L - 4) / 16) beats. Bytes after the
 9,216th are not stored, but the FCS is still checked over the whole frame. A
+frame over 9,220 bytes reaches the fabric as its first 576 beats, and its
+errored end is on the last of them or on one extra beat. A
 frame with L <= 4 stores one beat of one byte (content undefined) and counts as
 a CRC error.
 
@@ -293,7 +295,8 @@ error or loss of lock inside a frame, a word that found the rx-to-core FIFO
 full, an rx reset, or a port stop that had to cut the frame. Illegal length
 means L < 64 or L > 9,216, with every other check good. The number of bytes and beats
 stored for an aborted frame is not defined: only its order, its priority and
-its errored end are. A failed sequence check while ``synced`` is clear drops
+its errored end are. A frame cut before its first data byte is ignored:
+nothing is stored or counted and no message is sent. A failed sequence check while ``synced`` is clear drops
 the frame with no message and leaves the port unsynced. ``E`` in the table is
 its value when the frame's end is handled, after any rewind that has already
 taken effect.
@@ -332,10 +335,12 @@ of a group ask in one cycle and only one cell is left below the limit, the
 lower-numbered port gets it and the other is refused. Frees of a cycle count
 for admission from the next cycle on.
 
-``tx<p>_xoff[i]`` rises when the cell count of port p and priority i reaches
-``XOFF_THRESHOLD`` and falls when it drops to ``XON_THRESHOLD`` or below. If
-both hold (``XON_THRESHOLD`` at or above ``XOFF_THRESHOLD``), XOFF wins. It
-rises within 6 core cycles of the allocation that reaches the threshold.
+XOFF of port p and priority i is set in each cycle in which the cell count of
+port p and priority i is at or above ``XOFF_THRESHOLD``, and cleared when it
+is at or below ``XON_THRESHOLD`` and below ``XOFF_THRESHOLD``, with the
+thresholds as they stand, so a threshold write acts at once and a threshold
+of 0 holds XOFF high. ``tx<p>_xoff[i]`` rises within 6 core cycles of the
+allocation that reaches the threshold.
 
 Pause
 -----
@@ -393,7 +398,8 @@ The ring carries packets of three 16-bit flits on consecutive cycles with
      - hop count
 
 A node forwards a response unchanged, and a command with a hop count above
-zero with the count decremented, two ``ring_clk`` cycles after it arrives.
+zero with the count decremented, two ``ring_clk`` cycles after it arrives: a
+flit on ``ring_in`` in cycle c leaves on ``ring_out`` in cycle c + 2.
 A command with a hop count of zero is for this node. The node holds it, makes
 the register access in ``core_clk``, and then sends it on with bit 14 set and,
 for a read, the data flit replaced by the register's value. A write's data
@@ -402,13 +408,17 @@ ring. A packet that reaches the node while it holds a command is dropped.
 
 A command that reaches the node while ``core_clk``'s domain is in reset, or
 that is held when that domain enters reset, is sent on with bits 14 and 13
-set and no access made.
+set and no access made. The node judges this when it has taken the command's
+last flit, through a two-flop synchroniser on ``ring_clk``, so a command whose
+last flit comes within 3 ``ring_clk`` cycles of e3 may be served or refused.
 
 Registers
 ---------
 
 Registers are 16 bits wide. Reads of unlisted addresses return zero, and
-writes to them are ignored. Writes to read-only registers are ignored.
+writes to them are ignored. Writes to read-only registers are ignored. Bits
+that the Fields column does not list read as zero, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +517,9 @@ opens the gate and restarts the port at the next start block, with ``synced``
 clear. The start begins the port's hold-off of 1,024 core cycles (see
 `Retry`_) a few cycles before ``PORT_STATUS`` shows the port up, so a data
 frame whose start block reaches ``pcs<p>_data`` 1,024 core cycles or more
-after the port shows up is past it. A change of the bit during a stop or start
-takes effect when that completes.
+after the port shows up is past it. A stop clears the port's pause timers. A
+change of the bit during a stop or start takes effect when that completes:
+the port then stops or starts if the bit no longer matches its state.
 
 Resets
 ------
@@ -521,16 +532,17 @@ Resets
    * - ``rx_rst_n<p>``
      - The rx side of port p and the FIFO are flushed. A frame open at the
        core side ends as an abort. PCS input is ignored until the reset ends
-       and the flush completes, which takes at most 16 ``rx_clk`` cycles and
+       and the flush completes, which takes at most 16 ``rx_clk`` cycles plus
        16 ``core_clk`` cycles after the domain leaves reset. Reception then
        starts at the next start block. The retry state is kept.
    * - ``core_rst_n``
      - The buffer, queues, counts, counters, registers and retry state return
        to reset, and every clock gate opens. The fabric ports drop ``valid``,
        so a frame being read ends without ``eop``. Each FIFO is flushed and
-       the frame in flight on each rx side is lost. Reception starts at the
-       next start block after the flush, and every data frame is dropped for
-       the hold-off of each port (below).
+       the frame in flight on each rx side is lost. The flush ends at most 16
+       ``rx_clk`` cycles plus 16 ``core_clk`` cycles after e3, as after an rx
+       reset. Reception starts at the next start block after the flush, and
+       every data frame is dropped for the hold-off of each port (below).
    * - ``ring_rst_n``
      - The ring node drops the command it holds. A register write already
        passed to ``core_clk`` either takes effect or not (the outcome is free).
@@ -538,6 +550,8 @@ Resets
 
 While a domain is in reset, every port behind it ignores its inputs and holds
 its outputs idle: ``valid`` and ``ack_valid`` low, ``xoff`` and ``pause`` low.
+Outputs go idle, and inputs are ignored, from the first rising edge of the
+domain's clock after its reset pin falls.
 
 First cycles after a core reset: the ``core_clk`` domain leaves reset at edge
 e3 (see `Clocks and resets`_). Every port then runs its hold-off of 1,024 core
