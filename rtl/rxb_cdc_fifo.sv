@@ -197,11 +197,15 @@ module rxb_cdc_fifo (
 
   assign write_bin_next = write_bin + 5'd1;
 
+  // The pointer moves only by one Gray step, or to zero while the rx side
+  // sees the core side's flush request, when the core side reads nothing.
+  // An rx reset holds it, so that the core side, which may still read until
+  // it sees flush_need, never sees a pointer that jumps.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n || wr_flush) begin
+    if (rx_rst_n && flush_req_rx) begin
       write_bin <= 5'd0;
       write_gray <= 5'd0;
-    end else if (write_word || write_marker) begin
+    end else if (rx_rst_n && (write_word || write_marker)) begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end

@@ -107,6 +107,8 @@ module rxb_reader #(
   logic [6:0] pending_bytes;
   logic       entry_wait;
   logic [3:0] reserved;
+  logic       out_valid;
+  logic       skid_valid;
 
   // Count the beats and words of the pending cell
   logic       pending_close;
@@ -139,10 +141,26 @@ module rxb_reader #(
     end
   end
 
+  // Choose a new frame only after a cycle in which the fabric could take a
+  // beat, or with no beat of an earlier frame left to move, so that a stall
+  // never makes the choice stale. At most 10 beats can be ahead of the pins
+  // (FIFO, skid and output registers), so with ready high the boundary
+  // follows the choice within 10 cycles.
+  logic ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= fab_ready;
+    end
+  end
+
   // Decide the slot: the data of the pending cell, and the next entry
   logic       room;
   logic       data_go;
   logic       boundary;
+  logic       drained;
   logic       link_go;
   logic [2:0] link_prio;
   logic [7:0] link_next;
@@ -152,7 +170,8 @@ module rxb_reader #(
     data_go = decide & pending & room;
     boundary = ~in_frame | (pending & pending_end);
     link_prio = boundary ? pick : frame_prio;
-    link_go = decide & (~pending | data_go) & (boundary ? |candidate : filled[frame_prio]);
+    drained = (reserved == 4'd0) & ~out_valid & ~skid_valid & ~data_go;
+    link_go = decide & (~pending | data_go) & (boundary ? (|candidate & (ready_seen | drained)) : filled[frame_prio]);
     link_next = boundary ? pick_row : heads[frame_prio*8 +: 8];
   end
 
@@ -320,7 +339,6 @@ module rxb_reader #(
   logic [DEPTH-1:0] read_select;
   logic [3:0]       fifo_count;
   logic             pop;
-  logic             skid_valid;
   logic [138:0]     fifo_head;
 
   assign pop = (fifo_count != 4'd0) & ~skid_valid;
@@ -361,7 +379,6 @@ module rxb_reader #(
   // Drive the fabric from an output register with a skid register behind
   // it. Only these two see the fabric's ready, and everything upstream works
   // from the registered skid state.
-  logic         out_valid;
   logic [138:0] out_beat;
   logic [138:0] skid_beat;
   logic         out_free;

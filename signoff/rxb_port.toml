@@ -60,8 +60,8 @@ name = "fakeram7_256x32"
 # Crossings between rx_clk and core_clk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_path.u_cdc_fifo.flush_ack", "u_rx_path.u_cdc_fifo.flush_req", "u_rx_path.u_cdc_fifo.read_gray", "u_rx_path.u_cdc_fifo.write_gray"]
-reason = "the FIFO's Gray pointers and its flush request and acknowledge pass two-flop synchronisers (rxb_sync)"
+from = ["u_rx_path.u_cdc_fifo.flush_ack", "u_rx_path.u_cdc_fifo.flush_need", "u_rx_path.u_cdc_fifo.flush_req", "u_rx_path.u_cdc_fifo.read_gray", "u_rx_path.u_cdc_fifo.write_gray"]
+reason = "the FIFO's Gray pointers and its flush levels (flush_req, flush_ack, and flush_need, which an rx reset raises) pass two-flop synchronisers (rxb_sync) and are used synchronously; the write pointer moves by one Gray step at a time, or to zero only while the rx side sees flush_req, when the core side reads nothing, so flush_need and write_gray may resolve a cycle apart"
 
 [[crossing]]
 scheme = "reset"
@@ -76,14 +76,9 @@ to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 reason = "core_rst_n is asserted asynchronously and released through rxb_reset_sync in core_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rx_path.u_cdc_fifo.flush_need"]
-reason = "a flush reaches the other domain as a reset, asserted asynchronously and released through rxb_sync"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_rx_path.u_cdc_fifo.entries"]
-reason = "a FIFO word is read only once the synchronised write pointer shows it written, and stays unchanged until the read pointer passes it"
+reason = "a FIFO word is read only once the synchronised write pointer shows it written since the last flush, and stays unchanged until the read pointer passes it; an rx reset holds the write pointer, so no unwritten word is shown"
 
 # Scan ports stand in the RTL with outputs tied low, and the chains are
 # stitched after placement
