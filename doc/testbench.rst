@@ -201,6 +201,11 @@ Runs
        frame may start while an older stored frame of a higher enabled
        priority waits, nor at a priority that was disabled. Readers are then
        frozen and ``GROUP_CELLS`` and ``QUEUE_CELLS`` compared with the model.
+       Then the boundary after a stall: with A (priority 5; 64, 100 and 132
+       bytes) held at its first beat for 700 cycles, ``pri_en[2]`` cleared at
+       cycle 100 must keep B (priority 2) from starting after A; and with A
+       (priority 7) held, C (priority 6) stored after B (priority 2) must
+       follow A before B.
      - Fabric read ports, Frame classes, DR-3
    * - ``errors``
      - Under traffic: FCS errors (once, and twice in a row), a gap, failed
@@ -665,6 +670,14 @@ Not covered
   the restart sweep, and one on all four ports passes. The unit test of
   ``rxb_port_ctrl`` (tests/unit/ctrl) checks the two cycles at the first and
   at a second start.
+* The two synchronisers of the receive FIFO resolve on the same edge in RTL
+  simulation, so the bench cannot see ``flush_need`` arrive after the write
+  pointer. The unit test ``tb_rx_flush`` (tests/unit/rx) forces that skew of
+  one core cycle and sends 200 rx resets at phases stepped across
+  ``core_clk``; no word that the pointer did not publish may be read.
+* A fabric stall that begins after the reader has chosen the next frame keeps
+  that choice, as the interface document allows. No test changes ``pri_en``
+  in the 11 cycles before a boundary.
 * The edge at which an rx domain leaves reset is hidden behind the FIFO flush
   that follows it. The rx reset sweep compares it between mirrored ports, so
   an early exit on every port at once passes.

@@ -891,6 +891,157 @@ module jesi_rxb_tb;
     drain("priority", 30000.0);
     check_cell_counts("drained");
     for (int i = 0; i < PRIOS; i++) check_counters(i % PORTS, i, 1);
+
+    boundary_choice();
+  endtask
+
+  // Choice at a frame boundary after a long fabric stall
+
+  task automatic wait_acked(rxb_frame frame, string name);
+    int waited;
+    waited = 0;
+    while (!frame.acked) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000) bench_fail($sformatf("frame %s (%s) was not acknowledged", name, frame.describe()));
+    end
+  endtask
+
+  task automatic wait_frame_out(rxb_frame frame, string name, int limit);
+    int waited;
+    waited = 0;
+    while (!frame.delivered) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("frame %s (%s) not delivered within %0d cycles", name, frame.describe(), limit));
+    end
+  endtask
+
+  // Hold the fabric at the first beat of A, a frame at priority first_prio
+  task automatic hold_first_beat(int q, int first_prio);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) bench_fail($sformatf("fab%0d_valid did not rise for frame A", q));
+    end while (!fab_valid[q]);
+    if (!fab_sop[q] || fab_prio[q] != 3'(first_prio))
+      bench_fail($sformatf("fab%0d offers sop %0d prio %0d, expected the first beat of A at priority %0d", q, fab_sop[q],
+                           fab_prio[q], first_prio));
+    if (fab_ready[q]) bench_fail($sformatf("fab%0d_ready high while A is held", q));
+  endtask
+
+  // A (priority 5) and B (priority 2) are stored with pri_en clear. The fabric
+  // then opens every priority, stalls at A's first beat and clears bit 2 long
+  // before it takes A. B must not start until bit 2 is set again.
+  task automatic boundary_pri_en(int q, int length);
+    rxb_frame first;
+    rxb_frame second;
+    int cycle;
+    int done_cycle;
+    say($sformatf("fab%0d: A of %0d bytes at priority 5, B at priority 2, pri_en[2] cleared in a stall", q, length));
+
+    // store A and B with the reader closed
+    pri_en_value[q] = 8'h00;
+    ready_percent[q] = 100;
+    first = add_frame(q, length, 5);
+    second = add_frame(q, 100, 2);
+    wait_acked(first, "A");
+    wait_acked(second, "B");
+    repeat (50) @(posedge core_clk);
+    if (fab_valid[q]) bench_fail($sformatf("fab%0d_valid high with pri_en 0x00", q));
+
+    // open every priority and stall at A's first beat
+    @(negedge core_clk);
+    pri_en_value[q] = 8'hFF;
+    ready_percent[q] = 0;
+    hold_first_beat(q, 5);
+
+    // clear bit 2 after 100 cycles, take beats 600 cycles later
+    done_cycle = -1;
+    cycle = 0;
+    while (done_cycle < 0 || cycle < done_cycle + 200) begin
+      @(negedge core_clk);
+      cycle++;
+      if (cycle == 100) pri_en_value[q] = 8'hFB;
+      if (cycle == 700) ready_percent[q] = 100;
+      if (cycle < 700 && !(fab_valid[q] && fab_sop[q]))
+        bench_fail($sformatf("fab%0d: A's first beat left the pins with ready low", q));
+      if (fab_valid[q] && fab_sop[q] && fab_prio[q] == 3'd2)
+        bench_fail($sformatf("fab%0d: B offered at priority 2 in cycle %0d, pri_en[2] low from cycle 100, ready high from 700",
+                             q, cycle));
+      if (done_cycle < 0 && first.delivered) begin
+        done_cycle = cycle;
+        say($sformatf("fab%0d: A delivered %0d cycles after ready rose", q, cycle - 700));
+      end
+      if (cycle > 1200) bench_fail($sformatf("fab%0d: A not delivered 500 cycles after ready rose", q));
+    end
+    if (second.delivered || board[q].in_frame)
+      bench_fail($sformatf("fab%0d: B started with pri_en[2] low", q));
+    say($sformatf("fab%0d: B held 200 cycles after A with pri_en[2] low", q));
+
+    // set bit 2 again and take B whole
+    pri_en_value[q] = 8'hFF;
+    wait_frame_out(second, "B", 300);
+    say($sformatf("fab%0d: B delivered once pri_en[2] was set", q));
+  endtask
+
+  // A (priority 7) is held at its first beat. B (priority 2) is stored, C
+  // (priority 6) 100 cycles later, and the fabric takes beats 300 cycles
+  // after that. C must leave before B.
+  task automatic boundary_late_frame(int q, int length);
+    rxb_frame first;
+    rxb_frame second;
+    rxb_frame third;
+    int cycle;
+    int next_prio;
+    say($sformatf("fab%0d: A of %0d bytes at priority 7 held, B at priority 2, then C at priority 6", q, length));
+
+    // stall, then store A
+    pri_en_value[q] = 8'hFF;
+    ready_percent[q] = 0;
+    repeat (4) @(posedge core_clk);
+    first = add_frame(q, length, 7);
+    wait_acked(first, "A");
+    hold_first_beat(q, 7);
+
+    // store B, and C 100 cycles later
+    second = add_frame(q, 100, 2);
+    wait_acked(second, "B");
+    repeat (100) @(posedge core_clk);
+    third = add_frame(q, 100, 6);
+    wait_acked(third, "C");
+    repeat (300) @(negedge core_clk);
+    if (!fab_valid[q] || !fab_sop[q] || fab_prio[q] != 3'd7)
+      bench_fail($sformatf("fab%0d: A's first beat not held on the pins", q));
+
+    // take beats and see which frame follows A
+    ready_percent[q] = 100;
+    next_prio = -1;
+    cycle = 0;
+    while (next_prio < 0) begin
+      @(negedge core_clk);
+      cycle++;
+      if (first.delivered && fab_valid[q] && fab_sop[q]) next_prio = fab_prio[q];
+      if (cycle > 500) bench_fail($sformatf("fab%0d: no frame followed A within 500 cycles", q));
+    end
+    if (next_prio != 6)
+      bench_fail($sformatf("fab%0d: priority %0d offered after A, %0d cycles after ready rose, with C stored at priority 6",
+                           q, next_prio, cycle));
+    say($sformatf("fab%0d: C followed A, %0d cycles after ready rose", q, cycle));
+    wait_frame_out(third, "C", 300);
+    wait_frame_out(second, "B", 300);
+  endtask
+
+  task automatic boundary_choice();
+    int lengths[3] = '{64, 100, 132};
+    say("frame choice after a long fabric stall");
+    foreach (lengths[n]) boundary_pri_en(n, lengths[n]);
+    boundary_late_frame(3, 64);
+    boundary_late_frame(0, 132);
+    drain("boundary choice", 10000.0);
   endtask
 
   function automatic void set_abort(rxb_frame frame, abort_kind_t kind, int block);

@@ -37,6 +37,10 @@ run_test tb_rx_path "$rtl/rxb_rx_path.sv" "$rtl/rxb_sync.sv" \
   "$rtl/rxb_reset_sync.sv" "$rtl/rxb_pcs_decode.sv" "$rtl/rxb_deframe.sv" \
   "$rtl/rxb_crc32.sv" "$rtl/rxb_cdc_fifo.sv"
 
+run_test tb_rx_flush "$rtl/rxb_rx_path.sv" "$rtl/rxb_sync.sv" \
+  "$rtl/rxb_reset_sync.sv" "$rtl/rxb_pcs_decode.sv" "$rtl/rxb_deframe.sv" \
+  "$rtl/rxb_crc32.sv" "$rtl/rxb_cdc_fifo.sv"
+
 echo "== tb_reset_x: building with Icarus"
 if iverilog -g2012 -o "$build/tb_reset_x.vvp" -s tb_reset_x \
     "$root/tests/unit/rx/tb_reset_x.sv" "$rtl/rxb_rx_path.sv" "$rtl/rxb_sync.sv" \
