@@ -211,7 +211,11 @@ Every flush request that crosses between ``rx_clk`` and ``core_clk`` passes
 through two flip-flops of the receiving clock for both assertion and release,
 and each side stays in flush until it sees the other side's acknowledgement.
 Both pointers then restart at zero together. This avoids a flush that reaches
-some flip-flops of a running domain a cycle before others.
+some flip-flops of a running domain a cycle before others. The write pointer
+moves by one Gray step at a time, and returns to zero only while the rx side
+sees the core side's flush request, when the core side reads nothing. An rx
+reset holds it, because the core side reads on until ``flush_need`` reaches
+it, and that synchroniser can resolve a cycle after the pointer's.
 
 Interfaces inside the top
 -------------------------
@@ -399,6 +403,10 @@ Top:
 * A reader reads the entry one slot ahead of the data, and starts a data read
   only when every beat in flight has a place in its 8-beat FIFO. Only the
   output and skid registers see ``fab<q>_ready``.
+* At a frame boundary the reader reads the next frame's first entry only in
+  a slot that follows a cycle with ``fab<q>_ready`` high, or when no beat is
+  left in flight, in the FIFO or in the output and skid registers. At most 10
+  beats are ahead of the pins then, which bounds how early the choice is.
 * A closing end gives one beat with ``eop`` and ``err``, 16 bytes and zero
   data.
 * A cell is freed the cycle after its last word returns to the reader, and
