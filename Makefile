@@ -122,13 +122,15 @@ final-top: | $(PORT_VIEWS)/rxb_port.lef
 # the global route (eco.tcl), then the detailed route and fill
 # (eco_route.tcl), which is repeated, up to six attempts, while it names
 # pins without access points (eco_util.tcl).
-ECO_RESULTS = build/rxb_port/results/asap7/rxb_port/eco
+ECO_RESULTS       = build/rxb_port/results/asap7/rxb_port/eco
+ECO_FIRST_RESULTS = build/rxb_port/results/asap7/rxb_port/eco1
 
 # $(1): the level's flow, $(2): the routed results it starts from,
-# $(3): the variant's results, $(4): the variant's name
+# $(3): the variant's results, $(4): the variant's name, $(5): settings of
+# the shift session alone
 define eco_recipe
 	$(1) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift FLOW_VARIANT=$(4) \
-	  ECO_SOURCE=$(abspath $(2))
+	  ECO_SOURCE=$(abspath $(2)) $(5)
 	$(1) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=$(4) \
 	  ECO_SOURCE=$(abspath $(2)) ECO_INPUT=$(abspath $(3))/6_eco_shift.odb
 	rm -f $(3)/6_eco_route_free.txt
@@ -141,10 +143,21 @@ define eco_recipe
 	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
 endef
 
+# The partition takes two rounds, the second (variant eco) on the first's
+# routed and extracted result (eco1), with its shift session timing the
+# clock gates' arcs as sign-off does (RXB_ECO_ICG_ARCS). After one round
+# (E24), shift-mode hold from the FIFO's write pointer into its
+# synchroniser missed by 7.0 ps at FF in sign-off (S27). The pointer's
+# registers sit behind a clock gate whose SE the shift mode holds at 1,
+# which passes no edge in the flow's timer, so the round's shift session
+# left them untimed.
 eco-port: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
-	$(call eco_recipe,$(PORT_FLOW),$(PORT_RESULTS),$(ECO_RESULTS),eco)
+$(ECO_FIRST_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
+	$(call eco_recipe,$(PORT_FLOW),$(PORT_RESULTS),$(ECO_FIRST_RESULTS),eco1)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_FIRST_RESULTS)/6_final.odb
+	$(call eco_recipe,$(PORT_FLOW),$(ECO_FIRST_RESULTS),$(ECO_RESULTS),eco,RXB_ECO_ICG_ARCS=1)
 
 TOP_RESULTS      = build/jesi_rxb/results/asap7/jesi_rxb/base
 TOP_ECO_RESULTS  = build/jesi_rxb/results/asap7/jesi_rxb/eco

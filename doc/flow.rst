@@ -621,6 +621,13 @@ where the deck allows no vertical wire whose width is an even multiple of
 the minimum (M7.W.3, four markers on T12's trunk jogs in D1). The flow's final report and
 stream-out follow (``do-6_report do-gds``).
 
+The partition's ECO takes two rounds: the first writes the ``eco1``
+variant, and the second runs the same sessions on its routed and extracted
+result as the ``eco`` variant, with ``RXB_ECO_ICG_ARCS`` set for its shift
+session (below). Since the receive FIFO's write pointer sits behind a clock
+gate, a single round left its shift-mode hold into the synchroniser
+untimed, and sign-off read -7.0 ps there (S27).
+
 For the partition, ``make gds``, ``make abstract-port`` and the sign-off
 configuration take the ``eco`` variant, whose route converged to no
 violation once the clock spacing rules were lifted for it (E4); for the
