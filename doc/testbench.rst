@@ -199,7 +199,10 @@ Runs
      - PCP-tagged and untagged frames with ``PORT_CONFIG`` defaults 3, 5, 0
        and 7, random ``fab<q>_ready`` (75%) and random ``fab<q>_pri_en``. No
        frame may start while an older stored frame of a higher enabled
-       priority waits, nor at a priority that was disabled. Readers are then
+       priority waits, nor at a priority that was disabled. Both rules
+       count from the earlier of 16 cycles before the offer and the cycle
+       before the 11th-last cycle with ``ready`` high up to the previous
+       frame's last beat, since the reader may choose that early. Readers are then
        frozen and ``GROUP_CELLS`` and ``QUEUE_CELLS`` compared with the model.
        Then the boundary after a stall: with A (priority 5; 64, 100 and 132
        bytes) held at its first beat for 700 cycles, ``pri_en[2]`` cleared at

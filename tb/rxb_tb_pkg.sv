@@ -735,6 +735,9 @@ package rxb_tb_pkg;
     bit [2:0] last_flags;
     realtime enable_low_last[PRIOS];
     realtime enable_high_last[PRIOS];
+    realtime ready_times[$];
+    realtime end_time = -1.0;
+    realtime end_floor;
 
     function new(int port_number);
       port = port_number;
@@ -846,10 +849,14 @@ package rxb_tb_pkg;
       errored_unmatched[frame_prio]++;
     endfunction
 
-    // A higher enabled priority with a stored frame must go first
+    // A higher enabled priority with a stored frame must go first. The reader
+    // may choose a frame up to 10 cycles with ready high before the previous
+    // frame's last beat moves, from pri_en of the cycle before, so the window
+    // opens at the earlier of that bound and 16 cycles before the offer.
     function void check_priority(realtime offer, bit [7:0] enable);
       realtime settle;
       settle = offer - 16 * core_period;
+      if (end_time >= 0.0 && offer - end_time <= 16 * core_period && end_floor < settle) settle = end_floor;
       for (int j = frame_prio + 1; j < PRIOS; j++) begin
         if (expected[j].size() == 0) continue;
         if (!expected[j][0].acked || expected[j][0].acked_time > settle) continue;
@@ -866,6 +873,12 @@ package rxb_tb_pkg;
       for (int j = 0; j < PRIOS; j++) begin
         if (enable[j]) enable_high_last[j] = now;
         else enable_low_last[j] = now;
+      end
+
+      // keep the last eleven cycles with ready high
+      if (ready) begin
+        ready_times.push_back(now);
+        if (ready_times.size() > 11) void'(ready_times.pop_front());
       end
 
       // hold rule
@@ -898,6 +911,10 @@ package rxb_tb_pkg;
         if (prio != frame_prio) bench_fail($sformatf("fab%0d: priority changed inside a frame", port));
       end
       beats++;
+      if (eop) begin
+        end_time = now;
+        end_floor = ready_times.size() == 11 ? ready_times[0] - core_period : 0.0;
+      end
       if (eop && err) begin
         errored_frame();
         in_frame = 0;
