@@ -218,7 +218,11 @@ Runs
        loss of lock, an idle inside the first 16-byte word of a frame, an
        ordered set after byte 9,216 of a 9,300-byte frame, a lost ACK followed
        by a timeout replay (the duplicate is dropped and ACKed again), and a
-       duplicate with a bad FCS (no answer).
+       duplicate with a bad FCS (no answer). Each port then sends four frames
+       cut by an idle block right after 120 or 128 bytes whose last four are
+       a good FCS, starting in either block, so that the idle falls in each
+       block. Each must draw a NACK and end errored, and a good frame N ends
+       the wait.
        Every port also sends frames of 20, 33, 47, 49, 60, 63, 64, 65, 80, 97,
        128 and 129 bytes (the runts ACKed and delivered errored) and three
        MAC control frames of opcode 0x0002 between its data frames.
@@ -705,7 +709,7 @@ Not covered
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw leaves the survivors below. Four earlier
+The sign-off's mutant draw leaves the survivors below. Five earlier
 survivors are now caught. The checks of `Mirrored ports`_ catch three of
 them: the first stage of the rx reset synchroniser of ``u_port0`` stuck at 1
 (top 22) by the rx reset sweep, a restart of one port that drops
@@ -713,7 +717,10 @@ them: the first stage of the rx reset synchroniser of ``u_port0`` stuck at 1
 held back for a slot on one port (top 109) by the mirrored traffic. The
 hold-off rounds of `End of the hold-off`_ catch the first stage of the
 partition's core reset synchroniser stuck at 1 (partition 10), which moves
-the end of the hold-off by one cycle in all four partitions at once.
+the end of the hold-off by one cycle in all four partitions at once. The cut
+frames of the ``errors`` run catch ``is_term0`` stuck at 1 in ``end else if
+(is_term0)`` at rtl/rxb_deframe.sv line 110, in the deframer's arm for a frame
+that started in block 0.
 
 Each of the first three was also built by hand in one partition and seen to
 fail its run. Partition 10 was built by hand in a copy of the RTL, with the
@@ -723,6 +730,18 @@ check frame 17 first after both resets, and the other eleven runs pass. Of
 the twelve rounds and ports, four show no move (round 0 on ports 2 and 3,
 round 1 on port 2, round 2 on port 1), so each round alone would catch it.
 The unchanged RTL passes all twelve runs.
+
+With that deframer mutant, a block 0 that is neither data nor a terminate
+ends the frame after the held block 1 as a normal end instead of an abort.
+The other aborts of the bench leave bytes with a bad FCS ahead of the cut,
+and an FCS error draws the same NACK and errored end, so the mutant
+survived. Only a frame whose bytes up to the cut end in a good FCS tells the
+two apart: the mutant takes it as a good 120-byte frame and ACKs it. Built
+by hand in a copy of the RTL, and so in all four partitions, it fails the
+``errors`` run at the first cut frame of port 0 with an ACK where the NACK
+was due, and passes that run without the cut frames. The same stuck-at in
+the arm at line 91, for a frame that started in block 1, fails at the frame
+whose idle falls in block 0.
 
 The sign-off mutants runs (``signoff run CONFIG --only
 lock,design,bench,mutants -j 3``) at commit 9536104 gave these results. Both

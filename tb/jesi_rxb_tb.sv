@@ -1119,6 +1119,15 @@ module jesi_rxb_tb;
     drain("duplicate with FCS error", 10000.0);
     if (partner[3].acks_dropped != 2 || partner[3].timeouts < 3) bench_fail("duplicate with FCS error was not replayed");
 
+    say("idle blocks that cut a frame just after a good FCS");
+    fork
+      cut_after_good_fcs(0, pcp[0]);
+      cut_after_good_fcs(1, pcp[1]);
+      cut_after_good_fcs(2, pcp[2]);
+      cut_after_good_fcs(3, pcp[3]);
+    join
+    drain("cuts after a good FCS", 10000.0);
+
     for (int p = 0; p < PORTS; p++) begin
       if (model[p].nacks == 0 && p != 3) bench_fail($sformatf("port %0d saw no NACK", p));
       check_retry_registers(p);
@@ -1132,6 +1141,60 @@ module jesi_rxb_tb;
     for (int p = 0; p < PORTS; p++) check_counters(p, pcp[p] < 0 ? 0 : pcp[p], 1);
 
     gap_flood();
+  endtask
+
+  // Cut a frame with an idle block right after data whose last four bytes are
+  // a good FCS of the bytes before them. Only the missing terminate then marks
+  // the frame as aborted, so it must still draw a NACK and end errored. Each
+  // start block is paired with an idle in either block of a cycle.
+  task automatic cut_after_good_fcs(int p, int pcp);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int blocks = 15; blocks <= 16; blocks++) begin
+        rxb_frame frame;
+        rxb_send send;
+        bit [31:0] crc;
+        int seq;
+        int cut;
+        if (model[p].waiting || !model[p].synced)
+          bench_fail($sformatf("port %0d is not synced and ready before a cut frame", p));
+        seq = model[p].expected;
+        cut = 8 * blocks;
+
+        // good FCS over the bytes ahead of the idle block
+        frame = new_data_frame(p, cut + 40, pcp, default_prio[p]);
+        crc = 32'hFFFFFFFF;
+        for (int i = 0; i < cut - 4; i++) crc = crc_step(crc, frame.bytes[i]);
+        crc = ~crc;
+        for (int k = 0; k < 4; k++) frame.bytes[cut - 4 + k] = crc[8 * k +: 8];
+        frame.seq = seq;
+        frame.abort_block = blocks;
+
+        send = new();
+        send.frame = frame;
+        send.seq = seq;
+        send.start_lane = lane;
+        send.abort_kind = ABORT_IDLE;
+        send.expect_kind = EXPECT_NACK;
+        send.expect_seq = seq;
+        partner[p].scripted.push_back(send);
+        wait_settled(p, 4000.0, "frame cut after a good FCS");
+
+        // end the wait with a good frame N
+        frame = new_data_frame(p, 64, pcp, default_prio[p]);
+        frame.seq = seq;
+        send = new();
+        send.frame = frame;
+        send.seq = seq;
+        send.expect_kind = EXPECT_ACK;
+        send.expect_seq = seq;
+        board[p].expect_frame(frame);
+        partner[p].scripted.push_back(send);
+        wait_settled(p, 4000.0, "frame N after a cut");
+        say($sformatf("port %0d: start in block %0d, idle in block %0d after %0d bytes with a good FCS, NACK and ACK %0d",
+                      p, lane, (lane + 1 + blocks) % 2, cut, seq));
+      end
+    end
+    partner[p].next_seq = model[p].expected;
   endtask
 
   // Carry the dropped counters past 16 bits with empty gap frames while each
