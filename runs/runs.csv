@@ -191,3 +191,14 @@ M14,both,measure,f690826,,,,,,,,8111.1,36.73,"make measure on E21 and E22: parti
 S26b,jesi_rxb,signoff,e0c6d03,,,,,,0,,,,"signoff --only drc,gatesim,rtl,design,bench,coverage,mutants -D variant=eco -j 5 on E22 (05:10 to 06:00): design, bench 20 of 20, coverage, gatesim 24 of 24, mutants 2 of 2 (survivors 90 and 98) and rtl 7 of 7 pass; drc finds nothing in 157 of 784 windows and fails only on the stale row jesi_rxb:drc (removed)"
 E23,jesi_rxb,eco repair,e0c6d03,,,,,,,,,,"make eco-open-top TOP_CORES=10 on E22 (RXB_ECO_OPEN_NETS=core_clk_tap3): run 1 (05:20 to 05:37) stopped on DRT-1231 at g_reader[3].u_reader/fifo[7][65] SE; attempt 1 of the next run on pin_end_seq[33] SE; attempt 2 (05:52) passed pin access with 866 violations after iteration 0 and 717 after the first, and was stopped at 06:19 in its second iteration for the landing time; no result"
 C27,both,landing checks,0d0a8a1,,,,,,,,,,make ci through .ci/run on a clean clone with an empty home (06:19 to 06:41): 11 passed 0 failed
+P14,rxb_port,routed,bb12344,,,,,0,0,,,,"the partition from synthesis on the mended FIFO (make abstract-port-early and port-views, PORT_CORES=10, 20:29 to 21:50): tree stage +3.7/+10.0 ps with 1056 hold buffers; global route no overflow (24.50%); detailed route 39 min 14 s to 0 violations (14.5 GB)"
+E24,rxb_port,eco,bb12344,31.2,,,10.0,,0,,,,"first ECO round of P14 (now the variant eco1): shift session 9 hold buffers (-42.6 to +11.2 ps); func session 71 slew buffers and 90 hold buffers to +31.2/+10.0 ps; ECO route attempt 1 to 0 violations"
+S27,rxb_port,signoff,bb12344,,,,-7.0,,,,,,"signoff --record -j 4 on E24 (21:52 to 22:14, stopped after ir when the ECO got a second round; not recorded): slack fails on hold in shift at FF, -7.0 ps on 4 endpoints (write_gray into u_write_gray_sync stage1); 21 other checks pass"
+E25,rxb_port,eco,9af912e,31.2,,,10.0,,0,,,,"second ECO round on E24 (make eco-port PORT_CORES=5, 22:33 to 22:50) with RXB_ECO_ICG_ARCS=1 in its shift session: -7.0 ps seen, 14 hold buffers on 11 endpoints to +10.0 ps; func +31.2/+10.0 ps with nothing to repair; ECO route attempt 1 to 0 violations; views one session a corner. Two earlier starts of this round without the setting (both corners, then CORNERS=fast) read +11.2 ps and were stopped"
+S28,rxb_port,signoff,9af912e,31.2,,,10.0,,0,,5301.2,,"signoff --record -j 4 on E25 (22:51 to 23:24): FAIL 25 passed; gatesim 22 of 24 (priority seed 3 against the bench's fixed 16-cycle pri_en window, mended at 819aaad; --only gatesim then passed 24 of 24); power 8.73 mW; mutants 2 of 2 with survivors 25 and 109 (109 caught by the bench at 578bbdb)"
+X23,rxb_port,scan sim,578bbdb,,,,,,,,,,"make scan-sim SCAN_LEVELS=rxb_port on E25: 8 of 8 chains return the pattern (longest 942); the planted break in chain 2 fails"
+T22,jesi_rxb,routed,bb12344,,,,,0,0,,,,"make cts-top and grt on 5 threads on P14's early views (20:47 to 21:30): 514 balance buffers, core_clk registers 367.5 to 425.9 ps, 2256 hold buffers (T21 4627); global route no overflow (18.71%), setup -15.5/hold +9.8 ps on estimates; detailed route on 10 threads 1 h 24 min to 0 violations (23.3 GB); final on E25's views"
+K21,jesi_rxb,trunk report,9af912e,,,,,,,,,,"make trunk-report on T22 before its ECO with E25: taps 150.1 to 153.5 ps (spread 3.4); column 1 top 109.2 ps (over 80), other regions within 80; domain 337.7 to 469.9 ps, skew 132.1 ps (over 100); 24853 of 25532 sinks outside 250 to 350 ps"
+S29,jesi_rxb,signoff,9af912e,-2.5,,,-148.0,,,,7993.5,,"signoff --only layout and timing checks -D variant=base -j 3 on T22 (23:03 to 23:31): FAIL 15 passed; routing, lvs and parasitics clean and fail only on the stale E22 rows; setup -2.5 ps SS (10); hold -37.7 ps FF func (235), shift -148.0 ps SS; removal -32.1 ps; scan output hold -74.4 ps; 206 slew pins at SS; power 125.8 mW"
+W22,rxb_port,power,578bbdb,,,,,,,,,,"bash tests/power/run_power.sh (POWER_JOBS=2) on E25 with its SPEF at the typical corner: idle 2.721 mW against 11.601 mW, 23.5% (W16 on E21: 23.1%); over 20%"
+S30,rxb_port,signoff,578bbdb,31.2,,,10.0,,0,,5301.2,,"full signoff run --record -j 4 on E25 (23:44 to 00:22): SIGNOFF PASS 26 passed; gatesim 24 of 24; mutants 2 of 2 (survivor 25); drc clean; power 8.73 mW"

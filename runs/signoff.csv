@@ -20,16 +20,16 @@ rxb_port,bench_ack_latency_max_cycles,20
 rxb_port,bench_cycles,12429
 rxb_port,bench_line_rate_pct,100
 rxb_port,bench_xoff_latency_max_cycles,6
-rxb_port,cell_area_um2,5286.87
+rxb_port,cell_area_um2,5301.2
 rxb_port,core_area_um2,10077.7
 rxb_port,die_area_um2,10530.3
 rxb_port,excepted_endpoints,348
 rxb_port,exceptions,10
-rxb_port,hold_slack_ns,0.003434
+rxb_port,hold_slack_ns,0.010011
 rxb_port,max_delays_ns,0.888889
 rxb_port,period_ns,0.888889
-rxb_port,power_mw,8.69206
-rxb_port,setup_slack_ns,0.036778
-rxb_port,synth_cells,29750
+rxb_port,power_mw,8.73466
+rxb_port,setup_slack_ns,0.03118
+rxb_port,synth_cells,29880
 rxb_port,timed_endpoints,30408
-rxb_port,wire_length_um,161350
+rxb_port,wire_length_um,160583
