@@ -202,3 +202,10 @@ K21,jesi_rxb,trunk report,9af912e,,,,,,,,,,"make trunk-report on T22 before its 
 S29,jesi_rxb,signoff,9af912e,-2.5,,,-148.0,,,,7993.5,,"signoff --only layout and timing checks -D variant=base -j 3 on T22 (23:03 to 23:31): FAIL 15 passed; routing, lvs and parasitics clean and fail only on the stale E22 rows; setup -2.5 ps SS (10); hold -37.7 ps FF func (235), shift -148.0 ps SS; removal -32.1 ps; scan output hold -74.4 ps; 206 slew pins at SS; power 125.8 mW"
 W22,rxb_port,power,578bbdb,,,,,,,,,,"bash tests/power/run_power.sh (POWER_JOBS=2) on E25 with its SPEF at the typical corner: idle 2.721 mW against 11.601 mW, 23.5% (W16 on E21: 23.1%); over 20%"
 S30,rxb_port,signoff,578bbdb,31.2,,,10.0,,0,,5301.2,,"full signoff run --record -j 4 on E25 (23:44 to 00:22): SIGNOFF PASS 26 passed; gatesim 24 of 24; mutants 2 of 2 (survivor 25); drc clean; power 8.73 mW"
+M15,both,measure,5f8a5f7,,,,,,,,8125.8,52.60,"make measure MEASURE_STAGE=6_final MEASURE_TOP_VARIANT=eco on E25 and E26: partition 52.60% (5,301.2 um2 of cells in 10,077.7 um2); channels 8.64 um; SLVT 25.51% partition and 17.57% top; top 49,112 standard cells, 36.80% of its core outside the macros; 6 passed"
+F8,jesi_rxb,flat timing,5f8a5f7,-25.6,,,-19.7,,,,,,"make flat-timing FLAT_JOBS=4 on E26 with E25 (every loaded driver annotated): setup -25.6 ps SS func; hold -19.7 ps FF func (scan_in[4] into reader 0 FIFO), -10.4 ps across partition pins, -3.9 ps TT func; shift met at every corner"
+E26,jesi_rxb,eco,9af912e,1.5,,,7.0,,0,,,,"make eco-top TOP_CORES=10 on T22 (23:03 to 00:33): shift session 274 hold buffers from -148.0 ps and 1 reset release buffer; func session 44 scan port buffers, 54 slew buffers, 23 hold buffers, +2.6/+10.0 ps on its estimates; every signal net routed again globally, then -22.2/-41.1 ps repaired to +1.5/+7.0 ps with 63 buffers and 178 hold buffers; ECO route attempt 1 to 0 violations"
+S31a,jesi_rxb,signoff,5f8a5f7,-25.6,,,-6.0,,,,8125.8,,"signoff --only layout and timing checks -D variant=eco -j 4 on E26 (00:34 to 00:53): FAIL 15 passed; lvs and parasitics clean and fail only on the stale E22 rows (removed); routing: 2 M6 spacing markers on core_clk_tap3; setup -25.6 ps SS (3, u_ring/addr into u_regs/rdata); hold -6.0 ps FF func (8) and shift (9); removal and scan output hold met; 22 slew pins at SS (worst 362.0 ps); power 161.0 mW"
+K22,jesi_rxb,trunk report,5f8a5f7,,,,,,,,,,"make trunk-report on E26 with E25: taps 151.4 to 154.3 ps (spread 2.9); column 1 top 95.4 ps (over 80), other regions within 80; domain 338.6 to 463.0 ps, skew 124.4 ps (over 100); 24919 of 25532 sinks outside 250 to 350 ps"
+X24,jesi_rxb,scan sim,5f8a5f7,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with RXB_TOP_VARIANT=eco on E26: 48 of 48 chains return the pattern; the planted breaks (chains 3, 26, 27) fail"
+C28,both,landing checks,5f8a5f7,,,,,,,,,,".ci/run on a clean clone with an empty home (env -i, nice -n 10, 00:22 to 00:48, beside E26 and S31): 11 passed 0 failed"
