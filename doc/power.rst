@@ -398,7 +398,10 @@ against 11.571 mW at full load, 23.1% (W16, ``runs/W16/power_E21.txt``):
 the cells at the partition's own level draw 1.409 mW of the idle figure
 and the registers on a free clock 0.557 mW, 0.270 mW of that in the 275
 registers of ``rxb_pcs_decode``. It still misses 20% by 0.355 mW. The top's
-timing on E21's views is in the run record (T21).
+timing on E21's views is in the run record (T21). Built again on the
+current RTL (E25), the partition idles at 2.721 mW against 11.601 mW,
+23.5% (W22, ``runs/W22/power_E25.txt``), and the block at 40.309 mW
+against 115.748 mW, 34.8% (W23 on E26, ``runs/T22/power_W23.txt``).
 
 Trials W17 to W20 (``runs/W17/tree_trials.txt``, on P13's placement, which
 equals P11's) looked for the rest in the tree. Halving the delay buffers
