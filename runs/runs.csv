@@ -211,3 +211,4 @@ X24,jesi_rxb,scan sim,5f8a5f7,,,,,,,,,,"make scan-sim SCAN_LEVELS=jesi_rxb with 
 C28,both,landing checks,5f8a5f7,,,,,,,,,,".ci/run on a clean clone with an empty home (env -i, nice -n 10, 00:22 to 00:48, beside E26 and S31): 11 passed 0 failed"
 S31b,jesi_rxb,signoff,5f8a5f7,,,,,,2,,,,"signoff --only drc,gatesim,rtl,design,bench,coverage,mutants -D variant=eco -j 4 on E26 (00:34 to 01:26): design, bench 20 of 20, coverage, gatesim 24 of 24, mutants 2 of 2 (30/30 and 18/20; survivors 90 and 98) and rtl 7 of 7 pass; drc fails on 2 M6.W.3 markers at (492.89, 89.04) and (492.98, 89.04) um on the jog of core_clk_tap3, in 157 of 784 windows"
 W23,jesi_rxb,power,5f8a5f7,,,,,,,,,,"RXB_TOP_VARIANT=eco bash tests/power/run_power.sh --top (POWER_JOBS=4) on E26 with E25: idle 40.309 mW against 115.748 mW, 34.8% (W21 on T21: 34.8%); over 20%"
+C29,both,landing checks,c79660a,,,,,,,,,,".ci/run on a clean clone with an empty home (env -i, 01:27 to 01:55): 11 passed 0 failed; the commits after it change only documents and records"
