@@ -365,14 +365,11 @@ beats of a frame, because frames are cut through.
 
 At each frame boundary the reader starts the highest priority i (7 is highest)
 whose queue holds a stored cell and whose ``fab<q>_pri_en[i]`` is set. It then
-finishes that frame whatever ``pri_en`` does. The choice is made in one cycle,
-from ``pri_en`` as it stood in the cycle before and the cells stored then, and
-only after a cycle with ``fab<q>_ready`` high or when no beat of the current
-frame is left to move. With ``ready`` high from then on, the current frame's
-last beat moves at most 10 cycles after the choice. While ``ready`` is held
-low with beats of the current frame still to move, the choice waits, so a
-stall before it never makes it stale. A change of ``pri_en`` in the 11 cycles
-before the boundary, or a stall after the choice, can come too late for it. Frames of one priority leave in
+finishes that frame whatever ``pri_en`` does. The choice follows ``pri_en``
+and the stored cells as they stood in one of the 16 cycles before the frame's
+first beat is offered (``valid`` first high with ``sop``), whatever ``ready``
+did before. A change in those 16 cycles can come too late for the frame, and
+an earlier change never does. Frames of one priority leave in
 the order in which their first cells were admitted. An errored frame ends with
 a beat that has ``eop`` and ``err`` both set. On that beat ``data`` and
 ``bytes`` carry no meaning. A frame that was closed by a closing end has one

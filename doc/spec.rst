@@ -127,8 +127,9 @@ the new tail, writes the data words in the slot and the entry {next = n} in
 the slot's link cycle, and moves the tail to n. A closing end writes only the
 entry of c. A cell is visible to its reader once its slot and entry write are
 complete. The reader follows a frame up to the queue tail, so a frame may
-reach the fabric with gaps. A cell is freed after the read of its last word,
-and the reader's free reaches the engine as a count decrement.
+reach the fabric with gaps. A cell is freed once the beat that ends it is
+loaded into the reader's output register, and the reader's free reaches the
+engine as a count decrement.
 
 Rate by frame length
 ~~~~~~~~~~~~~~~~~~~~
@@ -403,14 +404,20 @@ Top:
 * A reader reads the entry one slot ahead of the data, and starts a data read
   only when every beat in flight has a place in its 8-beat FIFO. Only the
   output and skid registers see ``fab<q>_ready``.
-* At a frame boundary the reader reads the next frame's first entry only in
-  a slot that follows a cycle with ``fab<q>_ready`` high, or when no beat is
-  left in flight, in the FIFO or in the output and skid registers. At most 10
-  beats are ahead of the pins then, which bounds how early the choice is.
+* The reader chooses the next frame in the slot that reads the current
+  frame's last entry, and keeps the choice open until the frame's first beat
+  is loaded into the output register. With ``fab<q>_ready`` high since the
+  choice, that takes at most 11 cycles in the bench. From the 15th cycle
+  after the choice, the open choice is checked every cycle against
+  ``pri_en`` and the queues, where a cell taken by a later open choice counts
+  as stored. If another priority must now go first, the reader drops every
+  beat from that first beat on, gives each open choice's queue its first row
+  back, newest first and one a cycle, and chooses again. At most 4 choices
+  are open.
 * A closing end gives one beat with ``eop`` and ``err``, 16 bytes and zero
   data.
-* A cell is freed the cycle after its last word returns to the reader, and
-  reaches the bitmap one cycle later. The allocator searches once every other
+* A cell is freed the cycle after the beat that ends it is loaded into the
+  reader's output register, and reaches the bitmap one cycle later. The allocator searches once every other
   cycle a group and refills the writer that holds fewer cells.
 * Each group and reader keeps its own copy of the rotation counter, all reset
   in the same cycle, so that no counter is wired across the strip.

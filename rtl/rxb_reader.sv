@@ -40,6 +40,8 @@ module rxb_reader #(
 );
 
   localparam int DEPTH = 8;
+  localparam int CHOICES = 4;
+  localparam int AGE_LIMIT = 13;
 
   // The reader decides two cycles before its slot reaches pair 0. Reader 0
   // of a group is agent 2 and starts its slot at t = 2, reader 1 at t = 1.
@@ -141,42 +143,37 @@ module rxb_reader #(
     end
   end
 
-  // Choose a new frame only after a cycle in which the fabric could take a
-  // beat, or with no beat of an earlier frame left to move, so that a stall
-  // never makes the choice stale. At most 10 beats can be ahead of the pins
-  // (FIFO, skid and output registers), so with ready high the boundary
-  // follows the choice within 10 cycles.
-  logic ready_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_seen <= 1'b0;
-    end else begin
-      ready_seen <= fab_ready;
-    end
-  end
-
   // Decide the slot: the data of the pending cell, and the next entry
   logic       room;
+  logic       slot_open;
   logic       data_go;
   logic       boundary;
-  logic       drained;
   logic       link_go;
   logic [2:0] link_prio;
   logic [7:0] link_next;
+  logic       revoke;
+  logic       restoring;
+  logic [2:0] choice_count;
 
   always_comb begin
     room = reserved + 4'(pending_beats) <= 4'(DEPTH);
-    data_go = decide & pending & room;
+    slot_open = decide & ~revoke & ~restoring;
+    data_go = slot_open & pending & room;
     boundary = ~in_frame | (pending & pending_end);
     link_prio = boundary ? pick : frame_prio;
-    drained = (reserved == 4'd0) & ~out_valid & ~skid_valid & ~data_go;
-    link_go = decide & (~pending | data_go) & (boundary ? (|candidate & (ready_seen | drained)) : filled[frame_prio]);
+    link_go = slot_open & (~pending | data_go) &
+              (boundary ? (|candidate & (choice_count != 3'(CHOICES))) : filled[frame_prio]);
     link_next = boundary ? pick_row : heads[frame_prio*8 +: 8];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_mask <= '0;
+      link_valid <= 1'b0;
+      in_frame <= 1'b0;
+      pending <= 1'b0;
+      entry_wait <= 1'b0;
+    end else if (revoke) begin
       read_mask <= '0;
       link_valid <= 1'b0;
       in_frame <= 1'b0;
@@ -228,9 +225,14 @@ module rxb_reader #(
     end
   end
 
-  assign head_load = link_return & entry_wait;
-  assign head_prio = pending_prio;
-  assign head_row = link_data[23:16];
+  logic       entry_load;
+  logic [2:0] restore_prio;
+  logic [7:0] restore_row;
+
+  assign entry_load = link_return & entry_wait;
+  assign head_load = entry_load | restoring;
+  assign head_prio = restoring ? restore_prio : pending_prio;
+  assign head_row = restoring ? restore_row : link_data[23:16];
 
   // Check the entry's parity a cycle later
   always_ff @(posedge clk) begin
@@ -238,7 +240,7 @@ module rxb_reader #(
       entry_check <= 1'b0;
       parity_error <= 1'b0;
     end else begin
-      entry_check <= head_load;
+      entry_check <= entry_load;
       parity_error <= entry_check & (^entry);
     end
   end
@@ -263,7 +265,7 @@ module rxb_reader #(
   logic [1:0] back_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || revoke) begin
       describe_valid <= 1'b0;
       back_valid <= 1'b0;
     end else begin
@@ -300,10 +302,13 @@ module rxb_reader #(
     end
   end
 
-  // Tag each returning word
-  logic         push;
-  logic         push_last;
-  logic [138:0] push_beat;
+  // Tag each returning word with its cell, which is freed once the word
+  // that ends it is offered
+  localparam int WIDTH = 148;
+
+  logic             push;
+  logic             push_last;
+  logic [WIDTH-1:0] push_beat;
 
   always_comb begin
     push = back_valid & (3'(back_index) < back_beats);
@@ -314,37 +319,23 @@ module rxb_reader #(
     push_beat[130] = back_end & back_err & push_last;
     push_beat[135:131] = (back_end & push_last) ? back_bytes : 5'd16;
     push_beat[138:136] = back_prio;
-  end
-
-  // Free the cell once its last word is back
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-    end else begin
-      free_valid <= push & push_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push && push_last) begin
-      free_prio <= back_prio;
-      free_row <= back_row;
-    end
+    push_beat[146:139] = back_row;
+    push_beat[147] = push_last;
   end
 
   // Queue the beats. A slot reads only when every beat in flight has a
   // place. The pointers are one-hot, so that the read side is one AND-OR level.
-  logic [138:0]     fifo [DEPTH];
+  logic [WIDTH-1:0] fifo [DEPTH];
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [3:0]       fifo_count;
   logic             pop;
-  logic [138:0]     fifo_head;
+  logic [WIDTH-1:0] fifo_head;
 
   assign pop = (fifo_count != 4'd0) & ~skid_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || revoke) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       fifo_count <= '0;
@@ -372,45 +363,51 @@ module rxb_reader #(
   always_comb begin
     fifo_head = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      fifo_head = fifo_head | (fifo[e] & {139{read_select[e]}});
+      fifo_head = fifo_head | (fifo[e] & {WIDTH{read_select[e]}});
     end
   end
 
   // Drive the fabric from an output register with a skid register behind
   // it. Only these two see the fabric's ready, and everything upstream works
   // from the registered skid state.
-  logic [138:0] out_beat;
-  logic [138:0] skid_beat;
-  logic         out_free;
+  logic [WIDTH-1:0] next_beat;
+  logic [WIDTH-1:0] skid_beat;
+  logic [138:0]     out_beat;
+  logic             out_free;
+  logic             next_first;
+  logic             load;
 
   assign out_free = ~out_valid | fab_ready;
+  assign next_beat = skid_valid ? skid_beat : fifo_head;
+  assign next_first = skid_valid ? skid_beat[128] : (fifo_count != 4'd0) & fifo_head[128];
+  assign load = out_free & (skid_valid | pop) & ~revoke;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || revoke) begin
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (out_free) begin
-        out_valid <= skid_valid | pop;
-        skid_valid <= 1'b0;
-      end else if (pop) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (out_free) begin
+      out_valid <= load;
     end
   end
 
   // Clear the tags in reset and whenever no beat loads, so that the control
   // outputs stay known while the FIFO holds nothing written. The register
   // loads whenever it is free, to keep the enable off the late ready path.
-  logic [138:0] next_beat;
-
-  assign next_beat = skid_valid ? skid_beat : fifo_head;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_beat[138:128] <= '0;
     end else if (out_free) begin
-      out_beat[138:128] <= (skid_valid | pop) ? next_beat[138:128] : 11'd0;
+      out_beat[138:128] <= load ? next_beat[138:128] : 11'd0;
     end
   end
 
@@ -433,5 +430,106 @@ module rxb_reader #(
   assign fab_err = out_beat[130];
   assign fab_bytes = out_beat[135:131];
   assign fab_prio = out_beat[138:136];
+
+  // Free each cell as the beat that ends it is offered. A cell of a frame
+  // that is chosen again stays in its queue until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= load & next_beat[147];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && next_beat[147]) begin
+      free_prio <= next_beat[138:136];
+      free_row <= next_beat[146:139];
+    end
+  end
+
+  // Keep each chosen frame open until its first beat is offered: its
+  // priority, its first row and the cycles since the choice, oldest first.
+  // A frame whose first beat waits longer than AGE_LIMIT cycles is checked
+  // again against pri_en and the queues, so that a fabric stall never
+  // starts a frame on an old choice.
+  logic [2:0] choice_prio [CHOICES];
+  logic [7:0] choice_row [CHOICES];
+  logic [4:0] choice_age [CHOICES];
+  logic       commit;
+  logic [7:0] later_prios;
+  logic [7:0] above;
+  logic       choice_stale;
+
+  assign commit = load & next_beat[128];
+
+  always_comb begin
+    later_prios = '0;
+    for (int c = 1; c < CHOICES; c++) begin
+      if (3'(c) < choice_count) begin
+        later_prios[choice_prio[c]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      above[i] = 3'(i) > choice_prio[0];
+    end
+    choice_stale = ~pri_enable[choice_prio[0]] | |(pri_enable & (filled | later_prios) & above);
+    revoke = next_first & ~restoring & (choice_age[0] > 5'(AGE_LIMIT)) & choice_stale;
+  end
+
+  // Push at the choice and pop at the first beat's offer. On a revoke,
+  // drop every beat from that frame on and give each open frame's queue its
+  // first row back, newest first, so that a queue that two open frames share
+  // ends at the older one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_count <= '0;
+      restoring <= 1'b0;
+    end else if (revoke) begin
+      restoring <= 1'b1;
+    end else if (restoring) begin
+      choice_count <= choice_count - 3'd1;
+      restoring <= choice_count != 3'd1;
+    end else begin
+      choice_count <= choice_count + 3'(link_go & boundary) - 3'(commit);
+    end
+  end
+
+  always_comb begin
+    restore_prio = choice_prio[0];
+    restore_row = choice_row[0];
+    for (int c = 1; c < CHOICES; c++) begin
+      if (3'(c) == choice_count - 3'd1) begin
+        restore_prio = choice_prio[c];
+        restore_row = choice_row[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHOICES; c++) begin
+      logic [2:0] source;
+
+      source = 3'(c) + 3'(commit);
+      if (link_go && boundary && source == choice_count) begin
+        choice_prio[c] <= link_prio;
+        choice_row[c] <= link_next;
+        choice_age[c] <= '0;
+      end else if (commit && c < CHOICES - 1) begin
+        choice_prio[c] <= choice_prio[c+1];
+        choice_row[c] <= choice_row[c+1];
+        choice_age[c] <= choice_age[c+1] + 5'(choice_age[c+1] != 5'd31);
+      end else begin
+        choice_age[c] <= choice_age[c] + 5'(choice_age[c] != 5'd31);
+      end
+    end
+  end
+
+  // Catch a first beat without an open choice
+  always_ff @(posedge clk) begin
+    if (rst_n && next_first && !restoring) begin
+      assert (choice_count != 3'd0);
+    end
+  end
 
 endmodule
