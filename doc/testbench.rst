@@ -200,15 +200,28 @@ Runs
        and 7, random ``fab<q>_ready`` (75%) and random ``fab<q>_pri_en``. No
        frame may start while an older stored frame of a higher enabled
        priority waits, nor at a priority that was disabled. Both rules
-       count from the earlier of 16 cycles before the offer and the cycle
-       before the 11th-last cycle with ``ready`` high up to the previous
-       frame's last beat, since the reader may choose that early. Readers are then
-       frozen and ``GROUP_CELLS`` and ``QUEUE_CELLS`` compared with the model.
-       Then the boundary after a stall: with A (priority 5; 64, 100 and 132
-       bytes) held at its first beat for 700 cycles, ``pri_en[2]`` cleared at
-       cycle 100 must keep B (priority 2) from starting after A; and with A
-       (priority 7) held, C (priority 6) stored after B (priority 2) must
-       follow A before B.
+       count from 16 cycles before the cycle in which the frame's first beat
+       is first offered. Readers are then frozen and ``GROUP_CELLS`` and
+       ``QUEUE_CELLS`` compared with the model. Then the boundary after a
+       stall: with A (priority 5; 64, 100 and 132 bytes) held at its first
+       beat for 700 cycles, ``pri_en[2]`` cleared at cycle 100 must keep B
+       (priority 2) from starting after A; and with A (priority 7) held, C
+       (priority 6) stored after B (priority 2) must follow A before B. Then
+       the stall inside the frame before the boundary, on all four read
+       ports at once. In ``stall_after_choice``, A (priority 5, 64 to 1,000
+       bytes) and B (priority 2) are stored with ``pri_en`` clear. The
+       fabric then opens every priority, holds ``ready`` low for 600 cycles
+       once A has 1 to 12 beats left (51 cases) and clears ``pri_en[2]`` at
+       cycle 100 of the stall, so B must not start. In ``stall_late_frame``
+       the stall begins after each of beats 1 to 33 of a 34-beat A
+       (priority 7) with B (priority 2) stored, and C (priority 6), stored
+       100 cycles into the stall, must follow A ahead of B. A last sweep
+       clears the ``pri_en`` bit of the stored next frame, with a lower
+       enabled priority also stored, 4 to 22 cycles before the offer timed
+       by a rehearsal, with ``ready`` high and with A's last beat held
+       across the boundary. From 16 cycles before the offer on, the lower
+       frame must go first. With ``+priority_tally`` the run counts every
+       priority miss instead of stopping at the first.
      - Fabric read ports, Frame classes, DR-3
    * - ``errors``
      - Under traffic: FCS errors (once, and twice in a row), a gap, failed
@@ -682,9 +695,9 @@ Not covered
   pointer. The unit test ``tb_rx_flush`` (tests/unit/rx) forces that skew of
   one core cycle and sends 200 rx resets at phases stepped across
   ``core_clk``; no word that the pointer did not publish may be read.
-* A fabric stall that begins after the reader has chosen the next frame keeps
-  that choice, as the interface document allows. No test changes ``pri_en``
-  in the 11 cycles before a boundary.
+* A change of ``pri_en`` or a frame stored in the 16 cycles before a
+  frame's first beat is offered is not judged, since the interface
+  document allows either outcome.
 * The edge at which an rx domain leaves reset is hidden behind the FIFO flush
   that follows it. The rx reset sweep compares it between mirrored ports, so
   an early exit on every port at once passes.

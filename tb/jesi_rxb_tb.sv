@@ -893,6 +893,7 @@ module jesi_rxb_tb;
     for (int i = 0; i < PRIOS; i++) check_counters(i % PORTS, i, 1);
 
     boundary_choice();
+    if (priority_misses > 0) bench_fail($sformatf("%0d priority misses", priority_misses));
   endtask
 
   // Choice at a frame boundary after a long fabric stall
@@ -1042,6 +1043,277 @@ module jesi_rxb_tb;
     boundary_late_frame(3, 64);
     boundary_late_frame(0, 132);
     drain("boundary choice", 10000.0);
+
+    say("frame choice after a stall inside the frame before");
+    fork
+      stall_cases(0);
+      stall_cases(1);
+      stall_cases(2);
+      stall_cases(3);
+    join
+    drain("stall inside a frame", 10000.0);
+
+    // each variant on one even and one odd port, one in each group
+    say($sformatf("pri_en changed around %0d cycles before the offer", CHOICE_WINDOW));
+    fork
+      window_sweep(0, 0);
+      window_sweep(1, 1);
+      window_sweep(2, 1);
+      window_sweep(3, 0);
+    join
+    drain("choice window", 10000.0);
+  endtask
+
+  // Frame choice after a stall inside the frame before
+
+  localparam int LATE_FIRST_LENGTH = 548;
+  localparam int WINDOW_FIRST_LENGTH = 388;
+  localparam int NO_CHANGE = -100000;
+
+  function automatic int frame_beats(int length);
+    return (length - 4 + 15) / 16;
+  endfunction
+
+  task automatic expect_port_idle(int q, string name);
+    if (board[q].pending_total() != 0 || board[q].in_frame || fab_valid[q])
+      bench_fail($sformatf("%s: fab%0d not idle, %0d frames pending", name, q, board[q].pending_total()));
+  endtask
+
+  // Store the frames with pri_en clear, fabric ready
+  task automatic store_closed(int q, rxb_frame frames[$], string name);
+    pri_en_value[q] = 8'h00;
+    ready_percent[q] = 100;
+    expect_port_idle(q, name);
+    foreach (frames[n]) partner[q].fresh.push_back(frames[n]);
+    foreach (frames[n]) wait_acked(frames[n], $sformatf("%0d of %s", n, name));
+    repeat (50) @(posedge core_clk);
+    if (fab_valid[q]) bench_fail($sformatf("%s: fab%0d_valid high with pri_en 0x00", name, q));
+  endtask
+
+  // Open every priority with the fabric ready, and hold ready low from the
+  // cycle after the given number of A's beats has moved
+  task automatic take_then_stall(int q, rxb_frame first, int count, string name);
+    int moved;
+    int waited;
+    @(negedge core_clk);
+    pri_en_value[q] = 8'hFF;
+    moved = 0;
+    waited = 0;
+    while (moved < count) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 1000) bench_fail($sformatf("%s: fab%0d moved %0d beats of A in 1000 cycles", name, q, moved));
+      if (fab_valid[q] && fab_ready[q]) begin
+        if (moved == 0 && !(fab_sop[q] && fab_prio[q] == 3'(first.prio)))
+          bench_fail($sformatf("%s: fab%0d moves sop %0d prio %0d, expected the first beat of A", name, q, fab_sop[q],
+                               fab_prio[q]));
+        moved++;
+      end
+    end
+    ready_percent[q] = 0;
+  endtask
+
+  // A (priority 5) and B (priority 2) are stored with pri_en clear. The
+  // fabric opens every priority and holds ready low for 600 cycles once A has
+  // `left` beats to go, clearing bit 2 at cycle 100 of the stall. B must not
+  // start, even where the reader had chosen it before the stall.
+  task automatic stall_after_choice(int q, int length, int left);
+    string name;
+    rxb_frame first;
+    rxb_frame second;
+    int cycle;
+    int done_cycle;
+    bit missed;
+    name = $sformatf("stall_after_choice, A of %0d bytes, ready low with %0d of its %0d beats unmoved", length, left,
+                     frame_beats(length));
+    say($sformatf("fab%0d: %s", q, name));
+
+    first = new_data_frame(q, length, 5, default_prio[q]);
+    second = new_data_frame(q, 100, 2, default_prio[q]);
+    store_closed(q, {first, second}, name);
+    take_then_stall(q, first, frame_beats(length) - left, name);
+
+    // clear bit 2 at cycle 100 of the stall, raise ready at cycle 600
+    missed = 0;
+    done_cycle = -1;
+    cycle = 0;
+    while (done_cycle < 0 || cycle < done_cycle + 200) begin
+      @(negedge core_clk);
+      cycle++;
+      if (cycle == 100) pri_en_value[q] = 8'hFB;
+      if (cycle == 600) ready_percent[q] = 100;
+      if (cycle <= 600 && first.delivered) bench_fail($sformatf("%s: fab%0d delivered A with ready low", name, q));
+      if (!missed && fab_valid[q] && fab_sop[q] && fab_prio[q] == 3'd2) begin
+        priority_miss($sformatf("%s: fab%0d offers B at priority 2 in cycle %0d of the stall, %s", name, q, cycle,
+                                "pri_en[2] low from cycle 101"));
+        missed = 1;
+      end
+      if (done_cycle < 0 && first.delivered) done_cycle = cycle;
+      if (cycle > 1100) bench_fail($sformatf("%s: fab%0d did not deliver A 500 cycles after ready rose", name, q));
+    end
+    if (!missed && (second.delivered || board[q].in_frame)) begin
+      priority_miss($sformatf("%s: fab%0d started B with pri_en[2] low", name, q));
+      missed = 1;
+    end
+    if (!missed) say($sformatf("fab%0d: B held 200 cycles after A with pri_en[2] low", q));
+
+    // set bit 2 again and take B whole
+    pri_en_value[q] = 8'hFF;
+    wait_frame_out(second, "B", 300);
+  endtask
+
+  // A (priority 7, 34 beats) and B (priority 2) are stored with pri_en clear.
+  // The fabric opens every priority and stalls once `after` beats of A have
+  // moved. C (priority 6) is stored 100 cycles into the stall, and ready
+  // rises 300 cycles after C's ACK. C must follow A, ahead of B.
+  task automatic stall_late_frame(int q, int after);
+    string name;
+    rxb_frame first;
+    rxb_frame second;
+    rxb_frame third;
+    int cycle;
+    int next_prio;
+    name = $sformatf("stall_late_frame, ready low after beat %0d of A's %0d", after, frame_beats(LATE_FIRST_LENGTH));
+    say($sformatf("fab%0d: %s", q, name));
+
+    first = new_data_frame(q, LATE_FIRST_LENGTH, 7, default_prio[q]);
+    second = new_data_frame(q, 100, 2, default_prio[q]);
+    store_closed(q, {first, second}, name);
+    take_then_stall(q, first, after, name);
+
+    // store C in the stall
+    repeat (100) @(negedge core_clk);
+    third = add_frame(q, 100, 6);
+    wait_acked(third, "C");
+    repeat (300) @(negedge core_clk);
+    if (first.delivered) bench_fail($sformatf("%s: fab%0d delivered A with ready low", name, q));
+
+    // take beats and see which frame follows A
+    ready_percent[q] = 100;
+    next_prio = -1;
+    cycle = 0;
+    while (next_prio < 0) begin
+      @(negedge core_clk);
+      cycle++;
+      if (first.delivered && fab_valid[q] && fab_sop[q]) next_prio = fab_prio[q];
+      if (cycle > 500) bench_fail($sformatf("%s: fab%0d offered no frame after A within 500 cycles", name, q));
+    end
+    if (next_prio != 6)
+      priority_miss($sformatf("%s: fab%0d offers priority %0d after A, %0d cycles after ready rose, %s", name, q,
+                              next_prio, cycle, "with C stored at priority 6"));
+    else
+      say($sformatf("fab%0d: C followed A, %0d cycles after ready rose", q, cycle));
+    wait_frame_out(third, "C", 300);
+    wait_frame_out(second, "B", 300);
+  endtask
+
+  // Each read port takes every fourth case
+  task automatic stall_cases(int q);
+    int lengths[6] = '{64, 100, 132, 200, 517, 1000};
+    int index;
+    index = 0;
+    foreach (lengths[n]) begin
+      for (int left = 1; left <= 12 && left < frame_beats(lengths[n]); left++) begin
+        if (index % PORTS == q) stall_after_choice(q, lengths[n], left);
+        index++;
+      end
+    end
+    for (int after = 1; after < frame_beats(LATE_FIRST_LENGTH); after++)
+      if (after % PORTS == q) stall_late_frame(q, after);
+  endtask
+
+  // A (priority 7), B (priority 4) and D (priority 1) are stored with pri_en
+  // clear. The fabric opens every priority, with ready high throughout or
+  // with A's last beat held for 64 cycles or more. pri_en[4] then falls in
+  // the cycle `change`, counted from the opening or from the release. The
+  // round returns the cycle in which the next frame is first offered.
+  task automatic window_round(int q, bit held, int change, output int offer, output int next_prio);
+    string name;
+    rxb_frame first;
+    rxb_frame second;
+    rxb_frame third;
+    int cycle;
+    name = $sformatf("choice window %s", held ? "ready low across the boundary" : "ready high");
+    first = new_data_frame(q, WINDOW_FIRST_LENGTH, 7, default_prio[q]);
+    second = new_data_frame(q, 100, 4, default_prio[q]);
+    third = new_data_frame(q, 100, 1, default_prio[q]);
+    store_closed(q, {first, second, third}, name);
+
+    // start from the same cycle of 16 each round, so that rounds repeat
+    if (held) begin
+      take_then_stall(q, first, frame_beats(WINDOW_FIRST_LENGTH) - 1, name);
+      cycle = -64;
+      while ((core_cycles - cycle) % 16 != 0) cycle--;
+    end else begin
+      do @(negedge core_clk); while (core_cycles % 16 != 0);
+      pri_en_value[q] = 8'hFF;
+      cycle = 0;
+    end
+
+    offer = -1;
+    while (offer < 0) begin
+      if (cycle == change) pri_en_value[q] = 8'hEF;
+      if (held && cycle == 0) ready_percent[q] = 100;
+      if (first.delivered && fab_valid[q] && fab_sop[q]) begin
+        offer = cycle;
+        next_prio = fab_prio[q];
+      end else begin
+        if (cycle > 500) bench_fail($sformatf("%s: fab%0d offered no frame after A", name, q));
+        @(negedge core_clk);
+        cycle++;
+      end
+    end
+
+    pri_en_value[q] = 8'hFF;
+    wait_frame_out(second, "B", 600);
+    wait_frame_out(third, "D", 600);
+  endtask
+
+  // A rehearsal without the change times the offer of B. The rounds then
+  // clear pri_en[4] from k cycles before that offer, k around CHOICE_WINDOW,
+  // and check_priority judges each outcome against the offer that came: with
+  // the change CHOICE_WINDOW cycles or more before it, D must go first. A
+  // reader that drops a stale choice offers D later than the rehearsal's B.
+  task automatic window_sweep(int q, bit held);
+    string mode;
+    int planned;
+    int offer;
+    int next_prio;
+    int ahead;
+    int last_late;
+    int first_honoured;
+    bit boundary_seen;
+    string late_text;
+    string honoured_text;
+    mode = held ? "ready low across the boundary" : "ready high";
+    window_round(q, held, NO_CHANGE, planned, next_prio);
+    if (next_prio != 4)
+      bench_fail($sformatf("fab%0d: priority %0d followed A in the rehearsal, expected 4", q, next_prio));
+    say($sformatf("fab%0d: %s, B offered in cycle %0d of the rehearsal", q, mode, planned));
+
+    last_late = -1;
+    first_honoured = -1;
+    boundary_seen = 0;
+    for (int k = CHOICE_WINDOW - 12; k <= CHOICE_WINDOW + 6; k++) begin
+
+      // with ready high the change must follow the opening
+      if (!held && planned - k - 1 < 1) continue;
+      window_round(q, held, planned - k - 1, offer, next_prio);
+
+      // the change reaches the pins in the cycle after it is made
+      ahead = offer - (planned - k - 1) - 1;
+      if (ahead == CHOICE_WINDOW) boundary_seen = 1;
+      say($sformatf("fab%0d: %s, pri_en[4] low from %0d cycles before B's rehearsed offer, %0d before the offer, %s",
+                    q, mode, k, ahead, $sformatf("priority %0d next", next_prio)));
+      if (next_prio == 4 && ahead > last_late) last_late = ahead;
+      if (next_prio == 1 && (first_honoured < 0 || ahead < first_honoured)) first_honoured = ahead;
+    end
+    if (!boundary_seen)
+      bench_fail($sformatf("fab%0d: no round of the choice window sweep (%s) cleared pri_en[4] %0d cycles %s", q, mode,
+                           CHOICE_WINDOW, "before the offer"));
+    late_text = last_late < 0 ? "in no round" : $sformatf("with the change up to %0d cycles ahead", last_late);
+    honoured_text = first_honoured < 0 ? "in no round" : $sformatf("from %0d cycles ahead", first_honoured);
+    say($sformatf("fab%0d: %s, B went first %s, D %s", q, mode, late_text, honoured_text));
   endtask
 
   function automatic void set_abort(rxb_frame frame, abort_kind_t kind, int block);
@@ -3219,6 +3491,7 @@ module jesi_rxb_tb;
     if ($value$plusargs("core_period_ns=%f", period)) core_period = period;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($test$plusargs("trace")) trace = 1;
+    if ($test$plusargs("priority_tally")) priority_tally = 1;
     if ($value$plusargs("restart_holdoff_cycles=%d", cycles)) restart_holdoff_cycles = cycles;
     if ($value$plusargs("restart_holdoff_margin_cycles=%d", cycles)) restart_holdoff_margin_cycles = cycles;
     crc_setup();

@@ -13,6 +13,10 @@ package rxb_tb_pkg;
   localparam int PAUSE_LIMIT = 24;
   localparam int UNCERTAIN_LIMIT = 600;
 
+  // A frame whose first beat is offered in cycle t follows pri_en and the
+  // stored queues of some cycle from t - CHOICE_WINDOW to t
+  localparam int CHOICE_WINDOW = 16;
+
   // block types
   localparam bit [7:0] BLOCK_START = 8'h78;
   localparam bit [7:0] BLOCK_IDLE = 8'h1E;
@@ -74,6 +78,10 @@ package rxb_tb_pkg;
   bit trace = 0;
   int frame_tag = 1;
 
+  // With +priority_tally a priority miss is counted and the run goes on
+  bit priority_tally = 0;
+  int priority_misses = 0;
+
   // Hold-off of 1,024 core cycles after a core reset or a port start, in
   // which every data frame is dropped with no message. The partners send no
   // data frame until a margin after it. Both can be set with
@@ -95,6 +103,15 @@ package rxb_tb_pkg;
         $error("BENCH FAIL %s", reason);
       end
       $finish;
+    endfunction
+
+    static function void priority_miss(string reason);
+      if (!priority_tally) begin
+        bench_fail(reason);
+      end else begin
+        priority_misses++;
+        $display("PRIORITY MISS %s (at %0.3f ns)", reason, $realtime);
+      end
     endfunction
 
     static function int cycles_between(realtime from_time, realtime to_time);
@@ -209,6 +226,10 @@ package rxb_tb_pkg;
 
   function automatic void bench_fail(string reason);
     rxb_lib::bench_fail(reason);
+  endfunction
+
+  function automatic void priority_miss(string reason);
+    rxb_lib::priority_miss(reason);
   endfunction
 
   function automatic int cycles_between(realtime from_time, realtime to_time);
@@ -735,9 +756,8 @@ package rxb_tb_pkg;
     bit [2:0] last_flags;
     realtime enable_low_last[PRIOS];
     realtime enable_high_last[PRIOS];
-    realtime ready_times[$];
-    realtime end_time = -1.0;
-    realtime end_floor;
+    realtime offer_low_last[PRIOS];
+    realtime offer_high_last[PRIOS];
 
     function new(int port_number);
       port = port_number;
@@ -849,23 +869,26 @@ package rxb_tb_pkg;
       errored_unmatched[frame_prio]++;
     endfunction
 
-    // A higher enabled priority with a stored frame must go first. The reader
-    // may choose a frame up to 10 cycles with ready high before the previous
-    // frame's last beat moves, from pri_en of the cycle before, so the window
-    // opens at the earlier of that bound and 16 cycles before the offer.
-    function void check_priority(realtime offer, bit [7:0] enable);
-      realtime settle;
-      settle = offer - 16 * core_period;
-      if (end_time >= 0.0 && offer - end_time <= 16 * core_period && end_floor < settle) settle = end_floor;
+    // whole cycles from an edge back to the offer
+    function int cycles_before(realtime offer, realtime when);
+      return int'((offer - when) / core_period);
+    endfunction
+
+    // A frame first offered in cycle t may follow pri_en and the queues of any
+    // cycle from t - CHOICE_WINDOW to t, whatever ready did. A higher priority
+    // whose frame was ACKed by then and whose bit stayed set through the window
+    // must go first, and the frame's own bit must be set in one of its cycles.
+    function void check_priority(realtime offer);
       for (int j = frame_prio + 1; j < PRIOS; j++) begin
         if (expected[j].size() == 0) continue;
-        if (!expected[j][0].acked || expected[j][0].acked_time > settle) continue;
-        if (enable_low_last[j] >= settle) continue;
-        bench_fail($sformatf("fab%0d: priority %0d started while %s waited", port, frame_prio,
-                             expected[j][0].describe()));
+        if (!expected[j][0].acked || cycles_before(offer, expected[j][0].acked_time) < CHOICE_WINDOW) continue;
+        if (cycles_before(offer, offer_low_last[j]) <= CHOICE_WINDOW) continue;
+        priority_miss($sformatf("fab%0d: priority %0d started while %s waited", port, frame_prio,
+                                expected[j][0].describe()));
+        break;
       end
-      if (enable_high_last[frame_prio] < settle)
-        bench_fail($sformatf("fab%0d: priority %0d started while its pri_en bit was clear", port, frame_prio));
+      if (cycles_before(offer, offer_high_last[frame_prio]) > CHOICE_WINDOW)
+        priority_miss($sformatf("fab%0d: priority %0d started while its pri_en bit was clear", port, frame_prio));
     endfunction
 
     function void beat(bit valid, bit ready, bit [127:0] data, bit sop, bit eop, bit err, bit [4:0] count,
@@ -873,12 +896,6 @@ package rxb_tb_pkg;
       for (int j = 0; j < PRIOS; j++) begin
         if (enable[j]) enable_high_last[j] = now;
         else enable_low_last[j] = now;
-      end
-
-      // keep the last eleven cycles with ready high
-      if (ready) begin
-        ready_times.push_back(now);
-        if (ready_times.size() > 11) void'(ready_times.pop_front());
       end
 
       // hold rule
@@ -894,6 +911,10 @@ package rxb_tb_pkg;
       if (valid && !offered) begin
         offered = 1;
         offer_time = now;
+        if (!in_frame) begin
+          offer_low_last = enable_low_last;
+          offer_high_last = enable_high_last;
+        end
       end
       if (!(valid && ready)) return;
       offered = 0;
@@ -905,16 +926,12 @@ package rxb_tb_pkg;
         frame_prio = prio;
         beats = 0;
         received.delete();
-        if (strict_check) check_priority(offer_time, enable);
+        if (strict_check) check_priority(offer_time);
       end else begin
         if (sop) bench_fail($sformatf("fab%0d: sop inside a frame", port));
         if (prio != frame_prio) bench_fail($sformatf("fab%0d: priority changed inside a frame", port));
       end
       beats++;
-      if (eop) begin
-        end_time = now;
-        end_floor = ready_times.size() == 11 ? ready_times[0] - core_period : 0.0;
-      end
       if (eop && err) begin
         errored_frame();
         in_frame = 0;
