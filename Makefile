@@ -92,8 +92,11 @@ $(PORT_BLACKBOX): | $(EARLY_VIEWS)/rxb_port.lef
 	mkdir -p $(dir $@)
 	yosys -q -p "read_liberty -lib $(EARLY_VIEWS)/rxb_port_slow.lib; write_verilog -noattr -blackboxes $@"
 
-# Top, through detailed route on the early views
-TOP_EARLY_FLOW = $(TOP_FLOW) PORT_VIEWS=$(EARLY_VIEWS)
+# Top, through detailed route on the early views. Once the partition is
+# routed, give TOP_PLACE_VIEWS=$(PORT_VIEWS), so that the top's tree is
+# balanced to the routed clock latency.
+TOP_PLACE_VIEWS ?= $(EARLY_VIEWS)
+TOP_EARLY_FLOW   = $(TOP_FLOW) PORT_VIEWS=$(TOP_PLACE_VIEWS)
 
 synth-top: | $(PORT_BLACKBOX)
 	$(TOP_EARLY_FLOW) synth
@@ -166,7 +169,7 @@ TOP_ECO2_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/eco2
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
-	$(call eco_recipe,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco)
+	$(call eco_recipe,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco,RXB_ECO_HOLD_MARGIN=10)
 
 # A second round at the top, on the first round's routed and extracted
 # result. The first round times the nets that it changes by placement
@@ -174,7 +177,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl 
 eco2-top: $(TOP_ECO2_RESULTS)/6_final.odb
 
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
-	$(call eco_recipe,$(TOP_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),eco2)
+	$(call eco_recipe,$(TOP_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),eco2,RXB_ECO_HOLD_MARGIN=10)
 
 # Nets that the ECO's route leaves open, routed again on its filled
 # database (flow/scripts/eco_open.tcl) as the variant 'fix', then its final

@@ -129,11 +129,17 @@ export RXB_ECO_ESTIMATE_CHANGED = 1
 export RXB_ECO_ICG_ARCS         = 1
 # With those estimates the ECO's slew repair needs little margin for unseen
 # wire: at the default 40% E10's session mended 1,366 nets where S7 had 198
-# pins over (flow/scripts/eco.tcl). Hold keeps the flow's 10 ps: at 30 ps,
-# which E10's error (+10.0 ps in its session, -9.2 ps at sign-off) would
-# call for, the shift session of E12 found 11,394 endpoints to repair,
-# against E10's 251 at 10 ps.
-export RXB_ECO_SLEW_MARGIN = 10
+# pins over (flow/scripts/eco.tcl). E26 at 10% left 22 pins over 320 ps at
+# SS (worst 362 ps).
+export RXB_ECO_SLEW_MARGIN = 20
+# The ECO's last repair reads global-route estimates, which read 28 ps
+# better in setup than sign-off's extraction on E26 (+2.6 against -25.6 ps)
+# and 16 ps better in func hold (+10.0 against -6.0 ps, partition outputs
+# into the top's registers). Its func sessions ask for that much more. The
+# shift session keeps 10 ps of hold margin (Makefile), since 30 ps there
+# gave E12 11,394 endpoints to repair, against 251 at 10 ps.
+export RXB_ECO_SETUP_MARGIN = 30
+export RXB_ECO_HOLD_MARGIN  = 25
 # The ECO routes every signal net again and repairs once more by those
 # global routes (eco_reroute_all in flow/scripts/eco_util.tcl): E12, which
 # routed only the changed nets, around the others, signed off 97 ps worse

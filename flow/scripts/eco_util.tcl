@@ -586,7 +586,7 @@ proc eco_reroute_all { block } {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup_margin [eco_setting RXB_ECO_SETUP_MARGIN $::env(SETUP_SLACK_MARGIN)] \
     -hold_margin [eco_setting RXB_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement
