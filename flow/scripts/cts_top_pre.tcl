@@ -287,6 +287,27 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 945 "Added $clones clones of synthesis clock gates."
 
+# Hang every column sink on the column where it now stands. The sinks took
+# their taps where placement had left them, before the gates and clones moved
+# to their registers: on T22, 13 gates of g_group[0] went to column 1 and then
+# stood over column 0, up to 155 um from tap 1. Column 1's tree gave them a
+# leaf net 204 um across, and its 36 registers came 40 ps after the rest (K22).
+set rehung 0
+foreach net $column_nets {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set column_net [lindex $column_nets [nearest_column [inst_centre_x [$iterm getInst]] $tap_x]]
+    if { [$column_net getName] != [$net getName] } {
+      $iterm disconnect
+      $iterm connect $column_net
+      incr rehung
+    }
+  }
+}
+utl::info FLW 947 "Moved $rehung column sinks to the column where they stand."
+
 # Legalise the trunk, the gates and their registers
 global_connect
 detailed_placement
