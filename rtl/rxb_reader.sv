@@ -331,8 +331,15 @@ module rxb_reader #(
   logic [3:0]       fifo_count;
   logic             pop;
   logic [WIDTH-1:0] fifo_head;
+  logic             commit;
+  logic             next_first;
 
-  assign pop = (fifo_count != 4'd0) & ~skid_valid;
+  // Hold a first beat that follows another first beat for a cycle, until
+  // the earlier choice has left the list
+  logic wait_first;
+
+  assign wait_first = commit & next_first;
+  assign pop = (fifo_count != 4'd0) & ~skid_valid & ~wait_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n || revoke) begin
@@ -374,18 +381,17 @@ module rxb_reader #(
   logic [WIDTH-1:0] skid_beat;
   logic [138:0]     out_beat;
   logic             out_free;
-  logic             next_first;
   logic             load;
 
   assign out_free = ~out_valid | fab_ready;
   assign next_beat = skid_valid ? skid_beat : fifo_head;
   assign next_first = skid_valid ? skid_beat[128] : (fifo_count != 4'd0) & fifo_head[128];
-  assign load = out_free & (skid_valid | pop) & ~revoke;
+  assign load = out_free & (skid_valid | pop) & ~revoke & ~wait_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n || revoke) begin
       skid_valid <= 1'b0;
-    end else if (out_free) begin
+    end else if (out_free && !wait_first) begin
       skid_valid <= 1'b0;
     end else if (pop) begin
       skid_valid <= 1'b1;
@@ -442,10 +448,8 @@ module rxb_reader #(
   end
 
   always_ff @(posedge clk) begin
-    if (load && next_beat[147]) begin
-      free_prio <= next_beat[138:136];
-      free_row <= next_beat[146:139];
-    end
+    free_prio <= next_beat[138:136];
+    free_row <= next_beat[146:139];
   end
 
   // Keep each chosen frame open until its first beat is offered: its
@@ -456,12 +460,19 @@ module rxb_reader #(
   logic [2:0] choice_prio [CHOICES];
   logic [7:0] choice_row [CHOICES];
   logic [4:0] choice_age [CHOICES];
-  logic       commit;
   logic [7:0] later_prios;
   logic [7:0] above;
   logic       choice_stale;
 
-  assign commit = load & next_beat[128];
+  // Take a choice off the list in the cycle after its first beat loads,
+  // which keeps the fabric's ready off the list
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= load & next_beat[128];
+    end
+  end
 
   always_comb begin
     later_prios = '0;
@@ -474,7 +485,7 @@ module rxb_reader #(
       above[i] = 3'(i) > choice_prio[0];
     end
     choice_stale = ~pri_enable[choice_prio[0]] | |(pri_enable & (filled | later_prios) & above);
-    revoke = next_first & ~restoring & (choice_age[0] > 5'(AGE_LIMIT)) & choice_stale;
+    revoke = next_first & ~restoring & ~commit & (choice_age[0] > 5'(AGE_LIMIT)) & choice_stale;
   end
 
   // Push at the choice and pop at the first beat's offer. On a revoke,
