@@ -416,7 +416,7 @@ Top:
   are open.
 * A closing end gives one beat with ``eop`` and ``err``, 16 bytes and zero
   data.
-* A cell is freed the cycle after the beat that ends it is loaded into the
+* A cell is freed two cycles after the beat that ends it is loaded into the
   reader's output register, and reaches the bitmap one cycle later. The allocator searches once every other
   cycle a group and refills the writer that holds fewer cells.
 * Each group and reader keeps its own copy of the rotation counter, all reset

@@ -379,22 +379,24 @@ module rxb_reader #(
   // from the registered skid state.
   logic [WIDTH-1:0] next_beat;
   logic [WIDTH-1:0] skid_beat;
-  logic [138:0]     out_beat;
+  logic [WIDTH-1:0] out_beat;
   logic             out_free;
+  logic             offer;
   logic             load;
 
   assign out_free = ~out_valid | fab_ready;
   assign next_beat = skid_valid ? skid_beat : fifo_head;
   assign next_first = skid_valid ? skid_beat[128] : (fifo_count != 4'd0) & fifo_head[128];
-  assign load = out_free & (skid_valid | pop) & ~revoke & ~wait_first;
+  assign offer = (skid_valid | pop) & ~revoke & ~wait_first;
+  assign load = out_free & offer;
 
+  // Write the skid flag as logic, not as an enable, since a clock gate's
+  // enable would have to settle before the gate's earlier clock
   always_ff @(posedge clk) begin
-    if (!rst_n || revoke) begin
+    if (!rst_n) begin
       skid_valid <= 1'b0;
-    end else if (out_free && !wait_first) begin
-      skid_valid <= 1'b0;
-    end else if (pop) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= ~revoke & (~out_free | wait_first) & (pop | skid_valid);
     end
   end
 
@@ -402,7 +404,7 @@ module rxb_reader #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
-      out_valid <= load;
+      out_valid <= offer;
     end
   end
 
@@ -411,9 +413,9 @@ module rxb_reader #(
   // loads whenever it is free, to keep the enable off the late ready path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_beat[138:128] <= '0;
+      out_beat[WIDTH-1:128] <= '0;
     end else if (out_free) begin
-      out_beat[138:128] <= load ? next_beat[138:128] : 11'd0;
+      out_beat[WIDTH-1:128] <= offer ? next_beat[WIDTH-1:128] : '0;
     end
   end
 
@@ -423,8 +425,10 @@ module rxb_reader #(
     end
   end
 
+  // Load the skid register whenever it is empty, so that its enable does
+  // not wait for ready
   always_ff @(posedge clk) begin
-    if (!out_free && pop) begin
+    if (!skid_valid) begin
       skid_beat <= fifo_head;
     end
   end
@@ -437,19 +441,24 @@ module rxb_reader #(
   assign fab_bytes = out_beat[135:131];
   assign fab_prio = out_beat[138:136];
 
-  // Free each cell as the beat that ends it is offered. A cell of a frame
+  // Free each cell once the beat that ends it is offered, from the output
+  // register, which keeps the fabric's ready off the free. A cell of a frame
   // that is chosen again stays in its queue until then.
+  logic fresh;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fresh <= 1'b0;
       free_valid <= 1'b0;
     end else begin
-      free_valid <= load & next_beat[147];
+      fresh <= load;
+      free_valid <= fresh & out_beat[147];
     end
   end
 
   always_ff @(posedge clk) begin
-    free_prio <= next_beat[138:136];
-    free_row <= next_beat[146:139];
+    free_prio <= out_beat[138:136];
+    free_row <= out_beat[146:139];
   end
 
   // Keep each chosen frame open until its first beat is offered: its
@@ -466,13 +475,7 @@ module rxb_reader #(
 
   // Take a choice off the list in the cycle after its first beat loads,
   // which keeps the fabric's ready off the list
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit <= 1'b0;
-    end else begin
-      commit <= load & next_beat[128];
-    end
-  end
+  assign commit = fresh & out_beat[128];
 
   always_comb begin
     later_prios = '0;
