@@ -520,6 +520,38 @@ module rxb_reader #(
     end
   end
 
+  // Age every entry each cycle. The ages are one vector with no enable,
+  // since an array written entry by entry gave clock gates whose enable
+  // was tied high, which pass no edge in the flow's timer.
+  logic [4:0] age_next [CHOICES];
+
+  always_comb begin
+    for (int c = 0; c < CHOICES; c++) begin
+      logic [2:0] source;
+      logic [4:0] age;
+
+      source = 3'(c) + 3'(commit);
+      age = (commit && c < CHOICES - 1) ? choice_age[(c + 1) % CHOICES] : choice_age[c];
+      if (link_go && boundary && source == choice_count) begin
+        age_next[c] = '0;
+      end else begin
+        age_next[c] = age + 5'(age != 5'd31);
+      end
+    end
+  end
+
+  logic [CHOICES*5-1:0] ages;
+
+  always_ff @(posedge clk) begin
+    ages <= {age_next[3], age_next[2], age_next[1], age_next[0]};
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHOICES; c++) begin
+      choice_age[c] = ages[c*5 +: 5];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHOICES; c++) begin
       logic [2:0] source;
@@ -528,13 +560,9 @@ module rxb_reader #(
       if (link_go && boundary && source == choice_count) begin
         choice_prio[c] <= link_prio;
         choice_row[c] <= link_next;
-        choice_age[c] <= '0;
       end else if (commit && c < CHOICES - 1) begin
         choice_prio[c] <= choice_prio[c+1];
         choice_row[c] <= choice_row[c+1];
-        choice_age[c] <= choice_age[c+1] + 5'(choice_age[c+1] != 5'd31);
-      end else begin
-        choice_age[c] <= choice_age[c] + 5'(choice_age[c] != 5'd31);
       end
     end
   end
