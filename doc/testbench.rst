@@ -735,6 +735,22 @@ frames of the ``errors`` run catch ``is_term0`` stuck at 1 in ``end else if
 (is_term0)`` at rtl/rxb_deframe.sv line 110, in the deframer's arm for a frame
 that started in block 0.
 
+Three survivors of the sign-off's draw on the mended reader (S34b) are also
+caught now. Two are in read port 2's list of open choices. With the load
+of the third entry stuck at 0 (top 93), a choice made while two are open
+keeps an old priority and row. With ``wait_first`` stuck at 0 (top 99), a
+first beat that follows a one-beat frame loads before its choice is
+checked. The ``priority`` run catches both in two cases that every port
+takes after its stall cases. ``stall_three_choices`` holds a frame's last
+beat with three one-cell frames chosen behind it and clears the oldest
+one's ``pri_en`` bit. ``stall_one_beat_frame`` does the same with a 20-byte
+runt followed by a frame whose bit is cleared. Built by hand in reader 2
+alone, the first loses a frame and the second offers B with ``pri_en[5]``
+low for 500 cycles. The ``pause`` run now also times a 40-quanta PAUSE on
+ports 0 and 3, which catches bit 10 of the phase wrap stuck at 1 in
+``u_port0`` (top 30): the timer ran 175 core cycles where 222.6 to 232.4
+are allowed.
+
 Each of the first three was also built by hand in one partition and seen to
 fail its run. Partition 10 was built by hand in a copy of the RTL, with the
 stage stuck in the ``u_core_reset`` of ``rxb_port`` and so in all four

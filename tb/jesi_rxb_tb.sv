@@ -1207,6 +1207,109 @@ module jesi_rxb_tb;
     wait_frame_out(second, "B", 300);
   endtask
 
+  // Z (priority 7) is held at its last beat, and A (priority 6), B (priority
+  // 5) and C behind it are each one cell. A and B fill the FIFO, so all three
+  // choices are open in the stall. Bit 6 falls at cycle 100 of the stall and
+  // ready rises at cycle 600. B and C must leave whole, and A only once bit 6
+  // is set again.
+  task automatic stall_three_choices(int q, int third_prio);
+    string name;
+    rxb_frame held;
+    rxb_frame first;
+    rxb_frame second;
+    rxb_frame third;
+    int cycle;
+    int done_cycle;
+    bit missed;
+    name = $sformatf("stall_three_choices, C at priority %0d", third_prio);
+    say($sformatf("fab%0d: %s", q, name));
+
+    held = new_data_frame(q, 100, 7, default_prio[q]);
+    first = new_data_frame(q, 64, 6, default_prio[q]);
+    second = new_data_frame(q, 64, 5, default_prio[q]);
+    third = new_data_frame(q, 64, third_prio, default_prio[q]);
+    store_closed(q, {held, first, second, third}, name);
+    take_then_stall(q, held, frame_beats(100) - 1, name);
+
+    // clear bit 6 at cycle 100 of the stall, raise ready at cycle 600
+    missed = 0;
+    done_cycle = -1;
+    cycle = 0;
+    while (done_cycle < 0 || cycle < done_cycle + 100) begin
+      @(negedge core_clk);
+      cycle++;
+      if (cycle == 100) pri_en_value[q] = 8'hBF;
+      if (cycle == 600) ready_percent[q] = 100;
+      if (cycle <= 600 && held.delivered) bench_fail($sformatf("%s: fab%0d delivered Z with ready low", name, q));
+      if (!missed && fab_valid[q] && fab_sop[q] && fab_prio[q] == 3'd6) begin
+        priority_miss($sformatf("%s: fab%0d offers A at priority 6 in cycle %0d of the stall, %s", name, q, cycle,
+                                "pri_en[6] low from cycle 101"));
+        missed = 1;
+      end
+      if (done_cycle < 0 && second.delivered && third.delivered) begin
+        done_cycle = cycle;
+        say($sformatf("fab%0d: B and C delivered %0d cycles after ready rose", q, cycle - 600));
+      end
+      if (cycle > 1100)
+        bench_fail($sformatf("%s: fab%0d did not deliver B and C 500 cycles after ready rose (B %0d, C %0d)", name, q,
+                             second.delivered, third.delivered));
+    end
+
+    // set bit 6 again and take A whole
+    pri_en_value[q] = 8'hFF;
+    wait_frame_out(first, "A", 300);
+  endtask
+
+  // Z (priority 7) is held at its last beat, with A, a one-beat runt at
+  // priority 6, and B (priority 5) behind it. Bit 5 falls at cycle 100 of the
+  // stall and ready rises at cycle 600, so that B's first beat comes straight
+  // after A's. B must not start until bit 5 is set again.
+  task automatic stall_one_beat_frame(int q);
+    string name;
+    rxb_frame held;
+    rxb_frame first;
+    rxb_frame second;
+    int cycle;
+    int done_cycle;
+    bit missed;
+    name = "stall_one_beat_frame, A a 20-byte runt";
+    say($sformatf("fab%0d: %s", q, name));
+
+    held = new_data_frame(q, 100, 7, default_prio[q]);
+    first = new_data_frame(q, 20, 6, default_prio[q]);
+    second = new_data_frame(q, 64, 5, default_prio[q]);
+    board[q].errored_forbidden = 0;
+    store_closed(q, {held, first, second}, name);
+    take_then_stall(q, held, frame_beats(100) - 1, name);
+
+    // clear bit 5 at cycle 100 of the stall, raise ready at cycle 600
+    missed = 0;
+    done_cycle = -1;
+    cycle = 0;
+    while (done_cycle < 0 || cycle < done_cycle + 200) begin
+      @(negedge core_clk);
+      cycle++;
+      if (cycle == 100) pri_en_value[q] = 8'hDF;
+      if (cycle == 600) ready_percent[q] = 100;
+      if (cycle <= 600 && first.delivered) bench_fail($sformatf("%s: fab%0d delivered A with ready low", name, q));
+      if (!missed && fab_valid[q] && fab_sop[q] && fab_prio[q] == 3'd5) begin
+        priority_miss($sformatf("%s: fab%0d offers B at priority 5 in cycle %0d of the stall, %s", name, q, cycle,
+                                "pri_en[5] low from cycle 101"));
+        missed = 1;
+      end
+      if (done_cycle < 0 && first.delivered) done_cycle = cycle;
+      if (cycle > 1100) bench_fail($sformatf("%s: fab%0d did not deliver A 500 cycles after ready rose", name, q));
+    end
+    if (!missed && (second.delivered || board[q].in_frame))
+      priority_miss($sformatf("%s: fab%0d started B with pri_en[5] low", name, q));
+    if (!missed) say($sformatf("fab%0d: B held 200 cycles after A with pri_en[5] low", q));
+    board[q].errored_forbidden = 1;
+
+    // set bit 5 again and take B whole
+    pri_en_value[q] = 8'hFF;
+    wait_frame_out(second, "B", 300);
+  endtask
+
   // Each read port takes every fourth case
   task automatic stall_cases(int q);
     int lengths[6] = '{64, 100, 132, 200, 517, 1000};
@@ -1220,6 +1323,12 @@ module jesi_rxb_tb;
     end
     for (int after = 1; after < frame_beats(LATE_FIRST_LENGTH); after++)
       if (after % PORTS == q) stall_late_frame(q, after);
+
+    // every port takes these. C comes at two priorities, so that an entry
+    // left over from an earlier choice cannot stand in for it by chance.
+    stall_three_choices(q, 4);
+    stall_three_choices(q, 3);
+    stall_one_beat_frame(q);
   endtask
 
   // A (priority 7), B (priority 4) and D (priority 1) are stored with pri_en
@@ -1745,6 +1854,15 @@ module jesi_rxb_tb;
     say($sformatf("tx%0d_pause[%0d] held %0.1f core cycles for %0d quanta", p, i, length, quanta));
   endtask
 
+  task automatic pause_on_port(int p, int time_quanta);
+    rxb_send send;
+    int quanta[8];
+    foreach (quanta[i]) quanta[i] = time_quanta;
+    send_control(p, new_pause_frame(p, time_quanta), send);
+    pause_check(p, send, 8'hFF, quanta, 8'h00);
+    for (int i = 0; i < PRIOS; i++) pause_duration(p, i, time_quanta);
+  endtask
+
   task automatic send_control(int p, rxb_frame frame, output rxb_send send);
     realtime start;
     partner[p].last_control = null;
@@ -1783,6 +1901,13 @@ module jesi_rxb_tb;
     send_control(1, new_pause_frame(1, 90), send);
     pause_check(1, send, 8'hFF, quanta, none);
     for (int i = 0; i < PRIOS; i++) pause_duration(1, i, 90);
+
+    // each port counts its own quanta
+    say("PAUSE frames on ports 0 and 3");
+    fork
+      pause_on_port(0, 40);
+      pause_on_port(3, 40);
+    join
 
     // PFC loads the enabled timers only, time zero releases
     say("PFC frames");
