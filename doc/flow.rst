@@ -462,7 +462,13 @@ registers at 342.0 to 425.1 ps.
 
 The synthesis clock gates are cloned by location, one ``ICGx4`` for each
 group of at most 24 registers, and each clone drives its group with no
-tree. The tree builder then runs with ``-clk_nets`` naming the column nets,
+tree. The gates and clones then move to the middle of their registers, so
+every load of a column net is hung again on the column where its cell now
+stands (FLW-0947). Before that step, a gate took its tap from where
+placement had left it: on T22, 13 gates or clones of column 1 ended over
+column 0, up to 155 um from tap 1, and one leaf net of 204 um behind a
+170 um branch made their 36 registers arrive 40 ps after the rest of the
+column (K22). The tree builder then runs with ``-clk_nets`` naming the column nets,
 the bank-pair gates' outputs and ``ring_clk``, so that the trunk is not
 buffered again. Last, ``clock_balance.tcl`` gives each leaf net whose
 registers arrive early one buffer a round, until it is within 15 ps of a
@@ -593,11 +599,15 @@ clocks.
    the resizer sees the nets that it makes with no wire, so a 20% margin
    left a 75-load net of P6 at 328 ps against 320 ps at FF (S5); with 40%
    the same net reads 214 ps at SS (E6). The top, whose ECO estimates the
-   nets that it changes, uses 10%: at 40% its session found 1,366 slew
+   nets that it changes, uses 20%: at 40% its session found 1,366 slew
    violations where sign-off had 198 pins over (E10), and the 777 buffers
    and 773 resized cells of that repair moved 4,249 nets into the ECO's
-   route. At 10% the functional session of E12 found 97 and changed 261
-   cells in all.
+   route, while 10% left 22 pins over at SS on E26 (S31a). The top's
+   functional sessions repair setup with 30 ps of margin
+   (``RXB_ECO_SETUP_MARGIN``) and hold with 25 ps (``RXB_ECO_HOLD_MARGIN``),
+   and its shift session keeps 10 ps of hold margin. E26's last estimate
+   read +2.6 ps of setup and +10.0 ps of hold where sign-off read -25.6 and
+   -6.0 ps.
 
 A port delay with a reference pin can't be replaced within a session, so
 each mode needs its own. In each session only new, resized and moved cells
@@ -765,7 +775,10 @@ pins on M5.
 clock-tree stage (``4_cts``, with placement parasitics) to
 ``build/rxb_port/views_early/``. The top is synthesized, placed, given its
 trees and routed on these, while the partition routes, so ``make gds`` runs
-the two side by side. The top's fill, final report, GDS, ECO and sign-off
+the two side by side. Once the partition is routed, ``TOP_PLACE_VIEWS`` set
+to ``build/rxb_port/views`` gives the top's synthesis, placement, trees and
+route the routed views instead (T23), so that the top's tree is balanced to
+the latency that sign-off reads. The top's fill, final report, GDS, ECO and sign-off
 then read the routed views. The pins and the abstract are the same in both,
 but the early views' clock latency and arcs come from estimates, so the
 top's ECO repairs what the routed views show across the partition pins.

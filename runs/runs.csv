@@ -212,8 +212,8 @@ C28,both,landing checks,5f8a5f7,,,,,,,,,,".ci/run on a clean clone with an empty
 S31b,jesi_rxb,signoff,5f8a5f7,,,,,,2,,,,"signoff --only drc,gatesim,rtl,design,bench,coverage,mutants -D variant=eco -j 4 on E26 (00:34 to 01:26): design, bench 20 of 20, coverage, gatesim 24 of 24, mutants 2 of 2 (30/30 and 18/20; survivors 90 and 98) and rtl 7 of 7 pass; drc fails on 2 M6.W.3 markers at (492.89, 89.04) and (492.98, 89.04) um on the jog of core_clk_tap3, in 157 of 784 windows"
 W23,jesi_rxb,power,5f8a5f7,,,,,,,,,,"RXB_TOP_VARIANT=eco bash tests/power/run_power.sh --top (POWER_JOBS=4) on E26 with E25: idle 40.309 mW against 115.748 mW, 34.8% (W21 on T21: 34.8%); over 20%"
 C29,both,landing checks,c79660a,,,,,,,,,,".ci/run on a clean clone with an empty home (env -i, 01:27 to 01:55): 11 passed 0 failed; the commits after it change only documents and records"
-S32,rxb_port,signoff,9ff52ec+,31.2,,,10.0,,0,,,,"signoff run signoff/rxb_port.toml -j 4 --record on E25 (02:56 to 03:30) while the reader was being changed: SIGNOFF PASS 26 passed; its bench was built from a mix of old and new files, so S35 replaces it"
-S33,rxb_port,signoff,2ceb790,,,,,,,,,,"signoff run signoff/rxb_port.toml -j 4 --record on E25, stopped at 04:58 after ir and drc passed, since the reader changed again (d5c7738)"
+S32,rxb_port,signoff,9ff52ec+,31.2,,,10.0,,0,,,,"signoff run signoff/rxb_port.toml -j 4 --record on E25 (02:56 to about 03:30) while the reader was being changed: SIGNOFF PASS 26 passed; its bench was built from a mix of old and new files, so S35 replaces it"
+S33,rxb_port,signoff,2ceb790,,,,,,,,,,"signoff run signoff/rxb_port.toml -j 4 --record on E25, stopped at 05:09 after ir and drc passed, since the reader changed again (d5c7738)"
 S34b,jesi_rxb,signoff,d5c7738,,,,,,,,,,"signoff --only rtl,bench,coverage,mutants -D variant=eco -j 4 (05:10 to 05:35): bench 20 of 20, coverage, mutants 2 of 2 with survivors 30, 90, 93, 99 and 100; rtl compared the new RTL with T22's ECO netlist, which was still on disk, so its fail says nothing of T23"
 C30,both,landing checks,d5c7738,,,,,,,,,,".ci/run on a clean clone with an empty home (env -i, nice -n 10, 05:32 to 06:26, beside the detailed route and S35): 11 passed 0 failed"
 S35,rxb_port,signoff,d5c7738,31.2,,,10.0,,0,,,,"signoff run signoff/rxb_port.toml --out build/signoff/rxb_port -j 3 --record on E25 (05:40 to 06:27): SIGNOFF PASS 26 passed; setup +31.2 ps, hold +10.0 ps, cell area 5301.2 um2, 8.73 mW, gatesim 24 of 24, mutants 2 of 2 (survivor 25)"

@@ -44,14 +44,18 @@ after a core reset or port start (review row DR-17). Every later change to
 `rtl/` needs a reason from a report, a review or a failing test. Coverage
 (`make coverage`) is part of `make ci` from the freeze.
 
-Commit bb12344 changed two units, each with a test that fails at the commit
-before (970c5f1): the reader (`rxb_reader`) chooses the next frame only
-after a cycle in which the fabric could take a beat, so that a stall never
-makes the choice stale (the bench's `priority` run), and the receive FIFO
-(`rxb_cdc_fifo`) holds its write pointer through an rx reset, so that the
-core side never reads a word that the pointer did not publish (unit test
-`tb_rx_flush`). Both levels were built again from that RTL (P14 and T22 in
-runs/README.rst).
+Commit bb12344 changed the receive FIFO (`rxb_cdc_fifo`), which holds its
+write pointer through an rx reset, so that the core side never reads a word
+that the pointer did not publish (unit test `tb_rx_flush`, which fails at
+970c5f1). The partition was built again from it (P14 in runs/README.rst).
+Commits 22952ed to d5c7738 changed the reader (`rxb_reader`), which keeps
+the next frame's choice open until its first beat is offered and chooses
+again when the choice has gone stale, so that a fabric stall never starts a
+frame on an old choice (the bench's `priority` run, whose stall cases fail
+at 9ff52ec, the commit before). The three commits after 22952ed take the
+fabric's ready off the new logic and give the choices' ages no clock gate,
+for timing. The reader is in the top, so only the top was built again from
+it (T23).
 
 ## Targets and results
 
@@ -148,9 +152,8 @@ The rows of `signoff/pending` give the figures. In short:
   the bars pass (S30, B4). The testbench document gives the reason each
   escapes: each is argued there to change no output under the inputs that
   the specification allows. That is reasoning, not a proof.
-- A fabric stall that begins after the reader has chosen the next frame
-  keeps that choice, as doc/interface.rst states; the reader chooses up to
-  10 cycles with ready high before the boundary.
+- When the reader drops a stale choice, it reads the dropped cells' link
+  entries again, so a parity error in one of them is reported twice.
 - The top's drc checks a sample of windows drawn by its seed; the rest of
   the die is not checked.
 - `make signoff` ran as one command from an empty build folder at 1d594ca
