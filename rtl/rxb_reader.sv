@@ -375,8 +375,8 @@ module rxb_reader #(
   end
 
   // Drive the fabric from an output register with a skid register behind
-  // it. Only these two see the fabric's ready, and everything upstream works
-  // from the registered skid state.
+  // it. Only these two and the flag of a fresh load see the fabric's ready,
+  // and everything upstream works from the registered skid state.
   logic [WIDTH-1:0] next_beat;
   logic [WIDTH-1:0] skid_beat;
   logic [WIDTH-1:0] out_beat;

@@ -11,31 +11,29 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Routed top jesi_rxb after its ECO (run E26): memory row above, four partitions below](runs/T22/jesi_rxb_routed_E26.png)
+![Routed top jesi_rxb before its ECO (run T23): memory row above, four partitions below](runs/T23/jesi_rxb_routed.png)
 
-**Status: not signed off.** The RTL changed at bb12344 (see below), and
-both levels were built again from it on a new machine. The partition
-`rxb_port` (P14 with its two ECO rounds E24 and E25) is signed off: its
-full `signoff run` gives SIGNOFF PASS with 26 checks (S30, setup +31.2 ps,
-hold +10.0 ps), every gate-level run of the bench passing on the routed
+**Status: not signed off.** The reader changed at 22952ed to d5c7738 (see
+below), and the top was built again from it as T23, this time on the
+routed partition views. The partition `rxb_port` (P14 with its two ECO
+rounds E24 and E25) is signed off on the mended reader: its full `signoff
+run` gives SIGNOFF PASS with 26 checks (S35, setup +31.2 ps, hold
++10.0 ps), every gate-level run of the bench passing on the routed
 netlist. Its idle power (23.5% of full load, W22) stays open in
 `signoff/pending`, since the command does not judge it.
 
-The top `jesi_rxb` was routed as T22 on E25's views to fill and GDS with
-no router violation (detailed route 1 h 24 min on 10 threads), and its ECO
-E26 routed to 0 router violations. On E26 (S31a), LVS and parasitics are
-clean and 15 checks pass, clocks among them; setup misses by 25.6 ps on 3
-endpoints (the ring node's address into the register block), hold by
-6.0 ps on 8 endpoints in func and 9 in shift (partition `cell_data` into
-the top's pin registers), 22 pins miss the slew limit at SS, and sign-off
-finds 2 M6 spacing markers on the trunk's tap net `core_clk_tap3`, which
-the router did not report. The RTL-level and gate-level checks on E26
-(S31b): design, bench (20 of 20), coverage, gatesim (24 of 24), mutants
-and the RTL comparison pass; drc finds 2 M6.W.3 markers on the same jog
-of `core_clk_tap3`. The trunk report on E26 (K22) meets the tap spread but not the domain skew (124.4 ps) nor column 1's
-region skew (95.4 ps), and leaves the window of 250 to 350 ps (DR-9)
-missed by 24,919 of 25,532 sinks. Each miss is a row in
-`signoff/pending`.
+The top `jesi_rxb` was routed as T23 to 3 router violations, and its
+trunk report (K23) meets every skew target for the first time since T21:
+every region within 51.3 ps (limit 80), the core domain 320.6 to 398.8 ps
+(skew 78.1 ps, limit 100), the taps within 7.5 ps. On T23 before its ECO
+(S36a), LVS, parasitics, clocks, crossings, IR and 17 checks pass; setup
+misses by 108.0 ps on 40 endpoints (bank-pair select into reader 0's
+FIFO), hold by 7.8 ps in func and 139.3 ps in shift, removal by 57.7 ps,
+scan output hold by 47.8 ps, 475 pins miss the slew limit at SS, and the
+router's 3 spacing markers stand. The ECO that repairs these (`make
+eco-top`) did not finish in this session (see Open items). The
+RTL-level checks at ad0d0af pass (S36c: bench 20 of 20, coverage,
+mutants). The DR-9 window of 250 to 350 ps stays missed.
 
 ## RTL freeze
 
@@ -64,27 +62,27 @@ setup at SS and hold at FF unless the row says otherwise.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Line rate, 64-byte frames on all four ports | 99.5% | 100.00% on the mended reader (S30, S31b: bench_line_rate_pct 100); 100.00% at b14bfee | S30, S31b, bench at b14bfee (`workload`) |
-| ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload (S30 on the mended RTL), 23 over all runs at aedbb99 | bench at b14bfee, `make latency` at aedbb99 |
+| Line rate, 64-byte frames on all four ports | 99.5% | 100.00% on the mended reader (S35, S36c: bench_line_rate_pct 100) | S35, S36c (`workload`) |
+| ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload (S35, S36c), at most 23 over every bench run with seeds 1 to 3 at d5c7738 | S35, S36c, bench at d5c7738 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup +31.2 ps, hold +10.0 ps; sign-off's slack and electrical pass (S30 on P14/E25; S24 on P13/E21: +36.8 ps, +3.4 ps) | S30, S24 |
-| Setup, routed top, every mode and corner | 0 | E26, T22 after its ECO: -25.6 ps at SS on 3 endpoints, u_ring/addr into u_regs (S31a). T22 before its ECO: -2.5 ps at SS on 10 endpoints (S29). E22, T21 after its ECO: -11.3 ps (S26a). T20 before its ECO: met, +19.6 ps (S23) | S31a, S29, S26a, S23 |
-| Hold and removal, routed top | 0 | E26 after its ECO: -6.0 ps at FF on 8 endpoints in func and 9 in shift (partition cell_data into the top's pin_cell_data registers); removal and scan output hold met (S31a). T22 before its ECO: func -37.7 ps at FF (235 endpoints), shift -148.0 ps at SS, removal -32.1 ps, scan output hold -74.4 ps (S29). E22: func -2.4 ps, shift -7.4 ps (S26a) | S31a, S29, S26a |
-| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P14, E25). T22: no overflow (21 min 35 s on 5 threads), 0 violations (1 h 24 min on 10 threads), sign-off's routing clean (S29). E26, its ECO: router 0 violations, but sign-off finds 2 M6 spacing markers on the tap net core_clk_tap3 (S31a). E22 left the same net open (S26a) | T22, S29, E26, S31a, S26a |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | E26 routed and extracted: top 348.7 to 463.0 ps (over 350), partitions 338.6 to 391.1 ps (met), rx_clk 165.1 to 189.7 ps (met) (K22). T21: top 357.2 to 439.1 ps, partitions 352.1 to 398.6 ps (K19) | K22, K21, K19 (`make trunk-report`) |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | E26 routed and extracted: column 1 95.4 ps (over 80), the other columns 47.4 to 64.9 ps, pair gates up to 49.1 ps, partition gates 49.1 ps; domain 124.4 ps (over 100); taps 151.4 to 154.3 ps, spread 2.9 ps (met) (K22). T22 before its ECO: column 1 109.2 ps, domain 132.1 ps (K21). T21: every region and the domain met (87.0 ps) (K19) | K22, K21, K19 |
-| Idle standard-cell power | 20% of full load | 23.5% on the routed partition (W22 on E25; 23.1% on E21, W16; 31.3% with the earlier tree, W10) and 34.8% for the block (W23 on E26 with E25 partitions; W21 on T21 the same), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W22, W23, W16, W21, W10, W17 to W20 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +31.2 ps, hold +10.0 ps; sign-off's slack and electrical pass (S35 on P14/E25) | S35 |
+| Setup, routed top, every mode and corner | 0 | T23 before its ECO: -108.0 ps at SS on 40 endpoints, bank-pair select in g_group[0] into reader 0's FIFO, and -4.2 ps at the output fab0_err (S36a); its ECO did not finish. E26, T22 after its ECO: -25.6 ps (S31a). E22, T21 after its ECO: -11.3 ps (S26a) | S36a, S31a, S26a |
+| Hold and removal, routed top | 0 | T23 before its ECO: func -7.8 ps at FF (10 endpoints, fab3_pri_en into the reader's register), shift -139.3 ps at SS (u_ring/req into u_regs's synchroniser), removal -57.7 ps in shift, scan output hold -47.8 ps (S36a). E26 after its ECO: -6.0 ps (S31a). E22: func -2.4 ps, shift -7.4 ps (S26a) | S36a, S31a, S26a |
+| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P14, E25). T23: no overflow (18 min 26 s on 11 threads), 3 violations after the router's 20 iterations (1 h 20 min on 13 threads), M3 and M4 spacing against VDD in g_group[0]; sign-off's routing finds the same 3 (S36a). E26: 2 M6 spacing markers (S31a) | T23, S36a, S31a |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T23 routed and extracted: top 320.6 to 394.4 ps (over 350), partitions 342.1 to 398.8 ps (met), rx_clk 165.1 to 189.7 ps (met) (K23). E26: top up to 463.0 ps (K22). T21: top up to 439.1 ps (K19) | K23, K22, K19 (`make trunk-report`) |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T23 routed and extracted: columns 42.4 to 51.3 ps, pair gates up to 27.6 ps, partition gates 49.1 ps; domain 78.1 ps; taps 156.7 to 164.2 ps, spread 7.5 ps; all met (K23). E26: column 1 95.4 ps, domain 124.4 ps (K22). T21: domain 87.0 ps (K19) | K23, K22, K19 |
+| Idle standard-cell power | 20% of full load | 23.5% on the routed partition (W22 on E25; 23.1% on E21, W16; 31.3% with the earlier tree, W10) and 34.8% for the block (W23 on E26 with E25 partitions; W21 on T21 the same; not measured on T23), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W22, W23, W16, W21, W10, W17 to W20 |
 | Partition utilisation | 56% | 52.60% (5,301.2 um2 of cells in a 129.6 x 77.76 um core, E25); E21 52.46% (M13) | M15, M13 (`make measure`) |
 | Channels between partitions | at most 12 um | 8.64 um (met) | M15 (`make measure`) |
-| SLVT share of cells | 35% | 25.51% routed partition (E25), 17.57% top (E26) (M15); 25.40% and 17.73% on E21 and T21 (M13) | M15, M13 (`make measure`) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | E26 and T22: sign-off's ir passes (S31a, S29); T21 1.67% (S25); partition within its 1% (S24, S30) | S31a, S29, S25, S30 |
-| Cells | plan 24,000 and 19,000 | 32,114 routed partition (E25, M15); top 49,112 standard cells on E26 (M15), 39,227 after synthesis (S29) | M15, S29 |
-| Mutants caught | 85% of 30, 70% of 20 | top 30/30 and 18/20 (S31b on the mended RTL), partition 29/30 and 20/20 (S30), with the mirrored-port checks, the hold-off rounds and the cut frames of the bench | S31b, S30, B4 |
+| SLVT share of cells | 35% | 25.51% routed partition (E25), 17.57% top (E26, not measured on T23) (M15); 25.40% and 17.73% on E21 and T21 (M13) | M15, M13 (`make measure`) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | T23: sign-off's ir passes (S36a); partition within its 1% (S35) | S36a, S35 |
+| Cells | plan 24,000 and 19,000 | 32,114 routed partition (E25, M15); top 41,831 after synthesis on the mended reader (S36a), 49,112 standard cells on E26 (M15) | M15, S36a |
+| Mutants caught | 85% of 30, 70% of 20 | top: both bars pass with survivors 90 and 100 alone (S36c, on the mended reader); partition 29/30 and 20/20 (S35) | S36c, S35 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
-| Gate-level simulation, routed top | every bench run | Top on E26: passes 24 of 24, synthesised and routed (S31b); partition on E25: 24 of 24 (S30). Earlier: top on T20 and T19 24 of 24 (S23b, GS3) | S31b, S30, S23b, GS3 |
-| RTL comparison, top | every register, output and macro input | E26: passes 7 of 7 (S31b). T16: 7 of 7; T13: every item | S31b, S17, S13 |
-| Scan shift through every chain | every chain | partition 8 of 8 on E25 (X23) and top 48 of 48 on E26 (X24); a planted break is caught at each level | X23, X24 (`make scan-sim`) |
+| Gate-level simulation, routed top | every bench run | not run on T23. Partition on E25: 24 of 24 (S35). Top on E26: 24 of 24 (S31b) | S35, S31b |
+| RTL comparison, top | every register, output and macro input | not run on T23 (S34b compared the new RTL with E26's netlist). E26: 7 of 7 (S31b) | S31b |
+| Scan shift through every chain | every chain | partition 8 of 8 on E25 (X23); top 48 of 48 on E26 (X24), not run on T23; a planted break is caught at each level | X23, X24 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -121,37 +119,40 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- E26, the top after its ECO, misses setup by 25.6 ps (3 endpoints), hold
-  by 6.0 ps (8 in func, 9 in shift) and the slew limit on 22 pins at SS
-  (S31a). A second ECO round (`make eco2-top`) was not run for lack of
-  time: the first round takes about 1 h 30 min on 10 threads.
-- Sign-off finds 2 M6 spacing markers on `core_clk_tap3` in E26 (S31a),
-  where the ECO's router reported none. E22's ECO left the same net open.
-  The repair stage `make eco-open-top` (variant `fix`) was written for
-  E22 and runs at f465d75 on E22's database; it never finished (E23), and
-  it is not part of `make gds` or CI.
-- The tree stage of T22 needed 2,256 hold buffers (T21: 4,627), mostly on
-  the partitions' `pcs_data` pins: the partition's view asks for hold
-  after its `rx_clk` pin there, and at the top no register is on
-  `rx_clk0` to `rx_clk3`, so the PCS inputs count from the clock port's
-  edge while the partition counts them from its registers. The two
-  levels' budgets for those inputs do not match (runs/README.rst, T21).
-- The core_clk window of 250 to 350 ps (DR-9) is missed by 24,919 of
-  E26's 25,532 sinks (K22), and the domain skew (124.4 ps) and column 1's
-  region skew (95.4 ps) are over their limits; T21 met both skews. Why
-  column 1's registers reach 463.0 ps was not traced.
+- T23, the top on the mended reader, misses setup, hold, removal, scan
+  output hold and slew before its ECO (S36a). Its ECO (`make eco-top`,
+  which routes every signal net again) takes about as long as the
+  detailed route (1 h 20 min on 13 threads) and was stopped unfinished
+  when the session ran out of time, and so was a faster round that routes
+  only the changed nets (`make eco-top RXB_ECO_REROUTE_ALL=0
+  RXB_ECO_FULL_GRT=0`). The ECO's margins were raised for this layout from
+  E26's errors (doc/flow.rst) but have not been tried.
+- T23's detailed route left 3 spacing markers against VDD at about
+  (134.66, 134.2 to 134.7) um in `g_group[0]`, and sign-off finds the same
+  3. The repair stage `make eco-open-top` (variant `fix`) was written for
+  E22's open tap net and runs at f465d75 on E22's database; T23 does not
+  need it, and it is not part of `make gds` or CI. The same holds for
+  `make eco2-top`, which was written for E26 and never run.
+- The tree stage of T23 needed 4,267 hold buffers (T22: 2,256 on the
+  early views), mostly on the partitions' `pcs_data` pins: the partition's
+  view asks for hold after its `rx_clk` pin there, and at the top no
+  register is on `rx_clk0` to `rx_clk3`, so the PCS inputs count from the
+  clock port's edge while the partition counts them from its registers.
+  The two levels' budgets for those inputs do not match (runs/README.rst,
+  T21).
+- The core_clk window of 250 to 350 ps (DR-9) is missed by 24,549 of
+  T23's 26,164 sinks (K23), although every skew target is met.
 - Idle power is 23.5% of full load in the partition (W22 on E25) and
   34.8% for the block (W23 on E26), against 20%. Tree trials (W12 to W20) find
   no tree setting that meets 20% within the skew targets (doc/power.rst).
-- Flat timing of E26 with E25 (F8) misses setup by 25.6 ps at SS (as
-  sign-off) and hold by 19.7 ps at FF in func (a scan input into reader
-  0's FIFO) and 10.4 ps across the partition pins; shift passes at every
-  corner.
+- Flat timing was not run on T23. On E26 with E25 (F8) it missed setup by
+  25.6 ps at SS and hold by 19.7 ps at FF in func.
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
-  flush) and 98, and in the partition 25, survive the sign-off's draw, and
-  the bars pass (S30, B4). The testbench document gives the reason each
-  escapes: each is argued there to change no output under the inputs that
-  the specification allows. That is reasoning, not a proof.
+  flush) and 100 (98 before the reader changed), and in the partition 25,
+  survive the sign-off's draw, and the bars pass (S36c, S35). The testbench
+  document gives the reason each escapes: each is argued there to change
+  no output under the inputs that the specification allows. That is
+  reasoning, not a proof.
 - When the reader drops a stale choice, it reads the dropped cells' link
   entries again, so a parity error in one of them is reported twice.
 - The top's drc checks a sample of windows drawn by its seed; the rest of
@@ -159,10 +160,13 @@ The rows of `signoff/pending` give the figures. In short:
 - `make signoff` ran as one command from an empty build folder at 1d594ca
   (P8, T16) and stopped with an error at the top's ECO (E16). Since then
   the same steps have run as separate make targets and ORFS steps, as
-  runs/README.rst records for each run. T22's global route ran on 5
-  threads and its detailed route as ORFS steps from the global-route
-  database on 10; E25 ran on 5 threads and E26 on 10. E26 was not given
-  the Vt swap (`make vt-top`), so its sign-off runs name `-D variant=eco`.
+  runs/README.rst records for each run. T23's tree and global route ran on
+  11 threads and its detailed route as ORFS steps from the global-route
+  database on 13; E25 ran on 5 threads. The partition's results predate
+  af2fa3c, which changed the ECO scripts for the top's settings alone, so
+  `make` now runs the partition's ECO again before the top's final steps.
+- The top's drc, gate-level simulation, RTL comparison, scan shift, flat
+  timing, measures and power were not run on T23.
 
 ## Documents
 
