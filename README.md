@@ -120,19 +120,21 @@ The Python tests need pytest, which `.ci/run` installs.
 The rows of `signoff/pending` give the figures. In short:
 
 - T23, the top on the mended reader, misses setup, hold, removal, scan
-  output hold and slew before its ECO (S36a). Its ECO (`make eco-top`,
-  which routes every signal net again) takes about as long as the
-  detailed route (1 h 20 min on 13 threads) and was stopped unfinished
-  when the session ran out of time, and so was a faster round that routes
-  only the changed nets (`make eco-top RXB_ECO_REROUTE_ALL=0
-  RXB_ECO_FULL_GRT=0`). The ECO's margins were raised for this layout from
-  E26's errors (doc/flow.rst) but have not been tried.
+  output hold and slew before its ECO (S36a). Its ECO (`make eco-top`),
+  which routes every signal net again and so takes about as long as the
+  detailed route (1 h 20 min on 13 threads), was stopped after its
+  functional session, since it could not finish in the session. A faster
+  round that routes only the changed nets (`make eco-top
+  RXB_ECO_REROUTE_ALL=0 RXB_ECO_FULL_GRT=0`, E27) did not finish either.
+  Both sessions read +37.2 ps of setup and -1.0 ps of hold on their
+  estimates with the margins raised from E26's errors (doc/flow.rst).
 - T23's detailed route left 3 spacing markers against VDD at about
   (134.66, 134.2 to 134.7) um in `g_group[0]`, and sign-off finds the same
   3. The repair stage `make eco-open-top` (variant `fix`) was written for
   E22's open tap net and runs at f465d75 on E22's database; T23 does not
   need it, and it is not part of `make gds` or CI. The same holds for
-  `make eco2-top`, which was written for E26 and never run.
+  `make eco2-top`, a second round written for E26, which runs at 9ff52ec
+  on E26's database and was never run.
 - The tree stage of T23 needed 4,267 hold buffers (T22: 2,256 on the
   early views), mostly on the partitions' `pcs_data` pins: the partition's
   view asks for hold after its `rx_clk` pin there, and at the top no
