@@ -221,3 +221,4 @@ S36c,jesi_rxb,signoff,ad0d0af,,,,,,,,,,"signoff --only bench,coverage,mutants -D
 T23,jesi_rxb,routed,d5c7738,,,,,0,3,,,,"placed on P14/E25's routed views (TOP_PLACE_VIEWS) with the column sinks hung again where they stand: tree stage 710 clones, 304 sinks moved by FLW-0947, 443 balance buffers, 4267 hold buffers, +1.1/+10.0 ps; tree-stage trunk measure domain 331.9 to 405.6 ps (73.7); global route 18 min 26 s on 11 threads, no overflow (20.29%), probe on its estimates -100.6/-13.4 ps; detailed route 1 h 20 min on 13 threads to 3 violations (M3/M4 spacing against VDD at 134.66 134.2 to 134.7 um, g_group[0]); three placements before it at 22952ed, 1c729cd and 2ceb790 stopped (runs/README.rst)"
 K23,jesi_rxb,trunk report,f16040b,,,,,,,,,,"make trunk-report on T23 before its ECO with E25: taps 156.7 to 164.2 ps (spread 7.5); columns 42.4 to 51.3 ps, pair gates up to 27.6 ps, partition gates 49.1 ps (all within 80); domain 320.6 to 398.8 ps, skew 78.1 ps (within 100); 24549 of 26164 sinks outside 250 to 350 ps"
 S36a,jesi_rxb,signoff,fcf7c54,-108.0,,,-139.3,,3,,,,"signoff --only the layout and timing checks -D variant=base -j 3 on T23 before its ECO (07:05 to 07:29, beside the ECO): 17 passed, LVS, parasitics, clocks, crossings, IR, equiv among them; open: slack (setup -108.0 ps on 40 endpoints, g_group[0] pair_select into reader 0's FIFO; func hold -7.8 ps at FF; shift hold -139.3 ps; removal -57.7 ps; scan output hold -47.8 ps), electrical (475 slew pins at SS, worst 673.5 ps; 1 capacitance pin) and routing (the router's 3 spacing markers)"
+S36d,jesi_rxb,signoff,bce925f,,,,,,,,,,"signoff --only rtl -D variant=base -j 2 on T23 before its ECO: 7 of 7 (every register, output and macro input of the RTL matches the routed netlist)"

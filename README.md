@@ -80,8 +80,8 @@ setup at SS and hold at FF unless the row says otherwise.
 | Cells | plan 24,000 and 19,000 | 32,114 routed partition (E25, M15); top 41,831 after synthesis on the mended reader (S36a), 49,112 standard cells on E26 (M15) | M15, S36a |
 | Mutants caught | 85% of 30, 70% of 20 | top: both bars pass with survivors 90 and 100 alone (S36c, on the mended reader); partition 29/30 and 20/20 (S35) | S36c, S35 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
-| Gate-level simulation, routed top | every bench run | not run on T23. Partition on E25: 24 of 24 (S35). Top on E26: 24 of 24 (S31b) | S35, S31b |
-| RTL comparison, top | every register, output and macro input | not run on T23 (S34b compared the new RTL with E26's netlist). E26: 7 of 7 (S31b) | S31b |
+| Gate-level simulation, routed top | every bench run | T23 before its ECO: 24 of 24, synthesised and routed (S36e). Partition on E25: 24 of 24 (S35). Top on E26: 24 of 24 (S31b) | S36e, S35, S31b |
+| RTL comparison, top | every register, output and macro input | T23 before its ECO: 7 of 7 (S36d). E26: 7 of 7 (S31b) | S36d, S31b |
 | Scan shift through every chain | every chain | partition 8 of 8 on E25 (X23); top 48 of 48 on E26 (X24), not run on T23; a planted break is caught at each level | X23, X24 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
@@ -167,8 +167,8 @@ The rows of `signoff/pending` give the figures. In short:
   database on 13; E25 ran on 5 threads. The partition's results predate
   af2fa3c, which changed the ECO scripts for the top's settings alone, so
   `make` now runs the partition's ECO again before the top's final steps.
-- The top's drc, gate-level simulation, RTL comparison, scan shift, flat
-  timing, measures and power were not run on T23.
+- The top's scan shift, flat timing, measures and power were not run on
+  T23.
 
 ## Documents
 
