@@ -222,3 +222,5 @@ T23,jesi_rxb,routed,d5c7738,,,,,0,3,,,,"placed on P14/E25's routed views (TOP_PL
 K23,jesi_rxb,trunk report,f16040b,,,,,,,,,,"make trunk-report on T23 before its ECO with E25: taps 156.7 to 164.2 ps (spread 7.5); columns 42.4 to 51.3 ps, pair gates up to 27.6 ps, partition gates 49.1 ps (all within 80); domain 320.6 to 398.8 ps, skew 78.1 ps (within 100); 24549 of 26164 sinks outside 250 to 350 ps"
 S36a,jesi_rxb,signoff,fcf7c54,-108.0,,,-139.3,,3,,,,"signoff --only the layout and timing checks -D variant=base -j 3 on T23 before its ECO (07:05 to 07:29, beside the ECO): 17 passed, LVS, parasitics, clocks, crossings, IR, equiv among them; open: slack (setup -108.0 ps on 40 endpoints, g_group[0] pair_select into reader 0's FIFO; func hold -7.8 ps at FF; shift hold -139.3 ps; removal -57.7 ps; scan output hold -47.8 ps), electrical (475 slew pins at SS, worst 673.5 ps; 1 capacitance pin) and routing (the router's 3 spacing markers)"
 S36d,jesi_rxb,signoff,bce925f,,,,,,,,,,"signoff --only rtl -D variant=base -j 2 on T23 before its ECO: 7 of 7 (every register, output and macro input of the RTL matches the routed netlist)"
+S36e,jesi_rxb,signoff,bce925f,,,,,,4,,,,"signoff --only drc,gatesim -D variant=base -j 6 on T23 before its ECO (07:37 to 08:03): gatesim 24 of 24; drc 2 M4.S.1 markers at (134.71, 134.72) um, where the router left its spacing marker, and 2 M6.W.3 at (350.01, 85.33) and (349.42, 85.33) um, in 157 of 784 windows"
+E27,jesi_rxb,eco,2aaa419,37.2,,,-1.0,,,,,,"make eco-top TOP_CORES=12 RXB_ECO_REROUTE_ALL=0 RXB_ECO_FULL_GRT=0 on T23 (07:23 to 08:07): shift session 545 hold buffers and 2 release buffers; func session 42 scan port buffers, 188 slew buffers, 192 hold buffers, +37.2/-1.0 ps on its estimates, 10917 cells changed; incremental global route of 21001 nets, then its detailed route read 29137 violations after iteration 0 and was stopped for lack of time. A first make eco-top with every net routed again (07:01 to 07:23) was stopped after its func session"

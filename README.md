@@ -31,7 +31,8 @@ misses by 108.0 ps on 40 endpoints (bank-pair select into reader 0's
 FIFO), hold by 7.8 ps in func and 139.3 ps in shift, removal by 57.7 ps,
 scan output hold by 47.8 ps, 475 pins miss the slew limit at SS, and the
 router's 3 spacing markers stand. The RTL comparison (S36d, 7 of 7) and
-the gate-level simulation (S36e, 24 of 24) pass on it. The ECO that
+the gate-level simulation (S36e, 24 of 24) pass on it, and drc finds 4
+markers in the windows that it runs (S36e). The ECO that
 repairs the misses (`make eco-top`) did not finish in this session (see
 Open items). The RTL-level checks at ad0d0af pass (S36c: bench 20 of 20, coverage,
 mutants). The DR-9 window of 250 to 350 ps stays missed.
