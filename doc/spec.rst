@@ -407,7 +407,8 @@ Top:
 * The reader chooses the next frame in the slot that reads the current
   frame's last entry, and keeps the choice open until the frame's first beat
   is loaded into the output register. With ``fab<q>_ready`` high since the
-  choice, that takes at most 11 cycles in the bench. From the 15th cycle
+  choice, that took at most 11 cycles over the bench runs with seed 1 at
+  22952ed, whose load timing is the present one. From the 15th cycle
   after the choice, the open choice is checked every cycle against
   ``pri_en`` and the queues, where a cell taken by a later open choice counts
   as stored. If another priority must now go first, the reader drops every
