@@ -224,3 +224,4 @@ S36a,jesi_rxb,signoff,fcf7c54,-108.0,,,-139.3,,3,,,,"signoff --only the layout a
 S36d,jesi_rxb,signoff,bce925f,,,,,,,,,,"signoff --only rtl -D variant=base -j 2 on T23 before its ECO: 7 of 7 (every register, output and macro input of the RTL matches the routed netlist)"
 S36e,jesi_rxb,signoff,bce925f,,,,,,4,,,,"signoff --only drc,gatesim -D variant=base -j 6 on T23 before its ECO (07:37 to 08:03): gatesim 24 of 24; drc 2 M4.S.1 markers at (134.71, 134.72) um, where the router left its spacing marker, and 2 M6.W.3 at (350.01, 85.33) and (349.42, 85.33) um, in 157 of 784 windows"
 E27,jesi_rxb,eco,2aaa419,37.2,,,-1.0,,,,,,"make eco-top TOP_CORES=12 RXB_ECO_REROUTE_ALL=0 RXB_ECO_FULL_GRT=0 on T23 (07:23 to 08:07): shift session 545 hold buffers and 2 release buffers; func session 42 scan port buffers, 188 slew buffers, 192 hold buffers, +37.2/-1.0 ps on its estimates, 10917 cells changed; incremental global route of 21001 nets, then its detailed route read 29137 violations after iteration 0 and was stopped for lack of time. A first make eco-top with every net routed again (07:01 to 07:23) was stopped after its func session"
+C31,both,landing checks,c5f4c33,,,,,,,,,,".ci/run on a clean clone with an empty home (env -i, 08:07 to 08:25): 11 passed 0 failed; the commit after it changes only a document and records"
