@@ -406,11 +406,9 @@ Top:
   output and skid registers see ``fab<q>_ready``.
 * The reader chooses the next frame in the slot that reads the current
   frame's last entry, and keeps the choice open until the frame's first beat
-  is loaded into the output register. With ``fab<q>_ready`` high since the
-  choice, that took at most 11 cycles over the bench runs with seed 1 at
-  22952ed, whose load timing is the present one. From the 15th cycle
-  after the choice, the open choice is checked every cycle against
-  ``pri_en`` and the queues, where a cell taken by a later open choice counts
+  is loaded into the output register. From the 15th cycle after the
+  choice, the open choice is checked every cycle against ``pri_en`` and the
+  queues, where a cell taken by a later open choice counts
   as stored. If another priority must now go first, the reader drops every
   beat from that first beat on, gives each open choice's queue its first row
   back, newest first and one a cycle, and chooses again. At most 4 choices
