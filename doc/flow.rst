@@ -603,11 +603,17 @@ clocks.
    violations where sign-off had 198 pins over (E10), and the 777 buffers
    and 773 resized cells of that repair moved 4,249 nets into the ECO's
    route, while 10% left 22 pins over at SS on E26 (S31a). The top's
-   functional sessions repair setup with 30 ps of margin
-   (``RXB_ECO_SETUP_MARGIN``) and hold with 25 ps (``RXB_ECO_HOLD_MARGIN``),
-   and its shift session keeps 10 ps of hold margin. E26's last estimate
-   read +2.6 ps of setup and +10.0 ps of hold where sign-off read -25.6 and
-   -6.0 ps.
+   functional session repairs setup with 30 ps of margin
+   (``RXB_ECO_SETUP_MARGIN``) and hold with 10 ps (``RXB_ECO_HOLD_MARGIN``),
+   as does its shift session. E26's last estimate read +2.6 ps of setup
+   and +10.0 ps of hold where sign-off read -25.6 and -6.0 ps; the hold
+   error lay on paths from the partitions' outputs, and on T23 on paths
+   from the inputs (+9.3 against -7.8 ps, S36a). The registers that those
+   paths reach with less than the whole margin get 15 ps more
+   (``RXB_ECO_BOUNDARY_HOLD_MARGIN``), as clock uncertainty at their clock
+   pins for the session's repair alone (``eco_boundary_hold_margin``).
+   25 ps on every endpoint (E28) gave 10,871 endpoints to repair and about
+   11,000 hold buffers.
 
 A port delay with a reference pin can't be replaced within a session, so
 each mode needs its own. In each session only new, resized and moved cells
@@ -677,8 +683,7 @@ router, which reports what it can't mend, and with at most
 50. In E8 the bound changed neither the shift session's result (overflow
 88, 54,466 um) nor its time, so it is not what makes this step slow; the
 cause was not found in this pass. E8's functional session was stopped in
-the same step after 33 minutes (E8b). With ``RXB_ECO_FULL_GRT`` (set at the
-top) the functional session takes no incremental route: it writes the
+the same step after 33 minutes (E8b). With ``RXB_ECO_FULL_GRT`` the functional session takes no incremental route: it writes the
 repaired, legalised database (``6_eco_repaired.odb``) and runs the plain
 ``global_route``, which routes only the nets that have no wires, around
 the wires of the others. In E8 that was 6,353 nets in 8.5 minutes, with
@@ -729,7 +734,7 @@ At the top the global route of the changed nets alone was the weak step:
 it routes them around the wires of every other net, and the detours that
 it takes are what sign-off then reads (E10; E12 read setup at -101.2 ps on
 its own extraction where its session had -4.1 ps, and 801.6 ps of slew
-behind one new buffer). With ``RXB_ECO_REROUTE_ALL`` (set at the top) the
+behind one new buffer). With ``RXB_ECO_REROUTE_ALL`` the
 functional session therefore takes the wires off every signal net after
 its repairs, runs pin access and the global route as the route stage does,
 and repairs slew, setup and hold again by those global routes, with an
@@ -738,6 +743,12 @@ stage does (``eco_reroute_all``). The route session then routes the whole
 top, which costs a full detailed route (about an hour on 10 to 12
 threads) in place of about 20 minutes, but its result is timed as it was
 routed: the route stage's own repair came within 10 ps of sign-off on T13.
+It served E26 on T22. On T23, with the hold buffers of a 25 ps margin
+(62,866 cells against T23's 49,400, and up to 84 um2 of cells in a
+10 x 10 um bin), its detailed route still had 21,094 violations after
+four iterations and 1 h 25 min on 13 threads (E28), and was stopped. The
+top's config therefore leaves both settings off, and its ECO routes the
+changed nets alone (E29).
 
 The top's last stage, ``make vt-top`` (``eco_vt.tcl``, the ``vt`` variant),
 repairs setup on the ECO's routed and extracted result without touching a

@@ -118,9 +118,8 @@ export SKIP_REPORT_METRICS = 1
 # not see it, since those nets kept the routed top's extracted parasitics
 # after their pins changed.
 export RXB_ECO_CLOCK_FIXES = 0
-# The functional ECO session runs the plain global route, not the
-# incremental one (eco.tcl)
-export RXB_ECO_FULL_GRT = 1
+# The functional ECO session runs the incremental global route (eco.tcl)
+export RXB_ECO_FULL_GRT = 0
 # The ECO's sessions give the nets that they change placement estimates in
 # place of no parasitics (eco_estimate_changed_nets), and time the clock
 # gates' arcs as sign-off does (eco_liberty_icg_arcs), both in
@@ -132,16 +131,24 @@ export RXB_ECO_ICG_ARCS         = 1
 # pins over (flow/scripts/eco.tcl). E26 at 10% left 22 pins over 320 ps at
 # SS (worst 362 ps).
 export RXB_ECO_SLEW_MARGIN = 20
-# The ECO's last repair reads global-route estimates, which read 28 ps
-# better in setup than sign-off's extraction on E26 (+2.6 against -25.6 ps)
-# and 16 ps better in func hold (+10.0 against -6.0 ps, partition outputs
-# into the top's registers). Its func sessions ask for that much more. The
-# shift session keeps 10 ps of hold margin (Makefile), since 30 ps there
-# gave E12 11,394 endpoints to repair, against 251 at 10 ps.
-export RXB_ECO_SETUP_MARGIN = 30
-export RXB_ECO_HOLD_MARGIN  = 25
-# The ECO routes every signal net again and repairs once more by those
-# global routes (eco_reroute_all in flow/scripts/eco_util.tcl): E12, which
-# routed only the changed nets, around the others, signed off 97 ps worse
-# in setup than its own estimate.
-export RXB_ECO_REROUTE_ALL = 1
+# The ECO's estimates read 28 ps better in setup than sign-off's
+# extraction on E26 (+2.6 against -25.6 ps), and its func sessions ask for
+# that much more. In func hold they read 16 ps better on E26 (+10.0
+# against -6.0 ps, partition outputs into the top's registers) and 17 ps
+# better on T23 (+9.3 against -7.8 ps, fab3_pri_en into the reader), at
+# the level's boundary alone: those registers get 15 ps more than the
+# 10 ps elsewhere (eco_boundary_hold_margin in flow/scripts/eco_util.tcl).
+# 25 ps on every endpoint gave E28 10,871 endpoints to repair and about
+# 11,000 hold buffers, as 30 ps in the shift session gave E12 11,394
+# endpoints against 251 at 10 ps.
+export RXB_ECO_SETUP_MARGIN          = 30
+export RXB_ECO_HOLD_MARGIN           = 10
+export RXB_ECO_BOUNDARY_HOLD_MARGIN  = 15
+# The ECO routes only the nets that it changes, around the others, with an
+# incremental global route. Routing every signal net again
+# (RXB_ECO_REROUTE_ALL = 1, RXB_ECO_FULL_GRT = 1) served E26, but on T23 (E28)
+# its detailed route still had 21,094 violations after four iterations
+# and 1 h 25 min, with the hold buffers above; E12, which routed only the
+# changed nets, signed off 97 ps worse in setup than its own estimate,
+# which the 30 ps setup margin does not cover, so sign-off decides.
+export RXB_ECO_REROUTE_ALL = 0

@@ -77,7 +77,9 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # Repair hold and then setup at both corners. The hold margin is
 # RXB_ECO_HOLD_MARGIN (default HOLD_SLACK_MARGIN): E10's session left
-# +10.0 ps of hold where its sign-off read -9.2 ps.
+# +10.0 ps of hold where its sign-off read -9.2 ps. Registers at the
+# level's boundary get more (eco_boundary_hold_margin).
+eco_boundary_hold_margin $block
 repair_timing -hold -hold_margin [eco_setting RXB_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] -verbose
 repair_timing -setup -setup_margin [eco_setting RXB_ECO_SETUP_MARGIN $::env(SETUP_SLACK_MARGIN)] -verbose
 report_worst_slack -max -digits 1

@@ -597,3 +597,53 @@ proc eco_reroute_all { block } {
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -violators -digits 3
 }
+
+# Extra hold margin on the registers that the level's inputs and its
+# partitions' outputs reach (RXB_ECO_BOUNDARY_HOLD_MARGIN, in ps, added to
+# the session's hold margin as clock uncertainty at their clock pins, for
+# this session's repair alone). Sign-off read func hold 16 to 17 ps worse
+# than the ECO's timer on these paths (E26: partition cell_data into
+# pin_cell_data; T23: fab3_pri_en into the reader), and nowhere else. A
+# margin of 25 ps on every endpoint (E28) asked for about 11,000 hold
+# buffers, which packed parts of the strip to 84% and stopped the ECO's
+# detailed route from converging.
+proc eco_boundary_hold_margin { block } {
+  set extra [eco_setting RXB_ECO_BOUNDARY_HOLD_MARGIN 0]
+  if { $extra <= 0 } {
+    return
+  }
+  set margin [expr { [eco_setting RXB_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] + $extra }]
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        lappend outputs $pin
+      }
+    }
+  }
+  # Hold paths from the inputs and through the partitions' outputs that
+  # end on a register with less than the whole margin. A query's paths
+  # are freed by the next query, so each is read at once.
+  set clock_pins [dict create]
+  foreach query [list [list -from [all_inputs -no_clocks]] [list -through $outputs]] {
+    foreach path [find_timing_paths {*}$query -path_delay min -slack_max $margin \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [$path pin]
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      # A register's or clock gate's clock pin is CLK; a partition's
+      # input has none and is left out
+      foreach cell_pin [get_pins -of_objects [$pin instance]] {
+        if { [$cell_pin port_name] == "CLK" } {
+          dict set clock_pins [get_full_name $cell_pin] $cell_pin
+        }
+      }
+    }
+  }
+  set pins [dict values $clock_pins]
+  if { [llength $pins] > 0 } {
+    set_clock_uncertainty -hold $extra $pins
+  }
+  utl::info FLW 949 "Gave [llength $pins] registers with less than $margin ps of hold from the inputs or through the partitions' outputs $extra ps more hold margin."
+}
