@@ -400,8 +400,10 @@ and the registers on a free clock 0.557 mW, 0.270 mW of that in the 275
 registers of ``rxb_pcs_decode``. It still misses 20% by 0.355 mW. The top's
 timing on E21's views is in the run record (T21). Built again on the
 current RTL (E25), the partition idles at 2.721 mW against 11.601 mW,
-23.5% (W22, ``runs/W22/power_E25.txt``), and the block at 40.309 mW
-against 115.748 mW, 34.8% (W23 on E26, ``runs/T22/power_W23.txt``).
+23.5% (W22, ``runs/W22/power_E25.txt``). The block on the mended reader
+(V13, the top's layout of record) idles at 43.376 mW against 104.852 mW,
+41.4% (W24, ``runs/T23/power_W24.txt``); of the idle figure the top's
+clock network draws 18.314 mW.
 
 Trials W17 to W20 (``runs/W17/tree_trials.txt``, on P13's placement, which
 equals P11's) looked for the rest in the tree. Halving the delay buffers

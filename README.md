@@ -11,31 +11,29 @@ per-priority XOFF from one occupancy engine, and serves four fabric read
 ports at line rate. The design has two levels: the top `jesi_rxb` and one
 hardened partition `rxb_port`, placed four times.
 
-![Routed top jesi_rxb before its ECO (run T23): memory row above, four partitions below](runs/T23/jesi_rxb_routed.png)
+![Routed top jesi_rxb after its ECO (runs T23 and E29): memory row above, four partitions below](runs/T23/jesi_rxb_routed_E29.png)
 
 **Status: not signed off.** The reader changed at 22952ed to d5c7738 (see
-below), and the top was built again from it as T23, this time on the
-routed partition views. The partition `rxb_port` (P14 with its two ECO
-rounds E24 and E25) is signed off on the mended reader: its full `signoff
-run` gives SIGNOFF PASS with 26 checks (S35, setup +31.2 ps, hold
-+10.0 ps), every gate-level run of the bench passing on the routed
+below), and the top was built again from it as T23, on the routed
+partition views, then repaired by its ECO (E29) and a Vt swap (V13), the
+layout of record. The partition `rxb_port` (P14 with its two ECO rounds
+E24 and E25) is signed off on the mended reader: its full `signoff run`
+gives SIGNOFF PASS with 26 checks (S37 at a11706c's files, setup +31.2 ps,
+hold +10.0 ps), every gate-level run of the bench passing on the routed
 netlist. Its idle power (23.5% of full load, W22) stays open in
 `signoff/pending`, since the command does not judge it.
 
-The top `jesi_rxb` was routed as T23 to 3 router violations, and its
-trunk report (K23) meets every skew target for the first time since T21:
-every region within 51.3 ps (limit 80), the core domain 320.6 to 398.8 ps
-(skew 78.1 ps, limit 100), the taps within 7.5 ps. On T23 before its ECO
-(S36a), LVS, parasitics, clocks, crossings, IR and 17 checks pass; setup
-misses by 108.0 ps on 40 endpoints (bank-pair select into reader 0's
-FIFO), hold by 7.8 ps in func and 139.3 ps in shift, removal by 57.7 ps,
-scan output hold by 47.8 ps, 475 pins miss the slew limit at SS, and the
-router's 3 spacing markers stand. The RTL comparison (S36d, 7 of 7) and
-the gate-level simulation (S36e, 24 of 24) pass on it, and drc finds 4
-markers in the windows that it runs (S36e). The ECO that
-repairs the misses (`make eco-top`) did not finish in this session (see
-Open items). The RTL-level checks at ad0d0af pass (S36c: bench 20 of 20, coverage,
-mutants). The DR-9 window of 250 to 350 ps stays missed.
+On the top `jesi_rxb` after its ECO, the full `signoff run` (S39) passes
+slack at every mode and corner (setup and hold, removal and scan outputs),
+routing, LVS, parasitics, clocks, crossings, IR, the RTL comparison, the
+gate-level simulation, bench, coverage and mutants. Open: 97 pins over the
+slew limit at SS (worst 534.4 ps against 320), and the 2 M6.W.3 markers
+that drc finds in the windows that it runs. The trunk report (K24) meets
+every skew target (regions within 51.4 ps, the core domain 323.1 to
+400.3 ps, skew 77.2 ps, taps within 8.5 ps); the DR-9 window of 250 to
+350 ps stays missed. Flat timing across the hierarchy passes at every
+corner (F9), and every scan chain shifts (X25). The block idles at 41.4%
+of full load (W24), against 20%.
 
 ## RTL freeze
 
@@ -64,27 +62,27 @@ setup at SS and hold at FF unless the row says otherwise.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Line rate, 64-byte frames on all four ports | 99.5% | 100.00% on the mended reader (S35, S36c: bench_line_rate_pct 100) | S35, S36c (`workload`) |
-| ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload (S35, S36c), at most 23 over every bench run with seeds 1 to 3 at d5c7738 | S35, S36c, bench at d5c7738 |
+| Line rate, 64-byte frames on all four ports | 99.5% | 100.00% on the mended reader (S37, S39: bench_line_rate_pct 100) | S37, S39 (`workload`) |
+| ACK or NACK after the last PCS block | 24 core cycles | 20 in the workload (S37, S39), at most 23 over every bench run with seeds 1 to 3 at d5c7738 | S37, S39, bench at d5c7738 |
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
-| Setup and hold, routed partition, every mode and corner | 0 | setup +31.2 ps, hold +10.0 ps; sign-off's slack and electrical pass (S35 on P14/E25) | S35 |
-| Setup, routed top, every mode and corner | 0 | T23 before its ECO: -108.0 ps at SS on 40 endpoints, bank-pair select in g_group[0] into reader 0's FIFO, and -4.2 ps at the output fab0_err (S36a); its ECO did not finish. E26, T22 after its ECO: -25.6 ps (S31a). E22, T21 after its ECO: -11.3 ps (S26a) | S36a, S31a, S26a |
-| Hold and removal, routed top | 0 | T23 before its ECO: func -7.8 ps at FF (10 endpoints, fab3_pri_en into the reader's register), shift -139.3 ps at SS (u_ring/req into u_regs's synchroniser), removal -57.7 ps in shift, scan output hold -47.8 ps (S36a). E26 after its ECO: -6.0 ps (S31a). E22: func -2.4 ps, shift -7.4 ps (S26a) | S36a, S31a, S26a |
-| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P14, E25). T23: no overflow (18 min 26 s on 11 threads), 3 violations after the router's 20 iterations (1 h 20 min on 13 threads), M3 and M4 spacing against VDD in g_group[0]; sign-off's routing finds the same 3 (S36a). E26: 2 M6 spacing markers (S31a) | T23, S36a, S31a |
-| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | T23 routed and extracted: top 320.6 to 394.4 ps (over 350), partitions 342.1 to 398.8 ps (met), rx_clk 165.1 to 189.7 ps (met) (K23). E26: top up to 463.0 ps (K22). T21: top up to 439.1 ps (K19) | K23, K22, K19 (`make trunk-report`) |
-| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | T23 routed and extracted: columns 42.4 to 51.3 ps, pair gates up to 27.6 ps, partition gates 49.1 ps; domain 78.1 ps; taps 156.7 to 164.2 ps, spread 7.5 ps; all met (K23). E26: column 1 95.4 ps, domain 124.4 ps (K22). T21: domain 87.0 ps (K19) | K23, K22, K19 |
-| Idle standard-cell power | 20% of full load | 23.5% on the routed partition (W22 on E25; 23.1% on E21, W16; 31.3% with the earlier tree, W10) and 34.8% for the block (W23 on E26 with E25 partitions; W21 on T21 the same; not measured on T23), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W22, W23, W16, W21, W10, W17 to W20 |
-| Partition utilisation | 56% | 52.60% (5,301.2 um2 of cells in a 129.6 x 77.76 um core, E25); E21 52.46% (M13) | M15, M13 (`make measure`) |
-| Channels between partitions | at most 12 um | 8.64 um (met) | M15 (`make measure`) |
-| SLVT share of cells | 35% | 25.51% routed partition (E25), 17.57% top (E26, not measured on T23) (M15); 25.40% and 17.73% on E21 and T21 (M13) | M15, M13 (`make measure`) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | T23: sign-off's ir passes (S36a); partition within its 1% (S35) | S36a, S35 |
-| Cells | plan 24,000 and 19,000 | 32,114 routed partition (E25, M15); top 41,831 after synthesis on the mended reader (S36a), 49,112 standard cells on E26 (M15) | M15, S36a |
-| Mutants caught | 85% of 30, 70% of 20 | top: both bars pass with survivors 90 and 100 alone (S36c, on the mended reader); partition 29/30 and 20/20 (S35) | S36c, S35 |
+| Setup and hold, routed partition, every mode and corner | 0 | setup +31.2 ps, hold +10.0 ps; sign-off's slack and electrical pass (S37 on P14/E25) | S37 |
+| Setup, routed top, every mode and corner | 0 | met at every mode and corner after the ECO and the Vt swap (S39 on V13); flat across the hierarchy +6.5 ps at SS (F9). E29 before the swap: -17.1 ps on 3 endpoints, u_occupancy/expected into u_regs/rdata (S38a). T23 before its ECO: -108.0 ps (S36a). E26: -25.6 ps (S31a). E22: -11.3 ps (S26a) | S39, F9, S38a |
+| Hold and removal, routed top | 0 | met in func and shift at every corner, with removal and scan output hold, after the ECO (worst hold +2.0 ps, S38a on E29 and S39 on V13); flat: 0.0 ps at FF func, 10.1 ps across the partition pins (F9). T23 before its ECO: func -7.8 ps, shift -139.3 ps (S36a). E26: -6.0 ps (S31a). E22: func -2.4 ps (S26a) | S39, S38a, F9 |
+| Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P14, E25). T23: no overflow, 3 violations after its 20 iterations. E29, its ECO: no overflow, none after 7 iterations (26 min 51 s on 13 threads); sign-off's routing finds none (S38a, S39) | T23, E29, S39 |
+| Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | V13 routed and extracted: top columns and pair gates 323.1 to 396.6 ps (over 350), partitions 342.8 to 400.3 ps (met), rx_clk 165.1 to 189.7 ps (met) (K24). T23 before its ECO: top up to 394.4 ps (K23). E26: top up to 463.0 ps (K22). T21: top up to 439.1 ps (K19) | K24, K23, K22, K19 (`make trunk-report`) |
+| Skew per region / across the core domain / tap spread | 80 / 100 / 40 ps | V13 routed and extracted: columns 42.2 to 51.4 ps, pair gates up to 26.3 ps, partition gates 49.1 ps; domain 77.2 ps; taps 157.3 to 165.7 ps, spread 8.5 ps; all met (K24). T23 before its ECO: the same within 1.0 ps (K23). E26: column 1 95.4 ps, domain 124.4 ps (K22). T21: domain 87.0 ps (K19) | K24, K23, K22, K19 |
+| Idle standard-cell power | 20% of full load | 23.5% on the routed partition (W22 on E25; 23.1% on E21, W16; 31.3% with the earlier tree, W10) and 41.4% for the block on V13 (W24: 43.376 mW idle, 104.852 mW at full load; 34.8% on E26, W23, whose full load drew 115.748 mW), led by the clock trees. Tree trials: no tree setting meets 20% within the skew targets (W12 to W20) | W24, W22, W23, W16, W10, W17 to W20 |
+| Partition utilisation | 56% | 52.60% (5,301.2 um2 of cells in a 129.6 x 77.76 um core, E25); E21 52.46% (M13) | M16, M15, M13 (`make measure`) |
+| Channels between partitions | at most 12 um | 8.64 um (met) | M16 (`make measure`) |
+| SLVT share of cells | 35% | 25.51% routed partition (E25), 16.30% top (V13) (M16); 17.57% top on E26 (M15) | M16, M15 (`make measure`) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | V13: sign-off's ir passes (S39); partition within its 1% (S37) | S39, S37 |
+| Cells | plan 24,000 and 19,000 | 32,114 routed partition (E25, M16); top 41,831 after synthesis on the mended reader, 50,560 standard cells routed on V13 (M16) | M16, S39 |
+| Mutants caught | 85% of 30, 70% of 20 | top: both bars pass with survivors 90 and 100 alone (S39, on the mended reader); partition 29/30 and 20/20 (S37) | S39, S37 |
 | No control output unknown after reset | 0 | 29 passed, 0 failed | R16 (`make reset-sim`) |
-| Gate-level simulation, routed top | every bench run | T23 before its ECO: 24 of 24, synthesised and routed (S36e). Partition on E25: 24 of 24 (S35). Top on E26: 24 of 24 (S31b) | S36e, S35, S31b |
-| RTL comparison, top | every register, output and macro input | T23 before its ECO: 7 of 7 (S36d). E26: 7 of 7 (S31b) | S36d, S31b |
-| Scan shift through every chain | every chain | partition 8 of 8 on E25 (X23); top 48 of 48 on E26 (X24), not run on T23; a planted break is caught at each level | X23, X24 (`make scan-sim`) |
+| Gate-level simulation, routed top | every bench run | V13: 24 of 24, synthesised and routed (S39). T23 before its ECO: 24 of 24 (S36e). Partition on E25: 24 of 24 (S37) | S39, S36e, S37 |
+| RTL comparison, top | every register, output and macro input | V13: 7 of 7 (S39). T23 before its ECO: 7 of 7 (S36d) | S39, S36d |
+| Scan shift through every chain | every chain | partition 8 of 8 on E25 (X23); top 48 of 48 on V13 (X25); a planted break is caught at each level | X23, X25 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
@@ -121,22 +119,31 @@ The Python tests need pytest, which `.ci/run` installs.
 
 The rows of `signoff/pending` give the figures. In short:
 
-- T23, the top on the mended reader, misses setup, hold, removal, scan
-  output hold and slew before its ECO (S36a). Its ECO (`make eco-top`),
-  which routes every signal net again and so takes about as long as the
-  detailed route (1 h 20 min on 13 threads), was stopped after its
-  functional session, since it could not finish in the session. A faster
-  round that routes only the changed nets (`make eco-top
-  RXB_ECO_REROUTE_ALL=0 RXB_ECO_FULL_GRT=0`, E27) did not finish either.
-  Both sessions read +37.2 ps of setup and -1.0 ps of hold on their
-  estimates with the margins raised from E26's errors (doc/flow.rst).
-- T23's detailed route left 3 spacing markers against VDD at about
-  (134.66, 134.2 to 134.7) um in `g_group[0]`, and sign-off finds the same
-  3. The repair stage `make eco-open-top` (variant `fix`) was written for
-  E22's open tap net and runs at f465d75 on E22's database; T23 does not
-  need it, and it is not part of `make gds` or CI. The same holds for
-  `make eco2-top`, a second round written for E26, which runs at 9ff52ec
-  on E26's database and was never run.
+- Slew: after the ECO, 97 pins at SS, 44 at TT and 42 at FF are over the
+  limit of 320 ps (S39; worst 534.4 ps at `u_regs/_1771_/B`; T23 before
+  its ECO had 475, E22 had 11). They sit on long nets with 42 to 63 fF of
+  routed wire, such as the scan-enable feeds of clock-gate copies
+  (`_2418__clone*/SE`, `_2419__clone*/SE`) and long-wire repeaters. The
+  ECO's slew repair judges a net by its placement estimate once it has
+  buffered it, so it stops while the routed wire still misses: of the 287
+  violations that its session found it left 39 (E29). E28, which routed
+  every net again and repaired by the global routes, cleared them on its
+  estimates, but its detailed route did not converge with the hold
+  buffers of that round (runs/README.rst, E28).
+- drc finds 2 M6.W.3 markers (a vertical M6 width that is an even
+  multiple of the minimum) at (349.42, 85.33) and (350.01, 85.33) um on
+  V13, as on T23 before its ECO, in the 157 of 784 windows that it runs.
+  The top's drc checks a sample of windows drawn by its seed; the rest of
+  the die is not checked.
+- The core_clk window of 250 to 350 ps (DR-9) is missed by 24,960 of
+  26,164 sinks (323.1 to 400.3 ps, K24), although every skew target is
+  met. T21 read 352.1 to 439.1 ps (K19).
+- Idle power is 23.5% of full load in the partition (W22 on E25) and
+  41.4% for the block on V13 (W24), against 20%: its idle rose from
+  40.309 mW (W23 on E26) to 43.376 mW, with 2.1 mW more in the top's clock
+  network, and its full load fell from 115.748 to 104.852 mW, with 8.4 mW
+  less in the memories. Tree trials (W12 to W20) find no tree setting that
+  meets 20% within the skew targets (doc/power.rst).
 - The tree stage of T23 needed 4,267 hold buffers (T22: 2,256 on the
   early views), mostly on the partitions' `pcs_data` pins: the partition's
   view asks for hold after its `rx_clk` pin there, and at the top no
@@ -144,33 +151,30 @@ The rows of `signoff/pending` give the figures. In short:
   clock port's edge while the partition counts them from its registers.
   The two levels' budgets for those inputs do not match (runs/README.rst,
   T21).
-- The core_clk window of 250 to 350 ps (DR-9) is missed by 24,549 of
-  T23's 26,164 sinks (K23), although every skew target is met.
-- Idle power is 23.5% of full load in the partition (W22 on E25) and
-  34.8% for the block (W23 on E26), against 20%. Tree trials (W12 to W20) find
-  no tree setting that meets 20% within the skew targets (doc/power.rst).
-- Flat timing was not run on T23. On E26 with E25 (F8) it missed setup by
-  25.6 ps at SS and hold by 19.7 ps at FF in func.
+- Stages that the layout of record does not need stay in the tree,
+  outside `make gds` and CI: `make eco-open-top` (variant `fix`), written
+  for E22's open tap net, runs at f465d75 on E22's database; `make
+  eco2-top`, a second round written for E26, runs at 9ff52ec on E26's
+  database and was never run. `RXB_ECO_REROUTE_ALL` and
+  `RXB_ECO_FULL_GRT`, with which E26 was made, are set in the top's config
+  up to a11706c and off since c2d9878.
 - Mutants: at the top 90 ('!inject' stuck at 1 in port 1's cell stage
-  flush) and 100 (98 before the reader changed), and in the partition 25,
-  survive the sign-off's draw, and the bars pass (S36c, S35). The testbench
-  document gives the reason each escapes: each is argued there to change
-  no output under the inputs that the specification allows. That is
-  reasoning, not a proof.
+  flush) and 100, and in the partition 25, survive the sign-off's draw,
+  and the bars pass (S39, S37). The testbench document gives the reason
+  each escapes: each is argued there to change no output under the inputs
+  that the specification allows. That is reasoning, not a proof.
 - When the reader drops a stale choice, it reads the dropped cells' link
   entries again, so a parity error in one of them is reported twice.
-- The top's drc checks a sample of windows drawn by its seed; the rest of
-  the die is not checked.
 - `make signoff` ran as one command from an empty build folder at 1d594ca
   (P8, T16) and stopped with an error at the top's ECO (E16). Since then
   the same steps have run as separate make targets and ORFS steps, as
   runs/README.rst records for each run. T23's tree and global route ran on
   11 threads and its detailed route as ORFS steps from the global-route
-  database on 13; E25 ran on 5 threads. The partition's results predate
-  af2fa3c, which changed the ECO scripts for the top's settings alone, so
-  `make` now runs the partition's ECO again before the top's final steps.
-- The top's scan shift, flat timing, measures and power were not run on
-  T23.
+  database on 13; E29 ran the ECO recipe's steps on 13 threads, from
+  E28's shift-session database; E25 ran on 5 threads. The partition's
+  results predate af2fa3c, which changed the ECO scripts for the top's
+  settings alone, so `make` now runs the partition's ECO again before the
+  top's final steps.
 
 ## Documents
 
