@@ -748,7 +748,13 @@ It served E26 on T22. On T23, with the hold buffers of a 25 ps margin
 10 x 10 um bin), its detailed route still had 21,094 violations after
 four iterations and 1 h 25 min on 13 threads (E28), and was stopped. The
 top's config therefore leaves both settings off, and its ECO routes the
-changed nets alone (E29).
+changed nets alone (E29): that route took 27 minutes to no violation, and
+sign-off read setup 54 ps worse than the session's estimate (-17.1 against
++37.1 ps, S38a), which the Vt swap closed (V13, +6.5 ps in S39). Slew
+was not closed: the session's repair found 287 violations and its own
+report after the repair still listed 39 (up to 480 ps), for a reason not
+traced, and sign-off reads 97 pins over at SS; the five of their
+nets that were read carry 42 to 63 fF of routed wire each.
 
 The top's last stage, ``make vt-top`` (``eco_vt.tcl``, the ``vt`` variant),
 repairs setup on the ECO's routed and extracted result without touching a

@@ -148,7 +148,8 @@ export RXB_ECO_BOUNDARY_HOLD_MARGIN  = 15
 # incremental global route. Routing every signal net again
 # (RXB_ECO_REROUTE_ALL = 1, RXB_ECO_FULL_GRT = 1) served E26, but on T23 (E28)
 # its detailed route still had 21,094 violations after four iterations
-# and 1 h 25 min, with the hold buffers above; E12, which routed only the
-# changed nets, signed off 97 ps worse in setup than its own estimate,
-# which the 30 ps setup margin does not cover, so sign-off decides.
+# and 1 h 25 min, with the hold buffers above. Routing only the changed
+# nets costs setup where their routes detour: E12 signed off 97 ps worse
+# than its own estimate, E29 54 ps (+37.1 against -17.1 ps, S38a), which
+# the Vt swap then closed (V13).
 export RXB_ECO_REROUTE_ALL = 0

@@ -121,15 +121,16 @@ The rows of `signoff/pending` give the figures. In short:
 
 - Slew: after the ECO, 97 pins at SS, 44 at TT and 42 at FF are over the
   limit of 320 ps (S39; worst 534.4 ps at `u_regs/_1771_/B`; T23 before
-  its ECO had 475, E22 had 11). They sit on long nets with 42 to 63 fF of
-  routed wire, such as the scan-enable feeds of clock-gate copies
-  (`_2418__clone*/SE`, `_2419__clone*/SE`) and long-wire repeaters. The
-  ECO's slew repair judges a net by its placement estimate once it has
-  buffered it, so it stops while the routed wire still misses: of the 287
-  violations that its session found it left 39 (E29). E28, which routed
-  every net again and repaired by the global routes, cleared them on its
-  estimates, but its detailed route did not converge with the hold
-  buffers of that round (runs/README.rst, E28).
+  its ECO had 475, E22 had 11). The five of their nets that were read
+  carry 42 to 63 fF of routed wire each; they include the scan-enable
+  feeds of clock-gate copies (`_2418__clone*/SE`, `_2419__clone*/SE`)
+  and long-wire repeaters. Of
+  the 287 violations that the ECO's session found, its own report after
+  the repair still listed 39 (up to 480 ps); why the repair stopped there
+  was not traced. E28, which routed every net again and repaired by the
+  global routes, cleared them on its estimates, but its detailed route
+  did not converge with the hold buffers of that round (runs/README.rst,
+  E28).
 - drc finds 2 M6.W.3 markers (a vertical M6 width that is an even
   multiple of the minimum) at (349.42, 85.33) and (350.01, 85.33) um on
   V13, as on T23 before its ECO, in the 157 of 784 windows that it runs.
