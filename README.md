@@ -23,12 +23,13 @@ hold +10.0 ps), every gate-level run of the bench passing on the routed
 netlist. Its idle power (23.5% of full load, W22) stays open in
 `signoff/pending`, since the command does not judge it.
 
-On the top `jesi_rxb` after its ECO, the full `signoff run` (S39) passes
-slack at every mode and corner (setup and hold, removal and scan outputs),
-routing, LVS, parasitics, clocks, crossings, IR, the RTL comparison, the
-gate-level simulation, bench, coverage and mutants. Open: 97 pins over the
-slew limit at SS (worst 534.4 ps against 320), and the 2 M6.W.3 markers
-that drc finds in the windows that it runs. The trunk report (K24) meets
+On the top `jesi_rxb` after its ECO, the full `signoff run` gives SIGNOFF
+OPEN with 27 checks passed (S40): slack at every mode and corner (setup
++6.5 ps, hold +2.0 ps, with removal and scan outputs), routing, LVS,
+parasitics, clocks, crossings, IR, the RTL comparison, the gate-level
+simulation, bench, coverage and mutants. Open, in `signoff/pending`: 97
+pins over the slew limit at SS (worst 534.4 ps against 320), and the 2
+M6.W.3 markers that drc finds in the windows that it runs. The trunk report (K24) meets
 every skew target (regions within 51.4 ps, the core domain 323.1 to
 400.3 ps, skew 77.2 ps, taps within 8.5 ps); the DR-9 window of 250 to
 350 ps stays missed. Flat timing across the hierarchy passes at every
@@ -67,7 +68,7 @@ setup at SS and hold at FF unless the row says otherwise.
 | XOFF after the allocation that crosses the threshold | 6 core cycles | at most 6 (a bound from the ACK of the frame before; the RTL takes 4), `make latency` passes | B2 |
 | Line and branch coverage | 90% each | top 98.9% / 98.8%, partition 99.2% / 99.2% (`make coverage` on the hold-off RTL); the sign-off's own coverage check passes | C4, S2 |
 | Setup and hold, routed partition, every mode and corner | 0 | setup +31.2 ps, hold +10.0 ps; sign-off's slack and electrical pass (S37 on P14/E25) | S37 |
-| Setup, routed top, every mode and corner | 0 | met at every mode and corner after the ECO and the Vt swap (S39 on V13); flat across the hierarchy +6.5 ps at SS (F9). E29 before the swap: -17.1 ps on 3 endpoints, u_occupancy/expected into u_regs/rdata (S38a). T23 before its ECO: -108.0 ps (S36a). E26: -25.6 ps (S31a). E22: -11.3 ps (S26a) | S39, F9, S38a |
+| Setup, routed top, every mode and corner | 0 | met at every mode and corner after the ECO and the Vt swap (S39, S40 on V13); flat across the hierarchy +6.5 ps at SS (F9). E29 before the swap: -17.1 ps on 3 endpoints, u_occupancy/expected into u_regs/rdata (S38a). T23 before its ECO: -108.0 ps (S36a). E26: -25.6 ps (S31a). E22: -11.3 ps (S26a) | S39, F9, S38a |
 | Hold and removal, routed top | 0 | met in func and shift at every corner, with removal and scan output hold, after the ECO (worst hold +2.0 ps, S38a on E29 and S39 on V13); flat: 0.0 ps at FF func, 10.1 ps across the partition pins (F9). T23 before its ECO: func -7.8 ps, shift -139.3 ps (S36a). E26: -6.0 ps (S31a). E22: func -2.4 ps (S26a) | S39, S38a, F9 |
 | Global-route overflow / detailed-route violations | 0 / 0 | partition: none (P14, E25). T23: no overflow, 3 violations after its 20 iterations. E29, its ECO: no overflow, none after 7 iterations (26 min 51 s on 13 threads); sign-off's routing finds none (S38a, S39) | T23, E29, S39 |
 | Insertion delay, top flops and SRAMs / partition flops / rx_clk | 350 / 590 / 350 ps | V13 routed and extracted: top columns and pair gates 323.1 to 396.6 ps (over 350), partitions 342.8 to 400.3 ps (met), rx_clk 165.1 to 189.7 ps (met) (K24). T23 before its ECO: top up to 394.4 ps (K23). E26: top up to 463.0 ps (K22). T21: top up to 439.1 ps (K19) | K24, K23, K22, K19 (`make trunk-report`) |
