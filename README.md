@@ -29,10 +29,11 @@ OPEN with 27 checks passed (S40): slack at every mode and corner (setup
 parasitics, clocks, crossings, IR, the RTL comparison, the gate-level
 simulation, bench, coverage and mutants. Open, in `signoff/pending`: 97
 pins over the slew limit at SS (worst 534.4 ps against 320), and the 2
-M6.W.3 markers that drc finds in the windows that it runs. The trunk report (K24) meets
-every skew target (regions within 51.4 ps, the core domain 323.1 to
-400.3 ps, skew 77.2 ps, taps within 8.5 ps); the DR-9 window of 250 to
-350 ps stays missed. Flat timing across the hierarchy passes at every
+M6.W.3 markers that drc finds in the windows that it runs. The trunk
+report (K24) meets every skew target (regions within 51.4 ps, the core
+domain 323.1 to 400.3 ps, skew 77.2 ps, taps within 8.5 ps); the DR-9
+window of 250 to 350 ps and the top's insertion delay of 350 ps stay
+missed. Flat timing across the hierarchy passes at every
 corner (F9), and every scan chain shifts (X25). The block idles at 41.4%
 of full load (W24), against 20%.
 
