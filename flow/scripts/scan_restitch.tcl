@@ -164,15 +164,20 @@ foreach index [lsort -integer [array names scan_chain]] {
           }
           set net [[scan_data_output_any [$load getInst]] getNet]
         }
-        if { [$out_bterm getNet] == $net } {
+        # The way is the port's alone only if the port's own net has no
+        # load but the port: the buffer that drives it may also drive
+        # functional logic.
+        if { [$out_bterm getNet] == $net && [$net getITermCount] == 1 } {
           set out_sink $iterm
         }
       }
     }
     # Placement repair can buffer the old end's output together with
-    # functional loads, so that the way to the port is shared (T19's chain
-    # 15). The port then moves to the new last register, and the shared
-    # buffers keep only their functional loads.
+    # functional loads, so that the way to the port is shared, on the way
+    # (T19's chain 15) or at the port's own net (chain 7 of the top placed
+    # on the early views, where the buffer before scan_out[7] also fed
+    # fab3_data[90]). The port then moves to the new last register, and the
+    # shared buffers keep only their functional loads.
     if { $out_sink == "NULL" } {
       if { ![scan_buffers_reach $old_net $out_bterm] } {
         utl::error FLW 950 "No path from $old_last to scan_out\[$index\]."
@@ -193,8 +198,14 @@ foreach index [lsort -integer [array names scan_chain]] {
     $out_sink disconnect
     $out_sink connect $previous
   } else {
+    # The shared net keeps its functional loads under a name of its own, so
+    # that no net but the port's bears the port's name
+    set shared_net [$out_bterm getNet]
     $out_bterm disconnect
     $out_bterm connect $previous
+    if { [$shared_net getName] == [$out_bterm getName] } {
+      $shared_net rename "scan_out_${index}_shared"
+    }
   }
 
   # Buffer an end that now meets its port directly. The rewiring above
