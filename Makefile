@@ -173,7 +173,11 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl 
 
 # A second round at the top, on the first round's routed and extracted
 # result. The first round times the nets that it changes by placement
-# estimates, and their global routes then detour around the routed wires.
+# estimates, and their global routes then detour around the routed wires:
+# on E30 the first round read +33.7 ps of setup on its estimates, and its
+# routed result -120.0 ps (u_occupancy/expected into u_regs/rdata, through
+# a 44 fF wire), which no Vt swap can mend (-75.7 ps after them). The
+# second round sees that wire extracted.
 eco2-top: $(TOP_ECO2_RESULTS)/6_final.odb
 
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
@@ -198,16 +202,16 @@ $(TOP_FIX_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco_
 	$(TOP_FLOW) FLOW_VARIANT=fix do-6_report do-gds
 	cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
 
-# Threshold-voltage swap on the top's routed and extracted ECO result,
-# with no change to wires (flow/scripts/eco_vt.tcl), then its final report
-# and GDS
+# Threshold-voltage swap on the top's second ECO round, routed and
+# extracted, with no change to wires (flow/scripts/eco_vt.tcl), then its
+# final report and GDS
 TOP_VT_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/vt
 
 vt-top: $(TOP_VT_RESULTS)/6_final.odb
 
-$(TOP_VT_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco_vt.tcl flow/scripts/eco_util.tcl
+$(TOP_VT_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb flow/scripts/eco_vt.tcl flow/scripts/eco_util.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt FLOW_VARIANT=vt \
-	  ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS))
+	  ECO_SOURCE=$(abspath $(TOP_ECO2_RESULTS))
 	$(TOP_FLOW) FLOW_VARIANT=vt do-6_report do-gds
 	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
 
@@ -219,6 +223,7 @@ gds:
 	$(MAKE) -j2 port-views route-top
 	$(MAKE) final-top
 	$(MAKE) eco-top
+	$(MAKE) eco2-top
 	$(MAKE) vt-top
 
 port-views:

@@ -395,10 +395,15 @@ buffers that placement had put into shift paths were taken for entries,
 and four of the top's chains lost their ``scan_in`` (first attempt of T9).
 
 The chain's ``scan_out[i]`` is handed to the new last register. Where the
-old end reaches its port through buffers that drive nothing else, the first
-of them is moved; where placement repair has buffered the old end together
-with functional loads, as for the top's chain 15 in T19, the port itself is
-moved (FLW-0956), and the shared buffers keep only their functional loads.
+old end reaches its port through buffers that drive nothing else, the port's
+own net included, the first of them is moved; where placement repair has
+buffered the old end together with functional loads, the port itself is
+moved (FLW-0956), the shared buffers keep only their functional loads, and
+the shared net, if it bore the port's name, is renamed
+``scan_out_<i>_shared``. The shared buffer can lie on the way (the top's
+chain 15 in T19) or drive the port's own net (the top's chain 7 in E30,
+whose buffer drives both ``scan_out[7]`` and the way to
+``fab3_data[90]``).
 The script stops (FLW-0950) when no path of buffers and inverters joins the
 old end to its port. Before that change, the first tree stage of T19
 stopped there.

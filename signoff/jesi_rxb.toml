@@ -2,9 +2,9 @@ include = "signoff/jesi_rxb.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final layout is the threshold-voltage swap on the ECO's result
-# (variant vt); -D variant=eco reads the ECO's result and -D variant=base
-# the routed layout before it
+# The final layout is the threshold-voltage swap on the second ECO
+# round's result (variant vt); -D variant=eco2 and -D variant=eco read the
+# two rounds' results and -D variant=base the routed layout before them
 [vars]
 variant = "vt"
 

@@ -93,6 +93,101 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 972 "Swapped $swapped cells to a faster flavour; put back $put_back changes that alter the layout."
+
+# The resizer gives every net of a cell that it swaps a placement estimate
+# in place of its extracted wire (eco_estimate_changed_nets), so its own
+# slack after the swap is not the layout's. Read the extraction again: a
+# swap changes no wire, and an odb swap keeps each net's extracted
+# parasitics.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+utl::info FLW 973 "Slack on the extracted parasitics after the resizer's swaps:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Then swap by the extracted parasitics alone: on the worst path, try each
+# cell of the data path in its fastest flavour of the same layout, and keep
+# the swap only where the path's slack gains and the worst hold slack stays
+# at or above the lesser of its value before and the hold margin.
+proc eco_fastest_twin { master } {
+  set name [$master getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name all stem flavour] || $flavour == "SL" } {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if { $twin == "NULL" || ![eco_same_layout $master $twin] } {
+    return NULL
+  }
+  return $twin
+}
+proc eco_worst_setup_path_to { endpoint } {
+  return [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+}
+set setup_margin [eco_setting RXB_VT_SETUP_MARGIN 5]
+set hold_floor [expr { min([sta::worst_slack -min], [eco_setting RXB_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)]) }]
+set tried [dict create]
+set finished [dict create]
+set kept 0
+set refused 0
+for { set round 0 } { $round < 400 } { incr round } {
+  # The worst endpoint below the margin that still may gain
+  set endpoint ""
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -slack_max $setup_margin] {
+    set pin [get_property $path endpoint]
+    if { ![dict exists $finished [get_full_name $pin]] } {
+      set endpoint $pin
+      set names {}
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if { [$point_pin is_top_level_port] } {
+          continue
+        }
+        set inst_name [get_full_name [get_cells -of_objects $point_pin]]
+        if { [lsearch -exact $names $inst_name] < 0 } {
+          lappend names $inst_name
+        }
+      }
+      break
+    }
+  }
+  if { $endpoint == "" } {
+    break
+  }
+  set gained 0
+  foreach inst_name $names {
+    if { [dict exists $tried $inst_name] } {
+      continue
+    }
+    dict set tried $inst_name 1
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set was [$inst getMaster]
+    set twin [eco_fastest_twin $was]
+    if { $twin == "NULL" } {
+      continue
+    }
+    set before [get_property [eco_worst_setup_path_to $endpoint] slack]
+    $inst swapMaster $twin
+    set after [get_property [eco_worst_setup_path_to $endpoint] slack]
+    if { $after > $before + 0.1 && [sta::worst_slack -min] >= $hold_floor } {
+      incr kept
+      dict incr flavours "[$was getName] -> [$twin getName]"
+      set gained 1
+    } else {
+      $inst swapMaster $was
+      incr refused
+    }
+  }
+  if { !$gained || [get_property [eco_worst_setup_path_to $endpoint] slack] >= $setup_margin } {
+    # Nothing more on this endpoint's worst path gains by a swap, or it
+    # meets the margin
+    dict set finished [get_full_name $endpoint] 1
+  }
+}
+utl::info FLW 974 "Kept $kept swaps on the extracted parasitics, over $round rounds; refused $refused that gained no setup or cost hold."
 set report [open $::env(REPORTS_DIR)/6_vt_swaps.txt w]
 dict for {change count} $flavours {
   puts $report "$count $change"
@@ -101,6 +196,7 @@ close $report
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay max -format full -digits 1 -group_path_count 3
 
 # Hand the result to the final report and stream-out, with the functional
 # case analysis back in place, as eco_route.tcl does

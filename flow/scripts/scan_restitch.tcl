@@ -174,10 +174,9 @@ foreach index [lsort -integer [array names scan_chain]] {
     }
     # Placement repair can buffer the old end's output together with
     # functional loads, so that the way to the port is shared, on the way
-    # (T19's chain 15) or at the port's own net (chain 7 of the top placed
-    # on the early views, where the buffer before scan_out[7] also fed
-    # fab3_data[90]). The port then moves to the new last register, and the
-    # shared buffers keep only their functional loads.
+    # (T19's chain 15) or at the port's own net (E30's chain 7). The port
+    # then moves to the new last register, and the shared buffers keep only
+    # their functional loads.
     if { $out_sink == "NULL" } {
       if { ![scan_buffers_reach $old_net $out_bterm] } {
         utl::error FLW 950 "No path from $old_last to scan_out\[$index\]."
