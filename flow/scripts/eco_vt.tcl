@@ -122,7 +122,7 @@ proc eco_fastest_twin { master } {
   return $twin
 }
 proc eco_worst_setup_path_to { endpoint } {
-  return [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+  return [lindex [find_timing_paths -to $endpoint -path_delay max -sort_by_slack -group_path_count 1] 0]
 }
 set setup_margin [eco_setting RXB_VT_SETUP_MARGIN 5]
 set hold_floor [expr { min([sta::worst_slack -min], [eco_setting RXB_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)]) }]
@@ -137,15 +137,15 @@ for { set round 0 } { $round < 400 } { incr round } {
     set pin [get_property $path endpoint]
     if { ![dict exists $finished [get_full_name $pin]] } {
       set endpoint $pin
-      set names {}
+      set insts {}
       foreach point [get_property $path points] {
         set point_pin [get_property $point pin]
         if { [$point_pin is_top_level_port] } {
           continue
         }
-        set inst_name [get_full_name [get_cells -of_objects $point_pin]]
-        if { [lsearch -exact $names $inst_name] < 0 } {
-          lappend names $inst_name
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+        if { [lsearch -exact $insts $inst] < 0 } {
+          lappend insts $inst
         }
       }
       break
@@ -155,15 +155,12 @@ for { set round 0 } { $round < 400 } { incr round } {
     break
   }
   set gained 0
-  foreach inst_name $names {
+  foreach inst $insts {
+    set inst_name [$inst getName]
     if { [dict exists $tried $inst_name] } {
       continue
     }
     dict set tried $inst_name 1
-    set inst [$block findInst $inst_name]
-    if { $inst == "NULL" } {
-      continue
-    }
     set was [$inst getMaster]
     set twin [eco_fastest_twin $was]
     if { $twin == "NULL" } {
@@ -176,6 +173,9 @@ for { set round 0 } { $round < 400 } { incr round } {
       incr kept
       dict incr flavours "[$was getName] -> [$twin getName]"
       set gained 1
+      if { $after >= $setup_margin } {
+        break
+      }
     } else {
       $inst swapMaster $was
       incr refused
