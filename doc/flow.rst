@@ -733,7 +733,14 @@ takes around the routed wires: in E10 a 25 um net of a moved and resized
 gate came back at 38.9 fF, and setup stayed at -382.7 ps. ``make eco2-top``
 therefore runs the same three sessions a second time, on the first round's
 routed and extracted result (the ``eco2`` variant), where those nets are
-timed as routed.
+timed as routed. ``make gds`` runs it after ``make eco-top``, and the Vt
+swap reads its result. It does not mend every such net: a net that the
+second round's resizer swaps or resizes again gets a placement estimate
+in that session too. On E30 the path from ``u_occupancy/expected[3][7]``
+to ``u_regs/rdata[7]`` ran through a buffer whose load lies 78 um away in
+the same row but which the router reached through 44.2 fF of wire; both
+rounds' sessions read it as repaired once they had swapped a cell on it,
+and E31's routed result read -91.7 ps.
 
 At the top the global route of the changed nets alone was the weak step:
 it routes them around the wires of every other net, and the detours that
@@ -762,8 +769,8 @@ traced, and sign-off reads 97 pins over at SS; the five of their
 nets that were read carry 42 to 63 fF of routed wire each.
 
 The top's last stage, ``make vt-top`` (``eco_vt.tcl``, the ``vt`` variant),
-repairs setup on the ECO's routed and extracted result without touching a
-wire. The kit's L, R and SL flavours of a cell share one layout but for the
+repairs setup on the second ECO round's routed and extracted result
+without touching a wire. The kit's L, R and SL flavours of a cell share one layout but for the
 implant, so ``repair_timing -sequence vt_swap``, with pin swaps, sizing,
 buffering, cloning and the last-gasp moves all skipped, changes masters only.
 Every swapped cell is checked against its old master (outline and every pin
@@ -771,6 +778,19 @@ shape); a change that fails that check is put back and counted, and a swap
 that adds or removes a cell stops the stage. The SPEF of the source stays
 valid, the final report extracts the result again, and the GDS is streamed
 anew. Hold is reported, not repaired, since a swap only speeds a cell up.
+The resizer gives every net of a cell that it swaps a placement estimate
+in place of its extracted wire, so its own slack after the swaps is not
+the layout's (V14: +7.9 ps, where sign-off read -91.3 ps). The stage
+therefore reads the SPEF again after the resizer, and then searches by
+the extracted parasitics alone: it takes the worst endpoint below
+``RXB_VT_SETUP_MARGIN`` (5 ps by default), that endpoint's worst path
+across every path group, and tries each cell of the path in its SL
+flavour by an odb swap, which keeps every net's extracted parasitics. A
+swap stays only where the endpoint's slack gains and the worst hold slack
+stays at or above the lesser of its value before the search and the hold
+margin; the search moves on once the endpoint meets the margin or no cell
+of its path gains. On E31 the resizer's one swap read -64.0 ps on the
+extraction and the search kept 5 swaps to +13.4 ps (V16).
 A first try on T13 before its ECO swapped 99 cells and took setup from
 -69.0 to -49.2 ps (the rest is an occupancy clock gate's enable, whose
 repair needed pin swaps). The report ``6_vt_swaps.txt`` lists the swaps by
