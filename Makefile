@@ -4,9 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
 # The detailed router's result depends on its thread count, so each level
-# keeps its own. The records name the counts that they were run with.
-PORT_CORES ?= $(NUM_CORES)
-TOP_CORES  ?= $(NUM_CORES)
+# keeps its own, pinned to the counts that the layout of record was built
+# with (P15 to V16 in runs/README.rst); other counts give another layout.
+# The records name the counts that each run used.
+PORT_CORES ?= 5
+TOP_CORES  ?= 10
 
 # The platform sets DONT_USE_CELLS with '=', so it is given on the command
 # line. DFFHQx4 is added because it has no scan twin.

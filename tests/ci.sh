@@ -44,13 +44,13 @@ start unit_rx env RX_BUILD=build/ci/unit_rx bash tests/unit/rx/run.sh
 start unit_port env BUILD=build/ci/unit_port sh tests/unit/port/run.sh
 start signoff_port signoff run signoff/rxb_port.toml --only lock,design,bench,mutants --out build/ci/signoff_rxb_port -j 4
 start signoff_top signoff run signoff/jesi_rxb.toml --only lock,design,bench,mutants --out build/ci/signoff_jesi_rxb -j 4
-start flow_port make flow-ci NUM_CORES=4
+start flow_port make flow-ci NUM_CORES=4 PORT_CORES=4
 start coverage make coverage COVERAGE_BUILD=build/ci/coverage
 finish
 
 # Constraints and taps before routing, at every level
 start early_port signoff run signoff/rxb_port.toml --early build/rxb_port/results/asap7/rxb_port/base/3_3_place_gp.odb --out build/ci/early_rxb_port -j 4
-start early_top bash -c "make synth-top NUM_CORES=4 EARLY_VIEW_SOURCE=3_place && make abstract-port VIEW_VARIANT=base VIEW_SOURCE=3_place && signoff run signoff/jesi_rxb.toml --early build/jesi_rxb/results/asap7/jesi_rxb/base/1_2_yosys.v --out build/ci/early_jesi_rxb -j 4"
+start early_top bash -c "make synth-top NUM_CORES=4 PORT_CORES=4 TOP_CORES=4 EARLY_VIEW_SOURCE=3_place && make abstract-port PORT_CORES=4 VIEW_VARIANT=base VIEW_SOURCE=3_place && signoff run signoff/jesi_rxb.toml --early build/jesi_rxb/results/asap7/jesi_rxb/base/1_2_yosys.v --out build/ci/early_jesi_rxb -j 4"
 finish
 
 # Scan shift through every chain of the placed partition
