@@ -401,9 +401,11 @@ registers of ``rxb_pcs_decode``. It still misses 20% by 0.355 mW. The top's
 timing on E21's views is in the run record (T21). Built again on the
 current RTL (E25), the partition idles at 2.721 mW against 11.601 mW,
 23.5% (W22, ``runs/W22/power_E25.txt``). The block on the mended reader
-(V13, the top's layout of record) idles at 43.376 mW against 104.852 mW,
-41.4% (W24, ``runs/T23/power_W24.txt``); of the idle figure the top's
-clock network draws 18.314 mW.
+idled at 43.376 mW against 104.852 mW on V13, 41.4% (W24,
+``runs/T23/power_W24.txt``). The layout of record, V16, with P15 in each
+partition (whose figures equal W22's, W25), idles at 43.254 mW against
+104.773 mW, 41.3% (W26, ``runs/E30/power_W26.txt``); of the idle figure
+the top's clock network draws 18.185 mW.
 
 Trials W17 to W20 (``runs/W17/tree_trials.txt``, on P13's placement, which
 equals P11's) looked for the rest in the tree. Halving the delay buffers
