@@ -46,6 +46,7 @@ start signoff_port signoff run signoff/rxb_port.toml --only lock,design,bench,mu
 start signoff_top signoff run signoff/jesi_rxb.toml --only lock,design,bench,mutants --out build/ci/signoff_jesi_rxb -j 4
 start flow_port make flow-ci NUM_CORES=4 PORT_CORES=4
 start coverage make coverage COVERAGE_BUILD=build/ci/coverage
+start m6_width env M6_TEST_OUT=build/ci/m6_width bash tests/m6_width/run.sh
 finish
 
 # Constraints and taps before routing, at every level

@@ -420,20 +420,20 @@ proc eco_estimate_changed_nets {} {
   return 1
 }
 
-# The trunk's rule on M7. The deck allows no vertical M7 wire whose width
-# is an even multiple of the minimum (M7.W.3): T12's trunk net
-# core_clk_l1_1 kept two 64 nm wide M7 jogs, the four M7.W.3 markers of its
-# drc run D1. A routed wire takes its width from the net's rule, so the
-# rule gets the default width on M7, as it has on M4 and M5
-# (drt_top_pre.tcl), and those jogs are drawn at the default width; the
-# ECO's detailed route then checks them with the rest.
-proc eco_trunk_m7 { block } {
+# The trunk's rule on M6 and M7. The deck allows no M6 height and no M7
+# width that is an even multiple of the minimum (M6.W.3, M7.W.3), and the
+# rule's double width gives one. A routed wire takes its width from the
+# net's rule, so the rule gets the default width on both, as it has on M4
+# and M5 (drt_top_pre.tcl, which a database routed by the current flow has
+# already been through), and the ECO's detailed route draws the wires that
+# it makes at the default width. This names the trunk nets whose routed
+# wires are still wider.
+proc eco_trunk_widths { block } {
   set rule [$block findNonDefaultRule trunk_ndr]
   if { $rule == "NULL" } {
     return 0
   }
-  set layer [[ord::get_db_tech] findLayer M7]
-  set width [$layer getWidth]
+  set tech [ord::get_db_tech]
   set wide_nets {}
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -447,7 +447,12 @@ proc eco_trunk_m7 { block } {
     while { !$wide && [$paths getNextPath $path] } {
       while { [$paths getNextShape $path_shape] } {
         set shape [$path_shape cget -shape]
-        if { ![$shape isVia] && [[$shape getTechLayer] getName] == "M7" && [$shape getDX] > $width } {
+        if { [$shape isVia] } {
+          continue
+        }
+        set name [[$shape getTechLayer] getName]
+        set width [[$shape getTechLayer] getWidth]
+        if { ($name == "M6" || $name == "M7") && min([$shape getDX], [$shape getDY]) > $width } {
           set wide 1
           break
         }
@@ -457,11 +462,14 @@ proc eco_trunk_m7 { block } {
       lappend wide_nets [$net getName]
     }
   }
-  set layer_rule [$rule getLayerRule $layer]
-  if { $layer_rule != "NULL" } {
-    $layer_rule setWidth $width
+  foreach name {M6 M7} {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule != "NULL" } {
+      $layer_rule setWidth [$layer getWidth]
+    }
   }
-  utl::info FLW 994 "trunk_ndr has the default width on M7 now; [llength $wide_nets] trunk nets had wider vertical M7 wires: $wide_nets"
+  utl::info FLW 994 "trunk_ndr has the default width on M6 and M7 now; [llength $wide_nets] trunk nets have wider M6 or M7 wires: $wide_nets"
   return [llength $wide_nets]
 }
 
