@@ -24,6 +24,7 @@ TOP_FLOW  = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/jesi_rxb/config.mk
 PORT_RESULTS  = build/rxb_port/results/asap7/rxb_port/base
 PORT_VIEWS    = build/rxb_port/views
 PORT_BLACKBOX = build/jesi_rxb/rxb_port_blackbox.v
+TOP_RESULTS   = build/jesi_rxb/results/asap7/jesi_rxb/base
 
 .PHONY: synth-port place-port cts-port route-port final-port abstract-port abstract-port-early port-views flow-ci synth-top place-top cts-top route-top final-top clean-port clean-top
 
@@ -117,10 +118,17 @@ route-top: cts-top
 	$(TOP_EARLY_FLOW) route
 
 # Fill, final report and GDS on the routed views. The do- steps keep ORFS
-# from starting again at synthesis, since the views are newer.
-final-top: | $(PORT_VIEWS)/rxb_port.lef
+# from starting again at synthesis, since the views are newer; they always
+# run, so they sit behind a file rule, and a built top is not finished
+# again (which would put every ECO stage after it out of date).
+final-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb | $(PORT_VIEWS)/rxb_port.lef
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
+
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) route-top
 
 # Timing ECO on each routed level, as a flow variant of its own, in three
 # sessions: shift mode first (eco_shift.tcl), then the functional mode and
@@ -164,7 +172,6 @@ $(ECO_FIRST_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/scripts/eco.t
 $(ECO_RESULTS)/6_final.odb: $(ECO_FIRST_RESULTS)/6_final.odb
 	$(call eco_recipe,$(PORT_FLOW),$(ECO_FIRST_RESULTS),$(ECO_RESULTS),eco,RXB_ECO_ICG_ARCS=1)
 
-TOP_RESULTS      = build/jesi_rxb/results/asap7/jesi_rxb/base
 TOP_ECO_RESULTS  = build/jesi_rxb/results/asap7/jesi_rxb/eco
 TOP_ECO2_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/eco2
 
@@ -204,28 +211,61 @@ $(TOP_FIX_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/scripts/eco_
 	$(TOP_FLOW) FLOW_VARIANT=fix do-6_report do-gds
 	cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
 
-# Threshold-voltage swap on the top's second ECO round, routed and
-# extracted, with no change to wires (flow/scripts/eco_vt.tcl), then its
-# final report and GDS
+# Slew ECO on the top's second round, routed and extracted
+# (flow/scripts/eco_slew.tcl): each net with a pin over the slew limit less
+# a margin gets buffers along its routed wire, or a stronger driver, and
+# the changed nets are routed again (eco_route.tcl), as the variant 'slew'
+TOP_SLEW_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/slew
+
+slew-top: $(TOP_SLEW_RESULTS)/6_final.odb
+
+$(TOP_SLEW_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb flow/scripts/eco_slew.tcl flow/scripts/eco_route.tcl flow/scripts/eco_util.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_slew FLOW_VARIANT=slew \
+	  ECO_SOURCE=$(abspath $(TOP_ECO2_RESULTS))
+	rm -f $(TOP_SLEW_RESULTS)/6_eco_route_free.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  named=$$(cat $(TOP_SLEW_RESULTS)/6_eco_route_free.txt 2>/dev/null | wc -l); \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt FLOW_VARIANT=slew && break; \
+	  [ $$attempt -lt 6 ] && [ $$(cat $(TOP_SLEW_RESULTS)/6_eco_route_free.txt 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	done
+	$(TOP_FLOW) FLOW_VARIANT=slew do-6_report do-gds
+	cp $(TOP_SLEW_RESULTS)/6_1_fill.sdc $(TOP_SLEW_RESULTS)/6_final.sdc
+
+# Threshold-voltage swap on the top's slew ECO, routed and extracted, with
+# no change to wires (flow/scripts/eco_vt.tcl), then its final report and
+# GDS
 TOP_VT_RESULTS = build/jesi_rxb/results/asap7/jesi_rxb/vt
 
 vt-top: $(TOP_VT_RESULTS)/6_final.odb
 
-$(TOP_VT_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb flow/scripts/eco_vt.tcl flow/scripts/eco_util.tcl
+$(TOP_VT_RESULTS)/6_final.odb: $(TOP_SLEW_RESULTS)/6_final.odb flow/scripts/eco_vt.tcl flow/scripts/eco_util.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt FLOW_VARIANT=vt \
-	  ECO_SOURCE=$(abspath $(TOP_ECO2_RESULTS))
+	  ECO_SOURCE=$(abspath $(TOP_SLEW_RESULTS))
 	$(TOP_FLOW) FLOW_VARIANT=vt do-6_report do-gds
 	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
 
+# M6.W.3 over the whole die of the top's final database
+# (flow/scripts/m6_width.tcl); sign-off's drc samples windows
+.PHONY: m6-width m6-width-test
+M6_ODB ?= $(TOP_VT_RESULTS)/6_final.odb
+
+m6-width:
+	M6_ODB=$(abspath $(M6_ODB)) M6_REPORT=$(abspath build/m6_width/jesi_rxb_m6_width.csv) \
+	  openroad -no_init -no_splash -exit flow/scripts/check_m6_width.tcl
+
+m6-width-test:
+	bash tests/m6_width/run.sh
+
 # Both levels to GDS. The partition's route, ECO and views run beside the
 # top's flow on the early views.
-.PHONY: gds eco-port eco-top eco2-top eco-open-top vt-top
+.PHONY: gds eco-port eco-top eco2-top eco-open-top slew-top vt-top
 gds:
 	$(MAKE) abstract-port-early
 	$(MAKE) -j2 port-views route-top
 	$(MAKE) final-top
 	$(MAKE) eco-top
 	$(MAKE) eco2-top
+	$(MAKE) slew-top
 	$(MAKE) vt-top
 
 port-views:
@@ -255,7 +295,7 @@ signoff:
 	signoff run signoff/rxb_port.toml --out build/signoff/rxb_port -j $(SIGNOFF_CORES) --record; \
 	signoff run signoff/jesi_rxb.toml --out build/signoff/jesi_rxb -j $(SIGNOFF_CORES) --record; \
 	status=0; \
-	for check in flat-timing trunk-report measure scan-sim reset-sim; do \
+	for check in flat-timing trunk-report m6-width measure scan-sim reset-sim; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

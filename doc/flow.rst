@@ -570,15 +570,23 @@ clock net is more than 2.5 times its pins' span and 60 um longer
 (``make clock-net-report``; T16: 6), and the core_clk columns spread by 45.5
 to 81.6 ps at SS (T16: up to 416.5 ps).
 
-The trunk's non-default rule (twice the width and spacing on M4 to M7) left
-a notch beside each via's enclosure where the trunk nets climb from the
-trunk buffers through M4 and M5, which breaks those layers' rule that every
-shape is a rectangle: T9's detailed route kept 24 Rect Only markers on
-``core_clk_trunk``, ``core_clk_l1_0`` and ``core_clk_tap1`` from its fifth
-iteration to its last. ``drt_top_pre.tcl`` (PRE_DETAIL_ROUTE_TCL) gives the
-rule the layers' own width on M4 and M5 before the detailed route, and keeps
-the double spacing there and the double width on M6 and M7, where the trunk
-runs along the strip; T11 had no Rect Only marker at its fifth iteration.
+The trunk's non-default rule (``trunk_ndr``, twice the width and spacing on
+M4 to M7 in the tree stage) keeps only its double spacing for the detailed
+route: ``drt_top_pre.tcl`` (PRE_DETAIL_ROUTE_TCL) gives it each layer's own
+width on M4 to M7. A double-width wire breaks two kinds of rule there. Where
+the trunk nets climb from the trunk buffers through M4 and M5, the wider
+wire beside each via's enclosure leaves a notch that breaks those layers'
+rule that every shape is a rectangle (T9: 24 Rect Only markers that the
+router kept from its fifth iteration to its last). On M6 and M7 the deck
+allows no M6 height and no M7 width that is an even multiple of the
+minimum (M6.W.3, M7.W.3), and 64 nm is one: T12 kept four M7.W.3 markers on
+a trunk jog, and T24 six M6 wires 64 nm tall on ``core_clk_tap0``,
+``core_clk_tap2``, ``core_clk_tap3`` and ``net7667``, of which drc saw the
+two that fall in the windows that it samples (S45). ``make m6-width``
+(``m6_width.tcl``) reads every M6 rectangle of the top's final database,
+signal wires, their vias and special wires, and fails on any height of 64
+to 640 nm in steps of 64; ``tests/m6_width`` plants a double-width wire and
+a 64 nm special wire and sees it fail (in CI).
 
 Timing ECO
 ----------

@@ -1,0 +1,398 @@
+# Slew ECO on the top's routed and extracted database
+#
+# The ECO rounds (eco.tcl) repair slew with the resizer, which finds a
+# violation on the extracted wire but plans its buffers along the net's
+# Steiner tree with estimated wire parasitics. Where the routed wire runs far
+# longer than that tree, or on thinner layers, the plan finds nothing to mend
+# and the pin stays over the limit. This session reads the same extraction,
+# finds every pin over the limit less a margin, and for each such net
+# splits the routed wire itself: it walks the wire from the driver to the
+# far pins and puts a buffer at the point that halves the routed length
+# (two or three buffers where the slew is high), or resizes a driver whose
+# own output is over. The changed nets are then routed again
+# (eco_route.tcl).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/eco_util.tcl
+eco_liberty_icg_arcs
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(RXB_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+eco_estimate_changed_nets
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+if { [eco_estimate_unwired_nets $block] > 0 } {
+  utl::error FLW 905 "The source has signal nets without wires; the slew ECO needs a routed database."
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_slew_electrical_before.rpt
+
+# The limit and the margin (RXB_SLEW_ECO_MARGIN, in percent of the limit)
+set slew_limit [expr { [eco_setting RXB_SLEW_LIMIT_PS 320.0] }]
+set margin [eco_setting RXB_SLEW_ECO_MARGIN 15]
+set target [expr { $slew_limit * (100.0 - $margin) / 100.0 }]
+set buffer_cell [eco_setting RXB_SLEW_ECO_BUFFER BUFx4f_ASAP7_75t_L]
+
+# Pins over the target at any corner: the report of violators against a
+# design limit set to the target, read back line by line
+proc slew_pins_over { target } {
+  set_max_transition $target [current_design]
+  set text [report_check_types -max_slew -violators -digits 3]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack] } {
+      if { ![dict exists $pins $pin] || [dict get $pins $pin] < $slew } {
+        dict set pins $pin $slew
+      }
+    }
+  }
+  return $pins
+}
+
+# The report returns the slews in the SDC's time unit (ps)
+set over [slew_pins_over $target]
+utl::info FLW 906 "[dict size $over] pins over [format %.1f $target] ps (the limit of $slew_limit ps less $margin%)."
+
+# The routed wire of a net as a graph: nodes are the wire's points (x y in
+# database units), edges its segments with their lengths. Vias join the
+# layers at one point, so nodes are keyed by position alone.
+proc wire_graph { net } {
+  set edges [dict create]
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $edges
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    set point [$path cget -point]
+    set previous [list [$point getX] [$point getY]]
+    while { [$paths getNextShape $path_shape] } {
+      set point [$path_shape cget -point]
+      set current [list [$point getX] [$point getY]]
+      if { $current != $previous } {
+        set length [expr { abs([lindex $current 0] - [lindex $previous 0]) + abs([lindex $current 1] - [lindex $previous 1]) }]
+        dict lappend edges $previous [list $current $length]
+        dict lappend edges $current [list $previous $length]
+      } elseif { ![dict exists $edges $current] } {
+        dict set edges $current {}
+      }
+      set previous $current
+    }
+  }
+  return $edges
+}
+
+# The graph's node nearest to a point
+proc nearest_node { edges x y } {
+  set best {}
+  set best_distance -1
+  foreach node [dict keys $edges] {
+    set distance [expr { abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Shortest routed path between two nodes, as a list of nodes
+proc routed_path { edges from to } {
+  set distance [dict create $from 0]
+  set previous [dict create]
+  set open [list $from]
+  set done [dict create]
+  while { [llength $open] } {
+    set best_index 0
+    set best_distance [dict get $distance [lindex $open 0]]
+    for { set i 1 } { $i < [llength $open] } { incr i } {
+      set d [dict get $distance [lindex $open $i]]
+      if { $d < $best_distance } {
+        set best_index $i
+        set best_distance $d
+      }
+    }
+    set node [lindex $open $best_index]
+    set open [lreplace $open $best_index $best_index]
+    if { $node == $to } {
+      break
+    }
+    dict set done $node 1
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      if { [dict exists $done $next] } {
+        continue
+      }
+      set candidate [expr { $best_distance + $length }]
+      if { ![dict exists $distance $next] } {
+        dict set distance $next $candidate
+        dict set previous $next $node
+        lappend open $next
+      } elseif { $candidate < [dict get $distance $next] } {
+        dict set distance $next $candidate
+        dict set previous $next $node
+      }
+    }
+  }
+  if { ![dict exists $distance $to] } {
+    return {}
+  }
+  set nodes [list $to]
+  set node $to
+  while { $node != $from } {
+    set node [dict get $previous $node]
+    set nodes [linsert $nodes 0 $node]
+  }
+  return $nodes
+}
+
+# The point at a fraction of a path's length
+proc path_point { nodes fraction } {
+  set total 0
+  for { set i 1 } { $i < [llength $nodes] } { incr i } {
+    set a [lindex $nodes [expr { $i - 1 }]]
+    set b [lindex $nodes $i]
+    set total [expr { $total + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+  }
+  set wanted [expr { $total * $fraction }]
+  set walked 0
+  for { set i 1 } { $i < [llength $nodes] } { incr i } {
+    set a [lindex $nodes [expr { $i - 1 }]]
+    set b [lindex $nodes $i]
+    set length [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+    if { $length > 0 && $walked + $length >= $wanted } {
+      set t [expr { double($wanted - $walked) / $length }]
+      return [list [expr { round([lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])) }] \
+        [expr { round([lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])) }] $total]
+    }
+    set walked [expr { $walked + $length }]
+  }
+  set last [lindex $nodes end]
+  return [list [lindex $last 0] [lindex $last 1] $total]
+}
+
+proc iterm_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list $x $y]
+}
+
+proc bterm_xy { bterm } {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  return {}
+}
+
+# A stronger cell of the same function and flavour, or nothing: the next
+# drive of the same name stem that the library has and the flow may use
+proc stronger_cell { master_name } {
+  if { ![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> stem drive suffix flavour] } {
+    return {}
+  }
+  set best {}
+  set best_drive 1000
+  foreach lib_cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_${flavour}] {
+    set name [get_name $lib_cell]
+    if { ![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $name -> other_stem other_drive other_suffix other_flavour] } {
+      continue
+    }
+    if { $other_stem != $stem || $other_flavour != $flavour || $other_drive <= $drive || $other_drive >= $best_drive } {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set barred 1
+      }
+    }
+    if { !$barred } {
+      set best $name
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# Group the pins over the target by net
+set net_pins [dict create]
+set unresolved {}
+foreach pin [dict keys $over] {
+  set iterm [$block findITerm $pin]
+  if { $iterm == "NULL" } {
+    set bterm [$block findBTerm $pin]
+    if { $bterm == "NULL" } {
+      lappend unresolved $pin
+      continue
+    }
+    set net [$bterm getNet]
+    dict lappend net_pins [$net getName] [list bterm $bterm [dict get $over $pin]]
+  } else {
+    set net [$iterm getNet]
+    dict lappend net_pins [$net getName] [list iterm $iterm [dict get $over $pin]]
+  }
+}
+if { [llength $unresolved] } {
+  utl::error FLW 907 "Pins over the target that the database does not name: $unresolved"
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+set snapshot [eco_snapshot $block]
+source $::env(FASTROUTE_TCL)
+eco_route_layers
+global_route -start_incremental
+
+set buffers 0
+set resized 0
+set skipped {}
+set log [open $::env(REPORTS_DIR)/6_slew_nets.txt w]
+puts $log "net,driver,pins over,worst ps,routed length um,action"
+foreach net_name [dict keys $net_pins] {
+  set net [$block findNet $net_name]
+  set entries [dict get $net_pins $net_name]
+  set driver [$net getFirstOutput]
+  set driver_bterm {}
+  if { $driver == "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        set driver_bterm $bterm
+      }
+    }
+    if { $driver_bterm == {} } {
+      lappend skipped $net_name
+      puts $log "$net_name,none,[llength $entries],,,no driver"
+      continue
+    }
+    set driver_name [$driver_bterm getName]
+    set driver_xy [bterm_xy $driver_bterm]
+  } else {
+    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set driver_xy [iterm_xy $driver]
+  }
+
+  # The driver's own pin over the target: a stronger driver
+  set loads {}
+  set worst 0
+  set driver_over 0
+  foreach entry $entries {
+    lassign $entry kind term slew
+    set worst [expr { max($worst, $slew) }]
+    if { $kind == "iterm" && $term == $driver } {
+      set driver_over 1
+    } elseif { $kind == "iterm" } {
+      lappend loads $term
+    } elseif { [$term getIoType] == "OUTPUT" } {
+      lappend loads $term
+    }
+  }
+  if { $driver_over && $driver != "NULL" } {
+    set master [[[$driver getInst] getMaster] getName]
+    set stronger [stronger_cell $master]
+    if { $stronger != {} } {
+      replace_cell [get_cells [[$driver getInst] getName]] [get_lib_cells */$stronger]
+      incr resized
+      puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,$master to $stronger"
+    } else {
+      lappend skipped $net_name
+      puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,no stronger $master"
+    }
+  }
+  if { ![llength $loads] } {
+    continue
+  }
+
+  # Far pins: split the routed path from the driver to the worst of them
+  set edges [wire_graph $net]
+  if { ![dict size $edges] } {
+    lappend skipped $net_name
+    puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,no routed wire"
+    continue
+  }
+  set worst_load {}
+  set worst_load_slew 0
+  set load_pins {}
+  foreach entry $entries {
+    lassign $entry kind term slew
+    if { [lsearch -exact $loads $term] < 0 } {
+      continue
+    }
+    if { $kind == "iterm" } {
+      lappend load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set xy [iterm_xy $term]
+    } else {
+      lappend load_pins [sta::get_port_pin [get_ports [$term getName]]]
+      set xy [bterm_xy $term]
+    }
+    if { $slew > $worst_load_slew } {
+      set worst_load_slew $slew
+      set worst_load $xy
+    }
+  }
+  set from [nearest_node $edges {*}$driver_xy]
+  set to [nearest_node $edges {*}$worst_load]
+  set nodes [routed_path $edges $from $to]
+  if { [llength $nodes] < 2 } {
+    lappend skipped $net_name
+    puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,no routed path"
+    continue
+  }
+  # Wire-dominated slew grows about with the square of the length, so the
+  # number of pieces is the square root of the slew over the target, and at
+  # least two. The buffer nearest the pins goes in first.
+  set pieces [expr { max(2, int(ceil(sqrt($worst_load_slew / $target)))) }]
+  set pieces [expr { min($pieces, 4) }]
+  set stem [string map {[ _ ] _ / _ $ _ . _} $net_name]
+  set current_loads $load_pins
+  set length_um 0
+  for { set piece [expr { $pieces - 1 }] } { $piece >= 1 } { incr piece -1 } {
+    lassign [path_point $nodes [expr { double($piece) / $pieces }]] x y total
+    set length_um [expr { double($total) / $dbu }]
+    set name slew_${stem}_$piece
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $current_loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 908 "insert_buffer made no $name on $net_name."
+    }
+    set current_loads [list [get_pins $name/A]]
+    incr buffers
+  }
+  puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],[format %.1f $length_um],[expr { $pieces - 1 }] buffers of $buffer_cell"
+}
+close $log
+utl::info FLW 909 "Slew ECO: [dict size $net_pins] nets, $buffers buffers, $resized drivers resized, [llength $skipped] nets left: $skipped"
+if { [llength $skipped] } {
+  utl::warn FLW 913 "Nets over the target that the slew ECO could not change: $skipped"
+}
+
+# Hold on the new paths, then the timing that the route starts from
+set_max_transition $slew_limit [current_design]
+eco_estimate_unwired_nets $block
+repair_timing -hold -hold_margin [eco_setting RXB_SLEW_ECO_HOLD_MARGIN 5] -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+eco_legalise_and_strip $block $snapshot
+write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(RXB_ECO_GRT_ITERATIONS) -verbose
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
