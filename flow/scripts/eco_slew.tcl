@@ -46,7 +46,11 @@ set buffer_cell [eco_setting RXB_SLEW_ECO_BUFFER BUFx4f_ASAP7_75t_L]
 # design limit set to the target, read back line by line
 proc slew_pins_over { target } {
   set_max_transition $target [current_design]
-  set text [report_check_types -max_slew -violators -digits 3]
+  set file $::env(REPORTS_DIR)/6_slew_over.rpt
+  report_check_types -max_slew -violators -digits 3 > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
   set pins [dict create]
   foreach line [split $text "\n"] {
     if { [regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack] } {
@@ -64,13 +68,17 @@ utl::info FLW 906 "[dict size $over] pins over [format %.1f $target] ps (the lim
 
 # The routed wire of a net as a graph: nodes are the wire's points (x y in
 # database units), edges its segments with their lengths. Vias join the
-# layers at one point, so nodes are keyed by position alone.
+# layers at one point, so nodes are keyed by position alone. The router
+# writes each segment as a path of its own, and one segment may end on the
+# middle of another, so each segment is split at every node on it.
 proc wire_graph { net } {
   set edges [dict create]
   set wire [$net getWire]
   if { $wire == "NULL" } {
     return $edges
   }
+  set segments {}
+  set nodes [dict create]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set paths [odb::dbWirePathItr]
@@ -78,17 +86,65 @@ proc wire_graph { net } {
   while { [$paths getNextPath $path] } {
     set point [$path cget -point]
     set previous [list [$point getX] [$point getY]]
+    dict set nodes $previous 1
     while { [$paths getNextShape $path_shape] } {
       set point [$path_shape cget -point]
       set current [list [$point getX] [$point getY]]
+      dict set nodes $current 1
       if { $current != $previous } {
-        set length [expr { abs([lindex $current 0] - [lindex $previous 0]) + abs([lindex $current 1] - [lindex $previous 1]) }]
-        dict lappend edges $previous [list $current $length]
-        dict lappend edges $current [list $previous $length]
-      } elseif { ![dict exists $edges $current] } {
-        dict set edges $current {}
+        lappend segments [list $previous $current]
       }
       set previous $current
+    }
+  }
+  foreach node [dict keys $nodes] {
+    dict set edges $node {}
+  }
+  foreach segment $segments {
+    lassign $segment a b
+    lassign $a ax ay
+    lassign $b bx by
+    set on [list $a $b]
+    if { $ay == $by } {
+      set low [expr { min($ax, $bx) }]
+      set high [expr { max($ax, $bx) }]
+      foreach node [dict keys $nodes] {
+        lassign $node x y
+        if { $y == $ay && $x > $low && $x < $high } {
+          lappend on $node
+        }
+      }
+      set on [lsort -integer -index 0 $on]
+    } elseif { $ax == $bx } {
+      set low [expr { min($ay, $by) }]
+      set high [expr { max($ay, $by) }]
+      foreach node [dict keys $nodes] {
+        lassign $node x y
+        if { $x == $ax && $y > $low && $y < $high } {
+          lappend on $node
+        }
+      }
+      set on [lsort -integer -index 1 $on]
+    }
+    for { set i 1 } { $i < [llength $on] } { incr i } {
+      set p [lindex $on [expr { $i - 1 }]]
+      set q [lindex $on $i]
+      set length [expr { abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1]) }]
+      dict lappend edges $p [list $q $length]
+      dict lappend edges $q [list $p $length]
+    }
+  }
+  # The router reaches a pin at several access points, which may join only
+  # through the pin: tie every node on a pin's box together
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin_node [list pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if { $x >= [$box xMin] - 10 && $x <= [$box xMax] + 10 && $y >= [$box yMin] - 10 && $y <= [$box yMax] + 10 } {
+        dict lappend edges $node [list $pin_node 0]
+        dict lappend edges $pin_node [list $node 0]
+      }
     }
   }
   return $edges
@@ -99,6 +155,9 @@ proc nearest_node { edges x y } {
   set best {}
   set best_distance -1
   foreach node [dict keys $edges] {
+    if { [lindex $node 0] == "pin" } {
+      continue
+    }
     set distance [expr { abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y) }]
     if { $best_distance < 0 || $distance < $best_distance } {
       set best $node
@@ -160,6 +219,7 @@ proc routed_path { edges from to } {
 
 # The point at a fraction of a path's length
 proc path_point { nodes fraction } {
+  set nodes [lsearch -all -inline -not -index 0 -exact $nodes pin]
   set total 0
   for { set i 1 } { $i < [llength $nodes] } { incr i } {
     set a [lindex $nodes [expr { $i - 1 }]]
@@ -235,8 +295,17 @@ proc stronger_cell { master_name } {
 # Group the pins over the target by net
 set net_pins [dict create]
 set unresolved {}
+# A pin of the report in the database: an instance pin by the timer's
+# own name, or a port
+proc db_iterm { block name } {
+  set sta_pin [get_pins -quiet $name]
+  if { [llength $sta_pin] == 1 } {
+    return [sta::sta_to_db_pin $sta_pin]
+  }
+  return NULL
+}
 foreach pin [dict keys $over] {
-  set iterm [$block findITerm $pin]
+  set iterm [db_iterm $block $pin]
   if { $iterm == "NULL" } {
     set bterm [$block findBTerm $pin]
     if { $bterm == "NULL" } {
@@ -255,6 +324,7 @@ if { [llength $unresolved] } {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
 set snapshot [eco_snapshot $block]
 source $::env(FASTROUTE_TCL)
 eco_route_layers
@@ -307,12 +377,14 @@ foreach net_name [dict keys $net_pins] {
     set master [[[$driver getInst] getMaster] getName]
     set stronger [stronger_cell $master]
     if { $stronger != {} } {
-      replace_cell [get_cells [[$driver getInst] getName]] [get_lib_cells */$stronger]
+      replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$stronger] 0]
       incr resized
       puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,$master to $stronger"
     } else {
-      lappend skipped $net_name
       puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,no stronger $master"
+      if { ![llength $loads] } {
+        lappend skipped $net_name
+      }
     }
   }
   if { ![llength $loads] } {
@@ -365,18 +437,23 @@ foreach net_name [dict keys $net_pins] {
   for { set piece [expr { $pieces - 1 }] } { $piece >= 1 } { incr piece -1 } {
     lassign [path_point $nodes [expr { double($piece) / $pieces }]] x y total
     set length_um [expr { double($total) / $dbu }]
+    # insert_buffer appends a number to the names that it is given
     set name slew_${stem}_$piece
     set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-    insert_buffer -buffer_cell $buffer_cell -load_pins $current_loads -location $location \
-      -buffer_name $name -net_name ${name}_net
-    set inst [$block findInst $name]
+    set made [insert_buffer -buffer_cell $buffer_cell -load_pins $current_loads -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    set inst NULL
+    if { $made != "" && $made != "NULL" } {
+      set inst [sta::sta_to_db_inst $made]
+    }
     if { $inst == "NULL" } {
       utl::error FLW 908 "insert_buffer made no $name on $net_name."
     }
-    set current_loads [list [get_pins $name/A]]
+    set current_loads [list [get_pins [$inst getName]/A]]
     incr buffers
   }
   puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],[format %.1f $length_um],[expr { $pieces - 1 }] buffers of $buffer_cell"
+  flush $log
 }
 close $log
 utl::info FLW 909 "Slew ECO: [dict size $net_pins] nets, $buffers buffers, $resized drivers resized, [llength $skipped] nets left: $skipped"
