@@ -62,9 +62,16 @@ proc m6_width_violations { block } {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if { [$sbox isVia] } {
-          foreach box [$sbox getViaBoxes] {
+          set via [$sbox getTechVia]
+          if { $via == "NULL" } {
+            set via [$sbox getBlockVia]
+          }
+          if { $via == "NULL" } {
+            utl::error FLW 965 "A special via of [$net getName] has no via definition."
+          }
+          foreach box [$via getBoxes] {
             if { [$box getTechLayer] == $m6 && [m6_even_height [$box getDY] $min_width] } {
-              lappend found [list [$net getName] special_via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+              lappend found [list [$net getName] special_via [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             }
           }
         } elseif { [$sbox getTechLayer] == $m6 && [m6_even_height [$sbox getDY] $min_width] } {
