@@ -741,8 +741,8 @@ takes around the routed wires: in E10 a 25 um net of a moved and resized
 gate came back at 38.9 fF, and setup stayed at -382.7 ps. ``make eco2-top``
 therefore runs the same three sessions a second time, on the first round's
 routed and extracted result (the ``eco2`` variant), where those nets are
-timed as routed. ``make gds`` runs it after ``make eco-top``, and the Vt
-swap reads its result. It does not mend every such net: a net that the
+timed as routed. ``make gds`` runs it after ``make eco-top``, and the slew
+stage reads its result. It does not mend every such net: a net that the
 second round's resizer swaps or resizes again gets a placement estimate
 in that session too. On E30 the path from ``u_occupancy/expected[3][7]``
 to ``u_regs/rdata[7]`` ran through a buffer whose load lies 78 um away in
@@ -776,8 +776,27 @@ report after the repair still listed 39 (up to 480 ps), for a reason not
 traced, and sign-off reads 97 pins over at SS; the five of their
 nets that were read carry 42 to 63 fF of routed wire each.
 
+``make slew-top`` (``eco_slew.tcl``, the ``slew`` variant) closes slew on
+the second round's routed and extracted result. The rounds' resizer finds
+the pins over the limit on the extraction but plans its buffers along each
+net's Steiner tree with estimated wires, so on a net whose routed wire is
+much longer than that tree, or runs on the thin lower layers, it finds
+nothing to mend (V16 kept 50 pins over at SS, S45). The stage lists every
+pin over the limit less ``RXB_SLEW_ECO_MARGIN`` (15%) at any corner, and
+for each such net it reads the routed wire as a graph, with each segment
+split where another ends on it and the access points of a pin tied
+together, walks it from the driver to the worst pin, and puts a buffer
+(``BUFx4f``, LVT) at the point that halves the routed length, driving the
+pins over the target; it puts two or three where the slew over the target
+asks for them, since a wire's own slew grows about with the square of its
+length. A driver whose own output is over gets the next drive of its cell.
+``6_slew_nets.txt`` lists each net, its routed length and what was done.
+Hold is then repaired to 5 ps on the new paths, the changed cells are
+legalised, and ``eco_route.tcl`` routes the changed nets, as in the ECO
+rounds.
+
 The top's last stage, ``make vt-top`` (``eco_vt.tcl``, the ``vt`` variant),
-repairs setup on the second ECO round's routed and extracted result
+repairs setup on the slew stage's routed and extracted result
 without touching a wire. The kit's L, R and SL flavours of a cell share one layout but for the
 implant, so ``repair_timing -sequence vt_swap``, with pin swaps, sizing,
 buffering, cloning and the last-gasp moves all skipped, changes masters only.

@@ -8,8 +8,7 @@
 # finds every pin over the limit less a margin, and for each such net
 # splits the routed wire itself: it walks the wire from the driver to the
 # far pins and puts a buffer at the point that halves the routed length
-# (two or three buffers where the slew is high), or resizes a driver whose
-# own output is over. The changed nets are then routed again
+# (two or three buffers where the slew is high). The changed nets are then routed again
 # (eco_route.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,6 +18,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Fillers go before any parasitics are estimated: removed later, they left
+# the estimator with invalid nets, and the first insert_buffer stopped
+# (EST-0104)
+remove_fillers
 
 set ::clock_tree_built 1
 source $::env(RXB_FLOW_SDC)
@@ -262,39 +265,10 @@ proc bterm_xy { bterm } {
   return {}
 }
 
-# A stronger cell of the same function and flavour, or nothing: the next
-# drive of the same name stem that the library has and the flow may use
-proc stronger_cell { master_name } {
-  if { ![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> stem drive suffix flavour] } {
-    return {}
-  }
-  set best {}
-  set best_drive 1000
-  foreach lib_cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_${flavour}] {
-    set name [get_name $lib_cell]
-    if { ![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $name -> other_stem other_drive other_suffix other_flavour] } {
-      continue
-    }
-    if { $other_stem != $stem || $other_flavour != $flavour || $other_drive <= $drive || $other_drive >= $best_drive } {
-      continue
-    }
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $name] } {
-        set barred 1
-      }
-    }
-    if { !$barred } {
-      set best $name
-      set best_drive $other_drive
-    }
-  }
-  return $best
-}
-
 # Group the pins over the target by net
 set net_pins [dict create]
 set unresolved {}
+
 # A pin of the report in the database: an instance pin by the timer's
 # own name, or a port
 proc db_iterm { block name } {
@@ -324,73 +298,76 @@ if { [llength $unresolved] } {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
 set snapshot [eco_snapshot $block]
 source $::env(FASTROUTE_TCL)
 eco_route_layers
 global_route -start_incremental
 
 set buffers 0
-set resized 0
 set skipped {}
 set log [open $::env(REPORTS_DIR)/6_slew_nets.txt w]
 puts $log "net,driver,pins over,worst ps,routed length um,action"
+
+# The driver of a net, as an instance pin or an input port, with its name
+# and position
+proc net_driver { net } {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    return [list $driver [[$driver getInst] getName]/[[$driver getMTerm] getName] [iterm_xy $driver]]
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return [list $bterm [$bterm getName] [bterm_xy $bterm]]
+    }
+  }
+  return {}
+}
+
+# The pins over the target on each net's far side. A driver whose own
+# output is over hands all its pins to the buffers. (A stronger driver by
+# replace_cell left the net in a state in which insert_buffer then stopped,
+# EST-0104, even after the extraction was read again.)
 foreach net_name [dict keys $net_pins] {
   set net [$block findNet $net_name]
   set entries [dict get $net_pins $net_name]
-  set driver [$net getFirstOutput]
-  set driver_bterm {}
-  if { $driver == "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        set driver_bterm $bterm
-      }
-    }
-    if { $driver_bterm == {} } {
-      lappend skipped $net_name
-      puts $log "$net_name,none,[llength $entries],,,no driver"
-      continue
-    }
-    set driver_name [$driver_bterm getName]
-    set driver_xy [bterm_xy $driver_bterm]
-  } else {
-    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    set driver_xy [iterm_xy $driver]
+  puts "slew: net $net_name, [llength $entries] pins over"
+  set driver_info [net_driver $net]
+  if { $driver_info == {} } {
+    lappend skipped $net_name
+    puts $log "$net_name,none,[llength $entries],,,no driver"
+    continue
   }
-
-  # The driver's own pin over the target: a stronger driver
+  lassign $driver_info driver driver_name driver_xy
   set loads {}
   set worst 0
-  set driver_over 0
   foreach entry $entries {
     lassign $entry kind term slew
     set worst [expr { max($worst, $slew) }]
-    if { $kind == "iterm" && $term == $driver } {
-      set driver_over 1
-    } elseif { $kind == "iterm" } {
+    if { $kind == "iterm" && $term != $driver } {
       lappend loads $term
-    } elseif { [$term getIoType] == "OUTPUT" } {
+    } elseif { $kind == "bterm" && [$term getIoType] == "OUTPUT" } {
       lappend loads $term
     }
   }
-  if { $driver_over && $driver != "NULL" } {
-    set master [[[$driver getInst] getMaster] getName]
-    set stronger [stronger_cell $master]
-    if { $stronger != {} } {
-      replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$stronger] 0]
-      incr resized
-      puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,$master to $stronger"
-    } else {
-      puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,no stronger $master"
-      if { ![llength $loads] } {
-        lappend skipped $net_name
+  if { ![llength $loads] } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+        lappend entries [list iterm $iterm $worst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" } {
+        lappend loads $bterm
+        lappend entries [list bterm $bterm $worst]
       }
     }
   }
   if { ![llength $loads] } {
+    lappend skipped $net_name
+    puts $log "$net_name,$driver_name,[llength $entries],[format %.1f $worst],,no load"
     continue
   }
-
   # Far pins: split the routed path from the driver to the worst of them
   set edges [wire_graph $net]
   if { ![dict size $edges] } {
@@ -440,6 +417,7 @@ foreach net_name [dict keys $net_pins] {
     # insert_buffer appends a number to the names that it is given
     set name slew_${stem}_$piece
     set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    puts "slew: buffer $name at $location for [llength $current_loads] pins"
     set made [insert_buffer -buffer_cell $buffer_cell -load_pins $current_loads -location $location \
       -buffer_name $name -net_name ${name}_net]
     set inst NULL
@@ -456,7 +434,7 @@ foreach net_name [dict keys $net_pins] {
   flush $log
 }
 close $log
-utl::info FLW 909 "Slew ECO: [dict size $net_pins] nets, $buffers buffers, $resized drivers resized, [llength $skipped] nets left: $skipped"
+utl::info FLW 909 "Slew ECO: [dict size $net_pins] nets, $buffers buffers, [llength $skipped] nets left: $skipped"
 if { [llength $skipped] } {
   utl::warn FLW 913 "Nets over the target that the slew ECO could not change: $skipped"
 }
