@@ -95,10 +95,11 @@ The test command is `make ci`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The landing checks: model tests, reset simulation, unit benches of the rx path and the partition, `signoff run --only lock,design,bench,mutants` at both levels, coverage, the partition through global placement with its floorplan and scan checks, `signoff run --early` at both levels, and the scan shift simulation of the placed partition. About 30 minutes on 15 cores |
-| `make signoff` | Both levels to GDS (`make gds`: the partition's tree and early views, then its route, ECO and routed views beside the top's flow on the early views, then the top's GDS, its two ECO rounds and its Vt swap), `signoff run` of each level, and the project's measures below. Thread counts: `PORT_CORES` (5) and `TOP_CORES` (10), pinned to the counts that the layout of record was built with, since the detailed router's result depends on them, and `SIGNOFF_CORES` for the sign-off runs, which write `runs/signoff.csv`. Its last steps include `make trunk-report`, which fails on the DR-9 window (a listed miss, `signoff/pending`), so the command ends with an error |
+| `make signoff` | Both levels to GDS (`make gds`: the partition's tree and early views, then its route, ECO and routed views beside the top's flow on the early views, then the top's GDS, its two ECO rounds, its slew ECO and its Vt swap), `signoff run` of each level, and the project's checks below (flat timing, trunk report, M6 check, measures, scan and reset simulations). Thread counts: `PORT_CORES` (5) and `TOP_CORES` (10), pinned to the counts that the layout of record was built with, since the detailed router's result depends on them, and `SIGNOFF_CORES` for the sign-off runs, which write `runs/signoff.csv`. Its last steps include `make trunk-report`, which fails on the DR-9 window (a listed miss, `signoff/pending`), so the command ends with an error |
 | `make final-port`, `make eco-port`, `make abstract-port` | The partition to GDS, its timing ECO in two rounds (variants `eco1` and `eco`), and its LEF, Liberty (one session a corner) and GDS for the top |
 | `make abstract-port-early` | The partition's views from its tree stage, for the top's flow |
-| `make cts-top`, `make route-top`, `make final-top`, `make eco-top`, `make eco2-top` | The top's clock trees and route on the early views (on the routed views with `TOP_PLACE_VIEWS=build/rxb_port/views`, as for T23), its fill, final report and GDS on the routed views, its timing ECO, and a second ECO round on the first one's routed result (variant `eco2`; sign-off with `-D variant=eco2`); `make vt-top` then swaps Vt flavours on the second round's result (variant `vt`, the layout of record) |
+| `make cts-top`, `make route-top`, `make final-top`, `make eco-top`, `make eco2-top`, `make slew-top`, `make vt-top` | The top's clock trees and route on the early views (on the routed views with `TOP_PLACE_VIEWS=build/rxb_port/views`, as for T23), its fill, final report and GDS on the routed views, its timing ECO, a second ECO round on the first one's routed result (variant `eco2`), the slew ECO on the second round's routed and extracted result (variant `slew`), and the Vt swap on the slew ECO's result (variant `vt`, the layout of record) |
+| `make m6-width` | Every M6 rectangle of the top's final database against M6.W.3 (no height of 2 to 20 times the minimum width in even steps), over the whole die; `make m6-width-test` plants bad shapes and sees the check fail |
 | `make eco-open-top` | Routes again the nets named in `RXB_ECO_OPEN_NETS` on the top ECO's filled database, as the variant `fix` (sign-off with `-D variant=fix`). Written for E22's open tap net, it runs at f465d75 on E22's database and is outside `make gds` and CI |
 | `make flat-timing`, `make trunk-report` | Flat timing across the hierarchy in sta, and the core_clk trunk against its targets, on the routed levels |
 | `make measure`, `make latency` | Utilisation, channels and SLVT share of the final databases; ACK and XOFF latencies from a bench run |
