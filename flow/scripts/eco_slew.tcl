@@ -408,7 +408,9 @@ foreach net_name [dict keys $net_pins] {
   # least two. The buffer nearest the pins goes in first.
   set pieces [expr { max(2, int(ceil(sqrt($worst_load_slew / $target)))) }]
   set pieces [expr { min($pieces, 4) }]
-  set stem [string map {[ _ ] _ / _ $ _ . _} $net_name]
+  # A name part of plain characters: a backslash left in a net name broke
+  # the final report's SPEF reader (STA-1670)
+  set stem [string map {\\ {} [ _ ] _ / _ $ _ . _} $net_name]
   set current_loads $load_pins
   set length_um 0
   for { set piece [expr { $pieces - 1 }] } { $piece >= 1 } { incr piece -1 } {
