@@ -793,7 +793,14 @@ length. A driver whose own output is over gets the next drive of its cell.
 ``6_slew_nets.txt`` lists each net, its routed length and what was done.
 Hold is then repaired to 5 ps on the new paths, the changed cells are
 legalised, and ``eco_route.tcl`` routes the changed nets, as in the ECO
-rounds.
+rounds. On E33 it found 182 pins over 272 ps on 68 nets, routed 50 to
+366 um each, and put one buffer on each (E34); sign-off then read 4 pins
+over the limit at SS against 50 on V16 (S47), all four at the inputs of
+two of its own buffers on ``relay_xoff[30]`` and ``relay_xoff[27]``,
+whose legs from the driver, 112 and 108 um long in a straight line, the
+router took 330.7 and 292.8 um through M5 and M7 in the channel above the
+partitions. The stage runs once; a second pass on its own extraction
+would see those legs.
 
 The top's last stage, ``make vt-top`` (``eco_vt.tcl``, the ``vt`` variant),
 repairs setup on the slew stage's routed and extracted result

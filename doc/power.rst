@@ -402,10 +402,13 @@ timing on E21's views is in the run record (T21). Built again on the
 current RTL (E25), the partition idles at 2.721 mW against 11.601 mW,
 23.5% (W22, ``runs/W22/power_E25.txt``). The block on the mended reader
 idled at 43.376 mW against 104.852 mW on V13, 41.4% (W24,
-``runs/T23/power_W24.txt``). The layout of record, V16, with P15 in each
-partition (whose figures equal W22's, W25), idles at 43.254 mW against
-104.773 mW, 41.3% (W26, ``runs/E30/power_W26.txt``); of the idle figure
-the top's clock network draws 18.185 mW.
+``runs/T23/power_W24.txt``). The layout of record, V17, with P16 in each
+partition (whose figures equal W22's, W27), idles at 43.285 mW against
+104.807 mW, 41.3% (W28, ``runs/E34/power_W28.txt``); of the idle figure
+the top's clock network draws 18.214 mW. Before the reader was mended, T21
+read 34.8% (W21, before its ECO); since then each reader holds 205
+registers on a free clock (23 before), and the memories draw 25.670 mW at
+full load against 34.094 mW.
 
 Trials W17 to W20 (``runs/W17/tree_trials.txt``, on P13's placement, which
 equals P11's) looked for the rest in the tree. Halving the delay buffers

@@ -3,19 +3,19 @@ jesi_rxb,bench_ack_latency_max_cycles,20
 jesi_rxb,bench_cycles,12429
 jesi_rxb,bench_line_rate_pct,100
 jesi_rxb,bench_xoff_latency_max_cycles,6
-jesi_rxb,cell_area_um2,8591.37
+jesi_rxb,cell_area_um2,8607.11
 jesi_rxb,core_area_um2,76140.3
 jesi_rxb,die_area_um2,77640.2
 jesi_rxb,excepted_endpoints,276
 jesi_rxb,exceptions,10
-jesi_rxb,hold_slack_ns,0.009942
+jesi_rxb,hold_slack_ns,0.004221
 jesi_rxb,max_delays_ns,0.888889
 jesi_rxb,period_ns,0.888889
-jesi_rxb,power_mw,164.501
-jesi_rxb,setup_slack_ns,0.013383
+jesi_rxb,power_mw,164.54
+jesi_rxb,setup_slack_ns,0.031081
 jesi_rxb,synth_cells,41831
 jesi_rxb,timed_endpoints,54310
-jesi_rxb,wire_length_um,717766
+jesi_rxb,wire_length_um,717356
 rxb_port,bench_ack_latency_max_cycles,20
 rxb_port,bench_cycles,12429
 rxb_port,bench_line_rate_pct,100
