@@ -89,10 +89,10 @@ setup at SS and hold at FF unless the row says otherwise.
 | Static IR drop | 3% per rail (2% top, 1% partition) | V17: sign-off's ir passes (S47); partition within its 1% (S46) | S47, S46 |
 | Cells | plan 24,000 and 19,000 | 32,114 routed partition (P16, M19); top 41,831 after synthesis, 51,003 standard cells routed on V17 (M19) | M19, S47 |
 | Mutants caught | 85% of 30, 70% of 20 | top: both bars pass with survivors 90 and 100 alone (S47); partition: survivor 25 alone (S46) | S47, S46 |
-| No control output unknown after reset | 0 | 29 passed, 0 failed | R19 (`make reset-sim`) |
+| No control output unknown after reset | 0 | 29 passed, 0 failed | R20 (`make reset-sim`) |
 | Gate-level simulation, routed top | every bench run | V17: 24 of 24, synthesised and routed (S47). Partition on P16: 24 of 24 (S46) | S47, S46 |
 | RTL comparison, top | every register, output and macro input | V17: 7 of 7 (S47); equivalence of the final netlist with the synthesised one: 6 of 6 (S47) | S47 |
-| Scan shift through every chain | every chain | partition 8 of 8 on P15, top 48 of 48 on V16 (X27); a planted break is caught at each level | X27 (`make scan-sim`) |
+| Scan shift through every chain | every chain | partition 8 of 8 on P16, top 48 of 48 on V17 (X28); a planted break is caught at each level | X28 (`make scan-sim`) |
 | Protocol models | no error | retry 5.7 million states, buffer 320,448 states, both pass | `make model` |
 
 ## Using the repository
